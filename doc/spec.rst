@@ -1,0 +1,451 @@
+.. ----------------------------------------------------------------------
+.. spec.rst    Specification of the mesh homography estimator
+.. ----------------------------------------------------------------------
+
+======================================
+Mesh Homography Estimator: Datasheet
+======================================
+
+1 Design
+========
+
+The mesh homography estimator (``mhe``) turns one frame of matched feature
+points into one homography for each vertex of a 12 x 8-cell mesh, that is
+13 x 9 = 117 vertices. The warp engine downstream uses these for
+parallax-robust stabilization. The block is hardened as one flat ASAP7
+macro with core_clk at 900 MHz (1.111 ns) at the SS corner, a 200 MHz
+configuration ring on cfg_clk, about 50,000 placed cells and seven SRAM
+macros.
+
+A frame arrives as per-cell point counts followed by up to 1,024 point pairs
+sorted by cell. It is processed in three passes over the stored points.
+
+1. The global pass accumulates the normal equations of all points at unit
+   weight, and the solver solves the global homography.
+2. The vertex pass visits the vertices in raster order and accumulates the
+   weighted normal equations of the points in the up to four cells that
+   touch each vertex.
+3. The solver runs one regularized 8 x 8 Cholesky solve for each vertex,
+   pulling its solution toward the mean of its left and upper neighbours.
+   Vertex 0 is pulled toward the global homography, and the global solve
+   toward the identity, so that an empty frame gives defined results.
+
+The results leave on the ``hom_*`` port in vertex order, one 264-bit word
+each. Ports, the ring protocol and the registers are given in the interface
+specification (``doc/interface.rst``). Verification figures are computed by
+the reference model in ``model/``, which is bit-exact at the outputs.
+
+2 Units and pipeline
+====================
+
+The RTL has one module per file. The units are listed below in data-flow
+order.
+
+================================  =========  ==============================================================
+Module                            Clock      Function
+================================  =========  ==============================================================
+``mhe_ingest``                    core       pt_* handshake, frame parser, per-cell start offsets, point-store writes
+``mhe_point_store``               core       four point SRAMs, bank select, read register
+``mhe_sequencer``                 core       global and vertex passes, point reads, end marks, minimum vertex length
+``mhe_rowform``                   core       recentring, scaling, weight lookup, DLT rows, weighting, central broadcast register
+``mhe_mac_lane``                  core       group broadcast register, operand select, partial-product tree, exact accumulators
+``mhe_convert``                   core       split-entry sums, integer to FP32, queue writes
+``mhe_nmq``                       core       16-slot normal-matrix queue, occupancy, registered queue-full flag
+``mhe_solver``                    core       FP32 units, register file, static program, prior transforms, guards
+``mhe_solution_store``            core       previous row, current row and global solution
+``mhe_output``                    core       hom_* output register and handshake
+``mhe_core_cfg``                  core       active configuration, core status, handshake ends
+``mhe_cfg_ring``                  cfg        ring node, packet decode, read responses
+``mhe_cfg_regs``                  cfg        staging registers, error and status registers, handshake ends
+``mhe_sram_256x64``               core       wrapper of fakeram_256x64
+``mhe_sram_64x256``               core       wrapper of fakeram7_64x256
+``mhe_clock_gate``                either     wrapper of the ICG cell, SE on scan_en
+``mhe_sync``, ``mhe_reset_sync``  either     two-stage synchronizers
+================================  =========  ==============================================================
+
+``MAC_LANES`` is the sizing parameter, accepted from 6 to 12. Its default is
+set from trial synthesis to bring the placed design nearest 50,000 cells
+while the throughput frame stays at or under 95,000 cycles (see
+``runs/``). The testbench never overrides it.
+
+3 Frame processing
+==================
+
+3.1 Mesh geometry
+-----------------
+
+Cells are numbered in raster order, cell ``n = 12 * row + col`` with row 0
+to 7 and col 0 to 11. Vertices are numbered ``v = 13 * r + c`` with r 0 to 8
+and c 0 to 12. Vertex (r, c) is the top-left corner of cell (r, c). The
+cell size is ``2^K`` pixels with K from 4 to 7, given by the CELL_SIZE
+register (K = 4 + CELL_SIZE). Coordinates on the port are signed Q12.4
+pixels (one unit is 1/16 pixel). The position of vertex (r, c) in Q12.4
+units is
+
+    VX = ORIGIN_X + c * 2^(K+4),   VY = ORIGIN_Y + r * 2^(K+4)
+
+computed without wrap-around (20-bit signed arithmetic).
+
+3.2 Recentring and scaling
+--------------------------
+
+Each point pair (x, y, x', y') is recentred on a frame centre (CX, CY) and
+scaled to signed 12-bit integers. In the vertex pass the centre is the vertex
+and one cell is 512 units. In the global pass the centre is vertex 58 (c = 6,
+r = 4), the mesh centre, and eight cells are 512 units.
+
+=============  =============  ====================
+Pass           Centre         Shift S
+=============  =============  ====================
+vertex (r, c)  VX, VY of v    K - 5 (from -1 to 2)
+global         VX, VY of 58   K - 2 (from 2 to 5)
+=============  =============  ====================
+
+For each of the four coordinates, ``d = p - C`` (x and x' use CX, y and y'
+use CY). The scaled value is ``d * 2`` for S = -1, ``d`` for S = 0, and
+``d / 2^S`` rounded to the nearest integer, ties to even, for S > 0. The
+results are called X, Y, X' and Y'.
+
+A pair with any of X, Y, X', Y' outside -2048 to 2047 contributes zero (its
+weighted row values are forced to 0) and raises the RANGE error event. This
+applies in both passes.
+
+3.3 Weight
+----------
+
+In the vertex pass the squared distance ``D = X^2 + Y^2`` indexes the
+64-entry weight table: ``index = min(63, D >> 13)``. The 16-bit unsigned
+entry ``w`` stands for ``w / 65536``. In the global pass every pair has
+unit weight, and the weighted values equal the plain values.
+
+3.4 Row values
+--------------
+
+Nine signed 16-bit values carry both DLT rows. ``rne(q)`` rounds a rational
+q to the nearest integer, ties to even.
+
+=====  ===========  ===========================  =======
+Index  Name         Value                        Scale
+=====  ===========  ===========================  =======
+0      ``VX``       X * 16                       2^-13
+1      ``VY``       Y * 16                       2^-13
+2      ``VONE``     16384                        2^-14
+3      ``VNXX``     rne(-X * X' / 256)           2^-10
+4      ``VNYX``     rne(-Y * X' / 256)           2^-10
+5      ``VNXY``     rne(-X * Y' / 256)           2^-10
+6      ``VNYY``     rne(-Y * Y' / 256)           2^-10
+7      ``VXP``      X' * 16                      2^-13
+8      ``VYP``      Y' * 16                      2^-13
+=====  ===========  ===========================  =======
+
+The scale gives the real value, in cells of the pass's frame, of one unit,
+so for example X / 512 = VX * 2^-13. The weighted values are
+``W_k = rne(w * V_k / 65536)`` in the vertex pass and ``W_k = V_k`` in the
+global pass. A pair that raised RANGE, and the null contribution of an empty
+vertex (section 3.7), have every ``W_k = 0``.
+
+With h = (h11, h12, h13, h21, h22, h23, h31, h32) and h33 = 1, the two DLT
+rows, as column indices into the nine values (``-`` is a structural zero),
+are
+
+=====  ====  ====  ====  ====  ====  ====  ====  ====  ======
+Row    c0    c1    c2    c3    c4    c5    c6    c7    target
+=====  ====  ====  ====  ====  ====  ====  ====  ====  ======
+a      0     1     2     ``-`` ``-`` ``-`` 3     4     7
+b      ``-`` ``-`` ``-`` 0     1     2     5     6     8
+=====  ====  ====  ====  ====  ====  ====  ====  ====  ======
+
+3.5 Normal-equation entries and the product schedule
+----------------------------------------------------
+
+The 44 entries are numbered e = 0 to 35 for the upper triangle of the 8 x 8
+matrix in row-major order ((0,0), (0,1) ... (0,7), (1,1) ... (7,7)), and
+e = 36 to 43 for the right-hand side b0 to b7. Each contribution (one pair)
+adds two products to each entry, for p = 2e + s with s = 0 for row a and
+s = 1 for row b.
+
+* Matrix entry (i, j): product ``W[row_s(c_i)] * V[row_s(c_j)]``.
+* Right-hand side i: product ``W[row_s(c_i)] * V[target_s]``.
+
+A structural zero on either side makes the product 0. The 88 products are cut
+into ``MAC_LANES`` contiguous chunks. With ``q = 88 div L`` and
+``m = 88 mod L``, lanes 0 to m-1 take q+1 products and the others q, in
+order. A contribution takes ``T = ceil(88 / L)`` cycles, in which lane l
+forms product ``start_l + k`` in cycle k when ``k < size_l``. Every lane has
+work at every L from 6 to 12.
+
+Each entry accumulates the exact two's-complement sum of its products over
+all contributions of the vertex (or of the global pass) in 44 bits, which is
+exact because each product is below 2^30 in magnitude and an entry sums at
+most 2,048 of them. An entry whose two products fall in two lanes has a
+partial sum in each, and the converter adds the two exactly.
+
+3.6 Conversion and the queue slot
+---------------------------------
+
+Each entry sum E is converted to FP32 with round to nearest, ties to even,
+and multiplied by its scale ``2^(scale(c_i) + scale(c_j))`` (for b:
+``scale(c_i) + 2^-13``) by exponent adjustment alone, where the column
+scales are c0, c1, c3, c4 2^-13, c2, c5 2^-14 and c6, c7 2^-10. E = 0 gives
++0. The result is the entry in cells of the pass's frame.
+
+A queue slot s holds one vertex in words 4s to 4s+2 (entry 16w + k of word w
+at bits 32k+31 to 32k, unused entries 0) and word 4s+3, which carries the
+active diagonal term ``LAMBDA`` (bits 31:0), the active pivot floor (63:32),
+the vertex index (71:64, 255 for the global solve) and zeros above.
+
+3.7 Sequencing
+--------------
+
+The global pass reads pairs 0 to N-1, where N is the number of stored pairs,
+in index order, and ends with an end mark on its last contribution. The
+vertex pass then visits v = 0 to 116. For each vertex it reads the pairs of
+the cells (r-1, c-1), (r-1, c), (r, c-1) and (r, c), in that order, leaving
+out cells outside the mesh. A pass or vertex without pairs gets one null
+contribution, so every vertex takes at least one contribution time T and the
+converter is never overrun. The last contribution of each vertex carries the
+end mark.
+
+3.8 Solver
+----------
+
+The solver works in FP32 with the arithmetic of section 3.9. For each queue
+slot it forms and solves the regularized system below, in the fixed order
+that the solver program gives. The program is a table generated by
+``model/solver_program.py``, which also gives the RTL its instruction ROM and
+the model its operation order and cycle count.
+
+**Prior sources.** Each solve takes two source homographies P and Q, each
+with an offset (dx, dy) and scale factors (k1, k2).
+
+================  =======================  ========================  ===================
+Solve             P                        Q                         (dx, dy), (k1, k2)
+================  =======================  ========================  ===================
+global            identity                 identity                  (0, 0), (1, 1)
+r > 0, c > 0      left: (r, c-1)           upper: (r-1, c)           P (1, 0), Q (0, 1)
+r = 0, c > 0      left                     left                      (1, 0)
+r > 0, c = 0      upper                    upper                     (0, 1)
+r = 0, c = 0      global                   global                    (c-6, r-4) = (-6, -4), (8, 1/8)
+================  =======================  ========================  ===================
+
+**Prior transform.** A source (a, b, c, d, e, f, g, h) is mapped into the
+current frame (H' = T(-d) S^-1 H S T(d), renormalized to h33 = 1) by these
+operations, each rounded::
+
+    c1 = c*k1   f1 = f*k1   g1 = g*k2   h1 = h*k2
+    tc = (a*dx + b*dy) + c1
+    tf = (d*dx + e*dy) + f1
+    ti = (g1*dx + h1*dy) + 1
+    a' = a - dx*g1    b' = b - dx*h1    c' = tc - dx*ti
+    d' = d - dy*g1    e' = e - dy*h1    f' = tf - dy*ti
+    g' = g1           h' = h1
+    r  = 1 / ti
+    out = (a'*r, b'*r, c'*r, d'*r, e'*r, f'*r, g'*r, h'*r)
+
+If ti is zero or not finite, or any output is not finite, the transformed
+source is replaced by the identity and the REPLACED event is raised. The
+prior is ``(P'_k + Q'_k) * 0.5`` for each k, and the same check replaces it
+by the identity if any element is not finite.
+
+**System.** With M the converted matrix, b the right-hand side, lambda and
+floor from the slot: ``N_jj = M_jj + lambda``, ``N_ij = M_ij`` otherwise, and
+``rhs_i = b_i + lambda * prior_i``.
+
+**Cholesky and substitution**, with every sum taken in ascending k::
+
+    for j = 0..7
+        s = N_jj - L_j0*L_j0 - ... - L_j(j-1)*L_j(j-1)
+        if not (s >= floor) or s = +Inf: s = floor, PIVOT event
+        L_jj = sqrt(s);  R_j = 1 / L_jj
+        for i = j+1..7
+            L_ij = (N_ij - L_i0*L_j0 - ... - L_i(j-1)*L_j(j-1)) * R_j
+    for i = 0..7:   z_i = (rhs_i - L_i0*z_0 - ... - L_i(i-1)*z_(i-1)) * R_i
+    for i = 7..0:   h_i = (z_i - L_(i+1)i*h_(i+1) - ... - L_7i*h_7) * R_i
+
+Each ``x - a*b`` is a rounded multiply followed by a rounded subtraction. If
+any h_i is not finite, the solution is replaced by the prior and the
+REPLACED event is raised.
+
+**Results.** The global solution is written to the solution store and is not
+output. The solution of vertex (r, c) is written to row buffer r mod 2, word
+c, and is output with its vertex index.
+
+**Pivot floor.** The floor in effect is the PIVOT_FLOOR register when it is a
+finite number of at least 2^-16, and 2^-16 otherwise. The core applies this
+when it takes a configuration.
+
+3.9 FP32 arithmetic
+-------------------
+
+All solver operations are IEEE 754 binary32 with round to nearest, ties to
+even, and these exceptions, which the reference model implements
+bit-exactly.
+
+* An input with a zero exponent field is taken as zero of its sign.
+* A result is rounded to 24 significant bits with an unbounded exponent.
+  If the rounded magnitude is below 2^-126 the result is zero of the
+  result's sign. If it is 2^128 or above the result is infinite.
+* Every NaN result is 0x7FC00000. Infinities follow IEEE 754 (Inf - Inf,
+  0 * Inf, 0/0 and Inf/Inf give NaN, x/0 gives signed Inf for finite
+  non-zero x, sqrt of a number below zero gives NaN, sqrt(-0) = -0).
+* The sum of two operands of opposite sign that cancel exactly is +0.
+* Comparisons in the pivot guard treat NaN as failing.
+
+3.10 Output
+-----------
+
+``hom_data[31:0]`` holds h11, then h12, h13, h21, h22, h23, h31 and h32 in
+successive 32-bit fields up to bit 255, and ``hom_data[263:256]`` the vertex
+index. Vertices leave in index order, 117 per frame.
+
+4 Memories
+==========
+
+All seven macros are single-port with a one-cycle read. Every macro input is
+driven from a register and every read output is captured in a register
+before any logic. The macro models drive X on the read output after a cycle
+without a read, so each read register loads on the edge after every read,
+stalled or not, and holds the word until its consumer takes it.
+
+==========================  ===================  =============  ===================================================
+Instance                    Macro                Words x bits   Use
+==========================  ===================  =============  ===================================================
+point banks 0 to 3          fakeram_256x64       256 x 64       pair i at bank i[9:8], word i[7:0]
+queue low, queue high       fakeram7_64x256      64 x 256       side by side as 64 x 512, 16 slots of 4 words
+solution store              fakeram7_64x256      64 x 256       words 0-12 row buffer 0, 13-25 row buffer 1, 26 global
+==========================  ===================  =============  ===================================================
+
+The kit's model of fakeram_256x64 ORs write data into the stored word and it
+ships no model of fakeram7_64x256, so the project uses its own behavioural
+models of both (``tb/models/``), with plain writes and X on the output after
+a cycle without a read.
+
+5 Stall and back-pressure
+=========================
+
+A queue slot counts as taken from the edge on which its vertex's end mark
+leaves the accumulators, and is freed when the solver has loaded it. The
+queue-full flag is computed from the next-state occupancy (16 taken slots)
+and registered as replicated copies (``stall_q``) in every lane, every
+broadcast group, row formation and the point-read control. On the next edge
+each copy freezes its region through the clock-gate enables, so the
+accumulators freeze exactly with their operands and no skid stage exists.
+The point read register lies outside the frozen region, and the stall only
+holds back new reads.
+
+The solver waits for a fully written slot, and for the output register when
+its result is ready and ``hom_ready`` has not taken the previous one. A full
+queue then stalls the accumulation, and a stored frame holds back
+``pt_ready`` (section 6).
+
+6 Frames and configuration
+==========================
+
+The point store holds one frame. ``pt_ready`` is high while a frame is being
+received, and falls after its last beat. It rises for the next frame once
+vertex 116's end mark has left the accumulators, whatever the counts, so a
+frame with empty trailing cells or no pairs at all never lets the next frame
+overwrite pairs or offsets still in use. From that edge on the front end
+(sequencer, row formation and lanes) is idle.
+
+The core takes a committed configuration whenever its front end is idle, so
+a frame is processed from its global pass to its last vertex with one
+configuration. The diagonal term and pivot floor travel in each queue slot,
+so vertices still queued from the previous frame are solved with that frame's
+values.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks
+----------
+
+============  ===========  ============  =============  ======================
+Clock         func period  shift period  Uncertainty    Domain
+============  ===========  ============  =============  ======================
+``core_clk``  1.111 ns     10.0 ns       30 ps / 8 ps   everything but the ring
+``cfg_clk``   5.0 ns       10.0 ns       150 ps / 8 ps  ring and staging
+============  ===========  ============  =============  ======================
+
+The two clocks are asynchronous. Three kinds of signal cross them: the
+commit request and acknowledge, the status request and acknowledge, and the
+core reset into cfg_clk, each through a two-stage ``mhe_sync``. The
+configuration set and the status word are held stable by their handshakes
+while the receiving side samples them (qualified crossings).
+
+7.2 Resets
+----------
+
+``core_rst_n`` and ``cfg_rst_n`` are active low and asynchronous at the pin.
+Each enters a two-stage ``mhe_reset_sync`` in its own domain, which
+synchronizes both assertion and release, so the logic behind it enters and
+leaves reset on clock edges and never sees a reset edge inside the cycle.
+The synchronized reset clears the logic synchronously. It also gates
+``pt_ready``, ``hom_valid`` and ``cfg_out_valid`` from the same edge on which
+the logic enters reset, so no port accepts or offers a transfer while the
+logic behind it is in reset, and the neighbours' flops never see an
+asynchronous edge. ``core_rst_n`` is also synchronized into cfg_clk for the
+handshake rules below.
+
+===============  ===================================  ==============================================
+Reset            Minimum length                       Reason
+===============  ===================================  ==============================================
+``core_rst_n``   32 core_clk cycles, clocks running   2 to enter, 16 of status hold, cfg side sees it
+``cfg_rst_n``    8 cfg_clk cycles, clocks running     2 to enter, 3 of staging hold, margin
+===============  ===================================  ==============================================
+
+**Core reset alone.** Every core register returns to its reset value, the
+frame in progress and the queue are discarded, the active configuration
+returns to the reset values of the registers, and the frame count restarts
+at 0. On the cfg side an open commit is dropped and the COMMIT_REFUSED error
+is set, and a commit issued while the core is in reset is refused the same
+way. The staging registers keep their values, and the ring keeps
+forwarding. After its reset the core acts on a commit request only once it
+has seen the request low.
+
+**Cfg reset alone.** The ring stops forwarding (``cfg_out_valid`` low, input
+beats dropped). The commit request clears on the first edge of reset, and
+the staging registers keep their values for three more cfg_clk cycles
+before they return to their reset values, so that a core that saw the
+request high samples a stable set. The error register clears. The core
+carries on with its active configuration. Status transfers resume after the
+reset.
+
+**Core status hold.** When the core enters reset its status request clears
+first, and the status word it offered stays unchanged for 16 core_clk
+cycles, long enough for the cfg side to have seen the request low.
+
+7.3 Modes
+---------
+
+In ``func`` mode ``scan_en`` is 0. In ``shift`` mode ``scan_en`` is 1 and
+the tester drives both clocks at 100 MHz. Every flop except the two of each
+``mhe_reset_sync`` is a scan flop (SDFH, whose QN output inverts the chain),
+stitched into 16 chains, each within one clock domain. The clock gates pass
+the clock when ``scan_en`` is 1.
+
+8 Cycle budget
+==============
+
+The throughput frame is 1,024 evenly spread points with ``pt_valid`` and
+``hom_ready`` held high, counted from the first accepted beat to the last
+accepted output (bench line ``FIGURE frame_cycles N``). The limit is 99,999
+cycles, and ``MAC_LANES`` must keep it at or under 95,000. The worst solve,
+from the solver's start on a slot to its result, is ``FIGURE
+solve_cycles_max N``, limited to 700 cycles. Because the solver starts a slot on the cycle after
+its previous result has been handed to the output register, and the queue is
+never empty during the vertex pass of the throughput frame, the bench
+measures it at the ports as the longest interval between consecutive results
+1 to 116 of that frame.
+
+==========================================  =================================
+Step                                        Cycles at L lanes
+==========================================  =================================
+Ingest, 24 + 1,024 beats                    1,048
+Global accumulation                         1,024 x T
+Global solve and 117 vertex solves          118 x solve cycles
+Drain and output                            about 50
+==========================================  =================================
+
+The solver is the bottleneck. The vertex accumulation (about 43 pairs per
+vertex, 43 x T cycles) runs ahead into the queue.
