@@ -1,0 +1,156 @@
+# ----------------------------------------------------------------------
+# Makefile    Build targets of the mhe block
+# ----------------------------------------------------------------------
+
+ROOT       := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+FLOW_HOME  ?= /opt/orfs/flow
+PYTHON     ?= python3
+OPENROAD   ?= openroad
+NUM_CORES  := 8
+
+WORK       := $(ROOT)/build/flow
+RESULTS    := $(WORK)/results/asap7/mhe/base
+LOGS       := $(WORK)/logs/asap7/mhe/base
+STAMPS     := $(WORK)/stamps
+OUTLINE_MK := $(WORK)/outline.mk
+
+export TMPDIR := /tmp
+
+# ----------------------------------------------------------------------
+# Design sources
+# ----------------------------------------------------------------------
+
+DESIGN_JSON  := $(ROOT)/design.json
+json_list     = $(shell $(PYTHON) -c 'import json,sys; d=json.load(open("$(DESIGN_JSON)")); print(" ".join("$(ROOT)/"+f for f in (d.get("$(1)") or [])))' 2>/dev/null)
+RTL_FILES    := $(call json_list,files)
+RTL_INCLUDES := $(call json_list,inc)
+
+# ----------------------------------------------------------------------
+# Flow invocation
+# ----------------------------------------------------------------------
+
+# The platform overwrites DONT_USE_CELLS, so it is given on the command
+# line. DFFHQx4 has no scan twin. Synthesis maps to LVT only.
+DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*
+DONT_USE_SYNTH := $(DONT_USE) *_ASAP7_75t_R *_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+       DESIGN_CONFIG=$(ROOT)/flow/config.mk \
+       MHE_ROOT=$(ROOT) \
+       MHE_RTL_FILES="$(RTL_FILES)" \
+       MHE_RTL_INCLUDES="$(RTL_INCLUDES)" \
+       MHE_OUTLINE_MK=$(OUTLINE_MK) \
+       WORK_HOME=$(WORK) \
+       NUM_CORES=$(NUM_CORES)
+
+# ----------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------
+
+# A stage runs again when the hash of its inputs changes, whatever the
+# files' dates. Each hash includes the one of the stage before it.
+COMMON_INPUTS    := $(ROOT)/flow/config.mk $(ROOT)/flow/set_rc.tcl $(ROOT)/Makefile
+NETLIST_INPUTS   := $(DESIGN_JSON) $(RTL_FILES) $(ROOT)/flow/synth.mk
+SYNTH_INPUTS     := $(ROOT)/constraints/mhe_func.sdc
+OUTLINE_INPUTS   := $(ROOT)/flow/floorplan.py $(ROOT)/flow/floorplan.mk
+FLOORPLAN_INPUTS := $(addprefix $(ROOT)/flow/,pins.tcl scan_replace.tcl macros.tcl blockages.tcl tapcell.tcl pdn.tcl)
+GPLACE_INPUTS    := $(ROOT)/flow/place.mk $(ROOT)/flow/scan_stitch.tcl
+PLACE_INPUTS     :=
+CTS_INPUTS       := $(ROOT)/flow/cts.mk $(ROOT)/flow/post_cts.tcl
+ROUTE_INPUTS     := $(ROOT)/flow/route.mk
+FINAL_INPUTS     :=
+
+define content_stamp
+$(STAMPS)/$(1).hash: FORCE $(if $(2),$(STAMPS)/$(2).hash)
+	@mkdir -p $(STAMPS)
+	@cd $(ROOT) && { cat $(if $(2),$(STAMPS)/$(2).hash) /dev/null && \
+	  sha256sum $(COMMON_INPUTS) $(3) && echo "$(DONT_USE) $(NUM_CORES)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
+endef
+
+$(eval $(call content_stamp,netlist,,$(NETLIST_INPUTS)))
+$(eval $(call content_stamp,synth,netlist,$(SYNTH_INPUTS)))
+$(eval $(call content_stamp,outline,synth,$(OUTLINE_INPUTS)))
+$(eval $(call content_stamp,floorplan,outline,$(FLOORPLAN_INPUTS)))
+$(eval $(call content_stamp,gplace,floorplan,$(GPLACE_INPUTS)))
+$(eval $(call content_stamp,place,gplace,$(PLACE_INPUTS)))
+$(eval $(call content_stamp,cts,place,$(CTS_INPUTS)))
+$(eval $(call content_stamp,route,cts,$(ROUTE_INPUTS)))
+$(eval $(call content_stamp,final,route,$(FINAL_INPUTS)))
+
+# ----------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------
+
+.PHONY: all synth floorplan place cts route final ci-place check-floorplan image clean FORCE
+
+all: final
+
+synth:     $(STAMPS)/synth.done
+floorplan: $(STAMPS)/floorplan.done
+place:     $(STAMPS)/place.done
+cts:       $(STAMPS)/cts.done
+route:     $(STAMPS)/route.done
+final:     $(STAMPS)/final.done
+
+$(STAMPS)/netlist.done: $(STAMPS)/netlist.hash
+	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE_SYNTH)' do-yosys-canonicalize do-yosys
+	touch $@
+
+$(STAMPS)/synth.done: $(STAMPS)/synth.hash $(STAMPS)/netlist.done
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE_SYNTH)' do-1_synth
+	touch $@
+
+$(STAMPS)/outline.done: $(STAMPS)/outline.hash $(STAMPS)/synth.done
+	MHE_ODB=$(RESULTS)/1_synth.odb MHE_OUTLINE_MK=$(OUTLINE_MK) \
+	  $(OPENROAD) -no_init -no_splash -exit -python $(ROOT)/flow/floorplan.py
+	touch $@
+
+$(STAMPS)/floorplan.done: $(STAMPS)/floorplan.hash $(STAMPS)/outline.done
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-floorplan
+	touch $@
+
+$(STAMPS)/gplace.done: $(STAMPS)/gplace.hash $(STAMPS)/floorplan.done
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	touch $@
+
+$(STAMPS)/place.done: $(STAMPS)/place.hash $(STAMPS)/gplace.done
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	touch $@
+
+$(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-cts
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-route
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish gds
+	touch $@
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+# Global placement, then the constraint, macro and supply checks and
+# the floorplan targets.
+ci-place: $(STAMPS)/gplace.done
+	$(PYTHON) $(ROOT)/scripts/check_place.py --odb $(RESULTS)/3_3_place_gp.odb \
+	  --sdc func=$(ROOT)/constraints/mhe_func.sdc --sdc shift=$(ROOT)/constraints/mhe_shift.sdc \
+	  --log $(WORK)/check_place.log
+	$(MAKE) --no-print-directory check-floorplan
+
+check-floorplan:
+	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --odb $(RESULTS)/3_3_place_gp.odb \
+	  --config $(ROOT)/flow --log $(WORK)/check_floorplan.log
+
+# Small layout picture of the placed design
+image: $(STAMPS)/gplace.done
+	$(OPENROAD) -no_init -no_splash -exit -python $(ROOT)/scripts/layout_image.py \
+	  $(RESULTS)/3_3_place_gp.odb $(WORK)/mhe_placed.png
+
+clean:
+	rm -rf $(WORK)

@@ -1,0 +1,146 @@
+.. ----------------------------------------------------------------------
+.. design_review.rst    Review findings on the block plan
+.. ----------------------------------------------------------------------
+
+=====================================
+Mesh Homography Estimator: Review
+=====================================
+
+1 Findings
+==========
+
+The block plan was reviewed by readers who had no part in it, working
+concrete cases through it. A second reading of the plan and the requirements
+added cases R1 to R6. Each row gives the failing case, its severity, the fix
+now in the specification, and the bench run, model check or flow run that
+covers it. The state of each cover is given in section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Priors copied between vertex frames lose the translation of a roll
+       about the mesh centre (vertex 0 off by (+9.1, -13.3) px at 1 degree),
+       and the global pass cannot use a vertex's scale.
+     - high
+     - Global frame centred on vertex 58 at eight cells per 512 units. Each
+       prior is mapped into the current frame (spec 3.8).
+     - bench ``test=geometry`` (rotation and zoom with empty cells)
+   * - DR-2
+     - A stall starting on the edge of a point read leaves the macro output
+       at X, and the pair is lost.
+     - high
+     - The point read register loads after every read, outside the frozen
+       region. The stall only holds back new reads (spec 5).
+     - bench ``test=backpressure`` (stall onsets on every read phase)
+   * - DR-3
+     - Empty or short vertices end faster than the converter drains them,
+       and the queue-full flag counts only written slots.
+     - high
+     - A slot is taken when its end mark leaves the accumulators, and every
+       vertex takes at least one contribution time (spec 3.7, 5).
+     - bench ``test=errors`` (empty frame, empty rows)
+   * - DR-4
+     - At 12 lanes contiguous chunks of 8 leave lane 11 idle.
+     - medium
+     - Chunk sizes differ by at most one (spec 3.5).
+     - model check of the schedule at 6 to 12 lanes
+   * - DR-5
+     - Configuration written during a frame is lost or applied unevenly.
+     - medium
+     - Staging registers, a held four-phase commit taken when the front end
+       is idle, lambda and floor in each slot (spec 6, interface 4.3).
+     - bench ``test=ring`` (commit in mid-frame, write while pending)
+   * - DR-6
+     - A zero or negative pivot gives NaN, which every later prior inherits.
+     - high
+     - Pivot guard against the configured floor (spec 3.8).
+     - bench ``test=errors`` (zero lambda, few and collinear points)
+   * - DR-7
+     - A core reset alone leaves a commit request open, or answers it twice.
+     - high
+     - Core reset seen in cfg_clk, open request dropped and flagged, the core
+       acts only after seeing the request low (spec 7.2).
+     - bench ``test=reset_core``
+   * - DR-8
+     - A synchronous reset that takes three edges leaves the handshakes live.
+     - medium
+     - The synchronized reset clears ``pt_ready``, ``hom_valid`` and
+       ``cfg_out_valid`` from the edge the logic enters reset (spec 7.2).
+     - bench reset assertions, four-state Icarus run
+   * - DR-9
+     - The single-cycle 16 x 16 multiply leaves about 30 ps at SS.
+     - medium
+     - Product registered as a carry-save pair, resolved in the three-input
+       accumulate.
+     - placed trial run at SS (``runs/``)
+   * - DR-10
+     - Radix-2 divide and 32-bit slot loads make a solve about 710 cycles
+       and the 6-lane frame 100,238 cycles.
+     - high
+     - Radix-4 divide and square root, 16-word slot loads, a static program
+       of at most 600 cycles, ``MAC_LANES`` holding the frame at or under
+       95,000 cycles.
+     - model count of the solver program, bench figures
+   * - DR-11
+     - The queue macros' channel (about 1,040 escapes) and the hold buffers
+       on 1,088 macro inputs are missing from floorplan and estimate.
+     - medium
+     - Channel widths in the floorplan, hold buffers in the estimate.
+     - global-route congestion at the channels, placed cell count
+   * - R1
+     - A frame with points only in the top rows releases the point store
+       while later vertices are pending, so the next frame's points leak in.
+       A frame without points never releases it.
+     - high
+     - ``pt_ready`` rises only when vertex 116's end mark has left the
+       accumulators (spec 6).
+     - bench ``test=errors`` (empty trailing cells, empty frame, back to back)
+   * - R2
+     - A prior with h33 mapped to zero divides by zero, and Inf or NaN passes
+       the pivot guard into the priors. A tiny floor overflows.
+     - high
+     - Checks on the divisor, each transformed prior, the prior and the
+       solution, with identity or prior substituted, and a floor of at least
+       2^-16 (spec 3.8).
+     - bench ``test=errors`` (outlier matches)
+   * - R3
+     - A cfg reset during a pending commit clears request and staging
+       together, and the core can sample a changing set.
+     - high
+     - The request clears first and the staging is held three cycles. The
+       core status word is held 16 cycles the same way (spec 7.2).
+     - bench ``test=reset_cfg``
+   * - R4
+     - Reset asserted at the pin's own time drops ``hom_valid`` inside a
+       cycle and can upset the neighbour's flops.
+     - medium
+     - Reset assertion is synchronized as well as release (spec 7.2).
+     - bench reset assertions
+   * - R5
+     - A matched coordinate beyond signed 12 bits wraps and corrupts the
+       solve.
+     - high
+     - A pair with any coordinate out of range contributes zero and raises
+       RANGE (spec 3.2).
+     - bench ``test=errors`` (both sides of each limit, both passes)
+   * - R6
+     - A read response collides with forwarded traffic on a ring without
+       ready.
+     - medium
+     - Fixed one-cycle forwarding of every beat, read data filled in place
+       (interface 4.1).
+     - bench ``test=ring`` (back-to-back packets to other nodes)
+
+2 State of the covers
+=====================
+
+The covers above are planned in the testbench and the flow. This section
+records which of them have run and with what result, with the run that
+showed it.

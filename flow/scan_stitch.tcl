@@ -1,0 +1,248 @@
+# ----------------------------------------------------------------------
+# scan_stitch.tcl    Scan chains by location after global placement
+# ----------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+set chain_count  $::env(MHE_SCAN_CHAINS)
+set cfg_chains   $::env(MHE_CFG_SCAN_CHAINS)
+set core_chains  [expr {$chain_count - $cfg_chains}]
+
+# ----------------------------------------------------------------------
+# Clock domain of each scan flop
+# ----------------------------------------------------------------------
+
+# Walk back from the flop's clock pin through buffers, inverters and
+# clock gates to the clock port.
+proc mhe_clock_port {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst   [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+set flops [dict create core_clk {} cfg_clk {}]
+set clock_of_net [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {![dict exists $clock_of_net $net]} {
+    dict set clock_of_net $net [mhe_clock_port $net]
+  }
+  set clock [dict get $clock_of_net $net]
+  if {![dict exists $flops $clock]} {
+    utl::error FLW 941 "scan_stitch.tcl: [$inst getName] is clocked from '$clock', not core_clk or cfg_clk"
+  }
+  dict lappend flops $clock $inst
+}
+
+# ----------------------------------------------------------------------
+# Synchronizer pairs
+# ----------------------------------------------------------------------
+
+# A synchronizer's first stage must shift straight into its own second
+# stage, so that it feeds no other flop and never ends a chain. The
+# pair then moves as one unit.
+proc mhe_load_flop {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getMTerm] ne "NULL"} {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+        return $inst
+      }
+      if {[regexp {^(BUF|INV)} $master]} {
+        set next [mhe_load_flop [[$inst findITerm Y] getNet]]
+        if {$next ne ""} {
+          return $next
+        }
+      }
+    }
+  }
+  return ""
+}
+
+set follower [dict create]
+dict for {clock insts} $flops {
+  foreach inst $insts {
+    if {[string match $::env(MHE_SYNC_FIRST_PATTERN) [$inst getName]]} {
+      set second [mhe_load_flop [[$inst findITerm QN] getNet]]
+      if {$second eq ""} {
+        utl::error FLW 942 "scan_stitch.tcl: no second stage behind [$inst getName]"
+      }
+      dict set follower $inst $second
+    }
+  }
+}
+set seconds [dict values $follower]
+
+# ----------------------------------------------------------------------
+# Chains by location
+# ----------------------------------------------------------------------
+
+# Each domain's units are cut into vertical strips of equal flop count,
+# west to east. Each chain climbs the west half of its strip and comes
+# back down the east half, so both ends are near the south edge.
+proc mhe_units {insts follower seconds} {
+  set units {}
+  foreach inst $insts {
+    if {$inst in $seconds} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set unit [list $inst]
+    if {[dict exists $follower $inst]} {
+      lappend unit [dict get $follower $inst]
+    }
+    lappend units [list $x $y $unit]
+  }
+  return [lsort -integer -index 0 $units]
+}
+
+proc mhe_cut {units chains} {
+  set total 0
+  foreach unit $units {
+    incr total [llength [lindex $unit 2]]
+  }
+  set strips {}
+  set strip {}
+  set filled 0
+  set index 0
+  foreach unit $units {
+    lappend strip $unit
+    incr filled [llength [lindex $unit 2]]
+    if {$filled >= round(double($total) * ($index + 1) / $chains) && $index < $chains - 1} {
+      lappend strips $strip
+      set strip {}
+      incr index
+    }
+  }
+  lappend strips $strip
+  return $strips
+}
+
+proc mhe_order {strip} {
+  set xs [lsort -integer [lmap unit $strip { lindex $unit 0 }]]
+  set middle [lindex $xs [expr {[llength $xs] / 2}]]
+  set west {}
+  set east {}
+  foreach unit $strip {
+    if {[lindex $unit 0] < $middle} {
+      lappend west $unit
+    } else {
+      lappend east $unit
+    }
+  }
+  set ordered {}
+  foreach unit [concat [lsort -integer -index 1 $west] [lsort -integer -decreasing -index 1 $east]] {
+    lappend ordered {*}[lindex $unit 2]
+  }
+  return $ordered
+}
+
+set chains {}
+foreach {clock count} [list core_clk $core_chains cfg_clk $cfg_chains] {
+  set units [mhe_units [dict get $flops $clock] $follower $seconds]
+  if {[llength $units] < $count} {
+    utl::error FLW 943 "scan_stitch.tcl: $clock has [llength $units] scan units for $count chains"
+  }
+  foreach strip [mhe_cut $units $count] {
+    lappend chains [list $clock [mhe_order $strip]]
+  }
+}
+
+# ----------------------------------------------------------------------
+# Stitching
+# ----------------------------------------------------------------------
+
+# SDFH has only QN, so each stage inverts. The chain file records the
+# parity for the shift test instead of spending an inverter per stage.
+proc mhe_port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+proc mhe_output_net {inst} {
+  set iterm [$inst findITerm QN]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_qn"]
+    $iterm connect $net
+  }
+  return $net
+}
+
+set report [open $::env(RESULTS_DIR)/scan_chains.json w]
+puts $report "\{\"chains\": \["
+set index 0
+foreach chain $chains {
+  lassign $chain clock insts
+  set previous [mhe_port_net "scan_in\[$index\]"]
+  foreach inst $insts {
+    set si [$inst findITerm SI]
+    $si disconnect
+    $si connect $previous
+    set previous [mhe_output_net $inst]
+  }
+
+  # scan_out is tied low in the RTL; the tie cell goes once unloaded
+  set out [$block findBTerm "scan_out\[$index\]"]
+  set tie_net [$out getNet]
+  $out disconnect
+  $out connect $previous
+  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
+    set loads 0
+    foreach iterm [$tie_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      foreach iterm [$tie_net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $tie_net
+    }
+  }
+
+  set length [llength $insts]
+  set names [join [lmap inst $insts { format "\"%s\"" [string map {\\ \\\\ \" \\\"} [$inst getName]] }] ", "]
+  set separator [expr {$index < [llength $chains] - 1 ? "," : ""}]
+  puts $report "  \{\"index\": $index, \"clock\": \"$clock\", \"length\": $length,\
+    \"inverting\": [expr {$length % 2 ? "true" : "false"}], \"flops\": \[$names\]\}$separator"
+  puts [format "scan_stitch.tcl: chain %2d %-8s %5d flops" $index $clock $length]
+  incr index
+}
+puts $report "\]\}"
+close $report

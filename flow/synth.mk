@@ -1,0 +1,20 @@
+# ----------------------------------------------------------------------
+# synth.mk    Synthesis settings of the mhe block
+# ----------------------------------------------------------------------
+
+export VERILOG_FILES           = $(MHE_RTL_FILES)
+export VERILOG_INCLUDE_DIRS    = $(MHE_RTL_INCLUDES)
+export SYNTH_HDL_FRONTEND      = slang
+export ABC_CLOCK_PERIOD_IN_PS  = 1111
+
+# The stock adder map (FAx1, HAxp5) gives slow carry chains at SS, so
+# adders go through ABC like the rest of the logic.
+export ADDER_MAP_FILE          =
+export SYNTH_ARGS              = -noabc
+
+# Hierarchy is kept so that the replicated stall_q and bcast_grp_q
+# registers are not merged into one flop, and so that register names
+# keep their module path.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_REPEATABLE_BUILD  = 1

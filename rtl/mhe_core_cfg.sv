@@ -1,0 +1,207 @@
+// ----------------------------------------------------------------------
+// mhe_core_cfg.sv    Active configuration and status sender
+// ----------------------------------------------------------------------
+
+module mhe_core_cfg (
+  input  logic          clk,
+  input  logic          rst,
+  input  logic          front_idle,
+
+  input  logic          ev_sof,
+  input  logic          ev_count,
+  input  logic          ev_range,
+  input  logic          ev_pivot,
+  input  logic          ev_replaced,
+  input  logic          ev_frame_done,
+
+  input  logic [1023:0] stg_weight,
+  input  logic [31:0]   stg_lambda,
+  input  logic [31:0]   stg_floor,
+  input  logic [15:0]   stg_origin_x,
+  input  logic [15:0]   stg_origin_y,
+  input  logic [1:0]    stg_cell_size,
+  input  logic          commit_req,
+  output logic          commit_ack,
+
+  output logic          status_req,
+  output logic [23:0]   status_data,
+  input  logic          status_ack,
+
+  output logic [1023:0] act_weight,
+  output logic [15:0]   act_origin_x,
+  output logic [15:0]   act_origin_y,
+  output logic [1:0]    act_cell_size,
+  output logic [31:0]   act_lambda,
+  output logic [31:0]   act_floor
+);
+
+  localparam logic [1023:0] RESET_WEIGHT    = {64{16'hFFFF}};
+  localparam logic [31:0]   RESET_LAMBDA    = 32'h3C80_0000;
+  localparam logic [31:0]   RESET_FLOOR     = 32'h3780_0000;
+  localparam logic [15:0]   RESET_ORIGIN_X  = 16'h0000;
+  localparam logic [15:0]   RESET_ORIGIN_Y  = 16'h0000;
+  localparam logic [1:0]    RESET_CELL_SIZE = 2'd2;
+
+  // Smallest pivot floor, 2^-16
+  localparam logic [30:0]   FLOOR_MIN       = 31'h3780_0000;
+
+  logic        commit_req_sync;
+  logic        request_seen_low_q;
+  logic        commit_ack_q;
+  logic        commit_take;
+  logic        floor_valid;
+  logic [31:0] floor_clamped;
+
+  logic        status_ack_sync;
+  logic        status_req_q;
+  logic [23:0] status_data_q;
+  logic [4:0]  events_q;
+  logic [4:0]  event_pulses;
+  logic [15:0] frame_count_q;
+  logic [4:0]  status_hold_q;
+  logic        in_reset_q;
+  logic        status_send;
+  logic        status_clear;
+
+  // ----------------------------------------------------------------------
+  // Handshake synchronizers
+  // ----------------------------------------------------------------------
+
+  mhe_sync u_commit_req_sync (
+    .clk (clk),
+    .d   (commit_req),
+    .q   (commit_req_sync)
+  );
+
+  mhe_sync u_status_ack_sync (
+    .clk (clk),
+    .d   (status_ack),
+    .q   (status_ack_sync)
+  );
+
+  // ----------------------------------------------------------------------
+  // Commit receiver
+  // ----------------------------------------------------------------------
+
+  // A request still high from before a core reset may already have been
+  // served or dropped, so after reset the core waits for it to go low once.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_seen_low_q <= 1'b0;
+    end else if (!commit_req_sync) begin
+      request_seen_low_q <= 1'b1;
+    end
+  end
+
+  assign commit_take = request_seen_low_q && commit_req_sync && !commit_ack_q && front_idle;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commit_ack_q <= 1'b0;
+    end else if (commit_take) begin
+      commit_ack_q <= 1'b1;
+    end else if (!commit_req_sync) begin
+      commit_ack_q <= 1'b0;
+    end
+  end
+
+  assign commit_ack = commit_ack_q;
+
+  // Pivot floor clamp, positive finite values at or above 2^-16 pass
+  assign floor_valid   = !stg_floor[31] && stg_floor[30:23] != 8'hFF && stg_floor[30:0] >= FLOOR_MIN;
+  assign floor_clamped = floor_valid ? stg_floor : {1'b0, FLOOR_MIN};
+
+  // ----------------------------------------------------------------------
+  // Active set
+  // ----------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      act_weight    <= RESET_WEIGHT;
+      act_lambda    <= RESET_LAMBDA;
+      act_floor     <= RESET_FLOOR;
+      act_origin_x  <= RESET_ORIGIN_X;
+      act_origin_y  <= RESET_ORIGIN_Y;
+      act_cell_size <= RESET_CELL_SIZE;
+    end else if (commit_take) begin
+      act_weight    <= stg_weight;
+      act_lambda    <= stg_lambda;
+      act_floor     <= floor_clamped;
+      act_origin_x  <= stg_origin_x;
+      act_origin_y  <= stg_origin_y;
+      act_cell_size <= stg_cell_size;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Event collection
+  // ----------------------------------------------------------------------
+
+  assign event_pulses = {ev_sof, ev_count, ev_range, ev_replaced, ev_pivot};
+
+  // The events sent are cleared on the edge they are copied out, and a
+  // pulse on that same edge is kept for the next transfer.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      events_q <= 5'h00;
+    end else if (status_send) begin
+      events_q <= event_pulses;
+    end else begin
+      events_q <= events_q | event_pulses;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      frame_count_q <= 16'h0000;
+    end else if (ev_frame_done) begin
+      frame_count_q <= frame_count_q + 16'h0001;
+    end
+  end
+
+  // ----------------------------------------------------------------------
+  // Status sender
+  // ----------------------------------------------------------------------
+
+  // On a core reset the request drops on the first edge and the word
+  // holds for 16 more edges, long enough for the cfg side to see the
+  // request low before the word changes. The count runs on after a reset
+  // shorter than that, and no new request starts before it ends, so a
+  // stale acknowledge has settled first.
+  always_ff @(posedge clk) begin
+    in_reset_q <= rst;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst && !in_reset_q) begin
+      status_hold_q <= 5'd1;
+    end else if (!status_hold_q[4]) begin
+      status_hold_q <= status_hold_q + 5'd1;
+    end
+  end
+
+  assign status_clear = rst && status_hold_q[4];
+  assign status_send  = !rst && status_hold_q[4] && !status_req_q && !status_ack_sync;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      status_req_q <= 1'b0;
+    end else if (status_send) begin
+      status_req_q <= 1'b1;
+    end else if (status_ack_sync) begin
+      status_req_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (status_clear) begin
+      status_data_q <= 24'h00_0000;
+    end else if (status_send) begin
+      status_data_q <= {3'b000, events_q, frame_count_q};
+    end
+  end
+
+  assign status_req  = status_req_q;
+  assign status_data = status_data_q;
+
+endmodule

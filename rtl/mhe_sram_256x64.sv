@@ -1,0 +1,23 @@
+// ----------------------------------------------------------------------
+// mhe_sram_256x64.sv    Wrapper of the 256 x 64 SRAM macro
+// ----------------------------------------------------------------------
+
+module mhe_sram_256x64 (
+  input  logic        clk,
+  input  logic        en,
+  input  logic        we,
+  input  logic [7:0]  addr,
+  input  logic [63:0] wdata,
+  output logic [63:0] rdata
+);
+
+  fakeram_256x64 u_macro (
+    .clk     (clk),
+    .ce_in   (en),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule

@@ -1,0 +1,123 @@
+# ----------------------------------------------------------------------
+# layout_image.py    Small PNG of a placed mhe database
+# ----------------------------------------------------------------------
+
+# Run as: openroad -python layout_image.py DATABASE.odb OUT.png
+# Cells are drawn as density (darker is fuller), macros in blue with
+# their pin edge in red, soft blockages in yellow, reserved M7 columns
+# as pale green bands and pins as red ticks.
+
+import struct
+import sys
+import zlib
+
+import odb
+
+WIDTH_PIXELS = 720
+
+
+def write_png(path, width, height, pixels):
+    rows = b"".join(b"\x00" + bytes(pixels[y * width * 3:(y + 1) * width * 3])
+                    for y in range(height))
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    with open(path, "wb") as out:
+        out.write(b"\x89PNG\r\n\x1a\n")
+        out.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        out.write(chunk(b"IDAT", zlib.compress(rows, 9)))
+        out.write(chunk(b"IEND", b""))
+
+
+def main():
+    odb_path, png_path = sys.argv[1], sys.argv[2]
+    db = odb.dbDatabase.create()
+    odb.read_db(db, odb_path)
+    block = db.getChip().getBlock()
+    die = block.getDieArea()
+    scale = WIDTH_PIXELS / die.dx()
+    width = WIDTH_PIXELS
+    height = max(1, int(die.dy() * scale))
+    pixels = bytearray([255] * (width * height * 3))
+
+    def box(x0, y0, x1, y1):
+        px0 = max(0, int((x0 - die.xMin()) * scale))
+        px1 = min(width - 1, int((x1 - die.xMin()) * scale))
+        py0 = max(0, int((die.yMax() - y1) * scale))
+        py1 = min(height - 1, int((die.yMax() - y0) * scale))
+        return px0, py0, px1, py1
+
+    def fill(x0, y0, x1, y1, colour, blend=1.0):
+        px0, py0, px1, py1 = box(x0, y0, x1, y1)
+        for py in range(py0, py1 + 1):
+            for px in range(px0, px1 + 1):
+                at = (py * width + px) * 3
+                for c in range(3):
+                    pixels[at + c] = int(pixels[at + c] * (1 - blend) + colour[c] * blend)
+
+    def outline(x0, y0, x1, y1, colour):
+        px0, py0, px1, py1 = box(x0, y0, x1, y1)
+        for px in range(px0, px1 + 1):
+            for py in (py0, py1):
+                pixels[(py * width + px) * 3:(py * width + px) * 3 + 3] = bytes(colour)
+        for py in range(py0, py1 + 1):
+            for px in (px0, px1):
+                pixels[(py * width + px) * 3:(py * width + px) * 3 + 3] = bytes(colour)
+
+    # Reserved M7 columns
+    m7 = db.getTech().findLayer("M7")
+    for obstruction in block.getObstructions():
+        shape = obstruction.getBBox()
+        if shape.getTechLayer() == m7:
+            fill(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), (200, 235, 200))
+
+    # Cell density
+    density = [0.0] * (width * height)
+    macros = []
+    for inst in block.getInsts():
+        if not inst.getPlacementStatus() in ("PLACED", "FIRM", "LOCKED", "FIXED", "COVER"):
+            continue
+        shape = inst.getBBox()
+        if inst.getMaster().isBlock():
+            macros.append(inst)
+            continue
+        px0, py0, px1, py1 = box(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+        area = shape.getDX() * shape.getDY() * scale * scale
+        share = area / ((px1 - px0 + 1) * (py1 - py0 + 1))
+        for py in range(py0, py1 + 1):
+            for px in range(px0, px1 + 1):
+                density[py * width + px] += share
+    for index, value in enumerate(density):
+        if value > 0:
+            shade = int(255 - 200 * min(1.0, value))
+            at = index * 3
+            pixels[at:at + 3] = bytes((shade, shade, min(255, shade + 20)))
+
+    # Soft blockages
+    for blockage in block.getBlockages():
+        shape = blockage.getBBox()
+        outline(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), (220, 180, 0))
+
+    # Macros and their pin edge
+    for inst in macros:
+        shape = inst.getBBox()
+        fill(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), (90, 120, 200))
+        outline(shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), (20, 40, 120))
+        edge = shape.xMax() if inst.getOrient() == "MY" else shape.xMin()
+        fill(edge - 150, shape.yMin(), edge + 150, shape.yMax(), (220, 30, 30))
+
+    # Core and pins
+    core = block.getCoreArea()
+    outline(core.xMin(), core.yMin(), core.xMax(), core.yMax(), (0, 0, 0))
+    for bterm in block.getBTerms():
+        placed, x, y = bterm.getFirstPinLocation()
+        if placed:
+            fill(x - 400, y - 400, x + 400, y + 400, (200, 0, 0))
+
+    write_png(png_path, width, height, pixels)
+    print(f"layout_image.py: wrote {png_path} ({width} x {height})")
+
+
+main()
