@@ -82,7 +82,7 @@ $(eval $(call content_stamp,final,route,$(FINAL_INPUTS)))
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: all synth floorplan place cts route final ci-place check-floorplan image clean FORCE
+.PHONY: all synth floorplan place cts route final ci ci-place check-floorplan image clean FORCE
 
 all: final
 
@@ -135,6 +135,22 @@ $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
 # Checks
 # ----------------------------------------------------------------------
 
+# The landing checks: sign-off's source groups, the flow through global
+# placement with its checks, and sign-off's early constraint and tap run
+# on that placement. Every step runs, and any failure fails the target.
+SIGNOFF_CONFIG := signoff/mhe.toml
+
+ci:
+	@passed=0; failed=0; \
+	for step in "signoff run $(SIGNOFF_CONFIG) --only lock,design,bench" \
+	            "$(MAKE) --no-print-directory ci-place" \
+	            "signoff run $(SIGNOFF_CONFIG) --early $(patsubst $(ROOT)/%,%,$(RESULTS))/3_3_place_gp.odb"; do \
+	  echo "ci: $$step"; \
+	  if (cd $(ROOT) && eval "$$step"); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
 # Global placement, then the constraint, macro and supply checks and
 # the floorplan targets.
 ci-place: $(STAMPS)/gplace.done
@@ -145,7 +161,7 @@ ci-place: $(STAMPS)/gplace.done
 
 check-floorplan:
 	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --odb $(RESULTS)/3_3_place_gp.odb \
-	  --config $(ROOT)/flow --log $(WORK)/check_floorplan.log
+	  --config $(ROOT)/flow --outline $(OUTLINE_MK) --chains $(RESULTS)/scan_chains.json
 
 # Small layout picture of the placed design
 image: $(STAMPS)/gplace.done

@@ -14,6 +14,7 @@
     "rtl/mhe_mac_group.sv",
     "rtl/mhe_convert.sv",
     "rtl/mhe_nmq.sv",
+    "rtl/mhe_fp_prefix_adder.sv",
     "rtl/mhe_fp_add.sv",
     "rtl/mhe_fp_mul.sv",
     "rtl/mhe_fp_divsqrt.sv",

@@ -112,7 +112,8 @@ set_output_delay {*}$cfg_outside  -min 0    [get_ports $cfg_scan_out]
 if {[info exists ::env(MHE_SCAN_EN_FREE)]} {
   # Implementation only: scan_en switches between shift and capture with
   # the clocks stopped, so its tree is bounded at 20% of the shift period
-  # and needs no hold check.
+  # and needs no hold check. The zero input delay gives the bound a start.
+  set_input_delay 0 -clock core_clk [get_ports scan_en]
   set_max_delay 2000 -from [get_ports scan_en]
   set_false_path -hold -from [get_ports scan_en]
 }
@@ -121,9 +122,14 @@ if {[info exists ::env(MHE_SCAN_EN_FREE)]} {
 # Resets
 # ----------------------------------------------------------------------
 
-# Both reset pins are asynchronous and enter only the two-stage
-# mhe_reset_sync of their domain, so they are bounded by one period of
-# that domain's clock and have no hold check.
+# Both reset pins are asynchronous and enter only two-stage
+# mhe_reset_sync instances. core_rst_n, which also reaches the cfg_clk
+# synchronizer of the core reset, is bounded by one core_clk period, and
+# cfg_rst_n by one cfg_clk period, with no hold check. The zero input
+# delay only gives each bound a start, since the timer leaves paths from
+# an undelayed input untimed, and the bound replaces the clocked check.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock cfg_clk  [get_ports cfg_rst_n]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports cfg_rst_n]

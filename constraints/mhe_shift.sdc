@@ -110,9 +110,13 @@ set_output_delay {*}$cfg_outside  -min 0    [get_ports $cfg_scan_out]
 # Resets
 # ----------------------------------------------------------------------
 
-# Both reset pins are asynchronous and enter only the two-stage
-# mhe_reset_sync of their domain, so they keep their functional bound
-# and have no hold check.
+# Both reset pins are asynchronous and enter only two-stage
+# mhe_reset_sync instances, and keep their functional bounds with no
+# hold check. The zero input delay only gives each bound a start, since
+# the timer leaves paths from an undelayed input untimed, and the bound
+# replaces the clocked check.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock cfg_clk  [get_ports cfg_rst_n]
 set_max_delay 1111 -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports cfg_rst_n]

@@ -48,10 +48,14 @@ Module                            Clock      Function
 ``mhe_point_store``               core       four point SRAMs, bank select, read register
 ``mhe_sequencer``                 core       global and vertex passes, point reads, end marks, minimum vertex length
 ``mhe_rowform``                   core       recentring, scaling, weight lookup, DLT rows, weighting, central broadcast register
-``mhe_mac_lane``                  core       group broadcast register, operand select, partial-product tree, exact accumulators
+``mhe_mac_group``                 core       group broadcast register for two lanes, contribution phase
+``mhe_mac_lane``                  core       operand select, partial-product tree, exact accumulators
 ``mhe_convert``                   core       split-entry sums, integer to FP32, queue writes
 ``mhe_nmq``                       core       16-slot normal-matrix queue, occupancy, registered queue-full flag
-``mhe_solver``                    core       FP32 units, register file, static program, prior transforms, guards
+``mhe_solver``                    core       register file, static program, prior transforms, guards
+``mhe_fp_mul``, ``mhe_fp_add``    core       pipelined FP32 multiply and add
+``mhe_fp_divsqrt``                core       iterative FP32 divide and square root, two bits a cycle
+``mhe_fp_prefix_adder``           core       parallel-prefix adder used by the FP units
 ``mhe_solution_store``            core       previous row, current row and global solution
 ``mhe_output``                    core       hom_* output register and handshake
 ``mhe_core_cfg``                  core       active configuration, core status, handshake ends
@@ -142,7 +146,8 @@ The scale gives the real value, in cells of the pass's frame, of one unit,
 so for example X / 512 = VX * 2^-13. The weighted values are
 ``W_k = rne(w * V_k / 65536)`` in the vertex pass and ``W_k = V_k`` in the
 global pass. A pair that raised RANGE, and the null contribution of an empty
-vertex (section 3.7), have every ``W_k = 0``.
+vertex (section 3.7), have every ``W_k = 0``. The targets appear only on the
+plain side of a product, so W7 and W8 are never used.
 
 With h = (h11, h12, h13, h21, h22, h23, h31, h32) and h33 = 1, the two DLT
 rows, as column indices into the nine values (``-`` is a structural zero),
@@ -176,8 +181,8 @@ work at every L from 6 to 12.
 
 Each entry accumulates the exact two's-complement sum of its products over
 all contributions of the vertex (or of the global pass) in 44 bits, which is
-exact because each product is below 2^30 in magnitude and an entry sums at
-most 2,048 of them. An entry whose two products fall in two lanes has a
+exact because each product is at most 2^30 in magnitude and an entry sums at
+most 2,048 of them, so every sum stays within 2^41. An entry whose two products fall in two lanes has a
 partial sum in each, and the converter adds the two exactly.
 
 3.6 Conversion and the queue slot
@@ -185,14 +190,15 @@ partial sum in each, and the converter adds the two exactly.
 
 Each entry sum E is converted to FP32 with round to nearest, ties to even,
 and multiplied by its scale ``2^(scale(c_i) + scale(c_j))`` (for b:
-``scale(c_i) + 2^-13``) by exponent adjustment alone, where the column
+``2^(scale(c_i) - 13)``) by exponent adjustment alone, where the column
 scales are c0, c1, c3, c4 2^-13, c2, c5 2^-14 and c6, c7 2^-10. E = 0 gives
 +0. The result is the entry in cells of the pass's frame.
 
 A queue slot s holds one vertex in words 4s to 4s+2 (entry 16w + k of word w
 at bits 32k+31 to 32k, unused entries 0) and word 4s+3, which carries the
 active diagonal term ``LAMBDA`` (bits 31:0), the active pivot floor (63:32),
-the vertex index (71:64, 255 for the global solve) and zeros above.
+the vertex index (71:64, 255 for the global solve) and zeros above. The two
+256-bit halves of a word are written to the two queue macros separately.
 
 3.7 Sequencing
 --------------
@@ -304,8 +310,10 @@ index. Vertices leave in index order, 117 per frame.
 All seven macros are single-port with a one-cycle read. Every macro input is
 driven from a register and every read output is captured in a register
 before any logic. The macro models drive X on the read output after a cycle
-without a read, so each read register loads on the edge after every read,
-stalled or not, and holds the word until its consumer takes it.
+without a read, so each read register loads on the edge after every read
+whose word is used, stalled or not, and holds the word until its consumer
+takes it. The queue may read a waiting word ahead of its grant, and captures
+it only when the read is granted.
 
 ==========================  ===================  =============  ===================================================
 Instance                    Macro                Words x bits   Use
@@ -352,7 +360,8 @@ The core takes a committed configuration whenever its front end is idle, so
 a frame is processed from its global pass to its last vertex with one
 configuration. The diagonal term and pivot floor travel in each queue slot,
 so vertices still queued from the previous frame are solved with that frame's
-values.
+values. The converter latches them on the edge on which the end mark leaves
+the accumulators, because the active set may change on the next edge.
 
 7 Clocks, resets and modes
 ==========================

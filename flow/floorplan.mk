@@ -28,6 +28,6 @@ export MHE_M7_PERIOD_TRACKS   = 90
 export MHE_M7_RESERVED_TRACKS = 30
 export MHE_M7_PHASE_TRACKS    = 0
 
-# Flops that scan_replace.tcl leaves plain: the two stages of each
-# mhe_reset_sync instance
-export MHE_RESET_SYNC_PATTERN = *reset_sync/*
+# Reset pins, whose two-stage synchronizers scan_replace.tcl leaves
+# without scan
+export MHE_RESET_PORTS = core_rst_n cfg_rst_n

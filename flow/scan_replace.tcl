@@ -5,18 +5,65 @@
 # scan_replace crashes on ASAP7, so each DFFHQN is rebuilt as the SDFH of
 # the same drive by odb. SE joins scan_en, and SI takes the flop's own QN
 # until scan_stitch.tcl chains it. The two flops of each mhe_reset_sync
-# stay plain, since no scan flop has an asynchronous path and the
-# synchronizers must see the raw reset in every mode.
+# stay plain, since the synchronizers must take the raw reset in every
+# mode.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
+
+# ----------------------------------------------------------------------
+# Reset synchronizers
+# ----------------------------------------------------------------------
+
+# Flops whose D a net reaches through buffers and inverters only
+proc mhe_flops_behind {net} {
+  set flops {}
+  set frontier [list $net]
+  for {set depth 0} {$depth < 3 && $frontier ne {}} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match DFF* $master] && [[$iterm getMTerm] getName] eq "D"} {
+          lappend flops $inst
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $flops
+}
+
+# The first stage takes the reset pin, the second the first stage
+set kept {}
+foreach port $::env(MHE_RESET_PORTS) {
+  foreach first [mhe_flops_behind [[$block findBTerm $port] getNet]] {
+    set second [mhe_flops_behind [[$first findITerm QN] getNet]]
+    if {[llength $second] != 1} {
+      utl::error FLW 934 "scan_replace.tcl: [$first getName] feeds [llength $second] flops, not one second stage"
+    }
+    lappend kept [$first getName] [[lindex $second 0] getName]
+  }
+}
+if {[llength $kept] == 0} {
+  utl::error FLW 935 "scan_replace.tcl: no reset synchronizer behind $::env(MHE_RESET_PORTS)"
+}
+
+# ----------------------------------------------------------------------
+# Swap
+# ----------------------------------------------------------------------
 
 set scan_en [[$block findBTerm scan_en] getNet]
 if {$scan_en eq "NULL"} {
   utl::error FLW 931 "scan_replace.tcl: scan_en drives no net"
 }
 
-set kept     {}
 set replaced 0
 foreach inst [$block getInsts] {
   set name   [$inst getName]
@@ -27,8 +74,7 @@ foreach inst [$block getInsts] {
     }
     continue
   }
-  if {[string match $::env(MHE_RESET_SYNC_PATTERN) $name]} {
-    lappend kept $name
+  if {$name in $kept} {
     continue
   }
 
@@ -41,6 +87,9 @@ foreach inst [$block getInsts] {
   set nets {}
   foreach pin {CLK D QN} {
     dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  if {[dict get $nets QN] eq "NULL"} {
+    dict set nets QN [odb::dbNet_create $block "${name}_qn"]
   }
   set location [$inst getLocation]
   set status   [$inst getPlacementStatus]
@@ -56,8 +105,4 @@ foreach inst [$block getInsts] {
   incr replaced
 }
 
-# Exactly the two stages of the two reset synchronizers stay plain
-if {[llength $kept] != 4} {
-  utl::error FLW 934 "scan_replace.tcl: expected 4 reset synchronizer flops, kept [llength $kept]: $kept"
-}
 puts "scan_replace.tcl: $replaced flops replaced, kept [join $kept {, }]"

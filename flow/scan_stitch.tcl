@@ -67,31 +67,52 @@ foreach inst [$block getInsts] {
 
 # A synchronizer's first stage must shift straight into its own second
 # stage, so that it feeds no other flop and never ends a chain. The
-# pair then moves as one unit.
-proc mhe_load_flop {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getMTerm] ne "NULL"} {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
-        return $inst
-      }
-      if {[regexp {^(BUF|INV)} $master]} {
-        set next [mhe_load_flop [[$inst findITerm Y] getNet]]
-        if {$next ne ""} {
-          return $next
+# second stage is the scan flop that the first stage reaches on D
+# through at most three gates, preferring one of the same instance.
+proc mhe_second_stage {first} {
+  set frontier [list [[$first findITerm QN] getNet]]
+  set found {}
+  for {set depth 0} {$depth < 4 && $frontier ne {}} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[string match SDFH* [$master getName]]} {
+          if {[[$iterm getMTerm] getName] eq "D"} {
+            lappend found $inst
+          }
+        } elseif {![$master isSequential] && ![$master isBlock]} {
+          foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+              lappend next [$output getNet]
+            }
+          }
         }
       }
     }
+    if {$found ne {}} {
+      break
+    }
+    set frontier $next
   }
-  return ""
+  set parent [file dirname [$first getName]]
+  foreach inst $found {
+    if {[file dirname [$inst getName]] eq $parent} {
+      return $inst
+    }
+  }
+  return [lindex $found 0]
 }
 
 set follower [dict create]
 dict for {clock insts} $flops {
   foreach inst $insts {
     if {[string match $::env(MHE_SYNC_FIRST_PATTERN) [$inst getName]]} {
-      set second [mhe_load_flop [[$inst findITerm QN] getNet]]
+      set second [mhe_second_stage $inst]
       if {$second eq ""} {
         utl::error FLW 942 "scan_stitch.tcl: no second stage behind [$inst getName]"
       }

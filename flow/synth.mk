@@ -18,3 +18,7 @@ export SYNTH_ARGS              = -noabc
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_REPEATABLE_BUILD  = 1
+
+# The solver program and its tables (up to 256 x 33 and 1024 x 4) are
+# ROMs that synthesis maps to logic, above the stock 4,096-bit guard.
+export SYNTH_MEMORY_MAX_BITS   = 16384

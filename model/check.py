@@ -201,7 +201,7 @@ def check_cases(report):
                     f'regenerate {", ".join(stale)} with python3 -m model.gen_cases' if stale else '')
 
     # DR-1: a vertex without points returns its transformed prior
-    for name, index in (('limits', 0), ('empty', 2), ('stalls', 1)):
+    for name, index in (('stalls', 0), ('stalls', 1)):
         case, case_built = built[name]
         spec, result, events = case_built.results[index]
         empty_vertices = [slot.vertex for slot in result.slots[1:] if slot.pairs == 0]
@@ -220,13 +220,13 @@ def check_cases(report):
 
     # Second review case 2: a transformed prior is not finite and is replaced
     case, case_built = built['limits']
-    spec, result, events = case_built.results[3]
+    spec, result, events = case_built.results[2]
     replaced = sum(r.prior_replaced for r in result.records)
-    report.item('non-finite transformed priors replaced (limits frame 3)', replaced > 0 and bool(events & mm.EV_REPLACED),
+    report.item('non-finite transformed priors replaced (limits frame 2)', replaced > 0 and bool(events & mm.EV_REPLACED),
                 f'{replaced} priors replaced')
 
     # Second review case 5: both sides of the range limit in both passes
-    for name, index, passes in (('limits', 1, ('global', 'vertex')), ('ring', 1, ('vertex',))):
+    for name, index, passes in (('limits', 0, ('global', 'vertex')), ('ring', 1, ('vertex',))):
         case, case_built = built[name]
         spec, result, events = case_built.results[index]
         config = case.configs[spec.config]

@@ -358,8 +358,8 @@ def make_cases():
     cases.append(workload)
 
     stalls = Case('stalls', [reset])
-    stalls.frames.append(FrameSpec(frame_random_counts(rng, reset, 0, 6, {7, 8, 20, 33, 34, 35, 50, 80}),
-                                   note='uneven cells under back-pressure'))
+    stalls.frames.append(FrameSpec(frame_rotation_zoom(rng, reset),
+                                   note='1 degree roll and 2% zoom, empty cells, under back-pressure'))
     stalls.frames.append(FrameSpec(frame_empty_rows(rng, reset, {0, 1, 5}, 7),
                                    note='empty rows 0, 1 and 5, queue filled by short vertices'))
     cases.append(stalls)
@@ -374,7 +374,6 @@ def make_cases():
     k4 = Config(weights=gaussian_weights(40.0), cell_size=0, origin_x=-1000, origin_y=700)
     negative_lambda = Config(lam=0xF6800000)
     limits = Case('limits', [reset, k4, negative_lambda])
-    limits.frames.append(FrameSpec(frame_rotation_zoom(rng, reset), note='1 degree roll and 2% zoom, empty cells'))
     limits.frames.append(FrameSpec(frame_range_limits(rng, k4), 1, 1, note='range limit in both passes, 16 px cells'))
     limits.frames.append(FrameSpec(frame_count_overflow(rng, reset), 0, 0, sof_at=(0, 5, 30), stray=3,
                                    note='counts over 1,024, misplaced pt_sof, stray beats'))
@@ -386,9 +385,7 @@ def make_cases():
     empty = Case('empty', [reset, zero_lambda])
     empty.frames.append(FrameSpec({}, 1, 1, note='empty frame, zero diagonal term'))
     empty.frames.append(FrameSpec(frame_degenerate(rng, zero_lambda), 1,
-                                  note='three points in cell 0, collinear points, zero diagonal term'))
-    empty.frames.append(FrameSpec(frame_empty_rows(rng, reset, {0, 3, 4}, 13), 0, 0,
-                                  note='empty rows and trailing cells, back to back'))
+                                  note='three points in cell 0, collinear points, empty rows and trailing cells'))
     cases.append(empty)
 
     c1 = Config(weights=gaussian_weights(20.0), lam=0x3D800000, cell_size=3, origin_x=-4000, origin_y=-3000)
@@ -399,12 +396,13 @@ def make_cases():
                                        note='after the resets, reset-value configuration'))
     cases.append(core_reset)
 
-    c2 = Config(lam=0x3E800000, cell_size=1, origin_x=320, origin_y=-160)
+    c2 = Config(weights=[0xFFFF] * 48 + [0xFFFF - 0xC00 * i for i in range(1, 17)], lam=0x3E800000,
+                cell_size=1, origin_x=320, origin_y=-160)
     c3 = Config(lam=0x3B000000, cell_size=0, origin_x=160)
-    cfg_reset = Case('cfg_reset', [reset, c1, c2, c3])
-    cfg_reset.frames.append(FrameSpec(frame_random_counts(rng, c1, 1, 3), 1, 1, note='ring reset during results'))
-    cfg_reset.frames.append(FrameSpec(frame_random_counts(rng, c2, 1, 3), 2, note='set taken before ring resets'))
-    cfg_reset.frames.append(FrameSpec(frame_random_counts(rng, c2, 1, 3), 2, note='dropped commit leaves the set'))
+    cfg_reset = Case('cfg_reset', [reset, c2, c3])
+    cfg_reset.frames.append(FrameSpec(frame_random_counts(rng, c2, 1, 3), 1, 1,
+                                      note='set taken through ring resets, ring reset during results'))
+    cfg_reset.frames.append(FrameSpec(frame_random_counts(rng, c2, 1, 3), 1, note='dropped commit leaves the set'))
     cases.append(cfg_reset)
 
     resets = Case('resets', [reset])

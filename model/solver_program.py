@@ -20,8 +20,10 @@ from model.fp32 import ONE, HALF, POS_ZERO, NEG_ZERO
 
 # An op issues in cycle t when its operand registers hold its operands.
 # Its register-file reads happen in cycle t-1, and the instruction that
-# names them is fetched in cycle t-2. Results are written on the edge
-# that ends cycle t + latency - 1.
+# names them is fetched in cycle t-2. A multiplier or adder result leaves
+# the unit on the edge that ends cycle t + latency - 1 into a write-back
+# register, from which it is written to its bank one cycle later. A read
+# in that cycle takes the write-back register instead of the bank.
 
 MUL_LATENCY      = 3
 ADD_LATENCY      = 3
@@ -39,9 +41,12 @@ GLOBAL_VERTEX = 255
 GLOBAL_WORD   = 26
 ROW_WORDS     = 13
 
-# Slot timing around the program: first request one cycle after the previous
-# handover, four granted reads, program cycle 0 one cycle after the last grant
-LOAD_CYCLES = 5
+# Slot timing around the program: the first request one cycle after the
+# previous handover, four reads, program cycle 0 one cycle after the last
+# grant. The queue loads a requested word into its macro port registers
+# and grants it on the next cycle, so each word takes two cycles.
+GRANT_CYCLES = 2
+LOAD_CYCLES  = 1 + 4 * GRANT_CYCLES
 
 BANK_LIMIT = 64
 
@@ -293,8 +298,9 @@ def build_graph():
         ti = add(add(g1dx, h1dy, f'{source} ti0'), ('c', 'one'), f'{source} ti')
         ti.ti_check = source
         ti.forward = True
-        # dx*g1 and dy*h1 are the products already formed for ti
-        a_ = sub(a, g1dx, f'{source} a\'')
+        # dy*h1 is the product already formed for ti. dx*g1 is formed again,
+        # because ti takes g1*dx on the adder's A port and a' on its B port.
+        a_ = sub(a, mul(g1, dx, f'{source} dx*g1'), f'{source} a\'')
         b_ = sub(b, mul(h1, dx, f'{source} dx*h1'), f'{source} b\'')
         c_ = sub(tc, mul(ti, dx, f'{source} dx*ti'), f'{source} c\'')
         d_ = sub(d, mul(g1, dy, f'{source} dy*g1'), f'{source} d\'')
@@ -409,7 +415,44 @@ def build_graph():
     for op in g.ops:
         if op.forward and not any(c.unit != 'ds' for c in op.consumers):
             op.destination = 'none'
+    assign_ports(g)
     return g
+
+
+def assign_ports(g):
+    """Choose the adder's A operand and the bank of every multiplier result.
+
+    The adder's A port reads the adder bank, the slot entries and the source
+    words; its B port reads the multiplier bank and constants. A multiplier
+    result that an adder needs on its A port is written to the adder bank."""
+    for op in g.ops:
+        if op.unit == 'mul':
+            op.mul_bank = 'tm'
+    for op in g.ops:
+        if op.unit != 'add':
+            continue
+        x, y = op.sources
+
+        def a_only(src):
+            return (isinstance(src, Op) and src.unit == 'add') or (not isinstance(src, Op) and src[0] in 'qs')
+
+        if op.kind == 'sub' or a_only(x):
+            op.a_index = 0
+        elif a_only(y):
+            op.a_index = 1
+        elif not isinstance(x, Op):
+            op.a_index = 1
+        else:
+            op.a_index = 0
+        a, b = op.sources[op.a_index], op.sources[1 - op.a_index]
+        assert not (isinstance(b, Op) and b.unit == 'add') and (isinstance(b, Op) or b[0] == 'c'), op.name
+        if isinstance(a, Op) and a.unit == 'mul':
+            a.mul_bank = 'ta'
+    for op in g.ops:
+        if op.unit == 'mul' and op.mul_bank == 'ta':
+            for c in op.consumers:
+                if c.unit == 'add':
+                    assert c.sources[c.a_index] is op, f'{op.name} needed on both adder ports'
 
 
 # ----------------------------------------------------------------------
@@ -435,13 +478,27 @@ def heights(g):
     return height
 
 
-def schedule(g):
+def writes_adder_bank(op):
+    if op.unit == 'mul':
+        return op.mul_bank == 'ta'
+    return op.unit == 'add' and op.destination == 'reg'
+
+
+def schedule(g, window=None, deadline=None):
+    """List scheduling by height. With a window, an op is held back until
+    it is within that many cycles of its latest start for the deadline."""
     height = heights(g)
+    for op in g.ops:
+        op.issue = None
+    latest = None
+    if window is not None:
+        latest = {op: deadline - height[op] for op in g.ops}
     pending = {'mul': [], 'add': [], 'store': []}
     for op in g.ops:
         if op.unit != 'ds':
             pending[op.unit].append(op)
     ds_free = 0
+    adder_bank_writes = set()
     t = FIRST_ISSUE
     remaining = sum(len(v) for v in pending.values())
 
@@ -460,6 +517,10 @@ def schedule(g):
                 start = earliest(op)
                 if start is None or start > t:
                     continue
+                if latest is not None and t < latest[op] - window:
+                    continue
+                if writes_adder_bank(op) and t + latency(op) - 1 in adder_bank_writes:
+                    continue
                 if op.forward:
                     ds = op.paired
                     if ds_free > t + FORWARD_DELAY:
@@ -473,6 +534,8 @@ def schedule(g):
                 best.issue = t
                 pending[unit].remove(best)
                 remaining -= 1
+                if writes_adder_bank(best):
+                    adder_bank_writes.add(t + latency(best) - 1)
                 if best.forward:
                     ds = best.paired
                     ds.issue = t + FORWARD_DELAY
@@ -492,7 +555,7 @@ def schedule(g):
 
 def result_bank(op):
     if op.unit == 'mul':
-        return 'tm'
+        return op.mul_bank
     if op.unit == 'add':
         return 'ta' if op.destination == 'reg' else None
     if op.unit == 'ds':
@@ -500,16 +563,30 @@ def result_bank(op):
     return None
 
 
+def bypassed(src, consumer):
+    """A read of a unit result in the cycle it sits in the write-back register."""
+    return (isinstance(src, Op) and src.unit in ('mul', 'add')
+            and consumer.issue - 1 == src.issue + latency(src))
+
+
 def allocate(g):
     sizes = {}
     for bank in ('tm', 'ta', 'rd'):
-        values = [op for op in g.ops if result_bank(op) == bank]
-        for op in values:
-            op.write_cycle = op.issue + latency(op) - 1
-            reads = [c.issue - 1 for c in op.consumers if c.unit != 'ds']
-            assert reads, op.name
+        values = []
+        for op in g.ops:
+            if result_bank(op) != bank:
+                continue
+            op.register = None
+            op.bank = bank
+            delay = 0 if op.unit == 'ds' else 1
+            op.write_cycle = op.issue + latency(op) - 1 + delay
+            reads = [c.issue - 1 for c in op.consumers if c.unit != 'ds' and not bypassed(op, c)]
+            assert reads or any(c.unit != 'ds' for c in op.consumers), op.name
+            if not reads:
+                continue
             op.last_read = max(reads)
             assert min(reads) > op.write_cycle, op.name
+            values.append(op)
         values.sort(key=lambda o: (o.write_cycle, o.index))
         busy_until = []
         for op in values:
@@ -522,7 +599,6 @@ def allocate(g):
                 chosen = len(busy_until)
                 busy_until.append(0)
             busy_until[chosen] = op.last_read
-            op.bank = bank
             op.register = chosen
         sizes[bank] = len(busy_until)
         if sizes[bank] > BANK_LIMIT:
@@ -534,12 +610,42 @@ def allocate(g):
 # Program tables
 # ----------------------------------------------------------------------
 
+# Read-port connections per word of each bank, for comparing schedules
+PORT_WEIGHT = {'tm': 3, 'ta': 2, 'rd': 1}
+CYCLE_LIMIT = 560
+
+
+def register_cost(sizes):
+    return sum((PORT_WEIGHT[bank] + 1) * words for bank, words in sizes.items())
+
+
+def choose_schedule(g):
+    """Shortest ASAP schedule, then windows that shorten lifetimes; keep the
+    cheapest register banks within the cycle limit."""
+    base = schedule(g)
+    candidates = [(None, base)]
+    for slack in (0, 4, 8):
+        for window in (20, 45, 60, 70, 80, 90, 100, 120, 140):
+            candidates.append((window, base + slack))
+    best = None
+    for window, deadline in candidates:
+        cycles = schedule(g, window, deadline) if window is not None else schedule(g)
+        sizes = allocate(g)
+        if cycles > CYCLE_LIMIT:
+            continue
+        key = (register_cost(sizes), cycles)
+        if best is None or key < best[0]:
+            best = (key, window, deadline)
+    _, window, deadline = best
+    cycles = schedule(g, window, deadline) if window is not None else schedule(g)
+    sizes = allocate(g)
+    return cycles, sizes, (window, deadline)
+
 class Program:
     def __init__(self):
         g = build_graph()
         self.graph = g
-        self.cycles = schedule(g)
-        self.sizes = allocate(g)
+        self.cycles, self.sizes, self.window = choose_schedule(g)
         self.mul_ops = sorted((o for o in g.ops if o.unit == 'mul'), key=lambda o: o.issue)
         self.add_ops = sorted((o for o in g.ops if o.unit == 'add'), key=lambda o: o.issue)
         self.ds_ops = sorted((o for o in g.ops if o.unit == 'ds'), key=lambda o: o.issue)
@@ -548,15 +654,26 @@ class Program:
         for op in self.mul_ops + self.add_ops + self.store_ops:
             self.issue_table.setdefault(op.issue, []).append(op)
 
-    # Source operand encodings per port: (bank code, address)
-    def mul_a(self, src):
+    # Source operand encodings per port: (bank code, address). The
+    # write-back registers take one code per port, with the address
+    # naming the unit (0 multiplier, 1 adder).
+    @staticmethod
+    def bypass(src):
+        return 0 if src.unit == 'mul' else 1
+
+    def mul_a(self, src, op):
+        if bypassed(src, op):
+            return 2, self.bypass(src)
         if src.bank == 'tm':
             return 0, src.register
         assert src.bank == 'ta', src.name
         return 1, src.register
 
-    def mul_b(self, src):
+    def mul_b(self, src, op):
         if isinstance(src, Op):
+            if bypassed(src, op):
+                assert src.unit == 'mul', src.name
+                return 3, 0
             if src.bank == 'tm':
                 return 0, src.register
             assert src.bank == 'rd', src.name
@@ -564,19 +681,22 @@ class Program:
         assert src[0] == 'c'
         return 2, MUL_CONSTANTS.index(src[1])
 
-    def add_a(self, src):
+    def add_a(self, src, op):
         if isinstance(src, Op):
-            if src.bank == 'tm':
-                return 0, src.register
+            if bypassed(src, op):
+                return 3, self.bypass(src)
             assert src.bank == 'ta', src.name
-            return 1, src.register
+            return 0, src.register
         if src[0] == 'q':
-            return 2, src[1]
+            return 1, src[1]
         assert src[0] == 's'
-        return 3, src[1]
+        return 2, src[1]
 
-    def add_b(self, src):
+    def add_b(self, src, op):
         if isinstance(src, Op):
+            if bypassed(src, op):
+                assert src.unit == 'mul', src.name
+                return 2, 0
             assert src.bank == 'tm', src.name
             return 0, src.register
         assert src[0] == 'c'
@@ -587,38 +707,28 @@ class Program:
         if not (isinstance(a, Op) and a.bank in ('tm', 'ta')) or (isinstance(b, Op) and b.bank == 'ta'):
             a, b = b, a
         return {
-            'a': self.mul_a(a), 'b': self.mul_b(b), 'dest': op.register,
+            'a': self.mul_a(a, op), 'b': self.mul_b(b, op), 'dest_bank': int(op.bank == 'ta'),
+            'write': int(op.register is not None), 'dest': op.register or 0,
             'check': CHECK_CODES[op.check],
         }, (a, b)
 
     def add_word(self, op):
-        a, b = op.sources
-        swapped = False
-        if op.kind == 'add' and not self._add_fits(a, b):
-            a, b = b, a
-            swapped = True
-        assert self._add_fits(a, b), op.name
-        replace_a, replace_b = op.replace
-        if swapped:
-            replace_a, replace_b = replace_b, replace_a
-        if op.destination == 'reg':
+        a = op.sources[op.a_index]
+        b = op.sources[1 - op.a_index]
+        replace_a = op.replace[op.a_index]
+        replace_b = op.replace[1 - op.a_index]
+        if op.destination == 'reg' and op.register is not None:
             dest_kind, dest = 1, op.register
         elif op.destination == 'result':
             dest_kind, dest = 2, op.result_word
         else:
             dest_kind, dest = 0, 0
         return {
-            'a': self.add_a(a), 'b': self.add_b(b), 'sub': int(op.kind == 'sub'),
+            'a': self.add_a(a, op), 'b': self.add_b(b, op), 'sub': int(op.kind == 'sub'),
             'replace_a': REPLACE_CODES[replace_a], 'replace_b': REPLACE_CODES[replace_b],
             'one': int(op.identity_one), 'dest_kind': dest_kind, 'dest': dest,
             'ti': TI_CODES[op.ti_check], 'forward': int(op.forward),
         }, (a, b)
-
-    @staticmethod
-    def _add_fits(a, b):
-        a_ok = (isinstance(a, Op) and a.bank in ('tm', 'ta')) or (not isinstance(a, Op) and a[0] in 'qs')
-        b_ok = (isinstance(b, Op) and b.bank == 'tm') or (not isinstance(b, Op) and b[0] == 'c')
-        return a_ok and b_ok
 
     def ds_word(self, op):
         return {'recip': int(op.kind == 'recip'), 'dest': op.register}
@@ -640,7 +750,7 @@ def program():
 
 
 def solve_cycles():
-    """Cycles from the first queue request of a slot to its handover, with every read granted."""
+    """Cycles from one handover to the next with a slot waiting and no queue write in the way."""
     return LOAD_CYCLES + program().cycles
 
 
@@ -682,14 +792,19 @@ def execute(entries, lam, floor, vertex_index, store):
     result = [None] * 8
     flags = {'P': False, 'Q': False, 'PR': False, 'H': False, 'pivot': False}
     forward_register = None
+    write_back = {'mul': None, 'add': None}
     operands = {}
     pending_store = None
     ds_input = {}
     events = {}
     horizon = prog.cycles + 1
 
-    def read(src, port_const):
+    def read(src, port_const, consumer):
         if isinstance(src, Op):
+            if bypassed(src, consumer):
+                value = write_back[src.unit]
+                assert value is not None and value[0] is src, f'write-back of {src.name} missed'
+                return value[1]
             value = banks[src.bank][src.register]
             assert value is not None and value[0] is src, f'register of {src.name} overwritten'
             return value[1]
@@ -711,11 +826,11 @@ def execute(entries, lam, floor, vertex_index, store):
         for op in prog.issue_table.get(cycle + 1, []):
             if op.unit == 'mul':
                 _, (a, b) = mul_words[op]
-                operands[op] = (read(a, const), read(b, const))
+                operands[op] = (read(a, const, op), read(b, const, op))
             elif op.unit == 'add':
                 word, (a, b) = add_words[op]
                 identity = ONE if word['one'] else POS_ZERO
-                va, vb = read(a, const), read(b, const)
+                va, vb = read(a, const, op), read(b, const, op)
                 ra = replace_value(word['replace_a'], flags, identity)
                 rb = replace_value(word['replace_b'], flags, identity)
                 va = va if ra is None else ra
@@ -748,7 +863,12 @@ def execute(entries, lam, floor, vertex_index, store):
                 else:
                     events['write'] = list(result)
 
-        # Results written on the edge that ends this cycle
+        # Bank writes from the write-back registers, then new unit results
+        for unit in ('mul', 'add'):
+            held = write_back[unit]
+            write_back[unit] = None
+            if held is not None and held[0].register is not None:
+                banks[held[0].bank][held[0].register] = held
         for op in finish.get(cycle, []):
             if op.unit == 'mul':
                 a, b = operands.pop(op)
@@ -770,8 +890,10 @@ def execute(entries, lam, floor, vertex_index, store):
                     value = fp32.fp_div(ONE, s)
             if op.unit == 'add' and op.destination == 'result':
                 result[op.result_word] = value
-            elif result_bank(op) is not None:
+            elif op.unit == 'ds':
                 banks[op.bank][op.register] = (op, value)
+            elif result_bank(op) is not None:
+                write_back[op.unit] = (op, value)
 
         if store_update is not None:
             p, q = vertex.source_words(store)
@@ -845,10 +967,12 @@ def emit_rom(prog, path):
     put('  } issue_t;')
     put('')
     put('  typedef struct packed {')
-    put('    logic                 a_bank;')
+    put('    logic [1:0]           a_bank;')
     put(f'    logic [{width - 1}:0]           a_addr;')
     put('    logic [1:0]           b_bank;')
     put(f'    logic [{width - 1}:0]           b_addr;')
+    put('    logic                 dest_bank;')
+    put('    logic                 write;')
     put(f'    logic [{width - 1}:0]           dest;')
     put('    logic [2:0]           check;')
     put('  } mul_t;')
@@ -856,7 +980,7 @@ def emit_rom(prog, path):
     put('  typedef struct packed {')
     put('    logic [1:0]           a_bank;')
     put(f'    logic [{width - 1}:0]           a_addr;')
-    put('    logic                 b_bank;')
+    put('    logic [1:0]           b_bank;')
     put(f'    logic [{width - 1}:0]           b_addr;')
     put('    logic                 sub;')
     put('    logic [2:0]           replace_a;')
@@ -908,13 +1032,15 @@ def emit_rom(prog, path):
 
     def fmt_mul(op):
         w, _ = prog.mul_word(op)
-        return (f"'{{a_bank: 1'b{w['a'][0]}, a_addr: {width}'d{w['a'][1]}, b_bank: 2'd{w['b'][0]}, "
-                f"b_addr: {width}'d{w['b'][1]}, dest: {width}'d{w['dest']}, check: 3'd{w['check']}}}")
+        return (f"'{{a_bank: 2'd{w['a'][0]}, a_addr: {width}'d{w['a'][1]}, b_bank: 2'd{w['b'][0]}, "
+                f"b_addr: {width}'d{w['b'][1]}, dest_bank: 1'b{w['dest_bank']}, write: 1'b{w['write']}, "
+                f"dest: {width}'d{w['dest']}, "
+                f"check: 3'd{w['check']}}}")
     case_function('mul_rom', 'mul_t', mul_index_bits, prog.mul_ops, fmt_mul)
 
     def fmt_add(op):
         w, _ = prog.add_word(op)
-        return (f"'{{a_bank: 2'd{w['a'][0]}, a_addr: {width}'d{w['a'][1]}, b_bank: 1'b{w['b'][0]}, "
+        return (f"'{{a_bank: 2'd{w['a'][0]}, a_addr: {width}'d{w['a'][1]}, b_bank: 2'd{w['b'][0]}, "
                 f"b_addr: {width}'d{w['b'][1]}, sub: 1'b{w['sub']}, replace_a: 3'd{w['replace_a']}, "
                 f"replace_b: 3'd{w['replace_b']}, one: 1'b{w['one']}, dest_kind: 2'd{w['dest_kind']}, "
                 f"dest: {width}'d{w['dest']}, ti: 2'd{w['ti']}, forward: 1'b{w['forward']}}}")
@@ -1040,7 +1166,8 @@ def main():
     prog = program()
     print(f'program: {prog.cycles} cycles, solve {solve_cycles()} cycles with the slot load')
     print(f'ops: {len(prog.mul_ops)} multiply, {len(prog.add_ops)} add, {len(prog.ds_ops)} divide/sqrt')
-    print(f'banks: tm {prog.sizes["tm"]}, ta {prog.sizes["ta"]}, rd {prog.sizes["rd"]} words')
+    print(f'banks: tm {prog.sizes["tm"]}, ta {prog.sizes["ta"]}, rd {prog.sizes["rd"]} words '
+          f'(window {prog.window[0]}, deadline {prog.window[1]})')
     if args.emit:
         emit_rom(prog, args.emit)
     if args.table:

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------
 
 module mhe #(
-  parameter int         MAC_LANES = 8,
+  parameter int         MAC_LANES = 6,
   parameter logic [7:0] NODE_ID   = 8'h21
 ) (
   input  logic         core_clk,

@@ -45,9 +45,6 @@ module mhe_cfg_regs (
   localparam logic [15:0]   RESET_ORIGIN_Y   = 16'h0000;
   localparam logic [1:0]    RESET_CELL_SIZE  = 2'd2;
 
-  localparam int            ERR_WRITE_REFUSED  = 5;
-  localparam int            ERR_COMMIT_REFUSED = 6;
-
   logic [1023:0] stg_weight_q;
   logic [31:0]   stg_lambda_q;
   logic [31:0]   stg_floor_q;
@@ -61,7 +58,7 @@ module mhe_cfg_regs (
   logic          status_ack_q;
   logic [6:0]    errors_q;
   logic [15:0]   frame_count_q;
-  logic [1:0]    reset_hold_q;
+  logic [2:0]    reset_history_q;
 
   logic          pending;
   logic          staging_clear;
@@ -115,16 +112,13 @@ module mhe_cfg_regs (
 
   // On a cfg reset the staging set holds for three edges after the
   // request has cleared, because a core that saw the request just before
-  // may still be sampling it.
+  // may still be sampling it. A shift register keeps the decision known
+  // from an unknown start state.
   always_ff @(posedge clk) begin
-    if (!rst) begin
-      reset_hold_q <= 2'd0;
-    end else if (reset_hold_q != 2'd3) begin
-      reset_hold_q <= reset_hold_q + 2'd1;
-    end
+    reset_history_q <= {reset_history_q[1:0], rst};
   end
 
-  assign staging_clear = rst && reset_hold_q == 2'd3;
+  assign staging_clear = rst && &reset_history_q;
 
   always_ff @(posedge clk) begin
     if (staging_clear) begin
@@ -208,13 +202,7 @@ module mhe_cfg_regs (
   // ----------------------------------------------------------------------
 
   // A new event wins over a clear of the same bit on the same edge
-  always_comb begin
-    error_set                     = 7'h00;
-    error_set[4:0]                = status_take ? status_data[20:16] : 5'h00;
-    error_set[ERR_WRITE_REFUSED]  = write_refused;
-    error_set[ERR_COMMIT_REFUSED] = commit_refused;
-  end
-
+  assign error_set   = {commit_refused, write_refused, status_take ? status_data[20:16] : 5'h00};
   assign error_clear = wr_errors ? reg_wr_data[6:0] : 7'h00;
 
   always_ff @(posedge clk) begin

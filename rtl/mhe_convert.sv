@@ -51,14 +51,14 @@ module mhe_convert #(
     return (lane_start(lane) + lane_size(lane) - 1) / 2;
   endfunction
 
-  function automatic logic [MAC_LANES-1:0][7:0] entry_bounds(bit last);
-    logic [MAC_LANES-1:0][7:0] bounds;
-    for (int l = 0; l < MAC_LANES; l++) bounds[l] = 8'(last ? lane_last_entry(l) : lane_first_entry(l));
+  function automatic logic [8 * MAC_LANES - 1:0] entry_bounds(bit last);
+    logic [8 * MAC_LANES - 1:0] bounds;
+    for (int l = 0; l < MAC_LANES; l++) bounds[8 * l +: 8] = 8'(last ? lane_last_entry(l) : lane_first_entry(l));
     return bounds;
   endfunction
 
-  localparam logic [MAC_LANES-1:0][7:0] FIRST_ENTRY = entry_bounds(1'b0);
-  localparam logic [MAC_LANES-1:0][7:0] LAST_ENTRY  = entry_bounds(1'b1);
+  localparam logic [8 * MAC_LANES - 1:0] FIRST_ENTRY = entry_bounds(1'b0);
+  localparam logic [8 * MAC_LANES - 1:0] LAST_ENTRY  = entry_bounds(1'b1);
 
   // Power of two of one unit of column c: -13, -14 or -10
   function automatic int column_scale(int col);
@@ -88,15 +88,16 @@ module mhe_convert #(
     return 127 + 43 + scale;
   endfunction
 
-  function automatic logic [UNITS-1:0][8 * GROUPS - 1:0] exponent_table();
-    logic [UNITS-1:0][8 * GROUPS - 1:0] table_bits;
+  // Entry g * UNITS + n at bits 8 * (n * GROUPS + g) upward
+  function automatic logic [8 * UNITS * GROUPS - 1:0] exponent_table();
+    logic [8 * UNITS * GROUPS - 1:0] table_bits;
     table_bits = '0;
     for (int n = 0; n < UNITS; n++)
-      for (int g = 0; g < GROUPS; g++) table_bits[n][8 * g +: 8] = 8'(exponent_base(g * UNITS + n));
+      for (int g = 0; g < GROUPS; g++) table_bits[8 * (n * GROUPS + g) +: 8] = 8'(exponent_base(g * UNITS + n));
     return table_bits;
   endfunction
 
-  localparam logic [UNITS-1:0][8 * GROUPS - 1:0] EXPONENT_BASE = exponent_table();
+  localparam logic [8 * UNITS * GROUPS - 1:0] EXPONENT_BASE = exponent_table();
 
   // ----------------------------------------------------------------------
   // Slot metadata
@@ -146,8 +147,8 @@ module mhe_convert #(
     for (int e = 0; e < ENTRIES; e++) begin
       entry_sum[e] = '0;
       for (int l = 0; l < MAC_LANES; l++) begin
-        if (e >= int'(FIRST_ENTRY[l]) && e <= int'(LAST_ENTRY[l]))
-          entry_sum[e] = entry_sum[e] + lane_acc[352 * l + 44 * (e - int'(FIRST_ENTRY[l])) +: 44];
+        if (e >= int'(FIRST_ENTRY[8 * l +: 8]) && e <= int'(LAST_ENTRY[8 * l +: 8]))
+          entry_sum[e] = entry_sum[e] + lane_acc[352 * l + 44 * (e - int'(FIRST_ENTRY[8 * l +: 8])) +: 44];
       end
     end
   end
@@ -276,7 +277,7 @@ module mhe_convert #(
         normalized[n]       = normalized[n] << 1;
         leading_zeros[n][0] = 1'b1;
       end
-      exponent[n] = EXPONENT_BASE[n][8 * stage1_group_q +: 8] - 8'(leading_zeros[n]);
+      exponent[n] = EXPONENT_BASE[8 * (n * GROUPS + int'(stage1_group_q)) +: 8] - 8'(leading_zeros[n]);
     end
   end
 

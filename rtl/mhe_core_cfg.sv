@@ -58,8 +58,7 @@ module mhe_core_cfg (
   logic [4:0]  events_q;
   logic [4:0]  event_pulses;
   logic [15:0] frame_count_q;
-  logic [4:0]  status_hold_q;
-  logic        in_reset_q;
+  logic [15:0] reset_history_q;
   logic        status_send;
   logic        status_clear;
 
@@ -165,23 +164,16 @@ module mhe_core_cfg (
 
   // On a core reset the request drops on the first edge and the word
   // holds for 16 more edges, long enough for the cfg side to see the
-  // request low before the word changes. The count runs on after a reset
-  // shorter than that, and no new request starts before it ends, so a
-  // stale acknowledge has settled first.
+  // request low before the word changes. No request starts until 16 edges
+  // after reset, so a stale acknowledge from before a short reset has
+  // settled first. A shift register rather than a counter keeps both
+  // decisions known from an unknown start state in reset.
   always_ff @(posedge clk) begin
-    in_reset_q <= rst;
+    reset_history_q <= {reset_history_q[14:0], rst};
   end
 
-  always_ff @(posedge clk) begin
-    if (rst && !in_reset_q) begin
-      status_hold_q <= 5'd1;
-    end else if (!status_hold_q[4]) begin
-      status_hold_q <= status_hold_q + 5'd1;
-    end
-  end
-
-  assign status_clear = rst && status_hold_q[4];
-  assign status_send  = !rst && status_hold_q[4] && !status_req_q && !status_ack_sync;
+  assign status_clear = rst && &reset_history_q;
+  assign status_send  = !rst && reset_history_q == 16'h0000 && !status_req_q && !status_ack_sync;
 
   always_ff @(posedge clk) begin
     if (rst) begin

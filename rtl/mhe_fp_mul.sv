@@ -10,7 +10,7 @@ module mhe_fp_mul (
 );
 
   // ----------------------------------------------------------------------
-  // Stage 1: classes, exponent sum, two partial products
+  // Stage 1: classes, exponent sum, three partial products
   // ----------------------------------------------------------------------
 
   logic        a_zero;
@@ -37,8 +37,7 @@ module mhe_fp_mul (
   logic               s1_zero;
   logic signed [10:0] s1_exp;
   logic signed [10:0] s1_exp_carry;
-  logic        [35:0] s1_low;
-  logic        [35:0] s1_high;
+  logic        [31:0] s1_part [3];
 
   always_ff @(posedge clk) begin
     s1_sign      <= a[31] ^ b[31];
@@ -47,8 +46,9 @@ module mhe_fp_mul (
     s1_zero      <= a_zero || b_zero;
     s1_exp       <= $signed({3'b000, a[30:23]}) + $signed({3'b000, b[30:23]}) - 11'sd127;
     s1_exp_carry <= $signed({3'b000, a[30:23]}) + $signed({3'b000, b[30:23]}) - 11'sd126;
-    s1_low       <= a_mant * b_mant[11:0];
-    s1_high      <= a_mant * b_mant[23:12];
+    s1_part[0]   <= a_mant * b_mant[7:0];
+    s1_part[1]   <= a_mant * b_mant[15:8];
+    s1_part[2]   <= a_mant * b_mant[23:16];
   end
 
   // ----------------------------------------------------------------------
@@ -60,17 +60,25 @@ module mhe_fp_mul (
   logic        guard;
   logic        sticky;
 
-  logic [35:0] product_high;
+  logic [47:0] row [3];
+  logic [47:0] save_sum;
+  logic [47:0] save_carry;
 
-  mhe_fp_prefix_adder #(.WIDTH(36)) u_sum (
-    .a         ({12'h000, s1_low[35:12]}),
-    .b         (s1_high),
+  // One carry-save level folds the three rows into two for the adder
+  assign row[0]     = {16'h0000, s1_part[0]};
+  assign row[1]     = {8'h00, s1_part[1], 8'h00};
+  assign row[2]     = {s1_part[2], 16'h0000};
+  assign save_sum   = row[0] ^ row[1] ^ row[2];
+  assign save_carry = {(row[0][46:0] & row[1][46:0]) | (row[0][46:0] & row[2][46:0])
+                       | (row[1][46:0] & row[2][46:0]), 1'b0};
+
+  mhe_fp_prefix_adder #(.WIDTH(48)) u_sum (
+    .a         (save_sum),
+    .b         (save_carry),
     .carry_in  (1'b0),
-    .sum       (product_high),
+    .sum       (product),
     .carry_out ()
   );
-
-  assign product = {product_high, s1_low[11:0]};
 
   always_comb begin
     if (product[47]) begin
@@ -86,44 +94,69 @@ module mhe_fp_mul (
   end
 
   logic               s2_sign;
-  logic               s2_nan;
-  logic               s2_inf;
-  logic               s2_zero;
+  logic               s2_special;
+  logic        [31:0] s2_special_value;
   logic signed [10:0] s2_exp;
   logic        [23:0] s2_mant;
   logic               s2_round_up;
+  logic               s2_overflow;
+  logic               s2_underflow;
+  logic               s2_overflow_up;
+  logic               s2_underflow_up;
+  logic signed [10:0] exp_next;
+  logic               low_over;
+  logic               low_under;
+  logic               high_over;
+  logic               high_under;
+  logic               next_over;
+  logic               next_under;
 
-  // Both exponents come from stage 1, so the product's top bit only
-  // selects and never feeds an adder
+  // Every exponent and range check comes from stage 1 registers, so the
+  // product's top bit only selects and never feeds an adder
+  assign exp_next   = s1_exp_carry + 11'sd1;
+  assign low_over   = s1_exp >= 11'sd255;
+  assign low_under  = s1_exp <= 11'sd0;
+  assign high_over  = s1_exp_carry >= 11'sd255;
+  assign high_under = s1_exp_carry <= 11'sd0;
+  assign next_over  = exp_next >= 11'sd255;
+  assign next_under = exp_next <= 11'sd0;
+
   always_ff @(posedge clk) begin
-    s2_sign     <= s1_sign;
-    s2_nan      <= s1_nan;
-    s2_inf      <= s1_inf && !s1_nan;
-    s2_zero     <= s1_zero && !s1_nan && !s1_inf;
-    s2_exp      <= product[47] ? s1_exp_carry : s1_exp;
-    s2_mant     <= norm_mant;
-    s2_round_up <= guard && (sticky || norm_mant[0]);
+    s2_sign          <= s1_sign;
+    s2_special       <= s1_nan || s1_inf || s1_zero;
+    s2_special_value <= s1_nan ? 32'h7FC0_0000 : s1_inf ? {s1_sign, 8'hFF, 23'd0} : {s1_sign, 31'd0};
+    s2_exp           <= product[47] ? s1_exp_carry : s1_exp;
+    s2_mant          <= norm_mant;
+    s2_round_up      <= guard && (sticky || norm_mant[0]);
+    s2_overflow      <= product[47] ? high_over : low_over;
+    s2_underflow     <= product[47] ? high_under : low_under;
+    s2_overflow_up   <= product[47] ? next_over : high_over;
+    s2_underflow_up  <= product[47] ? next_under : high_under;
   end
 
   // ----------------------------------------------------------------------
   // Stage 3: rounding increment, range and special results
   // ----------------------------------------------------------------------
 
-  logic        [24:0] rounded;
-  logic signed [10:0] final_exp;
+  logic [23:0] rounded;
+  logic        carry;
+  logic [7:0]  exp_up;
 
-  assign rounded   = {1'b0, s2_mant} + {24'd0, s2_round_up};
-  assign final_exp = s2_exp + {10'd0, rounded[24]};
+  assign rounded = s2_mant + {23'd0, s2_round_up};
+  assign carry   = s2_round_up && s2_mant == '1;
+  assign exp_up  = s2_exp[7:0] + 8'd1;
 
   always_comb begin
-    if (s2_nan)
-      result = 32'h7FC0_0000;
-    else if (s2_inf || final_exp >= 11'sd255)
+    if (s2_special)
+      result = s2_special_value;
+    else if (carry ? s2_overflow_up : s2_overflow)
       result = {s2_sign, 8'hFF, 23'd0};
-    else if (s2_zero || final_exp <= 11'sd0)
+    else if (carry ? s2_underflow_up : s2_underflow)
       result = {s2_sign, 31'd0};
+    else if (carry)
+      result = {s2_sign, exp_up, 23'd0};
     else
-      result = {s2_sign, final_exp[7:0], rounded[22:0]};
+      result = {s2_sign, s2_exp[7:0], rounded[22:0]};
   end
 
 endmodule

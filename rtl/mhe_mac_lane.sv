@@ -32,7 +32,7 @@ module mhe_mac_lane #(
 
   localparam logic [43:0] BOOTH_OFFSET = 44'hFFF55560000;
 
-  // Column of each matrix entry e < 36 in the upper triangle, row-major
+  // Row and column of matrix entry e < 36, upper triangle in row-major order
   function automatic int entry_row(int entry);
     int first;
     int row;

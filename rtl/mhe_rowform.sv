@@ -349,8 +349,10 @@ module mhe_rowform #(
   );
 
   always_ff @(posedge operand_clk) begin
-    mul_a_q        <= mul_a;
-    mul_b_q        <= mul_b;
+    for (int u = 0; u < 2; u++) begin
+      mul_a_q[u] <= mul_a[u];
+      mul_b_q[u] <= mul_b[u];
+    end
     mul_negative_q <= mul_negative;
   end
 

@@ -48,6 +48,8 @@ module mhe_sequencer (
 
   (* keep *) logic stall_q;
 
+  // Kept as a cell, so synthesis does not merge it with the other copies
+  (* keep *)
   always_ff @(posedge clk) begin
     if (rst) stall_q <= 1'b0;
     else     stall_q <= full_next;

@@ -216,6 +216,15 @@ module mhe_solver
   assign top_row    = row == '0;
   assign left_col   = col == '0;
 
+  typedef enum logic [2:0] {
+    PRIOR_GLOBAL,
+    PRIOR_CORNER,
+    PRIOR_TOP,
+    PRIOR_LEFT,
+    PRIOR_INNER
+  } prior_t;
+
+  prior_t      prior_case;
   logic [5:0]  source_p;
   logic [5:0]  source_q;
   logic [5:0]  write_word;
@@ -229,40 +238,57 @@ module mhe_solver
   always_ff @(posedge clk) begin
     global_solve <= vertex == 8'd255;
     write_word   <= vertex == 8'd255 ? 6'(GLOBAL_WORD) : own_word;
-    k1           <= corner ? FP_EIGHT : FP_ONE;
-    k2           <= corner ? FP_EIGHTH : FP_ONE;
     if (vertex == 8'd255 || corner) begin
-      source_p <= 6'(GLOBAL_WORD);
-      source_q <= 6'(GLOBAL_WORD);
-      dx_p     <= corner ? FP_MINUS_6 : '0;
-      dy_p     <= corner ? FP_MINUS_4 : '0;
-      dx_q     <= corner ? FP_MINUS_6 : '0;
-      dy_q     <= corner ? FP_MINUS_4 : '0;
+      prior_case <= corner ? PRIOR_CORNER : PRIOR_GLOBAL;
+      source_p   <= 6'(GLOBAL_WORD);
+      source_q   <= 6'(GLOBAL_WORD);
     end
     else if (top_row) begin
-      source_p <= left_word;
-      source_q <= left_word;
-      dx_p     <= FP_ONE;
-      dy_p     <= '0;
-      dx_q     <= FP_ONE;
-      dy_q     <= '0;
+      prior_case <= PRIOR_TOP;
+      source_p   <= left_word;
+      source_q   <= left_word;
     end
     else if (left_col) begin
-      source_p <= upper_word;
-      source_q <= upper_word;
-      dx_p     <= '0;
-      dy_p     <= FP_ONE;
-      dx_q     <= '0;
-      dy_q     <= FP_ONE;
+      prior_case <= PRIOR_LEFT;
+      source_p   <= upper_word;
+      source_q   <= upper_word;
     end
     else begin
-      source_p <= left_word;
-      source_q <= upper_word;
-      dx_p     <= FP_ONE;
-      dy_p     <= '0;
-      dx_q     <= '0;
-      dy_q     <= FP_ONE;
+      prior_case <= PRIOR_INNER;
+      source_p   <= left_word;
+      source_q   <= upper_word;
     end
+  end
+
+  // Offsets and scale factors of the two sources
+  always_comb begin
+    k1   = prior_case == PRIOR_CORNER ? FP_EIGHT : FP_ONE;
+    k2   = prior_case == PRIOR_CORNER ? FP_EIGHTH : FP_ONE;
+    dx_p = '0;
+    dy_p = '0;
+    dx_q = '0;
+    dy_q = '0;
+    case (prior_case)
+      PRIOR_CORNER: begin
+        dx_p = FP_MINUS_6;
+        dy_p = FP_MINUS_4;
+        dx_q = FP_MINUS_6;
+        dy_q = FP_MINUS_4;
+      end
+      PRIOR_TOP: begin
+        dx_p = FP_ONE;
+        dx_q = FP_ONE;
+      end
+      PRIOR_LEFT: begin
+        dy_p = FP_ONE;
+        dy_q = FP_ONE;
+      end
+      PRIOR_INNER: begin
+        dx_p = FP_ONE;
+        dy_q = FP_ONE;
+      end
+      default: ;
+    endcase
   end
 
   // ----------------------------------------------------------------------
@@ -305,15 +331,20 @@ module mhe_solver
   logic [31:0] add_result;
   logic [31:0] ds_result;
 
-  // Result tags, aligned with the last stage of each unit
-  logic                 mul_valid [1:3];
-  logic [ADDR_BITS-1:0] mul_dest [1:3];
+  // Result tags: stage 3 is the last unit stage, stage 4 the write-back
+  // register that feeds the banks and the bypass
+  logic                 mul_valid [1:4];
+  logic                 mul_dest_bank [1:4];
+  logic                 mul_write [1:4];
+  logic [ADDR_BITS-1:0] mul_dest [1:4];
   logic [2:0]           mul_check [1:3];
-  logic                 add_valid [1:3];
-  logic [1:0]           add_dest_kind [1:3];
-  logic [ADDR_BITS-1:0] add_dest [1:3];
+  logic                 add_valid [1:4];
+  logic [1:0]           add_dest_kind [1:4];
+  logic [ADDR_BITS-1:0] add_dest [1:4];
   logic [1:0]           add_ti [1:3];
   logic                 add_forward [1:3];
+  logic [31:0]          mul_wb;
+  logic [31:0]          add_wb;
   logic                 ds_write;
   logic [ADDR_BITS-1:0] ds_dest;
 
@@ -321,27 +352,37 @@ module mhe_solver
     logic gclk;
     mhe_clock_gate u_gate (
       .clk     (clk),
-      .en      (mul_valid[3] && mul_dest[3] == ADDR_BITS'(k)),
+      .en      (mul_valid[4] && mul_write[4] && !mul_dest_bank[4] && mul_dest[4] == ADDR_BITS'(k)),
       .scan_en (scan_en),
       .gclk    (gclk)
     );
     logic [31:0] word;
     always_ff @(posedge gclk)
-      word <= mul_result;
+      word <= mul_wb;
     assign tm[k] = word;
   end
+
+  // The adder bank takes multiplier results that the adder reads on its A
+  // port; the program never writes it from both units in one cycle
+  logic        add_to_ta;
+  logic        mul_to_ta;
+  logic [31:0] ta_data;
+
+  assign add_to_ta = add_valid[4] && add_dest_kind[4] == 2'd1;
+  assign mul_to_ta = mul_valid[4] && mul_write[4] && mul_dest_bank[4];
+  assign ta_data   = add_to_ta ? add_wb : mul_wb;
 
   for (genvar k = 0; k < TA_WORDS; k++) begin : g_ta
     logic gclk;
     mhe_clock_gate u_gate (
       .clk     (clk),
-      .en      (add_valid[3] && add_dest_kind[3] == 2'd1 && add_dest[3] == ADDR_BITS'(k)),
+      .en      ((add_to_ta && add_dest[4] == ADDR_BITS'(k)) || (mul_to_ta && mul_dest[4] == ADDR_BITS'(k))),
       .scan_en (scan_en),
       .gclk    (gclk)
     );
     logic [31:0] word;
     always_ff @(posedge gclk)
-      word <= add_result;
+      word <= ta_data;
     assign ta[k] = word;
   end
 
@@ -460,20 +501,31 @@ module mhe_solver
   logic [31:0] add_a;
   logic [31:0] add_b;
 
+  // A read in the cycle a result is being written takes the write-back
+  // register, whose address bit 0 names the unit
   always_comb begin
-    mul_a_read = mul_ir.a_bank ? ta[mul_ir.a_addr] : tm[mul_ir.a_addr];
+    case (mul_ir.a_bank)
+      2'd0:    mul_a_read = tm[mul_ir.a_addr];
+      2'd1:    mul_a_read = ta[mul_ir.a_addr];
+      default: mul_a_read = mul_ir.a_addr[0] ? add_wb : mul_wb;
+    endcase
     case (mul_ir.b_bank)
       2'd0:    mul_b_read = tm[mul_ir.b_addr];
       2'd1:    mul_b_read = rd[mul_ir.b_addr];
-      default: mul_b_read = mul_constant[mul_ir.b_addr[2:0]];
+      2'd2:    mul_b_read = mul_constant[mul_ir.b_addr[2:0]];
+      default: mul_b_read = mul_wb;
     endcase
     case (add_ir.a_bank)
-      2'd0:    add_a_read = tm[add_ir.a_addr];
-      2'd1:    add_a_read = ta[add_ir.a_addr];
-      2'd2:    add_a_read = entry[add_ir.a_addr];
-      default: add_a_read = source_word[add_ir.a_addr[2:0]];
+      2'd0:    add_a_read = ta[add_ir.a_addr];
+      2'd1:    add_a_read = entry[add_ir.a_addr];
+      2'd2:    add_a_read = source_word[add_ir.a_addr[2:0]];
+      default: add_a_read = add_ir.a_addr[0] ? add_wb : mul_wb;
     endcase
-    add_b_read = add_ir.b_bank ? add_constant[add_ir.b_addr[1:0]] : tm[add_ir.b_addr];
+    case (add_ir.b_bank)
+      2'd0:    add_b_read = tm[add_ir.b_addr];
+      2'd1:    add_b_read = add_constant[add_ir.b_addr[1:0]];
+      default: add_b_read = mul_wb;
+    endcase
   end
 
   function automatic logic replace_on(input logic [2:0] code, input logic p, input logic q,
@@ -510,7 +562,7 @@ module mhe_solver
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int s = 1; s <= 3; s++) begin
+      for (int s = 1; s <= 4; s++) begin
         mul_valid[s] <= 1'b0;
         add_valid[s] <= 1'b0;
       end
@@ -518,7 +570,7 @@ module mhe_solver
     else begin
       mul_valid[1] <= issue.mul;
       add_valid[1] <= issue.add;
-      for (int s = 2; s <= 3; s++) begin
+      for (int s = 2; s <= 4; s++) begin
         mul_valid[s] <= mul_valid[s - 1];
         add_valid[s] <= add_valid[s - 1];
       end
@@ -526,20 +578,28 @@ module mhe_solver
   end
 
   always_ff @(posedge clk) begin
+    mul_dest_bank[1] <= mul_ir.dest_bank;
+    mul_write[1]     <= mul_ir.write;
     mul_dest[1]      <= mul_ir.dest;
     mul_check[1]     <= mul_ir.check;
     add_dest_kind[1] <= add_ir.dest_kind;
     add_dest[1]      <= add_ir.dest;
     add_ti[1]        <= add_ir.ti;
     add_forward[1]   <= add_ir.forward;
-    for (int s = 2; s <= 3; s++) begin
+    for (int s = 2; s <= 4; s++) begin
+      mul_dest_bank[s] <= mul_dest_bank[s - 1];
+      mul_write[s]     <= mul_write[s - 1];
       mul_dest[s]      <= mul_dest[s - 1];
-      mul_check[s]     <= mul_check[s - 1];
       add_dest_kind[s] <= add_dest_kind[s - 1];
       add_dest[s]      <= add_dest[s - 1];
-      add_ti[s]        <= add_ti[s - 1];
-      add_forward[s]   <= add_forward[s - 1];
     end
+    for (int s = 2; s <= 3; s++) begin
+      mul_check[s]   <= mul_check[s - 1];
+      add_ti[s]      <= add_ti[s - 1];
+      add_forward[s] <= add_forward[s - 1];
+    end
+    mul_wb <= mul_result;
+    add_wb <= add_result;
   end
 
   // ----------------------------------------------------------------------

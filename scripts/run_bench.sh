@@ -2,14 +2,11 @@
 # ----------------------------------------------------------------------
 # run_bench.sh    Build and run the top-level testbench
 # ----------------------------------------------------------------------
-#
-# Usage: scripts/run_bench.sh [RUN_PATTERN]
-# Builds tb/mhe_tb.sv with the design of design.json in build/bench/obj and runs every
-# bench run of design.json whose plusargs match RUN_PATTERN, from the project root.
 
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
+# Runs whose plusargs match the optional argument, all by default
 pattern="${1:-.}"
 threads="${BENCH_THREADS:-3}"
 build=build/bench
@@ -36,8 +33,9 @@ done
 
 # Build
 start=$(date +%s)
-verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique \
   --top-module mhe_tb -j "$threads" --build-jobs "$threads" \
+  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" \
   -Mdir "$build/obj" -o mhe_tb "${sources[@]}" > "$build/logs/build.log" 2>&1 \
   || { tail -30 "$build/logs/build.log"; echo "bench build failed"; exit 1; }
 echo "build: $(( $(date +%s) - start )) s"
@@ -52,7 +50,7 @@ for run in "${runs[@]}"; do
   run_start=$(date +%s.%N)
   set +e
   # shellcheck disable=SC2086
-  timeout 600 "$build/obj/mhe_tb" $run "+period_ns=$period" > "$log" 2>&1
+  timeout 600 "$build/obj/mhe_tb" +verilator+seed+1 $run "+period_ns=$period" > "$log" 2>&1
   status=$?
   set -e
   seconds=$(echo "$(date +%s.%N) - $run_start" | bc)

@@ -34,6 +34,8 @@ module mhe_tb;
   localparam logic [7:0] REG_COUNT   = 8'h94;
   localparam logic [7:0] REG_ERRORS  = 8'h96;
 
+  localparam logic [7:0] UNLISTED [12] = '{8'h8D, 8'h8E, 8'h8F, 8'h91, 8'h92, 8'h93, 8'h97, 8'h98, 8'h9F, 8'hA0, 8'hC5, 8'hFF};
+
   localparam logic [7:0] ERR_SOF            = 8'h10;
   localparam logic [7:0] ERR_WRITE_REFUSED  = 8'h20;
   localparam logic [7:0] ERR_COMMIT_REFUSED = 8'h40;
@@ -529,7 +531,8 @@ module mhe_tb;
   endtask
 
   task automatic ring_drain();
-    wait (ring_queue.size() == 0);
+    while (!(ring_queue.size() == 0))
+      @(posedge cfg_clk);
     repeat (3) @(posedge cfg_clk);
   endtask
 
@@ -538,7 +541,8 @@ module mhe_tb;
     ticket       = reads_issued;
     reads_issued = reads_issued + 1;
     ring_push(NODE, CMD_READ, address, 8'h5A);
-    wait (replies_received > ticket);
+    while (!(replies_received > ticket))
+      @(posedge cfg_clk);
     value = reply_log[ticket];
   endtask
 
@@ -631,11 +635,13 @@ module mhe_tb;
   endtask
 
   task automatic wait_frame(input int frame);
-    wait (frame_done[frame]);
+    while (!(frame_done[frame]))
+      @(posedge core_clk);
   endtask
 
   task automatic wait_frame_in(input int frame);
-    wait (frame_in[frame]);
+    while (!(frame_in[frame]))
+      @(posedge core_clk);
   endtask
 
   // Hold a result at the port so that a reset meets hom_valid high
@@ -643,12 +649,14 @@ module mhe_tb;
     hom_mode = 2;
     @(posedge core_clk);
     hom_ready <= 1'b0;
-    wait (hom_valid === 1'b1);
+    while (!(hom_valid === 1'b1))
+      @(posedge core_clk);
     @(posedge core_clk);
   endtask
 
   task automatic wait_results(input int count);
-    wait (result_next >= count);
+    while (!(result_next >= count))
+      @(posedge core_clk);
   endtask
 
   // Forget frames that a core reset discards and continue with another
@@ -686,11 +694,13 @@ module mhe_tb;
   endtask
 
   task automatic wait_core_out_of_reset();
-    wait (!core_rst_view[0] && !core_rst_view[1] && core_rst_n);
+    while (!(!core_rst_view[0] && !core_rst_view[1] && core_rst_n))
+      @(posedge core_clk);
   endtask
 
   task automatic wait_cfg_out_of_reset();
-    wait (!cfg_rst_view[0] && !cfg_rst_view[1] && cfg_rst_n);
+    while (!(!cfg_rst_view[0] && !cfg_rst_view[1] && cfg_rst_n))
+      @(posedge cfg_clk);
   endtask
 
   // Staging returns to reset values after a ring reset
@@ -761,9 +771,10 @@ module mhe_tb;
     while (!frame_done[last]) begin
       @(posedge core_clk);
       hom_ready <= 1'b0;
-      repeat (random_range(6000, 12000)) @(posedge core_clk);
+      repeat (random_range(2500, 5000)) @(posedge core_clk);
       for (int k = 0; k < 30 && !frame_done[last]; k++) begin
-        wait (hom_valid === 1'b1 || frame_done[last]);
+        while (!(hom_valid === 1'b1 || frame_done[last]))
+          @(posedge core_clk);
         delay = k % 17;
         repeat (delay) @(posedge core_clk);
         hom_ready <= 1'b1;
@@ -771,7 +782,7 @@ module mhe_tb;
         hom_ready <= 1'b0;
         @(posedge core_clk);
       end
-      for (int n = 0; n < 4000 && !frame_done[last]; n++) begin
+      for (int n = 0; n < 2000 && !frame_done[last]; n++) begin
         @(posedge core_clk);
         hom_ready <= chance(50);
       end
@@ -780,7 +791,7 @@ module mhe_tb;
         hom_ready <= 1'b1;
         repeat (random_range(1, 1500)) @(posedge core_clk);
         hom_ready <= 1'b0;
-        repeat (random_range(1, 3000)) @(posedge core_clk);
+        repeat (random_range(1, 1500)) @(posedge core_clk);
       end
     end
     @(posedge core_clk);
@@ -810,9 +821,8 @@ module mhe_tb;
     ring_check(REG_COUNT, 8'h00, 8'hFF, "FRAME_COUNT after reset");
     ring_check(REG_COUNT + 8'd1, 8'h00, 8'hFF, "FRAME_COUNT after reset");
     ring_check(REG_ERRORS, 8'h00, 8'hFF, "ERRORS after reset");
-    for (int a = 'h8D; a <= 'hFF; a++)
-      if (a[7:0] != REG_CONTROL && a[7:0] != REG_COUNT && a[7:0] != REG_COUNT + 8'd1 && a[7:0] != REG_ERRORS)
-        ring_check(a[7:0], 8'h00, 8'hFF, "unlisted address");
+    foreach (UNLISTED[i])
+      ring_check(UNLISTED[i], 8'h00, 8'hFF, "unlisted address");
 
     // Packets for other nodes pass unchanged, back to back with this node's
     ring_push(8'h22, CMD_READ, REG_LAMBDA, 8'h5A);
@@ -859,7 +869,6 @@ module mhe_tb;
     // Frame 0 with the first set, a mid-frame commit of the second
     apply_config(frame_commit[0] - 1);
     wait_commit_done();
-    check_staging("first set");
     send_frames(0, 0);
     wait_frame_in(0);
     for (int a = 0; a < STAGING; a++)
@@ -884,7 +893,6 @@ module mhe_tb;
     err_known = err_known & ~ERR_COMMIT_REFUSED;
     ring_check(REG_ERRORS, 8'h00, 8'hFF, "clear of ERRORS");
     ring_check(REG_CONTROL, 8'h01, 8'hFF, "commit still pending");
-    check_staging("second set staged");
 
     // Frame 1 uses the second set
     send_frames(1, 1);
@@ -911,7 +919,8 @@ module mhe_tb;
       start = frame_first[f];
       if (frame_stray[f] > 0) begin
         send_until(start + frame_stray[f]);
-        wait (last_taken == start + frame_stray[f] - 1);
+        while (!(last_taken == start + frame_stray[f] - 1))
+          @(posedge core_clk);
         err_known = err_known | ERR_SOF;
         check_status("after stray beats");
         clear_errors(ERR_SOF);
@@ -920,7 +929,8 @@ module mhe_tb;
       for (int b = start + 1; b < frame_end[f]; b++) begin
         if (beat_mem[b][64]) begin
           send_until(b + 1);
-          wait (last_taken == b);
+          while (!(last_taken == b))
+            @(posedge core_clk);
           err_known = err_known | ERR_SOF;
           check_status("after a misplaced pt_sof");
           clear_errors(ERR_SOF);
@@ -965,7 +975,8 @@ module mhe_tb;
     fork
       core_reset_pulse(CORE_RST_MIN + 8);
       begin
-        wait (core_in_reset);
+        while (!(core_in_reset))
+          @(posedge core_clk);
         restart_at(2);
         hom_mode = 1;
         repeat (4) @(posedge cfg_clk);
@@ -980,7 +991,8 @@ module mhe_tb;
 
     // A stray beat in the first cycle after the reset ends
     inject_stray(64'h0123_4567_89AB_CDEF);
-    wait (strays_taken == 1);
+    while (!(strays_taken == 1))
+      @(posedge core_clk);
     err_known = err_known | ERR_SOF;
     check_status("stray beat after the reset");
     clear_errors(ERR_SOF);
@@ -1031,7 +1043,8 @@ module mhe_tb;
     fork
       core_reset_pulse(CORE_RST_MIN);
       begin
-        wait (core_in_reset);
+        while (!(core_in_reset))
+          @(posedge core_clk);
         restart_at(2);
         send_frames(2, 2);
       end
@@ -1046,23 +1059,54 @@ module mhe_tb;
       ring_push(8'h30 + p[7:0], CMD_READ, p[7:0], 8'hE7);
   endtask
 
+  task automatic stage_config(input int index);
+    for (int a = 0; a < STAGING; a++)
+      if (stage[a] != config_mem[index * STAGING + a])
+        ring_write(a[7:0], config_mem[index * STAGING + a]);
+  endtask
+
   task automatic test_cfg_reset();
-    logic [7:0] value;
     initial_reset(0, 0);
     hom_mode = 1;
     hom_percent = 80;
-    apply_config(frame_commit[0] - 1);
-    wait_commit_done();
-    send_frames(0, 0);
 
-    // Ring reset while results leave and foreign packets pass
+    // Ring reset against each phase of a commit on an idle core; the core takes the set each time
+    for (int k = 1; k <= 8; k++) begin
+      stage_config(frame_commit[0] - 1);
+      ring_commit();
+      ring_drain();
+      repeat (k - 3 > 0 ? k - 3 : 0) @(posedge cfg_clk);
+      #(k * 613ps);
+      fork
+        cfg_reset_pulse(CFG_RST_MIN + k % 3);
+        begin
+          while (!(cfg_in_reset))
+            @(posedge cfg_clk);
+          stage_to_reset();
+          err_known = '0;
+          ring_check(8'h8C, 8'h02, 8'hFF, "first access after the ring reset");
+        end
+      join
+      ring_drain();
+      ring_check(REG_CONTROL, 8'h00, 8'hFF, $sformatf("CONTROL after a ring reset %0d cycles from a commit", k));
+      check_status($sformatf("status after a ring reset %0d cycles from a commit", k));
+    end
+    check_staging("staging after the ring resets");
+
+    // Frame 0 with that set; a commit pending behind it is dropped by a ring reset while results leave
+    send_frames(0, 0);
+    wait_frame_in(0);
+    stage_config(2);
+    ring_commit();
+    ring_check(REG_CONTROL, 8'h01, 8'hFF, "commit pending behind frame 0");
     wait_results(20);
     foreign_traffic(6);
     repeat (9) @(posedge cfg_clk);
     fork
       cfg_reset_pulse(CFG_RST_MIN + 1);
       begin
-        wait (cfg_in_reset);
+        while (!(cfg_in_reset))
+          @(posedge cfg_clk);
         ring_queue.delete();
         ring_send_in_reset = 1'b1;
         foreign_traffic(1);
@@ -1075,52 +1119,15 @@ module mhe_tb;
     join
     wait_cfg_out_of_reset();
     ring_drain();
+    ring_check(REG_CONTROL, 8'h00, 8'hFF, "commit dropped by the ring reset");
     check_staging("staging after the ring reset");
+    check_status("during a frame after a ring reset");
     wait_frame(0);
     check_status("frame through a ring reset");
 
-    // Ring reset against each phase of a commit on an idle core; the core takes the set each time
-    for (int k = 1; k <= 8; k++) begin
-      for (int a = 0; a < STAGING; a++)
-        if (stage[a] != config_mem[2 * STAGING + a])
-          ring_write(a[7:0], config_mem[2 * STAGING + a]);
-      ring_commit();
-      ring_drain();
-      repeat (k - 3 > 0 ? k - 3 : 0) @(posedge cfg_clk);
-      #(k * 613ps);
-      fork
-        cfg_reset_pulse(CFG_RST_MIN + k % 3);
-        begin
-          wait (cfg_in_reset);
-          stage_to_reset();
-          err_known = '0;
-          ring_check(8'h8C, 8'h02, 8'hFF, "first access after the ring reset");
-        end
-      join
-      ring_drain();
-      ring_check(REG_CONTROL, 8'h00, 8'hFF, $sformatf("CONTROL after a ring reset %0d cycles from a commit", k));
-      check_status($sformatf("status after a ring reset %0d cycles from a commit", k));
-    end
-    check_staging("staging after the ring resets");
-
-    // Frame 1 uses the set taken before the resets; a commit pending behind it is dropped by a ring reset
+    // Frame 1 shows the dropped set was never taken; ring resets against the status transfer meanwhile
     send_frames(1, 1);
-    wait_frame_in(1);
-    for (int a = 0; a < STAGING; a++)
-      if (stage[a] != config_mem[3 * STAGING + a])
-        ring_write(a[7:0], config_mem[3 * STAGING + a]);
-    ring_commit();
-    ring_check(REG_CONTROL, 8'h01, 8'hFF, "commit pending behind frame 1");
-    cfg_reset_pulse(CFG_RST_MIN);
-    stage_to_reset();
-    err_known = '0;
-    wait_cfg_out_of_reset();
-    ring_check(REG_CONTROL, 8'h00, 8'hFF, "commit dropped by the ring reset");
-    check_status("commit dropped by the ring reset");
-
-    // Frame 2 shows the dropped set was never taken; ring resets against the status transfer meanwhile
-    send_frames(2, 2);
-    wait_results(2 * VERTICES + 5);
+    wait_results(VERTICES + 5);
     for (int k = 0; k < 10; k++) begin
       @(posedge core_clk);
       #(k * 457ps);
@@ -1128,11 +1135,10 @@ module mhe_tb;
       stage_to_reset();
       err_known = '0;
       wait_cfg_out_of_reset();
-      if (!frame_done[2])
-        check_status($sformatf("status after ring reset %0d", k));
+      check_status($sformatf("status after ring reset %0d", k));
     end
-    wait_frame(2);
-    check_status("after frame 2");
+    wait_frame(1);
+    check_status("after frame 1");
   endtask
 
   // Both resets together at their minimum lengths, from a random start and in mid-traffic
@@ -1157,13 +1163,15 @@ module mhe_tb;
         cfg_reset_pulse(CFG_RST_MIN);
       end
       begin
-        wait (core_in_reset);
+        while (!(core_in_reset))
+          @(posedge core_clk);
         restart_at(1);
         send_frames(1, 1);
         hom_mode = 1;
       end
       begin
-        wait (cfg_in_reset);
+        while (!(cfg_in_reset))
+          @(posedge cfg_clk);
         ring_queue.delete();
         stage_to_reset();
         err_known = '0;

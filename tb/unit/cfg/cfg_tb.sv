@@ -1389,7 +1389,7 @@ module cfg_tb;
       core_rst_n = 1'b1;
       front_idle = 1'b1;
       wait_cfg(40);
-      if (core_rst_cfg !== 1'b0 || commit_phase_hits[1] == 0) begin
+      if (core_rst_cfg !== 1'b0 || last_commit_phase != 1) begin
         fail("short core reset was seen in cfg_clk or missed the request");
       end
       expect_read(ADDR_CONTROL, 8'h01, "stale request held after a short core reset");
@@ -1454,18 +1454,27 @@ module cfg_tb;
     check_staging("staging after power-up reset");
     check_active(RESET_SET, "active set after power-up reset");
 
-    case (test_name)
-      "regs":              test_regs();
-      "ring":              test_ring();
-      "commit":            test_commit();
-      "commit_core_reset": test_commit_core_reset();
-      "status":            test_status();
-      "status_core_reset": test_status_core_reset();
-      "cfg_reset":         test_cfg_reset();
-      "both_resets":       test_both_resets();
-      "short_core_reset":  test_short_core_reset();
-      default:             fail($sformatf("unknown test %s", test_name));
-    endcase
+    if (test_name == "regs") begin
+      test_regs();
+    end else if (test_name == "ring") begin
+      test_ring();
+    end else if (test_name == "commit") begin
+      test_commit();
+    end else if (test_name == "commit_core_reset") begin
+      test_commit_core_reset();
+    end else if (test_name == "status") begin
+      test_status();
+    end else if (test_name == "status_core_reset") begin
+      test_status_core_reset();
+    end else if (test_name == "cfg_reset") begin
+      test_cfg_reset();
+    end else if (test_name == "both_resets") begin
+      test_both_resets();
+    end else if (test_name == "short_core_reset") begin
+      test_short_core_reset();
+    end else begin
+      fail($sformatf("unknown test %s", test_name));
+    end
 
     ring_idle(4);
     if (errors == 0) begin

@@ -74,6 +74,29 @@ for test in $tests; do
   done
 done
 
+# ----------------------------------------------------------------------
+# Four-state runs
+# ----------------------------------------------------------------------
+
+# Icarus starts every flop at X, so a reset that leaves state unknown fails here
+if ! iverilog -g2012 -o "$build/cfg_tb.vvp" $sources > "$build/icarus_build.log" 2>&1; then
+  grep -v "sorry: constant selects" "$build/icarus_build.log" | tail -n 20
+  echo "FAIL icarus build"
+  exit 1
+fi
+
+for test in $tests; do
+  log=$build/$test.icarus.log
+  timeout 900 vvp -n "$build/cfg_tb.vvp" +test="$test" > "$log" 2>&1
+  if grep -q "^PASS $test\$" "$log" && ! grep -q "^VVP ERROR" "$log"; then
+    echo "PASS $test four-state"
+  else
+    grep -m 5 -E "^(ERROR|FAIL|VVP)" "$log"
+    echo "FAIL $test four-state"
+    failures=$((failures + 1))
+  fi
+done
+
 if [ "$failures" -ne 0 ]; then
   echo "FAIL $failures runs"
   exit 1

@@ -135,8 +135,6 @@ module front_tb;
   // Cells (r-1, c-1), (r-1, c), (r, c-1), (r, c) in that order
   task automatic build_expected();
     int sum;
-    int first;
-    int last;
     int row;
     int col;
     int cell_index;
@@ -168,7 +166,6 @@ module front_tb;
           end
         end
       end
-      first = exp_total;
       had_pair = 0;
       for (int k = 0; k < cell_count; k++) begin
         cell_index = cells[k];
@@ -179,7 +176,6 @@ module front_tb;
       end
       if (!had_pair) push_token(0, 1'b1, 1'b1, v);
       else           exp_end[exp_total - 1] = 1'b1;
-      last = exp_total;
     end
   endtask
 
@@ -201,7 +197,6 @@ module front_tb;
   int         pending_pairs = 0;
   int         sof_events = 0;
   int         count_events = 0;
-  logic       frame_accepted = 1'b0;
 
   assign tok_ready      = ~consumer_stall_q & (cooldown == 0) & ~rst;
   assign acc_end        = acc_pipe_valid[ACC_LATENCY - 1];
@@ -250,7 +245,6 @@ module front_tb;
         if (!in_frame && pt_sof) begin
           in_frame       = 1'b1;
           beats_left     = 24 + pending_pairs;
-          frame_accepted = 1'b1;
         end
         if (in_frame) begin
           beats_left--;
@@ -329,7 +323,6 @@ module front_tb;
     for (int n = 0; n < 96; n++) sum += counts[n];
     for (int i = 0; i < 1024; i++) pairs[i] = {$urandom, $urandom};
     pending_pairs  = sum;
-    frame_accepted = 1'b0;
     beats = 0;
 
     for (int b = 0; b < 24; b++) begin

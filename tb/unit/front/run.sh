@@ -26,8 +26,12 @@ for top in mhe_ingest mhe_point_store mhe_sequencer; do
   verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SYNCASYNCNET --top-module "$top" "${sources[@]}"
 done
 
-# Four-state simulation
-iverilog -g2012 -o "$build/front_tb.vvp" -s front_tb "${sources[@]}" tb/unit/front/front_tb.sv
-vvp -n "$build/front_tb.vvp" | tee "$build/front_tb.log"
-
-grep -q '^PASS front$' "$build/front_tb.log"
+# Four-state simulation at the shortest and longest contribution times
+# (12 and 6 lanes)
+for cycles in 8 15; do
+  iverilog -g2012 -P front_tb.T=$cycles -o "$build/front_tb_t$cycles.vvp" -s front_tb \
+    "${sources[@]}" tb/unit/front/front_tb.sv
+  vvp -n "$build/front_tb_t$cycles.vvp" > "$build/front_tb_t$cycles.log"
+  grep -E '^(frame|tokens|ERROR|PASS|FAIL)' "$build/front_tb_t$cycles.log"
+  grep -q '^PASS front$' "$build/front_tb_t$cycles.log"
+done

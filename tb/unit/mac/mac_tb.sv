@@ -302,18 +302,22 @@ module mac_tb;
     end
   end
 
+  string onsets;
+
   initial begin
     repeat (4) @(posedge clk);
     rst <= 1'b0;
     wait (slots_popped == slot_count);
     repeat (20) @(posedge clk);
+    onsets = "";
+    for (int i = 0; i < CYCLES; i++) onsets = {onsets, $sformatf(" %0d", stall_onsets[i])};
     $fdisplay(result_file, "range %0d", range_events);
-    $fdisplay(result_file, "stall onsets by phase %p, %0d cycles with 16 slots taken, %0d cycles",
-              stall_onsets, full_cycles, cycle);
+    $fdisplay(result_file, "stall onsets by phase%s, %0d cycles with 16 slots taken, %0d cycles",
+              onsets, full_cycles, cycle);
     $fclose(result_file);
     $display("mac_tb lanes %0d: %0d tokens, %0d slots, %0d cycles, %0d full cycles",
              MAC_LANES, token_count, slot_count, cycle, full_cycles);
-    $display("stall onsets by phase %p", stall_onsets);
+    $display("stall onsets by phase%s", onsets);
     $finish;
   end
 

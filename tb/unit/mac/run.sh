@@ -53,6 +53,15 @@ for lanes in $lanes_list; do
   done
 done
 
+# Four-state run at the default lane count, so unknowns reaching the queue stop it
+out=$build/icarus_seed2
+python3 tb/unit/mac/mac_vectors.py generate "$out" --lanes 8 --seed 2
+iverilog -g2012 -o "$build/mac_tb.vvp" -s mac_tb -P mac_tb.MAC_LANES=8 \
+  "${sources[@]}" tb/unit/mac/mac_tb.sv > "$build/icarus_build.log" 2>&1
+vvp -n "$build/mac_tb.vvp" +dir="$out" +tokens="$(wc -l < "$out/tokens.hex")" +seed=2 +stall=40 +gap=200 \
+  | tee "$out/sim.log"
+python3 tb/unit/mac/mac_vectors.py check "$out" || failures=$((failures + 1))
+
 if [ "$failures" -ne 0 ]; then
   echo "FAIL mac: $failures runs"
   exit 1

@@ -19,6 +19,7 @@ for group in AO OA INVBUF SIMPLE; do
 done
 seq_lib=$(ls "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib)
 abc_libs=""
+printf 'set_driving_cell BUFx2_ASAP7_75t_L\nset_load 3.898\n' > "$build/abc.constr"
 for file in "$lib"/*.lib; do
   abc_libs="$abc_libs -liberty $file"
 done
@@ -43,7 +44,7 @@ for unit in "${units[@]}"; do
     read_slang $files --top $top $parameters
     synth -top $top -flatten
     dfflibmap -liberty $seq_lib
-    abc -D 850 $abc_libs -liberty $seq_lib
+    abc -script $FLOW_HOME/scripts/abc_speed.script -D 1111 -constr $build/abc.constr $abc_libs -liberty $seq_lib
     opt_clean -purge
     hilomap -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
     tee -o $build/$top.stat stat -liberty $seq_lib $abc_libs

@@ -205,6 +205,17 @@ def fp_vectors(rng, count, directory):
             rows.append(('sqrt', 0, a))
         else:
             rows.append((name, a, b))
+    # Rounding carries at the top and bottom of the exponent range
+    for _ in range(count // 20):
+        exponent = rng.choice([1, 2, 3, 126, 127, 252, 253, 254])
+        a = (rng.getrandbits(1) << 31) | (exponent << 23) | (0x7FFFFF - rng.getrandbits(4))
+        name = rng.choice(['add', 'sub', 'mul'])
+        if name == 'mul':
+            b = (rng.getrandbits(1) << 31) | (rng.choice([126, 127, 128]) << 23) | rng.getrandbits(2)
+        else:
+            b_exponent = max(1, exponent - rng.randint(20, 26))
+            b = (rng.getrandbits(1) << 31) | (b_exponent << 23) | rng.getrandbits(23)
+        rows.append((name, a, b))
     for _ in range(count):
         name = rng.choice(list(OPS))
         a, b = operand(rng), operand(rng)

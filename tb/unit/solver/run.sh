@@ -36,4 +36,28 @@ for mode in "+grant=100 +ready=100" "+grant=60 +ready=40" "+grant=30 +ready=10";
     | tee "$build/solver_run.log"
   grep -q "^PASS" "$build/solver_run.log" || status=1
 done
+# A corrupted model result must be caught by both benches
+bad=$build/vectors_bad
+rm -rf "$bad"
+cp -r "$vectors" "$bad"
+python3 - "$bad" <<'PYTHON'
+import sys
+directory = sys.argv[1]
+for name, line_index in (('expect.hex', 5), ('fp.hex', 100)):
+    path = f'{directory}/{name}'
+    lines = open(path).read().splitlines()
+    text = lines[line_index]
+    lines[line_index] = text[:-1] + ('0' if text[-1] != '0' else '1')
+    open(path, 'w').write('\n'.join(lines) + '\n')
+PYTHON
+"$build/fp_obj/Vfp_tb" +vectors="$bad" > "$build/fp_bad.log"
+"$build/solver_obj/Vsolver_tb" +vectors="$bad" $counts +seed="$seed" > "$build/solver_bad.log"
+for log in "$build/fp_bad.log" "$build/solver_bad.log"; do
+  if grep -q "^FAIL" "$log"; then
+    echo "corrupted vectors caught: $(grep '^FAIL' "$log")"
+  else
+    echo "FAIL corrupted vectors not caught in $log"
+    status=1
+  fi
+done
 exit $status

@@ -118,13 +118,27 @@ module solver_tb;
   assign handover   = u_solver.handover;
   assign slot_ready = head < released;
 
-  // Grant decided combinationally from the request, as the queue does
-  logic grant_roll;
+  // As in the queue, a request is loaded into the macro port registers
+  // unless a converter write takes the port, and granted on the next cycle
+  // if the same word is still requested
+  logic       write_roll;
+  logic       read_load;
+  logic       loaded;
+  logic [1:0] loaded_word;
 
   always @(negedge clk)
-    grant_roll = ($urandom % 100) < grant_percent;
+    write_roll = ($urandom % 100) >= grant_percent;
 
-  assign q_rd_gnt = q_rd_en && grant_roll;
+  assign read_load = q_rd_en && !write_roll && slot_ready && !slot_pop;
+  assign q_rd_gnt  = q_rd_en && slot_ready && loaded && loaded_word == q_rd_word;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      loaded <= 1'b0;
+    else
+      loaded <= read_load;
+    loaded_word <= q_rd_word;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -134,7 +148,7 @@ module solver_tb;
       delivered  <= 0;
     end
     else begin
-      grant_d1 <= q_rd_en && grant_roll;
+      grant_d1 <= q_rd_gnt;
       word_d1  <= q_rd_word;
       grant_d2 <= grant_d1;
       word_d2  <= word_d1;
@@ -193,10 +207,10 @@ module solver_tb;
       if (q_rd_en && !in_slot) begin
         in_slot       <= 1'b1;
         first_request <= cycle;
-        refused       <= q_rd_gnt ? 0 : 1;
+        refused       <= q_rd_en && write_roll && !q_rd_gnt ? 1 : 0;
         waited        <= 0;
       end
-      else if (q_rd_en && !q_rd_gnt) begin
+      else if (q_rd_en && write_roll && !q_rd_gnt) begin
         refused <= refused + 1;
       end
       if (u_solver.state == 2'd3 && !handover)

@@ -15,7 +15,9 @@ read_verilog $build/synth/$top.v
 link_design $top
 
 # Library time unit is the picosecond
-create_clock -name core_clk -period 1111 [get_ports clk]
+# A period below 1111 tests the margin left for wires after placement
+set period [expr {[info exists ::env(PERIOD)] ? $::env(PERIOD) : 1111}]
+create_clock -name core_clk -period $period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
 set_timing_derate -late 1.05
 set_timing_derate -early 0.95
@@ -27,9 +29,11 @@ source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 set_max_fanout 16 [current_design]
 set_max_transition 160 [current_design]
 repair_design
+puts "worst stage before sizing"
+report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] -format end
 repair_timing -setup -skip_pin_swap
 report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
-  -group_path_count 10 -format end
+  -group_path_count 400 -endpoint_path_count 1 -format end
 report_checks -path_delay max -from [all_registers -clock_pins] -to [all_registers -data_pins] \
   -fields {fanout slew} -digits 1
 report_wns

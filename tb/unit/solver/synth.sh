@@ -29,9 +29,10 @@ files="$files rtl/mhe_clock_gate.sv rtl/mhe_solver.sv"
 yosys -q -l "$build/$top.log" -p "
   read_liberty -lib $seq_lib
   read_slang $files --top $top
-  synth -top $top ${FLATTEN:--flatten}
+  synth -top $top
   dfflibmap -liberty $seq_lib
-  abc -script $FLOW_HOME/scripts/abc_speed.script -D 1111 $abc_libs -liberty $seq_lib
+  abc -script $FLOW_HOME/scripts/abc_speed.script -D ${ABC_DELAY:-850} $abc_libs -liberty $seq_lib
+  flatten
   opt_clean -purge
   hilomap -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
   tee -o $build/$top.stat stat

@@ -1,0 +1,247 @@
+# ----------------------------------------------------------------------
+# check_place.py    Constraint, macro and supply checks after placement
+# ----------------------------------------------------------------------
+
+# Fails on an unconstrained endpoint, an SDC object that matches
+# nothing, an illegal macro or an unconnected supply, in a placed
+# database. Each mode's SDC is read as sign-off reads it.
+
+import argparse
+import glob
+import os
+import re
+import subprocess
+import sys
+import tempfile
+
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+TIMEOUT = 1800
+
+# ----------------------------------------------------------------------
+# Sessions
+# ----------------------------------------------------------------------
+
+LIBERTY = """
+foreach lib $libs {
+  read_liberty $lib
+}
+"""
+
+TIMING = r"""
+{liberty}
+read_db {odb}
+puts "MHE-CHECK begin sdc"
+read_sdc {sdc}
+puts "MHE-CHECK end sdc"
+check_setup -verbose -unconstrained_endpoints
+proc gated_clock {{net}} {{
+  for {{set depth 0}} {{$depth < 16 && $net ne "NULL"}} {{incr depth}} {{
+    set driver NULL
+    foreach iterm [$net getITerms] {{
+      if {{[$iterm isOutputSignal]}} {{
+        set driver [$iterm getInst]
+      }}
+    }}
+    if {{$driver eq "NULL"}} {{
+      return 0
+    }}
+    set master [[$driver getMaster] getName]
+    if {{[string match ICG* $master]}} {{
+      return 1
+    }}
+    if {{![regexp {{^(BUF|INV|CKINV)}} $master]}} {{
+      return 0
+    }}
+    set net [[$driver findITerm A] getNet]
+  }}
+  return 0
+}}
+foreach inst [[ord::get_db_block] getInsts] {{
+  set clock [$inst findITerm CLK]
+  if {{$clock ne "NULL" && [gated_clock [$clock getNet]]}} {{
+    puts "MHE-GATED [string map [list "\\" ""] [$inst getName]]"
+  }}
+}}
+puts "MHE-CHECK done"
+"""
+
+PHYSICAL = """
+read_db {odb}
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set grid  [[ord::get_db_tech] getManufacturingGrid]
+set site  [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+
+# Macros: placed and fixed, inside the core, on the site and
+# manufacturing grids, in a legal orientation, apart from each other
+set macros {{}}
+foreach inst [$block getInsts] {{
+  if {{[[$inst getMaster] isBlock]}} {{
+    lappend macros $inst
+  }}
+}}
+puts "MHE-CHECK macros [llength $macros]"
+foreach inst $macros {{
+  set name [$inst getName]
+  set box  [$inst getBBox]
+  if {{[$inst getPlacementStatus] ni {{FIRM LOCKED COVER}}}} {{
+    puts "MHE-FAIL macro $name is [$inst getPlacementStatus]"
+  }}
+  if {{[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]}} {{
+    puts "MHE-FAIL macro $name lies outside the core"
+  }}
+  if {{[$box xMin] % $grid || [$box yMin] % $grid}} {{
+    puts "MHE-FAIL macro $name is off the manufacturing grid"
+  }}
+  if {{([$box xMin] - [$core xMin]) % $site_width}} {{
+    puts "MHE-FAIL macro $name is off the site grid"
+  }}
+  if {{[$inst getOrient] ni {{R0 MY MX R180}}}} {{
+    puts "MHE-FAIL macro $name has orientation [$inst getOrient]"
+  }}
+  foreach other $macros {{
+    if {{$other ne $inst && [$other getName] > $name && [[$other getBBox] overlaps $box]}} {{
+      puts "MHE-FAIL macro $name overlaps [$other getName]"
+    }}
+  }}
+}}
+
+# Supplies: every supply pin on a net of its kind
+set open 0
+foreach inst [$block getInsts] {{
+  foreach iterm [$inst getITerms] {{
+    set kind [[$iterm getMTerm] getSigType]
+    if {{$kind ni {{POWER GROUND}}}} {{
+      continue
+    }}
+    set net [$iterm getNet]
+    if {{$net eq "NULL" || [$net getSigType] ne $kind}} {{
+      incr open
+      if {{$open <= 20}} {{
+        puts "MHE-FAIL supply pin [$inst getName]/[[$iterm getMTerm] getName] is not on a $kind net"
+      }}
+    }}
+  }}
+}}
+puts "MHE-CHECK open supply pins $open"
+
+# Each supply net's grid reaches its block pins and every macro
+foreach net {{VDD VSS}} {{
+  if {{[catch {{check_power_grid -net $net -floorplanning}} message]}} {{
+    puts "MHE-FAIL grid $net: $message"
+  }}
+}}
+puts "MHE-CHECK done"
+"""
+
+
+def liberty_files():
+    files = []
+    for vt in ("LVT", "RVT", "SLVT"):
+        for group in ("AO", "INVBUF", "OA", "SIMPLE", "SEQ"):
+            found = sorted(glob.glob(os.path.join(PLATFORM, "lib", "NLDM",
+                                                  f"asap7sc7p5t_{group}_{vt}_SS_nldm_*.lib*")))
+            if not found:
+                sys.exit(f"check_place.py: no SS Liberty for {group} {vt}")
+            files.append(found[-1])
+    for macro in ("fakeram_256x64", "fakeram7_64x256"):
+        files.append(os.path.join(PLATFORM, "lib", "NLDM", macro + ".lib"))
+    return files
+
+
+def run(script, log):
+    with tempfile.NamedTemporaryFile("w", suffix=".tcl", delete=False) as handle:
+        handle.write(script)
+        path = handle.name
+    try:
+        result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", path],
+                                capture_output=True, text=True, timeout=TIMEOUT)
+    except subprocess.TimeoutExpired:
+        log.write("openroad timed out\n")
+        return None
+    finally:
+        os.unlink(path)
+    output = result.stdout + result.stderr
+    log.write(output)
+    if result.returncode != 0 or "MHE-CHECK done" not in output:
+        return None
+    return output
+
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+def check_mode(name, sdc, odb, log):
+    libs = " ".join(liberty_files())
+    liberty = f"set libs {{{libs}}}\n" + LIBERTY
+    output = run(TIMING.format(odb=odb, sdc=sdc, liberty=liberty), log)
+    if output is None:
+        return [f"{name}: the timing session failed (see the log)"]
+    failures = []
+    sdc_part = output.split("MHE-CHECK begin sdc", 1)[1].split("MHE-CHECK end sdc", 1)[0]
+    for line in sdc_part.splitlines():
+        if re.search(r"not found|matches nothing|\[ERROR", line):
+            failures.append(f"{name}: {line.strip()}")
+    # With scan_en held high, OpenSTA passes no clock edge through an ICG,
+    # so in shift mode the gated registers read as unconstrained. Sign-off
+    # times them, so only the others count there.
+    gated = {line.split(" ", 1)[1] for line in output.splitlines() if line.startswith("MHE-GATED ")}
+    endpoints = []
+    listing = re.search(r"There (?:are|is) \d+ unconstrained endpoints?\.\n((?:  \S.*\n)*)", output)
+    if listing:
+        endpoints = [line.strip() for line in listing.group(1).splitlines()]
+    if name == "shift":
+        skipped = [e for e in endpoints if e.replace("\\", "").rsplit("/", 1)[0] in gated]
+        endpoints = [e for e in endpoints if e.replace("\\", "").rsplit("/", 1)[0] not in gated]
+        print(f"check_place.py: {name}: {len(skipped)} unconstrained endpoints behind clock gates left to sign-off")
+    if endpoints:
+        failures.append(f"{name}: {len(endpoints)} unconstrained endpoints, first {endpoints[:5]}")
+    print(f"check_place.py: {name}: {len(failures)} problems")
+    return failures
+
+
+def check_physical(odb, log):
+    output = run(PHYSICAL.format(odb=odb), log)
+    if output is None:
+        return ["physical: the session failed (see the log)"]
+    failures = [line.replace("MHE-FAIL ", "physical: ") for line in output.splitlines()
+                if line.startswith("MHE-FAIL")]
+    if not re.search(r"MHE-CHECK macros 7\b", output):
+        failures.append("physical: the database does not hold the seven macros")
+    for line in output.splitlines():
+        if re.search(r"\[(ERROR|WARNING) PSM-\d+\]", line):
+            failures.append("physical: " + line.strip())
+    print(f"check_place.py: physical: {len(failures)} problems")
+    return failures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--sdc", action="append", required=True, help="MODE=FILE")
+    parser.add_argument("--log", required=True)
+    args = parser.parse_args()
+
+    if not os.path.exists(args.odb):
+        sys.exit(f"check_place.py: {args.odb} does not exist")
+    os.makedirs(os.path.dirname(os.path.abspath(args.log)), exist_ok=True)
+    failures = []
+    with open(args.log, "w") as log:
+        for entry in args.sdc:
+            name, path = entry.split("=", 1)
+            if not os.path.exists(path):
+                failures.append(f"{name}: {path} does not exist")
+                continue
+            failures += check_mode(name, path, args.odb, log)
+        failures += check_physical(args.odb, log)
+
+    for failure in failures:
+        print("FAIL " + failure)
+    print(f"check_place.py: {'FAIL' if failures else 'PASS'} ({len(failures)} problems)")
+    sys.exit(1 if failures else 0)
+
+
+main()
