@@ -33,6 +33,7 @@ module mhe_cfg_regs (
   // Register map
   // ----------------------------------------------------------------------
 
+  localparam logic [7:0]    ADDR_CELL_SIZE   = 8'h8C;
   localparam logic [7:0]    ADDR_CONTROL     = 8'h90;
   localparam logic [7:0]    ADDR_FRAME_LOW   = 8'h94;
   localparam logic [7:0]    ADDR_FRAME_HIGH  = 8'h95;
@@ -96,7 +97,7 @@ module mhe_cfg_regs (
   // acknowledge, so that no new request can meet an old acknowledge.
   assign pending = commit_req_q || commit_ack_sync;
 
-  assign wr_staging    = reg_wr_en && !rst && reg_wr_addr <= 8'h8C;
+  assign wr_staging    = reg_wr_en && !rst && reg_wr_addr <= ADDR_CELL_SIZE;
   assign wr_errors     = reg_wr_en && !rst && reg_wr_addr == ADDR_ERRORS;
   assign staging_write = wr_staging && !pending;
   assign write_refused = wr_staging && pending;
@@ -144,7 +145,7 @@ module mhe_cfg_regs (
       if (reg_wr_addr[7:1] == 7'b1000_101) begin
         stg_origin_y_q[8*reg_wr_addr[0] +: 8] <= reg_wr_data;
       end
-      if (reg_wr_addr == 8'h8C) begin
+      if (reg_wr_addr == ADDR_CELL_SIZE) begin
         stg_cell_size_q <= reg_wr_data[1:0];
       end
     end
@@ -235,7 +236,7 @@ module mhe_cfg_regs (
         8'h89:           reg_rd_data = stg_origin_x_q[15:8];
         8'h8A:           reg_rd_data = stg_origin_y_q[7:0];
         8'h8B:           reg_rd_data = stg_origin_y_q[15:8];
-        8'h8C:           reg_rd_data = {6'b00_0000, stg_cell_size_q};
+        ADDR_CELL_SIZE:  reg_rd_data = {6'b00_0000, stg_cell_size_q};
         ADDR_CONTROL:    reg_rd_data = {6'b00_0000, core_rst, pending};
         ADDR_FRAME_LOW:  reg_rd_data = frame_count_q[7:0];
         ADDR_FRAME_HIGH: reg_rd_data = frame_count_q[15:8];

@@ -69,15 +69,21 @@ module mhe_cfg_ring #(
   // Forwarding
   // ----------------------------------------------------------------------
 
+  logic out_valid_q;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      cfg_out_valid <= 1'b0;
-      cfg_out_data  <= 8'h00;
+      out_valid_q  <= 1'b0;
+      cfg_out_data <= 8'h00;
     end else begin
-      cfg_out_valid <= cfg_in_valid;
-      cfg_out_data  <= fill_read ? reg_rd_data : cfg_in_data;
+      out_valid_q  <= cfg_in_valid;
+      cfg_out_data <= fill_read ? reg_rd_data : cfg_in_data;
     end
   end
+
+  // Gated by the synchronized reset, a register, so the next node sees
+  // valid fall on the edge the ring enters reset
+  assign cfg_out_valid = out_valid_q & ~rst;
 
   // ----------------------------------------------------------------------
   // Register access

@@ -104,6 +104,8 @@ module mhe_fp_divsqrt (
   logic [25:0]        radicand;
   logic [25:0]        quotient;
   logic [27:0]        root_3_1;
+  logic [27:0]        root_3_1_up;
+  logic [27:0]        root_3_1_down;
 
   logic [30:0] shifted;
   logic [30:0] trial [1:3];
@@ -111,8 +113,8 @@ module mhe_fp_divsqrt (
   logic [1:0]  digit;
   logic [27:0] rem_next;
   logic [27:0] root_3_1_next [4];
-  logic [25:0] root_3_1_up;
-  logic [25:0] root_3_1_down;
+  logic [27:0] root_3_1_up_next [4];
+  logic [27:0] root_3_1_down_next [4];
 
   // Division subtracts q times twice the divisor, the square root
   // (8 root + 1), (16 root + 4) and (24 root + 9). The root is also kept
@@ -163,28 +165,21 @@ module mhe_fp_divsqrt (
     endcase
   end
 
-  // 4 (3 root + 1) + 3 digit - 3, with the carry into bit 2 formed from
-  // the register alone, so the digit only selects
-  mhe_fp_prefix_adder #(.WIDTH(26)) u_up (
-    .a         (root_3_1[25:0]),
-    .b         ('0),
-    .carry_in  (1'b1),
-    .sum       (root_3_1_up),
-    .carry_out ()
-  );
-
-  mhe_fp_prefix_adder #(.WIDTH(26)) u_down (
-    .a         (root_3_1[25:0]),
-    .b         ('1),
-    .carry_in  (1'b0),
-    .sum       (root_3_1_down),
-    .carry_out ()
-  );
-
-  assign root_3_1_next[0] = {root_3_1_down, 2'b01};
-  assign root_3_1_next[1] = {root_3_1[25:0], 2'b00};
-  assign root_3_1_next[2] = {root_3_1[25:0], 2'b11};
-  assign root_3_1_next[3] = {root_3_1_up, 2'b10};
+  // The next (3 root + 1) is 4 (3 root + 1) + 3 digit - 3. Keeping the
+  // value and its neighbours one above and one below makes every
+  // candidate, and its own neighbours, a shift of a register.
+  assign root_3_1_next[0]      = {root_3_1_down[25:0], 2'b01};
+  assign root_3_1_next[1]      = {root_3_1[25:0], 2'b00};
+  assign root_3_1_next[2]      = {root_3_1[25:0], 2'b11};
+  assign root_3_1_next[3]      = {root_3_1_up[25:0], 2'b10};
+  assign root_3_1_up_next[0]   = {root_3_1_down[25:0], 2'b10};
+  assign root_3_1_up_next[1]   = {root_3_1[25:0], 2'b01};
+  assign root_3_1_up_next[2]   = {root_3_1_up[25:0], 2'b00};
+  assign root_3_1_up_next[3]   = {root_3_1_up[25:0], 2'b11};
+  assign root_3_1_down_next[0] = {root_3_1_down[25:0], 2'b00};
+  assign root_3_1_down_next[1] = {root_3_1_down[25:0], 2'b11};
+  assign root_3_1_down_next[2] = {root_3_1[25:0], 2'b10};
+  assign root_3_1_down_next[3] = {root_3_1_up[25:0], 2'b01};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -217,13 +212,17 @@ module mhe_fp_divsqrt (
       rem          <= start_rem;
       radicand     <= start_radicand;
       quotient     <= '0;
-      root_3_1     <= 28'd1;
+      root_3_1      <= 28'd1;
+      root_3_1_up   <= 28'd2;
+      root_3_1_down <= 28'd0;
     end
     else if (busy) begin
       rem      <= rem_next;
       radicand <= {radicand[21:0], 4'b0000};
       quotient <= {quotient[23:0], digit};
-      root_3_1 <= root_3_1_next[digit];
+      root_3_1      <= root_3_1_next[digit];
+      root_3_1_up   <= root_3_1_up_next[digit];
+      root_3_1_down <= root_3_1_down_next[digit];
     end
   end
 

@@ -10,7 +10,7 @@ module mhe_fp_mul (
 );
 
   // ----------------------------------------------------------------------
-  // Stage 1: classes, exponent sum, three partial products
+  // Stage 1: classes, exponent sum, carry-save product
   // ----------------------------------------------------------------------
 
   logic        a_zero;
@@ -31,24 +31,80 @@ module mhe_fp_mul (
   assign a_mant = {1'b1, a[22:0]};
   assign b_mant = {1'b1, b[22:0]};
 
+  // The 24 partial products are folded by rows of carry-save adders,
+  // 24, 16, 11, 8, 6, 4, 3 and 2 rows, into a sum and a carry word
+  localparam int ROWS = 24;
+
+  function automatic int reduced(input int rows);
+    return 2 * (rows / 3) + rows % 3;
+  endfunction
+
+  function automatic int level_rows(input int level);
+    int rows;
+    rows = ROWS;
+    for (int k = 0; k < level; k++)
+      rows = reduced(rows);
+    return rows;
+  endfunction
+
+  function automatic int tree_levels();
+    int rows;
+    int levels;
+    rows   = ROWS;
+    levels = 0;
+    while (rows > 2) begin
+      rows   = reduced(rows);
+      levels = levels + 1;
+    end
+    return levels;
+  endfunction
+
+  localparam int LEVELS = tree_levels();
+
+  for (genvar level = 0; level <= LEVELS; level++) begin : g_tree
+    localparam int COUNT = level_rows(level);
+    logic [47:0] rows [COUNT];
+    if (level == 0) begin : g_partial
+      for (genvar i = 0; i < ROWS; i++) begin : g_row
+        assign rows[i] = b_mant[i] ? {24'd0, a_mant} << i : 48'd0;
+      end
+    end
+    else begin : g_fold
+      localparam int ABOVE = level_rows(level - 1);
+      for (genvar g = 0; g < ABOVE / 3; g++) begin : g_adder
+        logic [47:0] x;
+        logic [47:0] y;
+        logic [47:0] z;
+        assign x               = g_tree[level - 1].rows[3 * g];
+        assign y               = g_tree[level - 1].rows[3 * g + 1];
+        assign z               = g_tree[level - 1].rows[3 * g + 2];
+        assign rows[2 * g]     = x ^ y ^ z;
+        assign rows[2 * g + 1] = {(x[46:0] & y[46:0]) | (x[46:0] & z[46:0]) | (y[46:0] & z[46:0]), 1'b0};
+      end
+      for (genvar r = 0; r < ABOVE % 3; r++) begin : g_pass
+        assign rows[2 * (ABOVE / 3) + r] = g_tree[level - 1].rows[3 * (ABOVE / 3) + r];
+      end
+    end
+  end
+
   logic               s1_sign;
   logic               s1_nan;
   logic               s1_inf;
   logic               s1_zero;
   logic signed [10:0] s1_exp;
   logic signed [10:0] s1_exp_carry;
-  logic        [31:0] s1_part [3];
+  logic        [47:0] s1_save_sum;
+  logic        [47:0] s1_save_carry;
 
   always_ff @(posedge clk) begin
-    s1_sign      <= a[31] ^ b[31];
-    s1_nan       <= a_nan || b_nan || (a_inf && b_zero) || (a_zero && b_inf);
-    s1_inf       <= a_inf || b_inf;
-    s1_zero      <= a_zero || b_zero;
-    s1_exp       <= $signed({3'b000, a[30:23]}) + $signed({3'b000, b[30:23]}) - 11'sd127;
-    s1_exp_carry <= $signed({3'b000, a[30:23]}) + $signed({3'b000, b[30:23]}) - 11'sd126;
-    s1_part[0]   <= a_mant * b_mant[7:0];
-    s1_part[1]   <= a_mant * b_mant[15:8];
-    s1_part[2]   <= a_mant * b_mant[23:16];
+    s1_sign       <= a[31] ^ b[31];
+    s1_nan        <= a_nan || b_nan || (a_inf && b_zero) || (a_zero && b_inf);
+    s1_inf        <= a_inf || b_inf;
+    s1_zero       <= a_zero || b_zero;
+    s1_exp        <= $signed({3'b000, a[30:23]}) + $signed({3'b000, b[30:23]}) - 11'sd127;
+    s1_exp_carry  <= $signed({3'b000, a[30:23]}) + $signed({3'b000, b[30:23]}) - 11'sd126;
+    s1_save_sum   <= g_tree[LEVELS].rows[0];
+    s1_save_carry <= g_tree[LEVELS].rows[1];
   end
 
   // ----------------------------------------------------------------------
@@ -60,21 +116,10 @@ module mhe_fp_mul (
   logic        guard;
   logic        sticky;
 
-  logic [47:0] row [3];
-  logic [47:0] save_sum;
-  logic [47:0] save_carry;
-
-  // One carry-save level folds the three rows into two for the adder
-  assign row[0]     = {16'h0000, s1_part[0]};
-  assign row[1]     = {8'h00, s1_part[1], 8'h00};
-  assign row[2]     = {s1_part[2], 16'h0000};
-  assign save_sum   = row[0] ^ row[1] ^ row[2];
-  assign save_carry = {(row[0][46:0] & row[1][46:0]) | (row[0][46:0] & row[2][46:0])
-                       | (row[1][46:0] & row[2][46:0]), 1'b0};
-
+  // Carries out of bit 47 are dropped: the product fits in 48 bits
   mhe_fp_prefix_adder #(.WIDTH(48)) u_sum (
-    .a         (save_sum),
-    .b         (save_carry),
+    .a         (s1_save_sum),
+    .b         (s1_save_carry),
     .carry_in  (1'b0),
     .sum       (product),
     .carry_out ()

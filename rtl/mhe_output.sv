@@ -16,21 +16,27 @@ module mhe_output (
 
   localparam logic [7:0] LAST_VERTEX = 8'd116;
 
+  logic valid_q;
+
+  // The synchronized reset is itself a register, so gating the port with
+  // it drops hom_valid on the edge the core enters reset, glitch-free
+  assign hom_valid = valid_q & ~rst;
+
   // The register takes a result only when empty, which keeps hom_ready
   // out of the solver's handover logic
-  assign res_ready = !hom_valid;
+  assign res_ready = !valid_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      hom_valid     <= 1'b0;
+      valid_q       <= 1'b0;
       ev_frame_done <= 1'b0;
     end
     else begin
       ev_frame_done <= hom_valid && hom_ready && hom_data[263:256] == LAST_VERTEX;
       if (res_valid && res_ready)
-        hom_valid <= 1'b1;
+        valid_q <= 1'b1;
       else if (hom_ready)
-        hom_valid <= 1'b0;
+        valid_q <= 1'b0;
     end
   end
 

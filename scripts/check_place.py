@@ -33,40 +33,16 @@ read_db {odb}
 puts "MHE-CHECK begin sdc"
 read_sdc {sdc}
 puts "MHE-CHECK end sdc"
+{release}
 check_setup -verbose -unconstrained_endpoints
-proc gated_clock {{net}} {{
-  for {{set depth 0}} {{$depth < 16 && $net ne "NULL"}} {{incr depth}} {{
-    set driver NULL
-    foreach iterm [$net getITerms] {{
-      if {{[$iterm isOutputSignal]}} {{
-        set driver [$iterm getInst]
-      }}
-    }}
-    if {{$driver eq "NULL"}} {{
-      return 0
-    }}
-    set master [[$driver getMaster] getName]
-    if {{[string match ICG* $master]}} {{
-      return 1
-    }}
-    if {{![regexp {{^(BUF|INV|CKINV)}} $master]}} {{
-      return 0
-    }}
-    set net [[$driver findITerm A] getNet]
-  }}
-  return 0
-}}
-foreach inst [[ord::get_db_block] getInsts] {{
-  set clock [$inst findITerm CLK]
-  if {{$clock ne "NULL" && [gated_clock [$clock getNet]]}} {{
-    puts "MHE-GATED [string map [list "\\" ""] [$inst getName]]"
-  }}
-}}
 puts "MHE-CHECK done"
 """
 
 PHYSICAL = """
+read_liberty {unit_lib}
 read_db {odb}
+set ::env(PLATFORM_DIR) {platform}
+source {set_rc}
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set core  [$block getCoreArea]
@@ -102,7 +78,10 @@ foreach inst $macros {{
     puts "MHE-FAIL macro $name has orientation [$inst getOrient]"
   }}
   foreach other $macros {{
-    if {{$other ne $inst && [$other getName] > $name && [[$other getBBox] overlaps $box]}} {{
+    set that [$other getBBox]
+    if {{$other ne $inst && [$other getName] > $name
+        && [$that xMin] < [$box xMax] && [$box xMin] < [$that xMax]
+        && [$that yMin] < [$box yMax] && [$box yMin] < [$that yMax]}} {{
       puts "MHE-FAIL macro $name overlaps [$other getName]"
     }}
   }}
@@ -177,7 +156,17 @@ def run(script, log):
 def check_mode(name, sdc, odb, log):
     libs = " ".join(liberty_files())
     liberty = f"set libs {{{libs}}}\n" + LIBERTY
-    output = run(TIMING.format(odb=odb, sdc=sdc, liberty=liberty), log)
+    # With scan_en held high, OpenSTA passes no clock edge through an ICG
+    # and leaves every gated register unclocked, which sign-off does not.
+    # The shift SDC is read as written for the object check, and its
+    # coverage is checked with scan_en released and given a delay, since
+    # its own paths are constant in that mode.
+    release = ""
+    if name == "shift":
+        release = ("unset_case_analysis [get_ports scan_en]\n"
+                   "set_input_delay 0 -clock core_clk [get_ports scan_en]\n"
+                   "set_input_delay 0 -clock cfg_clk -add_delay [get_ports scan_en]")
+    output = run(TIMING.format(odb=odb, sdc=sdc, liberty=liberty, release=release), log)
     if output is None:
         return [f"{name}: the timing session failed (see the log)"]
     failures = []
@@ -185,18 +174,10 @@ def check_mode(name, sdc, odb, log):
     for line in sdc_part.splitlines():
         if re.search(r"not found|matches nothing|\[ERROR", line):
             failures.append(f"{name}: {line.strip()}")
-    # With scan_en held high, OpenSTA passes no clock edge through an ICG,
-    # so in shift mode the gated registers read as unconstrained. Sign-off
-    # times them, so only the others count there.
-    gated = {line.split(" ", 1)[1] for line in output.splitlines() if line.startswith("MHE-GATED ")}
     endpoints = []
     listing = re.search(r"There (?:are|is) \d+ unconstrained endpoints?\.\n((?:  \S.*\n)*)", output)
     if listing:
         endpoints = [line.strip() for line in listing.group(1).splitlines()]
-    if name == "shift":
-        skipped = [e for e in endpoints if e.replace("\\", "").rsplit("/", 1)[0] in gated]
-        endpoints = [e for e in endpoints if e.replace("\\", "").rsplit("/", 1)[0] not in gated]
-        print(f"check_place.py: {name}: {len(skipped)} unconstrained endpoints behind clock gates left to sign-off")
     if endpoints:
         failures.append(f"{name}: {len(endpoints)} unconstrained endpoints, first {endpoints[:5]}")
     print(f"check_place.py: {name}: {len(failures)} problems")
@@ -204,7 +185,9 @@ def check_mode(name, sdc, odb, log):
 
 
 def check_physical(odb, log):
-    output = run(PHYSICAL.format(odb=odb), log)
+    set_rc = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "set_rc.tcl")
+    output = run(PHYSICAL.format(odb=odb, unit_lib=liberty_files()[0], platform=PLATFORM,
+                                 set_rc=os.path.abspath(set_rc)), log)
     if output is None:
         return ["physical: the session failed (see the log)"]
     failures = [line.replace("MHE-FAIL ", "physical: ") for line in output.splitlines()
