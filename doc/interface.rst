@@ -165,7 +165,27 @@ old set.
 
 The core offers its frame count and new error events to the cfg side by a
 second four-phase handshake, repeated continuously. FRAME_COUNT follows the
-core's count with a delay of a few cfg_clk cycles.
+core's count with a delay of a few cfg_clk cycles. Its two bytes are read by
+two packets, so a read pair can straddle an update. The host reads the count
+until two successive readings agree. After a core reset the core waits 16
+core_clk cycles before its first status request, and FRAME_COUNT shows the
+old count until that transfer. Events raised in the core and not yet sampled
+by the cfg side when a reset of either domain arrives are lost.
+
+4.5 Refusals and resets
+-----------------------
+
+WRITE_REFUSED covers writes to the staging addresses 0x00 to 0x8C alone.
+Writes to read-only or unlisted addresses are ignored without a flag, and
+staging writes are accepted while the core is in reset. A core reset that
+arrives after the core has answered a commit request raises no flag, and in
+every case the active set returns to its reset values. A cfg reset during a
+pending commit leaves the core with either its old active set or the
+committed one, depending on whether the core had taken the set before the
+request fell. The host must commit again after a reset of either domain. A
+packet cut by a cfg reset is not completed, and the next valid beat after the
+reset starts a new packet. A core reset shorter than its minimum length is
+outside this specification.
 
 5 Requests that meet
 ====================
@@ -183,7 +203,7 @@ ERRORS clear and a new event in one cycle       the bit stays set
 read of a register that changes on that edge    the value before the edge
 queue full against a read in flight             the read completes into the read register, no new read starts
 hom_ready low and pt_valid high together        both handled independently, nothing lost
-core reset during a commit                      request dropped, COMMIT_REFUSED set, active set to reset values
+core reset during a commit                      open request dropped with COMMIT_REFUSED, active set to reset values
 cfg reset during a commit                       request cleared first, staging held 3 cycles, then reset
 core reset during a status transfer             request cleared first, status word held 16 cycles
 reset of either domain during a beat or result  the port stops offering or accepting from the edge the logic enters reset

@@ -165,7 +165,7 @@ module mhe_fp_add (
   logic [23:0] mant;
   logic        round_up;
   logic        carry;
-  logic [23:0] rounded;
+  logic [22:0] rounded;
   logic [7:0]  exp_up;
 
   // The exponent and its range checks for both rounding outcomes are ready
@@ -173,7 +173,7 @@ module mhe_fp_add (
   assign mant     = s2_normalized[26:3];
   assign round_up = s2_normalized[2] && (s2_normalized[1] || s2_normalized[0] || mant[0]);
   assign carry    = round_up && mant == '1;
-  assign rounded  = mant + {23'd0, round_up};
+  assign rounded  = mant[22:0] + {22'd0, round_up};
   assign exp_up   = s2_exp + 8'd1;
 
   always_comb begin

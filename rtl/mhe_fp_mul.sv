@@ -183,11 +183,11 @@ module mhe_fp_mul (
   // Stage 3: rounding increment, range and special results
   // ----------------------------------------------------------------------
 
-  logic [23:0] rounded;
+  logic [22:0] rounded;
   logic        carry;
   logic [7:0]  exp_up;
 
-  assign rounded = s2_mant + {23'd0, s2_round_up};
+  assign rounded = s2_mant[22:0] + {22'd0, s2_round_up};
   assign carry   = s2_round_up && s2_mant == '1;
   assign exp_up  = s2_exp[7:0] + 8'd1;
 

@@ -286,8 +286,14 @@ module cfg_tb;
     fills                = 0;
   end
 
+  // The output valid is gated by the synchronized reset itself, so a beat
+  // taken on the edge the ring enters reset is not offered.
   always @(posedge cfg_clk) begin
-    if (exp_known) begin
+    if (cfg_rst) begin
+      if (cfg_out_valid !== 1'b0) begin
+        fail("cfg_out_valid high while the ring is in reset");
+      end
+    end else if (exp_known) begin
       if (cfg_out_valid !== exp_valid) begin
         fail($sformatf("cfg_out_valid %b, expected %b", cfg_out_valid, exp_valid));
       end else if (exp_valid && mon_on && cfg_out_data !== exp_data) begin

@@ -24,14 +24,16 @@ done
 
 top=${1:-mhe_solver}
 files="rtl/mhe_solver_program.sv rtl/mhe_fp_prefix_adder.sv rtl/mhe_fp_mul.sv rtl/mhe_fp_add.sv rtl/mhe_fp_divsqrt.sv"
-files="$files rtl/mhe_clock_gate.sv rtl/mhe_solver.sv"
+files="$files rtl/mhe_clock_gate.sv rtl/mhe_solver.sv rtl/mhe_solution_store.sv rtl/mhe_output.sv"
+files="$files rtl/mhe_sram_64x256.sv"
 
 yosys -q -l "$build/$top.log" -p "
   read_liberty -lib $seq_lib
+  read_verilog -lib tb/models/fakeram7_64x256.v
   read_slang $files --top $top
   synth -top $top
   dfflibmap -liberty $seq_lib
-  abc -script $FLOW_HOME/scripts/abc_speed.script -D ${ABC_DELAY:-850} $abc_libs -liberty $seq_lib
+  abc -script $FLOW_HOME/scripts/${ABC_SCRIPT:-abc_speed}.script -D ${ABC_DELAY:-850} $abc_libs -liberty $seq_lib
   flatten
   opt_clean -purge
   hilomap -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
