@@ -202,24 +202,24 @@ module mhe_fp_divsqrt (
 
   always_ff @(posedge clk) begin
     if (start) begin
-      mode_sqrt    <= sqrt;
-      result_sign  <= sqrt ? 1'b0 : a[31] ^ b[31];
-      held_special <= special;
-      held_value   <= special_value;
-      held_exp     <= start_exp;
-      divisor      <= b_mant;
-      divisor_3    <= {2'b00, b_mant} + {1'b0, b_mant, 1'b0};
-      rem          <= start_rem;
-      radicand     <= start_radicand;
-      quotient     <= '0;
+      mode_sqrt     <= sqrt;
+      result_sign   <= sqrt ? 1'b0 : a[31] ^ b[31];
+      held_special  <= special;
+      held_value    <= special_value;
+      held_exp      <= start_exp;
+      divisor       <= b_mant;
+      divisor_3     <= {2'b00, b_mant} + {1'b0, b_mant, 1'b0};
+      rem           <= start_rem;
+      radicand      <= start_radicand;
+      quotient      <= '0;
       root_3_1      <= 28'd1;
       root_3_1_up   <= 28'd2;
       root_3_1_down <= 28'd0;
     end
     else if (busy) begin
-      rem      <= rem_next;
-      radicand <= {radicand[21:0], 4'b0000};
-      quotient <= {quotient[23:0], digit};
+      rem           <= rem_next;
+      radicand      <= {radicand[21:0], 4'b0000};
+      quotient      <= {quotient[23:0], digit};
       root_3_1      <= root_3_1_next[digit];
       root_3_1_up   <= root_3_1_up_next[digit];
       root_3_1_down <= root_3_1_down_next[digit];

@@ -92,10 +92,11 @@ def forced_word(rng, kind):
     elif kind == 'huge':
         word = [0x7F000000 | rng.getrandbits(23) for _ in range(8)]
     elif kind == 'zero_ti':
-        # g*dx + h*dy + 1 = 0 for the left source (dx = 1) and the corner (dx = -6)
+        # ti is zero for a left source (g = -1) or an upper source (h = -1),
+        # and near zero for the corner (g = 4/3)
         word = identity_like(rng, 0.1)
-        word[6] = rng.choice([0xBF800000, 0x3E2AAAAB])
-        word[7] = POS_ZERO
+        word[6] = rng.choice([0xBF800000, 0x3FAAAAAB, POS_ZERO])
+        word[7] = 0xBF800000 if word[6] == POS_ZERO else POS_ZERO
     else:
         word = [sp.random_pattern(rng) for _ in range(8)]
     return word
