@@ -130,20 +130,18 @@ module mhe_cfg_regs (
       stg_origin_y_q  <= RESET_ORIGIN_Y;
       stg_cell_size_q <= RESET_CELL_SIZE;
     end else if (staging_write) begin
-      if (!reg_wr_addr[7]) begin
-        stg_weight_q[8*reg_wr_addr[6:0] +: 8] <= reg_wr_data;
+      // Byte writes by constant index: Verilator mis-evaluates the
+      // negative-offset part-select that Yosys makes of a variable one
+      for (int i = 0; i < 128; i++) begin
+        if (reg_wr_addr == 8'(i)) stg_weight_q[8*i +: 8] <= reg_wr_data;
       end
-      if (reg_wr_addr[7:2] == 6'b1000_00) begin
-        stg_lambda_q[8*reg_wr_addr[1:0] +: 8] <= reg_wr_data;
+      for (int i = 0; i < 4; i++) begin
+        if (reg_wr_addr == 8'h80 + 8'(i)) stg_lambda_q[8*i +: 8] <= reg_wr_data;
+        if (reg_wr_addr == 8'h84 + 8'(i)) stg_floor_q[8*i +: 8]  <= reg_wr_data;
       end
-      if (reg_wr_addr[7:2] == 6'b1000_01) begin
-        stg_floor_q[8*reg_wr_addr[1:0] +: 8] <= reg_wr_data;
-      end
-      if (reg_wr_addr[7:1] == 7'b1000_100) begin
-        stg_origin_x_q[8*reg_wr_addr[0] +: 8] <= reg_wr_data;
-      end
-      if (reg_wr_addr[7:1] == 7'b1000_101) begin
-        stg_origin_y_q[8*reg_wr_addr[0] +: 8] <= reg_wr_data;
+      for (int i = 0; i < 2; i++) begin
+        if (reg_wr_addr == 8'h88 + 8'(i)) stg_origin_x_q[8*i +: 8] <= reg_wr_data;
+        if (reg_wr_addr == 8'h8A + 8'(i)) stg_origin_y_q[8*i +: 8] <= reg_wr_data;
       end
       if (reg_wr_addr == ADDR_CELL_SIZE) begin
         stg_cell_size_q <= reg_wr_data[1:0];

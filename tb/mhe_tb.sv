@@ -647,11 +647,11 @@ module mhe_tb;
   // Hold a result at the port so that a reset meets hom_valid high
   task automatic hold_result();
     hom_mode = 2;
-    @(posedge core_clk);
+    @(negedge core_clk);
     hom_ready <= 1'b0;
     while (!(hom_valid === 1'b1))
-      @(posedge core_clk);
-    @(posedge core_clk);
+      @(negedge core_clk);
+    @(negedge core_clk);
   endtask
 
   task automatic wait_results(input int count);
@@ -769,32 +769,32 @@ module mhe_tb;
     int delay;
     hom_mode = 2;
     while (!frame_done[last]) begin
-      @(posedge core_clk);
+      @(negedge core_clk);
       hom_ready <= 1'b0;
-      repeat (random_range(2500, 5000)) @(posedge core_clk);
+      repeat (random_range(2500, 5000)) @(negedge core_clk);
       for (int k = 0; k < 30 && !frame_done[last]; k++) begin
         while (!(hom_valid === 1'b1 || frame_done[last]))
-          @(posedge core_clk);
+          @(negedge core_clk);
         delay = k % 17;
-        repeat (delay) @(posedge core_clk);
+        repeat (delay) @(negedge core_clk);
         hom_ready <= 1'b1;
-        @(posedge core_clk);
+        @(negedge core_clk);
         hom_ready <= 1'b0;
-        @(posedge core_clk);
+        @(negedge core_clk);
       end
       for (int n = 0; n < 2000 && !frame_done[last]; n++) begin
-        @(posedge core_clk);
+        @(negedge core_clk);
         hom_ready <= chance(50);
       end
       for (int burst = 0; burst < 6 && !frame_done[last]; burst++) begin
-        @(posedge core_clk);
+        @(negedge core_clk);
         hom_ready <= 1'b1;
-        repeat (random_range(1, 1500)) @(posedge core_clk);
+        repeat (random_range(1, 1500)) @(negedge core_clk);
         hom_ready <= 1'b0;
-        repeat (random_range(1, 1500)) @(posedge core_clk);
+        repeat (random_range(1, 1500)) @(negedge core_clk);
       end
     end
-    @(posedge core_clk);
+    @(negedge core_clk);
     hom_ready <= 1'b1;
   endtask
 

@@ -1,0 +1,19 @@
+.. ----------------------------------------------------------------------
+.. index.rst    Table of implementation runs
+.. ----------------------------------------------------------------------
+
+====
+Runs
+====
+
+Each run that decided something has a record in this folder. Slack is at the
+SS corner with 5% OCV derates and 30 ps setup uncertainty on core_clk, ideal
+clocks and placement parasitics unless the record says otherwise. Area is the
+standard-cell area without taps. Figures not measured in a run are left blank.
+
+=====  ===========  ==============  ========  ===========  ======  ========  =====  =========  =================
+Run    Commit       Stage reached   WNS (ps)  TNS (ps)     Hold    Overflow  DRC    Area um2   Cells (no taps)
+=====  ===========  ==============  ========  ===========  ======  ========  =====  =========  =================
+r01    5713e43      synthesis                                                        13,020     102,414 (8 lanes)
+r02    e3203c8      detail place    -118      -5,649                                 13,650     95,550 (6 lanes)
+=====  ===========  ==============  ========  ===========  ======  ========  =====  =========  =================
