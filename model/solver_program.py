@@ -24,11 +24,14 @@ from model.fp32 import ONE, HALF, POS_ZERO, NEG_ZERO
 # the unit on the edge that ends cycle t + latency - 1 into a write-back
 # register, from which it is written to its bank one cycle later. A read
 # in that cycle takes the write-back register instead of the bank.
+# The replacement flags test the write-back register, so a flag set by a
+# result is seen by reads one cycle after its bank write.
 
 MUL_LATENCY      = 3
 ADD_LATENCY      = 3
 DS_STEP          = 15      # one divide or square root, unit busy throughout
 READ_DELAY       = 1       # result written to first issue that reads it
+FLAG_DELAY       = 2       # result written to first issue whose reads see its flag
 FORWARD_DELAY    = 3       # forwarding add issue to divide/sqrt issue
 STORE_DELAY      = 3       # store read request to first issue that reads it
 STORE_OVERWRITE  = 2       # store read request to last issue that reads the old word
@@ -332,7 +335,7 @@ def build_graph():
         total.identity_one = IDENTITY[k] == ONE
         for source in ('P', 'Q'):
             for setter in checks[source]:
-                g.edge(setter, total, latency(setter) + READ_DELAY)
+                g.edge(setter, total, latency(setter) + FLAG_DELAY)
         half = mul(total, ('c', 'half'), f'prior half {k}')
         half.check = 'PR'
         checks['PR'].append(half)
@@ -343,7 +346,7 @@ def build_graph():
         p.replace = ('PR', None)
         p.identity_one = IDENTITY[k] == ONE
         for setter in checks['PR']:
-            g.edge(setter, p, latency(setter) + READ_DELAY)
+            g.edge(setter, p, latency(setter) + FLAG_DELAY)
         prior.append(p)
 
     # System
@@ -394,7 +397,7 @@ def build_graph():
         final.destination = 'result'
         final.result_word = k
         for setter in checks['H']:
-            g.edge(setter, final, latency(setter) + READ_DELAY)
+            g.edge(setter, final, latency(setter) + FLAG_DELAY)
         finals.append(final)
     write = g.op('store', 'write', [], 'store write')
     for final in finals:
@@ -791,6 +794,12 @@ def execute(entries, lam, floor, vertex_index, store):
     source_register = [None] * 8
     result = [None] * 8
     flags = {'P': False, 'Q': False, 'PR': False, 'H': False, 'pivot': False}
+    flag_sets = []
+    unseen_checks = {name: 0 for name in ('P', 'Q', 'PR', 'H')}
+    for op in prog.mul_ops + prog.add_ops:
+        for name in (op.check, op.ti_check):
+            if name is not None:
+                unseen_checks[name] += 1
     forward_register = None
     write_back = {'mul': None, 'add': None}
     operands = {}
@@ -831,6 +840,11 @@ def execute(entries, lam, floor, vertex_index, store):
                 word, (a, b) = add_words[op]
                 identity = ONE if word['one'] else POS_ZERO
                 va, vb = read(a, const, op), read(b, const, op)
+                for code in (word['replace_a'], word['replace_b']):
+                    for name, value in REPLACE_CODES.items():
+                        if code and value == code:
+                            name = 'H' if name == 'NOTH' else name
+                            assert unseen_checks[name] == 0, f'{op.name} reads flag {name} too early'
                 ra = replace_value(word['replace_a'], flags, identity)
                 rb = replace_value(word['replace_b'], flags, identity)
                 va = va if ra is None else ra
@@ -863,7 +877,11 @@ def execute(entries, lam, floor, vertex_index, store):
                 else:
                     events['write'] = list(result)
 
-        # Bank writes from the write-back registers, then new unit results
+        # Flags of the results in the write-back registers, then bank writes
+        for name, bad in flag_sets:
+            flags[name] |= bad
+            unseen_checks[name] -= 1
+        flag_sets = []
         for unit in ('mul', 'add'):
             held = write_back[unit]
             write_back[unit] = None
@@ -873,13 +891,13 @@ def execute(entries, lam, floor, vertex_index, store):
             if op.unit == 'mul':
                 a, b = operands.pop(op)
                 value = fp32.fp_mul(a, b)
-                if op.check and not is_finite(value):
-                    flags[op.check] = True
+                if op.check:
+                    flag_sets.append((op.check, not is_finite(value)))
             elif op.unit == 'add':
                 a, b = operands.pop(op)
                 value = fp32.fp_add(a, b)
-                if op.ti_check and (is_zero(value) or not is_finite(value)):
-                    flags[op.ti_check] = True
+                if op.ti_check:
+                    flag_sets.append((op.ti_check, is_zero(value) or not is_finite(value)))
                 if op.forward:
                     forward_register = value
             else:

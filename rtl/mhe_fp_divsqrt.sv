@@ -98,72 +98,61 @@ module mhe_fp_divsqrt (
   logic               held_special;
   logic [31:0]        held_value;
   logic signed [10:0] held_exp;
-  logic [23:0]        divisor;
-  logic [25:0]        divisor_3;
-  logic [27:0]        rem;
+  logic [30:0]        partial;
+  logic [30:0]        trial [1:3];
   logic [25:0]        radicand;
   logic [25:0]        quotient;
-  logic [27:0]        root_3_1;
   logic [27:0]        root_3_1_up;
   logic [27:0]        root_3_1_down;
+  logic [27:0]        root_3_1;
 
-  logic [30:0] shifted;
-  logic [30:0] trial [1:3];
-  logic [31:0] diff [1:3];
+  logic [30:0] diff [1:3];
+  logic        take [1:3];
   logic [1:0]  digit;
   logic [27:0] rem_next;
+  logic [25:0] quotient_next;
   logic [27:0] root_3_1_next [4];
   logic [27:0] root_3_1_up_next [4];
   logic [27:0] root_3_1_down_next [4];
 
-  // Division subtracts q times twice the divisor, the square root
-  // (8 root + 1), (16 root + 4) and (24 root + 9). The root is also kept
-  // as (3 root + 1), so that no adder sits in front of a comparison.
-  always_comb begin
-    if (mode_sqrt) begin
-      shifted  = {rem[26:0], radicand[25:22]};
-      trial[1] = {2'b00, quotient, 3'b001};
-      trial[2] = {1'b0, quotient, 4'b0100};
-      trial[3] = {root_3_1, 3'b001};
-    end
-    else begin
-      shifted  = {1'b0, rem, 2'b00};
-      trial[1] = {6'd0, divisor, 1'b0};
-      trial[2] = {5'd0, divisor, 2'b00};
-      trial[3] = {4'd0, divisor_3, 1'b0};
-    end
-  end
+  // The partial remainder and the three trial multiples are registered
+  // already aligned for the next step, so that the subtractors start at
+  // the flops. Division subtracts q times twice the divisor, the square
+  // root (8 root + 1), (16 root + 4) and (24 root + 9). The root is also
+  // kept as (3 root + 1), in the top of the third trial, so that no adder
+  // sits in front of a comparison.
+  assign root_3_1 = trial[3][30:3];
 
   // The three candidates are compared in parallel, so a digit costs one
   // subtraction and a select
   for (genvar q = 1; q <= 3; q++) begin : g_compare
     logic carry;
     mhe_fp_prefix_adder #(.WIDTH(31)) u_subtract (
-      .a         (shifted),
+      .a         (partial),
       .b         (~trial[q]),
       .carry_in  (1'b1),
-      .sum       (diff[q][30:0]),
+      .sum       (diff[q]),
       .carry_out (carry)
     );
-    assign diff[q][31] = !carry;
+    assign take[q]     = carry;
   end
 
+  // The trial multiples grow with the digit, so each take implies the
+  // ones below it
+  assign digit = {take[2], take[3] || (take[1] && !take[2])};
+
   always_comb begin
-    if (!diff[3][31])
-      digit = 2'd3;
-    else if (!diff[2][31])
-      digit = 2'd2;
-    else if (!diff[1][31])
-      digit = 2'd1;
+    if (take[3])
+      rem_next = diff[3][27:0];
+    else if (take[2])
+      rem_next = diff[2][27:0];
+    else if (take[1])
+      rem_next = diff[1][27:0];
     else
-      digit = 2'd0;
-    case (digit)
-      2'd3:    rem_next = diff[3][27:0];
-      2'd2:    rem_next = diff[2][27:0];
-      2'd1:    rem_next = diff[1][27:0];
-      default: rem_next = shifted[27:0];
-    endcase
+      rem_next = partial[27:0];
   end
+
+  assign quotient_next = {quotient[23:0], digit};
 
   // The next (3 root + 1) is 4 (3 root + 1) + 3 digit - 3. Keeping the
   // value and its neighbours one above and one below makes every
@@ -200,6 +189,8 @@ module mhe_fp_divsqrt (
     end
   end
 
+  // The square root remainder stays below 2^27, so its top bit is never
+  // dropped by the four-bit shift
   always_ff @(posedge clk) begin
     if (start) begin
       mode_sqrt     <= sqrt;
@@ -207,22 +198,37 @@ module mhe_fp_divsqrt (
       held_special  <= special;
       held_value    <= special_value;
       held_exp      <= start_exp;
-      divisor       <= b_mant;
-      divisor_3     <= {2'b00, b_mant} + {1'b0, b_mant, 1'b0};
-      rem           <= start_rem;
-      radicand      <= start_radicand;
+      radicand      <= {start_radicand[21:0], 4'b0000};
       quotient      <= '0;
-      root_3_1      <= 28'd1;
       root_3_1_up   <= 28'd2;
       root_3_1_down <= 28'd0;
+      if (sqrt) begin
+        partial  <= {27'd0, start_radicand[25:22]};
+        trial[1] <= 31'd1;
+        trial[2] <= 31'd4;
+        trial[3] <= 31'd9;
+      end
+      else begin
+        partial  <= {1'b0, start_rem, 2'b00};
+        trial[1] <= {6'd0, b_mant, 1'b0};
+        trial[2] <= {5'd0, b_mant, 2'b00};
+        trial[3] <= {4'd0, {2'b00, b_mant} + {1'b0, b_mant, 1'b0}, 1'b0};
+      end
     end
     else if (busy) begin
-      rem           <= rem_next;
       radicand      <= {radicand[21:0], 4'b0000};
-      quotient      <= {quotient[23:0], digit};
-      root_3_1      <= root_3_1_next[digit];
+      quotient      <= quotient_next;
       root_3_1_up   <= root_3_1_up_next[digit];
       root_3_1_down <= root_3_1_down_next[digit];
+      if (mode_sqrt) begin
+        partial  <= {rem_next[26:0], radicand[25:22]};
+        trial[1] <= {2'b00, quotient_next, 3'b001};
+        trial[2] <= {1'b0, quotient_next, 4'b0100};
+        trial[3] <= {root_3_1_next[digit], 3'b001};
+      end
+      else begin
+        partial <= {1'b0, rem_next, 2'b00};
+      end
     end
   end
 
@@ -234,7 +240,9 @@ module mhe_fp_divsqrt (
   logic        [24:0] rounded;
   logic signed [10:0] final_exp;
 
-  assign round_up  = quotient[1] && (quotient[0] || rem != '0 || quotient[2]);
+  // The radicand is used up long before the last step, so the partial
+  // remainder is the final remainder shifted left
+  assign round_up  = quotient[1] && (quotient[0] || partial != '0 || quotient[2]);
   assign rounded   = {1'b0, quotient[25:2]} + {24'd0, round_up};
   assign final_exp = held_exp + {10'd0, rounded[24]};
 

@@ -337,11 +337,11 @@ module mhe_solver
   logic                 mul_dest_bank [1:4];
   logic                 mul_write [1:4];
   logic [ADDR_BITS-1:0] mul_dest [1:4];
-  logic [2:0]           mul_check [1:3];
+  logic [2:0]           mul_check [1:4];
   logic                 add_valid [1:4];
   logic [1:0]           add_dest_kind [1:4];
   logic [ADDR_BITS-1:0] add_dest [1:4];
-  logic [1:0]           add_ti [1:3];
+  logic [1:0]           add_ti [1:4];
   logic                 add_forward [1:3];
   logic [31:0]          mul_wb;
   logic [31:0]          add_wb;
@@ -427,8 +427,10 @@ module mhe_solver
   logic mul_bad;
   logic add_bad;
 
-  assign mul_bad = mul_result[30:23] == 8'hFF;
-  assign add_bad = add_result[30:23] == 8'hFF || add_result[30:23] == 8'h00;
+  // The checks test the write-back registers, one cycle after the unit
+  // outputs, because the rounding carry leaves no time for them in stage 3
+  assign mul_bad = mul_wb[30:23] == 8'hFF;
+  assign add_bad = add_wb[30:23] == 8'hFF || add_wb[30:23] == 8'h00;
 
   always_ff @(posedge clk) begin
     if (rst || start_load) begin
@@ -439,13 +441,13 @@ module mhe_solver
       flag_pivot <= 1'b0;
     end
     else begin
-      if ((mul_valid[3] && mul_check[3] == 3'd1 && mul_bad) || (add_valid[3] && add_ti[3] == 2'd1 && add_bad))
+      if ((mul_valid[4] && mul_check[4] == 3'd1 && mul_bad) || (add_valid[4] && add_ti[4] == 2'd1 && add_bad))
         flag_p <= 1'b1;
-      if ((mul_valid[3] && mul_check[3] == 3'd2 && mul_bad) || (add_valid[3] && add_ti[3] == 2'd2 && add_bad))
+      if ((mul_valid[4] && mul_check[4] == 3'd2 && mul_bad) || (add_valid[4] && add_ti[4] == 2'd2 && add_bad))
         flag_q <= 1'b1;
-      if (mul_valid[3] && mul_check[3] == 3'd3 && mul_bad)
+      if (mul_valid[4] && mul_check[4] == 3'd3 && mul_bad)
         flag_prior <= 1'b1;
-      if (mul_valid[3] && mul_check[3] == 3'd4 && mul_bad)
+      if (mul_valid[4] && mul_check[4] == 3'd4 && mul_bad)
         flag_h <= 1'b1;
       if (pivot_fail)
         flag_pivot <= 1'b1;
@@ -593,11 +595,12 @@ module mhe_solver
       add_dest_kind[s] <= add_dest_kind[s - 1];
       add_dest[s]      <= add_dest[s - 1];
     end
-    for (int s = 2; s <= 3; s++) begin
-      mul_check[s]   <= mul_check[s - 1];
-      add_ti[s]      <= add_ti[s - 1];
-      add_forward[s] <= add_forward[s - 1];
+    for (int s = 2; s <= 4; s++) begin
+      mul_check[s] <= mul_check[s - 1];
+      add_ti[s]    <= add_ti[s - 1];
     end
+    for (int s = 2; s <= 3; s++)
+      add_forward[s] <= add_forward[s - 1];
     mul_wb <= mul_result;
     add_wb <= add_result;
   end

@@ -27,13 +27,19 @@ files="rtl/mhe_solver_program.sv rtl/mhe_fp_prefix_adder.sv rtl/mhe_fp_mul.sv rt
 files="$files rtl/mhe_clock_gate.sv rtl/mhe_solver.sv rtl/mhe_solution_store.sv rtl/mhe_output.sv"
 files="$files rtl/mhe_sram_64x256.sv"
 
+# Cell limits and output load of the flow's mapping
+dont_use="-dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use DFFHQx4_ASAP7_75t_*"
+printf "set_driving_cell BUFx2_ASAP7_75t_L\nset_load 3.898\n" > "$build/abc.constr"
+
 yosys -q -l "$build/$top.log" -p "
   read_liberty -lib $seq_lib
   read_verilog -lib tb/models/fakeram7_64x256.v
-  read_slang $files --top $top
+  read_slang $files --top $top --keep-hierarchy
   synth -top $top
-  dfflibmap -liberty $seq_lib
-  abc -script $FLOW_HOME/scripts/${ABC_SCRIPT:-abc_speed}.script -D ${ABC_DELAY:-850} $abc_libs -liberty $seq_lib
+  autoname
+  dfflibmap -liberty $seq_lib $dont_use
+  abc -script $FLOW_HOME/scripts/${ABC_SCRIPT:-abc_speed}.script -D ${ABC_DELAY:-850} $abc_libs -liberty $seq_lib \
+    $dont_use -constr $build/abc.constr
   flatten
   opt_clean -purge
   hilomap -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
