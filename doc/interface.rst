@@ -41,7 +41,13 @@ Interface                  Budget in and out   Driver       Load
 ``pt_*``                   440 ps              BUFx2 (LVT)  3 fF
 ``hom_*``                  555 ps              BUFx2 (LVT)  5 fF
 ``cfg_in_*``, ``cfg_out_*``  2.25 ns           BUFx2 (LVT)  3 fF
+``scan_*`` in func mode    222 ps              BUFx2 (LVT)  3 fF
+``scan_*`` in shift mode   2.0 ns              BUFx2 (LVT)  3 fF
 =========================  ==================  ===========  =========
+
+The scan budgets are 20% of the core_clk period in the functional mode and
+of the 10 ns shift period in the shift mode, where the other ports keep their
+functional budgets. Clocks, resets and ``scan_en`` are driven by a BUFx2.
 
 2 Point input
 =============

@@ -23,6 +23,79 @@ name = "shift"
 sdc  = ["constraints/mhe_shift.sdc"]
 
 # ----------------------------------------------------------------------
+# Port budgets beyond the locked ones
+# ----------------------------------------------------------------------
+
+# Scan chains in the functional mode, 20% of their clock's period
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.222]
+output_ns = [0.0, 0.222]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 3
+
+# Every port in the shift mode, scan chains at 20% of the 10 ns period
+[[timing.port]]
+name      = "scan_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 3
+
+[[timing.port]]
+name      = "pt_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.440]
+output_ns = [0.0, 0.440]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 3
+
+[[timing.port]]
+name      = "hom_*"
+modes     = ["shift"]
+input_ns  = [0.0, 0.555]
+output_ns = [0.0, 0.555]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+
+[[timing.port]]
+name      = "cfg_in_*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.25]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 3
+
+[[timing.port]]
+name      = "cfg_out_*"
+modes     = ["shift"]
+output_ns = [0.0, 2.25]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 3
+
+# Clocks, resets and the scan enable: drivers only
+[[timing.port]]
+name    = "core_clk"
+driver  = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name    = "cfg_clk"
+driver  = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name    = "core_rst_n"
+driver  = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name    = "cfg_rst_n"
+driver  = "BUFx2_ASAP7_75t_L"
+
+[[timing.port]]
+name    = "scan_en"
+driver  = "BUFx2_ASAP7_75t_L"
+
+# ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
 
