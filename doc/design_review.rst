@@ -31,21 +31,21 @@ covers it. The state of each cover is given in section 2.
      - high
      - Global frame centred on vertex 58 at eight cells per 512 units. Each
        prior is mapped into the current frame (spec 3.8).
-     - bench ``test=geometry`` (rotation and zoom with empty cells)
+     - bench ``test=stalls`` (roll and zoom with empty cells), model check
    * - DR-2
      - A stall starting on the edge of a point read leaves the macro output
        at X, and the pair is lost.
      - high
      - The point read register loads after every read, outside the frozen
        region. The stall only holds back new reads (spec 5).
-     - bench ``test=backpressure`` (stall onsets on every read phase)
+     - bench ``test=stalls`` (back-pressure on both ports)
    * - DR-3
      - Empty or short vertices end faster than the converter drains them,
        and the queue-full flag counts only written slots.
      - high
      - A slot is taken when its end mark leaves the accumulators, and every
        vertex takes at least one contribution time (spec 3.7, 5).
-     - bench ``test=errors`` (empty frame, empty rows)
+     - bench ``test=empty`` and ``test=stalls`` (empty frame, empty rows)
    * - DR-4
      - At 12 lanes contiguous chunks of 8 leave lane 11 idle.
      - medium
@@ -61,19 +61,19 @@ covers it. The state of each cover is given in section 2.
      - A zero or negative pivot gives NaN, which every later prior inherits.
      - high
      - Pivot guard against the configured floor (spec 3.8).
-     - bench ``test=errors`` (zero lambda, few and collinear points)
+     - bench ``test=empty`` (zero lambda, three points, collinear points)
    * - DR-7
      - A core reset alone leaves a commit request open, or answers it twice.
      - high
      - Core reset seen in cfg_clk, open request dropped and flagged, the core
        acts only after seeing the request low (spec 7.2).
-     - bench ``test=reset_core``
+     - bench ``test=core_reset``, cfg unit bench
    * - DR-8
      - A synchronous reset that takes three edges leaves the handshakes live.
      - medium
      - The synchronized reset clears ``pt_ready``, ``hom_valid`` and
        ``cfg_out_valid`` from the edge the logic enters reset (spec 7.2).
-     - bench reset assertions, four-state Icarus run
+     - bench reset assertions in every run, ``test=resets``
    * - DR-9
      - The single-cycle 16 x 16 multiply leaves about 30 ps at SS.
      - medium
@@ -101,7 +101,7 @@ covers it. The state of each cover is given in section 2.
      - high
      - ``pt_ready`` rises only when vertex 116's end mark has left the
        accumulators (spec 6).
-     - bench ``test=errors`` (empty trailing cells, empty frame, back to back)
+     - bench ``test=empty`` (empty trailing cells, empty frame, back to back)
    * - R2
      - A prior with h33 mapped to zero divides by zero, and Inf or NaN passes
        the pivot guard into the priors. A tiny floor overflows.
@@ -109,14 +109,14 @@ covers it. The state of each cover is given in section 2.
      - Checks on the divisor, each transformed prior, the prior and the
        solution, with identity or prior substituted, and a floor of at least
        2^-16 (spec 3.8).
-     - bench ``test=errors`` (outlier matches)
+     - bench ``test=limits`` (outliers with a negative diagonal term), model check
    * - R3
      - A cfg reset during a pending commit clears request and staging
        together, and the core can sample a changing set.
      - high
      - The request clears first and the staging is held three cycles. The
        core status word is held 16 cycles the same way (spec 7.2).
-     - bench ``test=reset_cfg``
+     - bench ``test=cfg_reset``, cfg unit bench
    * - R4
      - Reset asserted at the pin's own time drops ``hom_valid`` inside a
        cycle and can upset the neighbour's flops.
@@ -129,18 +129,37 @@ covers it. The state of each cover is given in section 2.
      - high
      - A pair with any coordinate out of range contributes zero and raises
        RANGE (spec 3.2).
-     - bench ``test=errors`` (both sides of each limit, both passes)
+     - bench ``test=limits`` and ``test=ring`` (both sides of each limit, both passes)
    * - R6
      - A read response collides with forwarded traffic on a ring without
        ready.
      - medium
      - Fixed one-cycle forwarding of every beat, read data filled in place
        (interface 4.1).
-     - bench ``test=ring`` (back-to-back packets to other nodes)
+     - bench ``test=ring``, cfg unit bench (back-to-back packets to other nodes)
 
 2 State of the covers
 =====================
 
-The covers above are planned in the testbench and the flow. This section
-records which of them have run and with what result, with the run that
-showed it.
+The state below is that of the commits named, as run then. All eight bench
+runs pass on the RTL in Verilator (``scripts/run_bench.sh``), so each bench
+cover above has run and passed. The exceptions and limits are these.
+
+* DR-2. The bench applies back-pressure with varied timing on both ports,
+  but the phase of a queue-full stall against the read cadence cannot be
+  seen at the ports, so that every phase is hit is not shown. The MAC unit
+  bench forces stall onsets in every phase of a contribution and passes.
+* DR-4 and DR-10. ``python3 -m model.check`` passes. The solver program is
+  541 cycles, 550 with the slot load (commit e57bec1).
+* DR-9. In the trial placement (``runs/r02``) no lane path fails. The
+  failing paths were in the solver flags, the divide recurrence, the
+  converter and row formation, and are being fixed in the RTL.
+* DR-11. Global routing has not been run, so the channel congestion is not
+  yet measured. The placed cell count (95,550 at six lanes) is in
+  ``runs/r02`` and contains no hold buffers yet.
+* R2. With the specification's renormalization and floor, in-range outlier
+  matches do not make a prior non-finite, so the bench reaches the
+  replacement with a negative diagonal term. The solver unit bench forces
+  non-finite priors into the solution store directly.
+* R4 and DR-8. The four-state Icarus run of the top has not run, because
+  Icarus 13 does not compile the solver's program package.
