@@ -35,6 +35,10 @@ module mhe_convert #(
   localparam int ENTRIES = GROUPS * UNITS;
   localparam int META_GROUP = 8 / UNITS;
 
+  // Each conversion unit reads its entry in four 11-bit slices
+  localparam int SLICES     = 4;
+  localparam int SLICE_BITS = 11;
+
   function automatic int lane_start(int lane);
     return lane * (88 / MAC_LANES) + ((lane < 88 % MAC_LANES) ? lane : 88 % MAC_LANES);
   endfunction
@@ -194,6 +198,31 @@ module mhe_convert #(
   // Conversion stage 1: magnitude
   // ----------------------------------------------------------------------
 
+  // One-hot group selects, one register per unit and slice, so no select
+  // fans out beyond its own slice. The capture edge clears every bit but the
+  // first, so the shift register needs no reset.
+  logic              select_clk;
+  logic [GROUPS-1:0] select [UNITS][SLICES];
+
+  mhe_clock_gate u_select_gate (
+    .clk     (clk),
+    .en      (capture_q | run_q),
+    .scan_en (scan_en),
+    .gclk    (select_clk)
+  );
+
+  for (genvar n = 0; n < UNITS; n++) begin : g_select_unit
+    for (genvar s = 0; s < SLICES; s++) begin : g_select_slice
+      (* keep *) logic [GROUPS-1:0] select_q;
+
+      // Kept as cells, so synthesis does not merge the replicated copies
+      (* keep *)
+      always_ff @(posedge select_clk) select_q <= GROUPS'({select_q & {GROUPS{~capture_q}}, capture_q});
+
+      assign select[n][s] = select_q;
+    end
+  end
+
   logic        stage1_clk;
   logic        stage1_valid_q;
   logic [3:0]  stage1_group_q;
@@ -201,12 +230,30 @@ module mhe_convert #(
   logic [43:0] magnitude_q [UNITS];
   logic        sign_q [UNITS];
   logic [43:0] selected [UNITS];
+  logic        slice_sign [UNITS][SLICES];
+  logic [43:0] lower_nonzero [UNITS];
+  logic [43:0] magnitude [UNITS];
 
+  // Each slice also selects its own copy of the sign, which drives only the
+  // slice's negation. The negation inverts every bit above the lowest one.
   always_comb begin
     for (int n = 0; n < UNITS; n++) begin
       selected[n] = '0;
-      for (int g = 0; g < GROUPS; g++)
-        selected[n] = selected[n] | ({44{run_group_q == 4'(g)}} & snapshot_value[g * UNITS + n]);
+      for (int s = 0; s < SLICES; s++) begin
+        slice_sign[n][s] = 1'b0;
+        for (int g = 0; g < GROUPS; g++) begin
+          selected[n][SLICE_BITS * s +: SLICE_BITS] = selected[n][SLICE_BITS * s +: SLICE_BITS]
+            | ({SLICE_BITS{select[n][s][g]}} & snapshot_value[g * UNITS + n][SLICE_BITS * s +: SLICE_BITS]);
+          slice_sign[n][s] = slice_sign[n][s] | (select[n][s][g] & snapshot_value[g * UNITS + n][43]);
+        end
+      end
+      // Prefix OR of the bits below
+      lower_nonzero[n] = {selected[n][42:0], 1'b0};
+      for (int level = 0; level < 6; level++)
+        for (int i = 0; i < 44; i++)
+          if (i[level]) lower_nonzero[n][i] = lower_nonzero[n][i] | lower_nonzero[n][((i >> level) << level) - 1];
+      for (int i = 0; i < 44; i++)
+        magnitude[n][i] = selected[n][i] ^ (slice_sign[n][i / SLICE_BITS] & lower_nonzero[n][i]);
     end
   end
 
@@ -226,8 +273,8 @@ module mhe_convert #(
     stage1_group_q <= run_group_q;
     stage1_slot_q  <= run_slot_q;
     for (int n = 0; n < UNITS; n++) begin
-      sign_q[n]      <= selected[n][43];
-      magnitude_q[n] <= selected[n][43] ? 44'(-selected[n]) : selected[n];
+      sign_q[n]      <= slice_sign[n][SLICES - 1];
+      magnitude_q[n] <= magnitude[n];
     end
   end
 

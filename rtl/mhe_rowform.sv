@@ -98,11 +98,10 @@ module mhe_rowform #(
     return quotient;
   endfunction
 
-  // Scale a recentred coordinate by 2^-shift (shift -1 to 5), flag it when out of 12 bits
-  function automatic logic [12:0] scale_coordinate(logic signed [19:0] offset, logic [2:0] shift_code);
+  // Scale a recentred coordinate by 2^-shift (shift -1 to 5)
+  function automatic logic [11:0] scale_coordinate(logic signed [19:0] offset, logic [2:0] shift_code);
     logic signed [20:0] value;
     logic signed [20:0] rounded;
-    logic               out_of_range;
     value = 21'(offset);
     case (shift_code)
       3'd0:    rounded = value <<< 1;
@@ -113,8 +112,21 @@ module mhe_rowform #(
           rounded[0] = 1'b0;
       end
     endcase
-    out_of_range = (rounded < -21'sd2048) || (rounded > 21'sd2047);
-    return {out_of_range, rounded[11:0]};
+    return rounded[11:0];
+  endfunction
+
+  // Offsets that scale to outside -2048 to 2047, from constant bounds on the
+  // offset, so the flag does not wait for the rounding adder. A tie at the
+  // upper bound rounds to 2048 and one at the lower bound to -2048.
+  function automatic logic scale_out_of_range(logic signed [19:0] offset, logic [2:0] shift_code);
+    logic [7:0] outside;
+    for (int code = 0; code < 8; code++) begin
+      if (code == 0)      outside[code] = (offset < -20'sd1024) || (offset > 20'sd1023);
+      else if (code == 1) outside[code] = (offset < -20'sd2048) || (offset > 20'sd2047);
+      else                outside[code] = (offset < 20'(-(2048 << (code - 1)) - (1 << (code - 2))))
+                                        || (offset > 20'((2047 << (code - 1)) + (1 << (code - 2)) - 1));
+    end
+    return outside[shift_code];
   endfunction
 
   // ----------------------------------------------------------------------
@@ -167,10 +179,12 @@ module mhe_rowform #(
   logic        null_q;
   logic        end_q;
   logic        global_q;
+  logic [2:0]  shift_code_q;
   logic        first_q;
   logic [7:0]  vertex_q;
   logic [3:0]  vertex_row;
   logic [3:0]  vertex_col;
+  logic [2:0]  shift_code;
 
   always_comb begin
     vertex_row = '0;
@@ -182,6 +196,11 @@ module mhe_rowform #(
     end
   end
 
+  // Shift S is K - 5 in the vertex pass and K - 2 in the global pass, coded
+  // as S + 1. It is taken with the token, which is safe because the
+  // configuration changes only while the front end is idle.
+  assign shift_code = tok_global ? 3'(act_cell_size) + 3'd3 : 3'(act_cell_size);
+
   mhe_clock_gate u_token_gate (
     .clk     (clk),
     .en      (take),
@@ -191,13 +210,14 @@ module mhe_rowform #(
 
   always_ff @(posedge token_clk) begin
     for (int i = 0; i < 4; i++) point_q[i] <= tok_pair[16 * i +: 16];
-    row_q    <= vertex_row;
-    col_q    <= vertex_col;
-    null_q   <= tok_null;
-    end_q    <= tok_end;
-    global_q <= tok_global;
-    first_q  <= first_pending_q;
-    vertex_q <= tok_vertex;
+    row_q        <= vertex_row;
+    col_q        <= vertex_col;
+    null_q       <= tok_null;
+    end_q        <= tok_end;
+    global_q     <= tok_global;
+    shift_code_q <= shift_code;
+    first_q      <= first_pending_q;
+    vertex_q     <= tok_vertex;
   end
 
   // ----------------------------------------------------------------------
@@ -229,20 +249,17 @@ module mhe_rowform #(
   end
 
   logic        scaled_clk;
-  logic [2:0]  shift_code;
-  logic [12:0] scaled [4];
+  logic [11:0] scaled [4];
   logic        range_fail;
   logic [11:0] coord_q [4];
   logic        zero_weight_q;
   logic        ev_range_q;
 
-  // Shift S is K - 5 in the vertex pass and K - 2 in the global pass, coded as S + 1
   always_comb begin
-    shift_code = global_q ? 3'(act_cell_size) + 3'd3 : 3'(act_cell_size);
     range_fail = 1'b0;
     for (int i = 0; i < 4; i++) begin
-      scaled[i]  = scale_coordinate(offset_q[i], shift_code);
-      range_fail = range_fail | scaled[i][12];
+      scaled[i]  = scale_coordinate(offset_q[i], shift_code_q);
+      range_fail = range_fail | scale_out_of_range(offset_q[i], shift_code_q);
     end
   end
 
@@ -254,7 +271,7 @@ module mhe_rowform #(
   );
 
   always_ff @(posedge scaled_clk) begin
-    for (int i = 0; i < 4; i++) coord_q[i] <= scaled[i][11:0];
+    for (int i = 0; i < 4; i++) coord_q[i] <= scaled[i];
     zero_weight_q <= null_q | range_fail;
   end
 

@@ -6,9 +6,9 @@
 set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
-build=build/mac/synth
+lanes=${MAC_LANES:-6}
+build=build/mac/synth_$lanes
 lib=build/mac/lib
-lanes=${MAC_LANES:-8}
 mkdir -p "$build" "$lib"
 export TMPDIR=/tmp
 
@@ -19,13 +19,16 @@ for group in AO OA INVBUF SIMPLE; do
 done
 seq_lib=$(ls "$FLOW_HOME"/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib)
 abc_libs=""
-printf 'set_driving_cell BUFx2_ASAP7_75t_L\nset_load 3.898\n' > "$build/abc.constr"
 for file in "$lib"/*.lib; do
   abc_libs="$abc_libs -liberty $file"
 done
 
 files="rtl/mhe_clock_gate.sv rtl/mhe_sram_64x256.sv rtl/mhe_rowform.sv rtl/mhe_mac_lane.sv"
 files="$files rtl/mhe_mac_group.sv rtl/mhe_convert.sv rtl/mhe_nmq.sv"
+
+# Cell limits and output load of the flow's mapping
+dont_use="-dont_use *x1p*_ASAP7* -dont_use *xp*_ASAP7* -dont_use DFFHQx4_ASAP7_75t_*"
+printf "set_driving_cell BUFx2_ASAP7_75t_L\nset_load 3.898\n" > "$build/abc.constr"
 
 # Unit, its parameters
 units=(
@@ -38,13 +41,19 @@ units=(
 
 for unit in "${units[@]}"; do
   read -r top parameters <<< "$unit"
+  if [ -n "${TOPS:-}" ] && [[ " $TOPS " != *" $top "* ]]; then
+    continue
+  fi
   yosys -q -l "$build/$top.log" -p "
     read_liberty -lib $seq_lib
     read_verilog -lib tb/models/fakeram7_64x256.v
-    read_slang $files --top $top $parameters
-    synth -top $top -flatten
-    dfflibmap -liberty $seq_lib
-    abc -script $FLOW_HOME/scripts/abc_speed.script -D 1111 -constr $build/abc.constr $abc_libs -liberty $seq_lib
+    read_slang $files --top $top $parameters --keep-hierarchy
+    synth -top $top
+    autoname
+    dfflibmap -liberty $seq_lib $dont_use
+    abc -script $FLOW_HOME/scripts/${ABC_SCRIPT:-abc_speed}.script -D ${ABC_DELAY:-850} $abc_libs -liberty $seq_lib \
+      $dont_use -constr $build/abc.constr
+    flatten
     opt_clean -purge
     hilomap -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
     tee -o $build/$top.stat stat -liberty $seq_lib $abc_libs
