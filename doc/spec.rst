@@ -360,7 +360,10 @@ received, and falls after its last beat. It rises for the next frame once
 vertex 116's end mark has left the accumulators, whatever the counts, so a
 frame with empty trailing cells or no pairs at all never lets the next frame
 overwrite pairs or offsets still in use. From that edge on the front end
-(sequencer, row formation and lanes) is idle.
+(sequencer, row formation and lanes) is idle. The active configuration is
+therefore stable from the acceptance of a frame's first token to the end of
+row formation for its last, and row formation may register values derived
+from it when it takes a token.
 
 The core takes a committed configuration whenever its front end is idle, so
 a frame is processed from its global pass to its last vertex with one
@@ -468,3 +471,75 @@ Drain and output                            about 50
 
 The solver is the bottleneck. The vertex accumulation (about 43 pairs per
 vertex, 43 x T cycles) runs ahead into the queue.
+
+9 Timing budgets
+================
+
+A register-to-register stage is bounded, as in "Clock Frequency and Latency
+in Synchronous Digital Systems" (Friedman and Mulligan), section II, by the
+register delays, the logic and wire delays, and the skew between launch and
+capture, all within the clock period. At SS with LVT flops the clock-to-output
+delay is about 90 ps and the setup time 25 to 35 ps. With 30 ps of setup
+uncertainty and 5% late derate on every cell and net, a stage leaves about
+
+    (1111 - 30 - 90 - 30) / 1.05 = 915 ps
+
+of logic and wire at zero skew. The trial placement (``runs/r02``) showed that
+placement adds 80 to 170 ps to the unplaced figure of a stage with
+high-fanout selects, so each unit is pipelined to leave at least 100 ps of
+unplaced margin. Stages that start or end at an SRAM pin also carry the
+macros' 10% derate.
+
+The block is built from many short stages rather than few long ones, in the
+sense of "Maximum-rate pipeline systems" (Cotten), section "A maximum-rate
+pipeline queue": the output rate is set by the slowest stage, not by the
+latency, so the lane, converter and solver pipelines are cut where the
+per-stage delay is most even. Where a result feeds back in the next cycle
+(the 44-bit accumulate, the divide and square-root recurrence), the loop
+is kept to one carry-propagate add, because no register can be inserted in
+it without changing the schedule.
+
+The clock tree is balanced so that skew at the registers of each port
+interface stays within 5% of the period. Skew on a path relieves or adds to
+the stage budget above exactly as the cited section II states, which is
+why the stall and broadcast paths, which cross the whole lane array, are
+reported separately by the timing triage.
+
+10 Floorplan
+============
+
+The outline is computed by ``flow/floorplan.py`` from the synthesized
+standard-cell area at 54% starting utilization,
+
+    utilization = (standard-cell area + 7,477 um2 of macros) / core area,
+
+at a width-to-height ratio of 1.5, snapped to 0.432 um in x (a whole number
+of sites and of the M1, M3 and M5 pitches) and 2.16 um in y (a whole number
+of rows and of M4 pitches, so that the macros' M4 pins are on track). With
+the six-lane synthesis of ``runs/r02`` (12,366 um2 of cells) this gives a core
+of 234.6 x 155.5 um and a die of 238.0 x 159.8 um.
+
+The macros sit on the north and west edges, flush with the core, and face
+their pins into channels, as the table gives.
+
+=============  =========================  ===========  ===============
+Macros         Place                      Orientation  Channel
+=============  =========================  ===========  ===============
+points 0, 1    north-west corner, a pair  MY, R0       at least 8 um
+points 2, 3    south-west corner, a pair  MY, R0       at least 8 um
+queue low/hi   north edge, centre-east    MY, R0       at least 24 um
+solution       north-east corner          R0           at least 12 um
+=============  =========================  ===========  ===============
+
+The queue channel carries the converter's 512-bit write and the solver's
+512-bit read, about 1,040 pin escapes on M4, so it is the widest. The
+channels carry soft placement blockages. Logic follows the data flow from
+west to east: ingest by the ``pt_*`` pins, row formation, the lanes, the
+converter under the queue channel, the solver under the queue and solution
+macros, and the output register by the east edge.
+
+Signals route on M2 to M7. One third of the M7 tracks is reserved for the
+image buses that cross the block, by full-height M7 routing blockages evenly
+spaced and left free in the LEF. The power grid has M1 and M2 rails, M5 and M6
+straps, and M8 and M9 straps that are the block's supply pins, with via
+stacks through M7 and no M7 straps.
