@@ -355,6 +355,9 @@ def make_cases():
     workload = Case('workload', [reset, config_workload()])
     workload.frames.append(FrameSpec(frame_even(rng, workload.configs[1], 1024), 1, 1,
                                      note='1,024 evenly spread points, four regional homographies'))
+    sparse_rng = random.Random(117)
+    workload.frames.append(FrameSpec(frame_random_counts(sparse_rng, workload.configs[1], 1, 1), 1,
+                                     note='one pair per cell, for the solve time'))
     cases.append(workload)
 
     stalls = Case('stalls', [reset])

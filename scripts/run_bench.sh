@@ -9,7 +9,7 @@ cd "$(dirname "$0")/.."
 # Runs whose plusargs match the optional argument, all by default
 pattern="${1:-.}"
 threads="${BENCH_THREADS:-3}"
-build=build/bench
+build="${BENCH_BUILD:-build/bench}"
 mkdir -p "$build/logs"
 
 # Sources and runs from design.json

@@ -747,21 +747,24 @@ module mhe_tb;
     wait_frame(last);
   endtask
 
+  // Frame 0 is the throughput frame. Frame 1 has one pair per cell, so its
+  // queue stays full and the interval between its results 1 to 116 is the solve.
   task automatic test_workload();
     longint interval;
     longint longest;
     initial_reset(0, 0);
     hom_mode = 0;
-    run_back_to_back(0, 0);
+    run_back_to_back(0, 1);
+    $display("FIGURE frame_cycles %0d", result_cycle[VERTICES - 1] - first_beat_cycle);
+
     longest = 0;
-    for (int k = 1; k < VERTICES; k++) begin
+    for (int k = VERTICES + 2; k < 2 * VERTICES; k++) begin
       interval = result_cycle[k] - result_cycle[k - 1];
       if (interval > longest)
         longest = interval;
     end
-    $display("FIGURE frame_cycles %0d", result_cycle[VERTICES - 1] - first_beat_cycle);
     $display("FIGURE solve_cycles_max %0d", longest);
-    check_status("after the workload frame");
+    check_status("after the workload frames");
   endtask
 
   // Back-pressure on both ports: long holds fill the queue, then single releases at varied delays
@@ -953,6 +956,40 @@ module mhe_tb;
     check_status("after the empty and degenerate frames");
   endtask
 
+  // Time of the latest ring clock edge
+  realtime cfg_edge_time = 0.0;
+
+  always @(posedge cfg_clk)
+    cfg_edge_time = $realtime;
+
+  // The first status request after a core reset rises no sooner than 16 core
+  // cycles after the logic leaves reset, and the ring side takes it through
+  // two stages before FRAME_COUNT can change. The read is queued so that its
+  // byte 3 is sampled on the third ring edge after those 16 cycles, the last
+  // edge on which the old count is certain.
+  task automatic check_count_hold(input logic [7:0] old_count);
+    realtime    release_time;
+    realtime    first_edge;
+    realtime    sample_time;
+    logic [7:0] value;
+    ring_drain();
+    core_reset_pulse(CORE_RST_MIN);
+    @(negedge core_clk);
+    while (!(core_rst_view[1] === 1'b0))
+      @(negedge core_clk);
+    release_time = $realtime - core_high;
+    first_edge   = cfg_edge_time;
+    while (!(first_edge > release_time + 16 * core_period))
+      first_edge = first_edge + 5.0;
+    sample_time = first_edge + 10.0;
+    #(sample_time - 22.5 - $realtime);
+    frames_completed = 0;
+    ring_read(REG_COUNT, value);
+    if (value !== old_count)
+      fail($sformatf("FRAME_COUNT reads %0d %0.1f ns after the core left reset, expected the old count %0d",
+                     value, sample_time - release_time, old_count));
+  endtask
+
   // Core reset alone: mid-traffic, in each phase of the commit and status handshakes
   task automatic test_core_reset();
     int offset;
@@ -1051,6 +1088,10 @@ module mhe_tb;
     join
     wait_frame(2);
     check_status("frame after the resets");
+
+    // FRAME_COUNT keeps the count of frame 2 through the next reset
+    check_count_hold(8'd1);
+    check_status("count after the last reset");
   endtask
 
   // Ring reset alone: mid-traffic, in each phase of the commit and status handshakes
