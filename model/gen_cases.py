@@ -385,10 +385,17 @@ def make_cases():
     cases.append(limits)
 
     zero_lambda = Config(lam=0)
-    empty = Case('empty', [reset, zero_lambda])
+    growing = Config(lam=0xBC000000)
+    empty = Case('empty', [reset, zero_lambda, growing])
     empty.frames.append(FrameSpec({}, 1, 1, note='empty frame, zero diagonal term'))
     empty.frames.append(FrameSpec(frame_degenerate(rng, zero_lambda), 1,
                                   note='three points in cell 0, collinear points, empty rows and trailing cells'))
+
+    # Every pivot of an empty vertex falls to the 2^-16 floor, so its solution is -512 times its
+    # affine prior. The entries grow until vertex (2, 10) is finite but its transform to (2, 11)
+    # overflows in tc = a + c, while the upper source (1, 11) fell back to its prior and
+    # stays finite. This is the only frame that replaces P alone at an interior vertex.
+    empty.frames.append(FrameSpec({}, 2, 2, note='empty frame, diagonal term -2^-7, left source overflows at (2, 11)'))
     cases.append(empty)
 
     c1 = Config(weights=gaussian_weights(20.0), lam=0x3D800000, cell_size=3, origin_x=-4000, origin_y=-3000)
