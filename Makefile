@@ -49,7 +49,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # A stage runs again when the hash of its inputs changes, whatever the
 # files' dates. Each hash includes the one of the stage before it.
-COMMON_INPUTS    := $(ROOT)/flow/config.mk $(ROOT)/flow/set_rc.tcl $(ROOT)/Makefile
+COMMON_INPUTS    := $(ROOT)/flow/config.mk $(ROOT)/flow/set_rc.tcl
 NETLIST_INPUTS   := $(DESIGN_JSON) $(RTL_FILES) $(ROOT)/flow/synth.mk
 SYNTH_INPUTS     := $(ROOT)/constraints/mhe_func.sdc
 OUTLINE_INPUTS   := $(ROOT)/flow/floorplan.py $(ROOT)/flow/floorplan.mk
@@ -64,7 +64,8 @@ define content_stamp
 $(STAMPS)/$(1).hash: FORCE $(if $(2),$(STAMPS)/$(2).hash)
 	@mkdir -p $(STAMPS)
 	@cd $(ROOT) && { cat $(if $(2),$(STAMPS)/$(2).hash) /dev/null && \
-	  sha256sum $(COMMON_INPUTS) $(3) && echo "$(DONT_USE) $(NUM_CORES)"; } > $$@.new
+	  sha256sum $(patsubst $(ROOT)/%,%,$(COMMON_INPUTS) $(3)) && \
+	  echo "$(DONT_USE) $(NUM_CORES)"; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): inputs changed"; fi
 endef
 
@@ -82,12 +83,13 @@ $(eval $(call content_stamp,final,route,$(FINAL_INPUTS)))
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: all synth floorplan place cts route final ci ci-place check-floorplan image clean FORCE
+.PHONY: all synth floorplan gplace place cts route final ci ci-place check-floorplan image clean FORCE
 
 all: final
 
 synth:     $(STAMPS)/synth.done
 floorplan: $(STAMPS)/floorplan.done
+gplace:    $(STAMPS)/gplace.done
 place:     $(STAMPS)/place.done
 cts:       $(STAMPS)/cts.done
 route:     $(STAMPS)/route.done

@@ -71,7 +71,7 @@ proc mhe_spread_pins {names edge layer_name low high} {
       south { set location [list $along 0.0] }
     }
     place_pin -pin_name $name -layer $layer_name -location $location \
-      -force_to_die_boundary -placed_status
+      -force_to_die_boundary
   }
 }
 

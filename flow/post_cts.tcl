@@ -17,6 +17,7 @@ repair_timing_helper
 
 detailed_placement
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 
 report_worst_slack -max

@@ -224,6 +224,29 @@ proc mhe_output_net {inst} {
   return $net
 }
 
+proc mhe_remove_unloaded {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+      set driver [$iterm getInst]
+    }
+    set source NULL
+    if {$driver ne "NULL"} {
+      foreach iterm [$driver getITerms] {
+        if {[$iterm isInputSignal]} {
+          set source [$iterm getNet]
+        }
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $source
+  }
+}
+
 set report [open $::env(RESULTS_DIR)/scan_chains.json w]
 puts $report "\{\"chains\": \["
 set index 0
@@ -237,25 +260,13 @@ foreach chain $chains {
     set previous [mhe_output_net $inst]
   }
 
-  # scan_out is tied low in the RTL; the tie cell goes once unloaded
+  # scan_out is tied low in the RTL: move the port to the chain's end and
+  # remove the tie cell and any port buffer that it leaves unloaded
   set out [$block findBTerm "scan_out\[$index\]"]
   set tie_net [$out getNet]
   $out disconnect
   $out connect $previous
-  if {$tie_net ne "NULL" && [llength [$tie_net getBTerms]] == 0} {
-    set loads 0
-    foreach iterm [$tie_net getITerms] {
-      if {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
-    if {$loads == 0} {
-      foreach iterm [$tie_net getITerms] {
-        odb::dbInst_destroy [$iterm getInst]
-      }
-      odb::dbNet_destroy $tie_net
-    }
-  }
+  mhe_remove_unloaded $tie_net
 
   set length [llength $insts]
   set names [join [lmap inst $insts { format "\"%s\"" [string map {\\ \\\\ \" \\\"} [$inst getName]] }] ", "]
@@ -267,3 +278,6 @@ foreach chain $chains {
 }
 puts $report "\]\}"
 close $report
+
+# Supplies of the buffers that timing-driven placement inserted
+global_connect

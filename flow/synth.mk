@@ -5,7 +5,10 @@
 export VERILOG_FILES           = $(MHE_RTL_FILES)
 export VERILOG_INCLUDE_DIRS    = $(MHE_RTL_INCLUDES)
 export SYNTH_HDL_FRONTEND      = slang
-export ABC_CLOCK_PERIOD_IN_PS  = 1111
+# ABC maps against 850 ps, not the 1,111 ps period. At the period it
+# left ripple increment chains in the converter and the FP multiplier
+# that met its own wire-free model and missed by 150 ps once placed.
+export ABC_CLOCK_PERIOD_IN_PS  = 850
 
 # The stock adder map (FAx1, HAxp5) gives slow carry chains at SS, so
 # adders go through ABC like the rest of the logic.

@@ -30,6 +30,7 @@ PIN_SIDES = [("pt_", "west", "M4"), ("hom_", "east", "M4"),
              ("core_", "south", "M5")]
 ROUTING = {"MIN_ROUTING_LAYER": "M2", "MAX_ROUTING_LAYER": "M7"}
 M7_SHARE = 1.0 / 3.0
+SIGNAL_PINS = 388
 SUPPLY_LAYERS = {"M8", "M9"}
 SCAN_CHAINS = 16
 CFG_CHAINS = (14, 15)
@@ -64,7 +65,7 @@ for inst in block.getInsts():
                                 "status": inst.getPlacementStatus(), "box": box(inst.getBBox())})
     elif master.getType() == "CORE":
         cell_area += um(master.getWidth()) * um(master.getHeight())
-    if master.isSequential() and not name.startswith("ICG"):
+    if master.isSequential() and not master.isBlock() and not name.startswith("ICG"):
         entry = {"master": name}
         for iterm in inst.getITerms():
             net = iterm.getNet()
@@ -85,6 +86,29 @@ for bterm in block.getBTerms():
                                   "layer": shape.getTechLayer().getName(), "box": box(shape)})
     net = bterm.getNet()
     facts.setdefault("port_nets", {})[bterm.getName()] = net.getName() if net else None
+
+# Source of a net behind any buffers that repair inserted
+def source(net):
+    for _ in range(64):
+        if net is None:
+            return None
+        driver = None
+        for iterm in net.getITerms():
+            if iterm.isOutputSignal():
+                driver = iterm.getInst()
+        if driver is None or not driver.getMaster().getName().startswith("BUF"):
+            return net.getName()
+        net = driver.findITerm("A").getNet()
+    return None
+for name, entry in facts["flops"].items():
+    inst = block.findInst(name)
+    for pin in ("SE", "SI"):
+        iterm = inst.findITerm(pin)
+        if iterm is not None:
+            entry[pin + "_source"] = source(iterm.getNet())
+facts["port_sources"] = {}
+for bterm in block.getBTerms():
+    facts["port_sources"][bterm.getName()] = source(bterm.getNet()) if bterm.getNet() else None
 
 grid = block.findTrackGrid(tech.findLayer("M7"))
 facts["m7_tracks"] = [um(x) for x in grid.getGridX()]
@@ -281,7 +305,7 @@ def check_pins(facts, report):
         side = side_of(pin["box"], die)
         if (side, pin["layer"]) != want[0]:
             wrong.append(f"{pin['name']} on {side} {pin['layer']}, want {want[0][0]} {want[0][1]}")
-    report.check(count == 378 and not wrong,
+    report.check(count == SIGNAL_PINS and not wrong,
                  f"{count} signal pins by side" + ("" if not wrong else ": " + "; ".join(wrong[:5])))
     supply = {p["layer"] for p in facts["pins"] if p["type"] in ("POWER", "GROUND")}
     report.check(supply and supply <= SUPPLY_LAYERS, f"supply pins on {sorted(supply)}")
@@ -318,7 +342,8 @@ def check_scan(facts, chains_path, report):
                  f"{len(plain)} non-scan flops, all in reset synchronizers")
     scan = {name: f for name, f in flops.items() if f["master"].startswith("SDFH")}
     enable = facts["port_nets"].get("scan_en")
-    report.check(all(f.get("SE") == enable for f in scan.values()), "every scan flop's SE on scan_en")
+    report.check(all(f.get("SE_source") == enable for f in scan.values()),
+                 "every scan flop's SE driven from scan_en")
 
     if not os.path.exists(chains_path):
         report.check(False, f"chain file {chains_path}")
@@ -336,11 +361,11 @@ def check_scan(facts, chains_path, report):
         previous = facts["port_nets"].get(f"scan_in[{index}]")
         linked = all(n in scan for n in names)
         for name in names:
-            if not linked or scan[name].get("SI") != previous:
+            if not linked or scan[name].get("SI_source") != previous:
                 linked = False
                 break
             previous = scan[name].get("QN")
-        linked = linked and facts["port_nets"].get(f"scan_out[{index}]") == previous
+        linked = linked and facts["port_sources"].get(f"scan_out[{index}]") == previous
         report.check(clocks == {want_clock} and chain["clock"] == want_clock,
                      f"chain {index} within {want_clock} ({sorted(c or '?' for c in clocks)})")
         report.check(linked, f"chain {index} connected from scan_in to scan_out ({len(names)} flops)")

@@ -89,11 +89,19 @@ def main():
         for py in range(py0, py1 + 1):
             for px in range(px0, px1 + 1):
                 density[py * width + px] += share
-    for index, value in enumerate(density):
-        if value > 0:
+    # Averaged over 4 x 4 pixel bins, so the picture shows density rather
+    # than single cells
+    step = 4
+    for by in range(0, height, step):
+        for bx in range(0, width, step):
+            cells = [(y, x) for y in range(by, min(by + step, height)) for x in range(bx, min(bx + step, width))]
+            value = sum(density[y * width + x] for y, x in cells) / len(cells)
+            if value <= 0:
+                continue
             shade = int(255 - 200 * min(1.0, value))
-            at = index * 3
-            pixels[at:at + 3] = bytes((shade, shade, min(255, shade + 20)))
+            for y, x in cells:
+                at = (y * width + x) * 3
+                pixels[at:at + 3] = bytes((shade, shade, min(255, shade + 20)))
 
     # Soft blockages
     for blockage in block.getBlockages():
@@ -112,6 +120,8 @@ def main():
     core = block.getCoreArea()
     outline(core.xMin(), core.yMin(), core.xMax(), core.yMax(), (0, 0, 0))
     for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
         placed, x, y = bterm.getFirstPinLocation()
         if placed:
             fill(x - 400, y - 400, x + 400, y + 400, (200, 0, 0))

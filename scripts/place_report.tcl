@@ -60,30 +60,47 @@ foreach {corner delay} {slow max fast max slow min fast min} {
   emit [format "%-4s %-3s WNS %8.1f ps  TNS %10.1f ps  %6d violating endpoints" $corner $delay $worst $total $count]
 }
 
-set paths [find_timing_paths -scenes slow -path_delay max -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack]
-set worst [dict create]
+# Violating endpoints by top-level instance
+set paths [find_timing_paths -scenes slow -path_delay max -group_path_count 100000 \
+  -endpoint_path_count 1 -slack_max 0]
+set units [dict create]
 foreach path $paths {
-  set start [get_full_name [get_property $path startpoint]]
-  set end   [get_full_name [get_property $path endpoint]]
-  set slack [get_property $path slack]
-  set kind other
-  if {[string match *stall_q* $start]} {
-    set kind stall
-  } elseif {[string match *bcast* $start]} {
-    set kind broadcast
-  } elseif {[string match *u_solver* $end]} {
-    set kind solver
-  } elseif {[string match *u_group* $end]} {
-    set kind lane
+  set end [get_full_name [get_property $path endpoint]]
+  dict incr units [lindex [split $end /] 0]
+}
+emit "violating endpoints by unit: [lsort -stride 2 -index 1 -integer -decreasing $units]"
+
+# Worst stall-enable, broadcast, lane and solver paths
+foreach {kind from to} {
+  stall     *stall_q*    *
+  broadcast *bcast*_q*   *
+  lane      *            g_group*/g_lane*/*/D
+  solver    *            u_solver/*/D
+} {
+  set options {}
+  if {$from ne "*"} {
+    lappend options -from [get_cells -hierarchical $from]
   }
-  if {![dict exists $worst $kind]} {
-    dict set worst $kind [list $slack $start $end]
+  if {$to ne "*"} {
+    lappend options -to [get_pins -hierarchical $to]
+  }
+  foreach path [find_timing_paths -scenes slow -path_delay max {*}$options -group_path_count 1] {
+    emit [format "worst %-9s %8.1f ps  %s -> %s" $kind [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
   }
 }
-dict for {kind entry} $worst {
-  lassign $entry slack start end
-  emit [format "worst %-9s %8.1f ps  %s -> %s" $kind $slack $start $end]
+
+# Crossing paths outside the path-delay group would be timed as if the
+# clocks were related
+foreach {from to} {cfg_clk core_clk core_clk cfg_clk} {
+  report_checks -scenes slow -from [get_clocks $from] -to [get_clocks $to] -group_path_count 5 \
+    -format end > $::env(MHE_REPORT).crossing
+  set text [read [set handle [open $::env(MHE_REPORT).crossing]]]
+  close $handle
+  emit "crossing $from to $to: [regexp -all {group path delay} $text] paths in the path-delay group,\
+    [regexp -all {group (core|cfg)_clk} $text] in a clock group"
 }
+
 report_checks -scenes slow -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 > $::env(MHE_REPORT).paths
 report_checks -scenes fast -path_delay min -group_path_count 3 -digits 1 >> $::env(MHE_REPORT).paths
 
@@ -91,25 +108,33 @@ report_checks -scenes fast -path_delay min -group_path_count 3 -digits 1 >> $::e
 # Congestion
 # ----------------------------------------------------------------------
 
+if {[info exists ::env(MHE_SKIP_ROUTE)]} {
+  close $report
+  exit
+}
+set ::env(MIN_ROUTING_LAYER) M2
+set ::env(MAX_ROUTING_LAYER) M7
+set ::env(MIN_CLK_ROUTING_LAYER) M4
 source $platform/fastroute.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -congestion_iterations 30 -allow_congestion \
   -congestion_report_file $::env(MHE_REPORT).congestion.rpt
 
-# Overflow markers by region: each macro channel, then the rest
+# Overflow markers by region: each macro channel with 10 um beyond its
+# ends (the mouth), then the rest
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set regions {}
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
     set box [$blockage getBBox]
-    lappend regions [list channel_[format %.0f [expr {[$box xMin] / double($dbu)}]] \
-      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set name [format "channel_%.0f_%.0f" [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
+    lappend regions [list $name [$box xMin] [expr {[$box yMin] - 10 * $dbu}] \
+      [$box xMax] [expr {[$box yMax] + 10 * $dbu}]]
   }
 }
 set counts [dict create]
-set category [$block findMarkerCategory "Global route"]
-if {$category ne "NULL"} {
+foreach category [$block getMarkerCategories] {
   foreach marker [$category getAllMarkers] {
     set box [$marker getBBox]
     set where outside_channels

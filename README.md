@@ -17,12 +17,35 @@ stand in `signoff/pending`.
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | core_clk at SS with OCV | 1.111 ns, WNS >= 0 | not yet measured | |
-| Placed WNS at SS (trial goal) | >= -56 ps | -118 ps reg-to-reg, before timing repair | run r02, commit e3203c8 |
-| Throughput frame (`bench_frame_cycles`) | <= 99,999 (plan 95,000) | 81,889 | bench `test=workload`, commit 9b2a902 |
-| Worst solve (`bench_solve_cycles_max`) | <= 700 | 544 (program), 660 at the ports | `model/solver_program.py`, bench `test=workload` |
-| Placed cells, taps aside | about 50,000 (plan) | 95,550 at 6 lanes | run r02, commit e3203c8 |
-| SLVT share | <= 25% | 0% after placement | run r02 |
+| Placed WNS at SS (trial goal) | >= -56 ps | +48 ps, ideal clocks, before timing repair | run r03, commit d604172 |
+| Throughput frame (`bench_frame_cycles`) | <= 99,999 (plan 95,000) | 81,979 | bench `test=workload`, commit 94c9bc0 |
+| Worst solve (`bench_solve_cycles_max`) | <= 700 | 550 | bench `test=workload` (sparse frame), commit 94c9bc0 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 14 of 20 | `signoff --only mutants`, commit 94c9bc0 |
+| Line and branch coverage | 90% | 98.9%, 98.3% | `signoff --only coverage`, commit 94c9bc0 |
+| Placed cells, taps aside | about 50,000 (plan) | 95,557 at 6 lanes | run r03, commit d604172 |
+| SLVT share | <= 25% | 4 cells (0.004%) after placement | run r03 |
 | Static IR drop | <= 3% per rail | not yet measured | |
+
+## Open items
+
+- The block has been taken to legalized placement only. Clock trees,
+  routing, GDS and the full sign-off run are the next work, so every check
+  that needs a routed database stands in `signoff/pending`, and `make
+  signoff` does not exist yet.
+- The placed cell count is about twice the plan's estimate of 50,000, at the
+  lowest accepted lane count (`runs/r01`). The excess lies outside the MAC
+  lanes: configuration registers, the converter's snapshot and the solver's
+  register-file ports.
+- Six mutants in control logic survive, and the control catch rate is
+  exactly at its bar, 14 of 20. Reading each against the specification, none
+  of them can change a port: `mhe_mac_group.sv:82` (phase bit while idle),
+  `mhe_solver.sv:112` (a redundant load of the queue word index),
+  `mhe_sequencer.sv:126` (end mark of vertex 116 only in DRAIN),
+  `mhe_solver.sv:662` and `mhe_mac_lane.sv:211` (reset values overwritten
+  before use), `mhe_convert.sv:194` (zeros of an unread half word). This is
+  an argument, not a proof, and stands as a weakness of the bench.
+- The four-state Icarus simulation of the top and the scan shift simulation
+  have not run.
 
 ## Layout of the repository
 
@@ -54,6 +77,6 @@ signoff/mhe.toml` is signed off.
 | `scripts/run_bench.sh` | the top-level bench runs on the RTL in Verilator |
 | `python3 -m model.check` | the model's own checks |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
-| `make signoff` | every stage to GDS, then the full sign-off run |
+| `make final` | clock tree, routing and GDS (not yet run on this design) |
 
 `build/` is a link to a folder under `/var/cache` and is never committed.
