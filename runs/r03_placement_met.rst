@@ -44,7 +44,11 @@ the forward register after the adder and the divide recurrence, with 48 to
 117 of 117 checks on the globally placed database (pins by edge, macro
 places and orientations, the M7 reservation, 16 chains of 593 to 1,105
 flops holding all 16,646 scan flops, none ending on a synchronizer's
-first stage).
+first stage). On a copy of the flow settings with ``MAX_ROUTING_LAYER``
+set to M8 the same check failed as it should::
+
+    FAIL  MAX_ROUTING_LAYER M8 (want M7)
+    116 passed, 1 failed
 
 Not run in this record: clock tree synthesis, hold at FF, global routing
 and the channel congestion view (DR-11), and the flow's timing-driven
