@@ -17,4 +17,5 @@ Run    Commit       Stage reached   WNS (ps)  TNS (ps)     Hold    Overflow  DRC
 r01    5713e43      synthesis                                                        13,020     102,414 (8 lanes)
 r02    e3203c8      detail place    -118      -5,649                                 13,650     95,550 (6 lanes)
 r03    d604172      detail place    +48       0                                      13,667     95,557 (6 lanes)
+r04    d604172      clock tree      +1.5      0            -71.7                                116,835 (6 lanes)
 =====  ===========  ==============  ========  ===========  ======  ========  =====  =========  =================
