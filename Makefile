@@ -83,7 +83,7 @@ $(eval $(call content_stamp,final,route,$(FINAL_INPUTS)))
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: all synth floorplan gplace place cts route final ci ci-place check-floorplan image clean FORCE
+.PHONY: all synth floorplan gplace place cts route final ci ci-place check-floorplan check-layout scan-sim signoff image clean FORCE
 
 all: final
 
@@ -153,17 +153,44 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Global placement, then the constraint, macro and supply checks and
+# Global placement, then the constraint, macro and supply checks (each
+# mode's SDC as sign-off reads it, and the SDC that the flow carries) and
 # the floorplan targets.
 ci-place: $(STAMPS)/gplace.done
 	$(PYTHON) $(ROOT)/scripts/check_place.py --odb $(RESULTS)/3_3_place_gp.odb \
 	  --sdc func=$(ROOT)/constraints/mhe_func.sdc --sdc shift=$(ROOT)/constraints/mhe_shift.sdc \
-	  --log $(WORK)/check_place.log
+	  --flow-sdc $(RESULTS)/2_floorplan.sdc --log $(WORK)/check_place.log
 	$(MAKE) --no-print-directory check-floorplan
 
 check-floorplan:
 	$(PYTHON) $(ROOT)/scripts/check_floorplan.py --odb $(RESULTS)/3_3_place_gp.odb \
 	  --config $(ROOT)/flow --outline $(OUTLINE_MK) --chains $(RESULTS)/scan_chains.json
+
+# The project's own checks of the final layout: utilization, SLVT share,
+# skew and insertion, the M7 reservation, pins and macros, and the shift
+# of every scan chain on the final netlist
+FINAL_ODB := $(RESULTS)/6_final.odb
+
+check-layout: $(STAMPS)/final.done
+	$(PYTHON) $(ROOT)/scripts/check_layout.py --odb $(FINAL_ODB) \
+	  --config $(ROOT)/flow --outline $(OUTLINE_MK) --work $(WORK)/check_layout
+
+scan-sim: $(STAMPS)/final.done
+	$(PYTHON) $(ROOT)/scripts/scan_shift_sim.py --odb $(FINAL_ODB) \
+	  --chains $(RESULTS)/scan_chains.json --work $(WORK)/scan_sim
+
+# The whole flow to GDS, then sign-off and the project's own checks. Every
+# step runs, and any failure fails the target.
+signoff: $(STAMPS)/final.done
+	@passed=0; failed=0; \
+	for step in "signoff run $(SIGNOFF_CONFIG)" \
+	            "$(MAKE) --no-print-directory check-layout" \
+	            "$(MAKE) --no-print-directory scan-sim"; do \
+	  echo "signoff: $$step"; \
+	  if (cd $(ROOT) && eval "$$step"); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: failed: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # Small layout picture of the placed design
 image: $(STAMPS)/gplace.done

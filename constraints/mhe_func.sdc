@@ -89,8 +89,9 @@ set_output_delay {*}$cfg_outside -min 0    [get_ports {cfg_out_valid cfg_out_dat
 # ----------------------------------------------------------------------
 
 # Chains 0 to 13 shift on core_clk and 14 to 15 on cfg_clk. The chain
-# ports get 20% of their clock's period, which in this mode only keeps
-# the last flop's output path and the first flop's SI path short.
+# ports get 20% of the core_clk period on either clock, which in this mode
+# only keeps the last flop's output path and the first flop's SI path
+# short.
 set core_scan_in  {}
 set core_scan_out {}
 for {set chain 0} {$chain < 14} {incr chain} {
@@ -104,9 +105,9 @@ set_input_delay  {*}$core_outside -max 222  [get_ports $core_scan_in]
 set_input_delay  {*}$core_outside -min 0    [get_ports $core_scan_in]
 set_output_delay {*}$core_outside -max 222  [get_ports $core_scan_out]
 set_output_delay {*}$core_outside -min 0    [get_ports $core_scan_out]
-set_input_delay  {*}$cfg_outside  -max 1000 [get_ports $cfg_scan_in]
+set_input_delay  {*}$cfg_outside  -max 222  [get_ports $cfg_scan_in]
 set_input_delay  {*}$cfg_outside  -min 0    [get_ports $cfg_scan_in]
-set_output_delay {*}$cfg_outside  -max 1000 [get_ports $cfg_scan_out]
+set_output_delay {*}$cfg_outside  -max 222  [get_ports $cfg_scan_out]
 set_output_delay {*}$cfg_outside  -min 0    [get_ports $cfg_scan_out]
 
 if {[info exists ::env(MHE_SCAN_EN_FREE)]} {

@@ -386,10 +386,11 @@ Clock         func period  shift period  Uncertainty    Domain
 ============  ===========  ============  =============  ======================
 
 The two clocks are asynchronous. Three kinds of signal cross them: the
-commit request and acknowledge, the status request and acknowledge, and the
-core reset into cfg_clk, each through a two-stage ``mhe_sync``. The
-configuration set and the status word are held stable by their handshakes
-while the receiving side samples them (qualified crossings).
+commit request and acknowledge and the status request and acknowledge, each
+through a two-stage ``mhe_sync``, and the core reset pin, which a third
+``mhe_reset_sync`` brings into cfg_clk. The configuration set and the status
+word are held stable by their handshakes while the receiving side samples
+them (qualified crossings).
 
 7.2 Resets
 ----------
@@ -437,10 +438,19 @@ cycles, long enough for the cfg side to have seen the request low.
 ---------
 
 In ``func`` mode ``scan_en`` is 0. In ``shift`` mode ``scan_en`` is 1 and
-the tester drives both clocks at 100 MHz. Every flop except the two of each
-``mhe_reset_sync`` is a scan flop (SDFH, whose QN output inverts the chain),
-stitched into 16 chains, each within one clock domain. The clock gates pass
-the clock when ``scan_en`` is 1.
+the tester drives both clocks at 100 MHz. Every flop except the six of the
+three ``mhe_reset_sync`` instances is a scan flop (SDFH, whose QN output
+inverts the chain), stitched into 16 chains of balanced length. Chains 0 to
+13 shift on core_clk and chains 14 and 15 on cfg_clk, and ``scan_in[i]`` and
+``scan_out[i]`` belong to chain i. The clock gates pass the clock when
+``scan_en`` is 1.
+
+Within a chain the flops are ordered by leaf clock net first and by place
+second, so that a shift hop crosses from one clock-gate branch to another only
+where a group ends, and the hold repair of shift paths stays small. A
+synchronizer's first stage always shifts into its own second stage, so no
+chain ends on a first stage. The flow writes the order, the length and the
+inversion of each chain to ``scan_chains.json`` beside the database.
 
 8 Cycle budget
 ==============

@@ -70,8 +70,8 @@ set columns     0
 set kept        0
 for {set first $phase} {$first < $track_count} {incr first $period} {
   set last [expr {min($first + $reserved, $track_count) - 1}]
-  set x0 [expr {[lindex $m7_tracks $first] - $pitch / 2}]
-  set x1 [expr {[lindex $m7_tracks $last] + $pitch / 2}]
+  set x0 [expr {max([lindex $m7_tracks $first] - $pitch / 2, [$die xMin])}]
+  set x1 [expr {min([lindex $m7_tracks $last] + $pitch / 2, [$die xMax])}]
   odb::dbObstruction_create $block $m7 $x0 [$die yMin] $x1 [$die yMax]
   incr columns
   incr kept [expr {$last - $first + 1}]

@@ -3,3 +3,7 @@
 # ----------------------------------------------------------------------
 
 export SKIP_REPORT_METRICS = 0
+
+# The kit ships no layout of its fake SRAMs, only their LEF abstracts, so
+# the merged GDS keeps the two macro cells empty.
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -106,3 +106,15 @@ foreach inst [$block getInsts] {
 }
 
 puts "scan_replace.tcl: $replaced flops replaced, kept [join $kept {, }]"
+
+# ----------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------
+
+# Rebuilding a flop drops its pins from the exceptions that name them,
+# and an exception left without its -to pins would then cover every path
+# from its clock. Drop the clock-based exceptions and read the SDC again.
+foreach clock [all_clocks] {
+  sta::unset_path_exceptions -from [get_clocks [get_name $clock]]
+}
+source $::env(MHE_SDC)

@@ -123,14 +123,23 @@ dict for {clock insts} $flops {
 set seconds [dict values $follower]
 
 # ----------------------------------------------------------------------
-# Chains by location
+# Chains by clock branch and location
 # ----------------------------------------------------------------------
 
-# Each domain's units are cut into vertical strips of equal flop count,
-# west to east. Each chain climbs the west half of its strip and comes
-# back down the east half, so both ends are near the south edge.
+# A hop between flops on different leaf clock nets (behind different
+# clock gates, or a gated and a free flop) sees the skew between two
+# branches of the tree, which the tree builder balances only coarsely, and
+# each such hop needs hold buffers. So the flops are grouped into
+# clusters by leaf clock net and by 30 um tile, the clusters are put in a
+# serpentine order of their centres (vertical strips west to east, up and
+# down in turn), each cluster is walked nearest neighbour first, and the
+# sequence is cut into chains of equal length. Only the hops between
+# clusters cross branches.
+set ::mhe_tile [expr {30 * [$block getDbUnitsPerMicron]}]
+
 proc mhe_units {insts follower seconds} {
-  set units {}
+  set mhe_tile $::mhe_tile
+  set clusters [dict create]
   foreach inst $insts {
     if {$inst in $seconds} {
       continue
@@ -140,60 +149,103 @@ proc mhe_units {insts follower seconds} {
     if {[dict exists $follower $inst]} {
       lappend unit [dict get $follower $inst]
     }
-    lappend units [list $x $y $unit]
+    set leaf [[[$inst findITerm CLK] getNet] getName]
+    set key [list $leaf [expr {$x / $mhe_tile}] [expr {$y / $mhe_tile}]]
+    dict lappend clusters $key [list $x $y $unit]
   }
-  return [lsort -integer -index 0 $units]
+  return $clusters
 }
 
-proc mhe_cut {units chains} {
-  set total 0
-  foreach unit $units {
-    incr total [llength [lindex $unit 2]]
+proc mhe_sequence {clusters strips width} {
+  set centres {}
+  dict for {key units} $clusters {
+    set sx 0.0
+    set sy 0.0
+    foreach unit $units {
+      set sx [expr {$sx + [lindex $unit 0]}]
+      set sy [expr {$sy + [lindex $unit 1]}]
+    }
+    set n [llength $units]
+    set cx [expr {$sx / $n}]
+    set cy [expr {$sy / $n}]
+    set strip [expr {min($strips - 1, int($cx * $strips / $width))}]
+    set order [expr {$strip % 2 ? -$cy : $cy}]
+    lappend centres [list $strip $order $key]
   }
-  set strips {}
-  set strip {}
+  set centres [lsort -real -index 1 $centres]
+  set centres [lsort -integer -index 0 $centres]
+
+  set sequence {}
+  set px 0
+  set py 0
+  foreach centre $centres {
+    set left [dict get $clusters [lindex $centre 2]]
+    while {[llength $left] > 0} {
+      set best 0
+      set best_d -1
+      set i 0
+      foreach unit $left {
+        set d [expr {abs([lindex $unit 0] - $px) + abs([lindex $unit 1] - $py)}]
+        if {$best_d < 0 || $d < $best_d} {
+          set best $i
+          set best_d $d
+        }
+        incr i
+      }
+      set unit [lindex $left $best]
+      set left [lreplace $left $best $best]
+      lassign $unit px py
+      lappend sequence [list [lindex $centre 2] [lindex $unit 2]]
+    }
+  }
+  return $sequence
+}
+
+# Consecutive pieces of equal flop count
+proc mhe_cut {sequence chains} {
+  set total 0
+  foreach item $sequence {
+    incr total [llength [lindex $item 1]]
+  }
+  set pieces {}
+  set piece {}
   set filled 0
   set index 0
-  foreach unit $units {
-    lappend strip $unit
-    incr filled [llength [lindex $unit 2]]
+  foreach item $sequence {
+    lappend piece $item
+    incr filled [llength [lindex $item 1]]
     if {$filled >= round(double($total) * ($index + 1) / $chains) && $index < $chains - 1} {
-      lappend strips $strip
-      set strip {}
+      lappend pieces $piece
+      set piece {}
       incr index
     }
   }
-  lappend strips $strip
-  return $strips
+  lappend pieces $piece
+  return $pieces
 }
 
-proc mhe_order {strip} {
-  set xs [lsort -integer [lmap unit $strip { lindex $unit 0 }]]
-  set middle [lindex $xs [expr {[llength $xs] / 2}]]
-  set west {}
-  set east {}
-  foreach unit $strip {
-    if {[lindex $unit 0] < $middle} {
-      lappend west $unit
-    } else {
-      lappend east $unit
-    }
-  }
-  set ordered {}
-  foreach unit [concat [lsort -integer -index 1 $west] [lsort -integer -decreasing -index 1 $east]] {
-    lappend ordered {*}[lindex $unit 2]
-  }
-  return $ordered
-}
-
+set die_width [[$block getDieArea] dx]
 set chains {}
 foreach {clock count} [list core_clk $core_chains cfg_clk $cfg_chains] {
-  set units [mhe_units [dict get $flops $clock] $follower $seconds]
-  if {[llength $units] < $count} {
-    utl::error FLW 943 "scan_stitch.tcl: $clock has [llength $units] scan units for $count chains"
+  set clusters [mhe_units [dict get $flops $clock] $follower $seconds]
+  set sequence [mhe_sequence $clusters $count $die_width]
+  if {[llength $sequence] < $count} {
+    utl::error FLW 943 "scan_stitch.tcl: $clock has [llength $sequence] scan units for $count chains"
   }
-  foreach strip [mhe_cut $units $count] {
-    lappend chains [list $clock [mhe_order $strip]]
+  foreach piece [mhe_cut $sequence $count] {
+    set ordered {}
+    set crossings 0
+    set last ""
+    foreach item $piece {
+      lassign $item key unit
+      set leaf [lindex $key 0]
+      if {$last ne "" && $leaf ne $last} {
+        incr crossings
+      }
+      set last $leaf
+      lappend ordered {*}$unit
+    }
+    lappend chains [list $clock $ordered $crossings]
   }
 }
 
@@ -251,7 +303,7 @@ set report [open $::env(RESULTS_DIR)/scan_chains.json w]
 puts $report "\{\"chains\": \["
 set index 0
 foreach chain $chains {
-  lassign $chain clock insts
+  lassign $chain clock insts crossings
   set previous [mhe_port_net "scan_in\[$index\]"]
   foreach inst $insts {
     set si [$inst findITerm SI]
@@ -272,8 +324,10 @@ foreach chain $chains {
   set names [join [lmap inst $insts { format "\"%s\"" [string map {\\ \\\\ \" \\\"} [$inst getName]] }] ", "]
   set separator [expr {$index < [llength $chains] - 1 ? "," : ""}]
   puts $report "  \{\"index\": $index, \"clock\": \"$clock\", \"length\": $length,\
-    \"inverting\": [expr {$length % 2 ? "true" : "false"}], \"flops\": \[$names\]\}$separator"
-  puts [format "scan_stitch.tcl: chain %2d %-8s %5d flops" $index $clock $length]
+    \"inverting\": [expr {$length % 2 ? "true" : "false"}],\
+    \"branch_hops\": $crossings, \"flops\": \[$names\]\}$separator"
+  puts [format "scan_stitch.tcl: chain %2d %-8s %5d flops, %3d hops between leaf clock nets" \
+    $index $clock $length $crossings]
   incr index
 }
 puts $report "\]\}"

@@ -321,10 +321,10 @@ def check_layers(facts, flow, report):
     columns = sorted(o["box"] for o in facts["obstructions"] if o["layer"] == "M7")
     full = all(abs(c[1] - die[1]) < 1e-3 and abs(c[3] - die[3]) < 1e-3 for c in columns)
     report.check(bool(columns) and full, f"{len(columns)} full-height M7 routing blockages")
-    starts = [c[0] for c in columns]
-    spacing = {round(b - a, 3) for a, b in zip(starts, starts[1:])}
-    report.check(len(spacing) == 1, f"M7 blockages evenly spaced ({sorted(spacing)} um)")
     tracks = facts["m7_tracks"]
+    firsts = [min(i for i, x in enumerate(tracks) if c[0] < x < c[2]) for c in columns]
+    strides = {b - a for a, b in zip(firsts, firsts[1:])}
+    report.check(len(strides) == 1, f"M7 blockages evenly spaced (every {sorted(strides)} tracks)")
     kept = sum(1 for x in tracks if any(c[0] < x < c[2] for c in columns))
     report.check(kept / len(tracks) >= M7_SHARE - 1e-9,
                  f"M7 reservation {kept} of {len(tracks)} tracks ({100.0 * kept / len(tracks):.1f}%)")

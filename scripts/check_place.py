@@ -201,11 +201,25 @@ def check_physical(odb, log):
     return failures
 
 
+def check_flow_sdc(path):
+    """The flow's own SDC must keep every clock exception tied to its pins."""
+    if not os.path.exists(path):
+        return [f"flow sdc: {path} does not exist"]
+    text = open(path).read().replace("\\\n", " ")
+    failures = []
+    for statement in re.findall(r"^set_(?:max_delay|min_delay|false_path|multicycle_path)[^\n]*", text, re.M):
+        if "get_clocks" in statement and "-to" not in statement and "-through" not in statement:
+            failures.append("flow sdc: exception on a whole clock: " + " ".join(statement.split())[:160])
+    print(f"check_place.py: flow sdc: {len(failures)} problems")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
     parser.add_argument("--sdc", action="append", required=True, help="MODE=FILE")
     parser.add_argument("--log", required=True)
+    parser.add_argument("--flow-sdc", help="an SDC that the flow wrote, held to its exceptions")
     args = parser.parse_args()
 
     if not os.path.exists(args.odb):
@@ -220,6 +234,8 @@ def main():
                 continue
             failures += check_mode(name, path, args.odb, log)
         failures += check_physical(args.odb, log)
+    if args.flow_sdc:
+        failures += check_flow_sdc(args.flow_sdc)
 
     for failure in failures:
         print("FAIL " + failure)

@@ -117,35 +117,84 @@ set ::env(MAX_ROUTING_LAYER) M7
 set ::env(MIN_CLK_ROUTING_LAYER) M4
 source $platform/fastroute.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -congestion_iterations 30 -allow_congestion \
+global_route -verbose -congestion_iterations 30 -allow_congestion \
+  -guide_file $::env(MHE_REPORT).guide \
   -congestion_report_file $::env(MHE_REPORT).congestion.rpt
 
-# Overflow markers by region: each macro channel with 10 um beyond its
-# ends (the mouth), then the rest
+# Channel mouths: nets that the global router takes across the open end
+# of each macro channel on each vertical layer, against the free tracks
+# there (M7 less its reserved columns)
 set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
 set dbu   [$block getDbUnitsPerMicron]
-set regions {}
+set core  [$block getCoreArea]
+set channels {}
 foreach blockage [$block getBlockages] {
-  if {[$blockage isSoft]} {
-    set box [$blockage getBBox]
-    set name [format "channel_%.0f_%.0f" [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]]
-    lappend regions [list $name [$box xMin] [expr {[$box yMin] - 10 * $dbu}] \
-      [$box xMax] [expr {[$box yMax] + 10 * $dbu}]]
+  if {![$blockage isSoft]} {
+    continue
+  }
+  set box [$blockage getBBox]
+  set mouth [expr {[$box yMin] - [$core yMin] < 10 * $dbu ? [$box yMax] : [$box yMin]}]
+  lappend channels [list [format "channel %.1f-%.1f um at y %.1f" [expr {[$box xMin] / double($dbu)}] \
+    [expr {[$box xMax] / double($dbu)}] [expr {$mouth / double($dbu)}]] [$box xMin] [$box xMax] $mouth]
+}
+
+set crossing [dict create]
+set handle [open $::env(MHE_REPORT).guide]
+set net ""
+while {[gets $handle line] >= 0} {
+  if {[llength $line] == 1 && $line ni {( )}} {
+    set net $line
+    continue
+  }
+  if {[llength $line] != 5} {
+    continue
+  }
+  lassign $line x0 y0 x1 y1 layer
+  if {$layer ni {M3 M5 M7}} {
+    continue
+  }
+  foreach channel $channels {
+    lassign $channel name cx0 cx1 mouth
+    if {$x1 > $cx0 && $x0 < $cx1 && $y0 < $mouth && $y1 > $mouth} {
+      dict set crossing $name $layer $net 1
+    }
   }
 }
-set counts [dict create]
-foreach category [$block getMarkerCategories] {
-  foreach marker [$category getAllMarkers] {
-    set box [$marker getBBox]
-    set where outside_channels
-    foreach region $regions {
-      lassign $region name x0 y0 x1 y1
-      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
-        set where $name
+close $handle
+
+set obstructions {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M7"} {
+    lappend obstructions [list [$box xMin] [$box xMax]]
+  }
+}
+foreach channel $channels {
+  lassign $channel name cx0 cx1 mouth
+  set line "$name:"
+  foreach layer {M3 M5 M7} {
+    set pitch [[$tech findLayer $layer] getPitchX]
+    set free [expr {($cx1 - $cx0) / double($pitch)}]
+    if {$layer eq "M7"} {
+      foreach span $obstructions {
+        lassign $span ox0 ox1
+        set overlap [expr {min($cx1, $ox1) - max($cx0, $ox0)}]
+        if {$overlap > 0} {
+          set free [expr {$free - $overlap / double($pitch)}]
+        }
       }
     }
-    dict incr counts $where
+    set used [expr {[dict exists $crossing $name $layer] ? [dict size [dict get $crossing $name $layer]] : 0}]
+    append line [format " %s %d nets / %.0f tracks" $layer $used $free]
   }
+  emit $line
 }
-emit "global-route overflow markers by region: $counts"
+
+# Overflow markers, if any
+set counts [dict create]
+foreach category [$block getMarkerCategories] {
+  dict incr counts [$category getName] [llength [$category getAllMarkers]]
+}
+emit "global-route overflow markers: $counts"
 close $report

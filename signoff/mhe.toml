@@ -5,10 +5,11 @@
 include = "signoff/mhe.limits.toml"
 design  = "design.json"
 
+# The flow's synthesized netlist, routed database and merged GDS
 [files]
-synth = "build/flow/results/mhe/1_synth.v"
-odb   = "build/flow/results/mhe/6_final.odb"
-gds   = "build/flow/results/mhe/6_final.gds"
+synth = "build/flow/results/asap7/mhe/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/mhe/base/6_final.odb"
+gds   = "build/flow/results/asap7/mhe/base/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes
@@ -125,3 +126,42 @@ reason = "scan flops are swapped in after floorplan and stitched after global pl
 
 [power]
 workload = "test=workload"
+
+# ----------------------------------------------------------------------
+# Clock-domain crossings
+# ----------------------------------------------------------------------
+
+# Each reset pin enters only the first stage of its mhe_reset_sync, and
+# core_rst_n a second one in cfg_clk
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_rst_sync.rst_meta_q", "u_core_rst_cfg_sync.rst_meta_q"]
+reason = "asynchronous reset pin, synchronized in assertion and release in each domain it clears"
+
+[[crossing]]
+scheme = "reset"
+from   = ["cfg_rst_n"]
+to     = ["u_cfg_rst_sync.rst_meta_q"]
+reason = "asynchronous reset pin, synchronized in assertion and release"
+
+# Four-phase handshakes of the commit and the status transfer
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_regs.commit_req", "u_cfg_regs.status_ack", "u_core_cfg.commit_ack", "u_core_cfg.status_req"]
+reason = "request and acknowledge levels of the commit and status handshakes, each through a two-stage mhe_sync"
+
+# Data held stable by the handshakes while the other side samples it
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_regs.stg_weight", "u_cfg_regs.stg_origin_x", "u_cfg_regs.stg_origin_y",
+          "u_cfg_regs.stg_lambda", "u_cfg_regs.stg_floor", "u_cfg_regs.stg_cell_size"]
+to     = ["u_core_cfg.act_weight", "u_core_cfg.act_origin_x", "u_core_cfg.act_origin_y",
+          "u_core_cfg.act_lambda", "u_core_cfg.act_floor", "u_core_cfg.act_cell_size"]
+reason = "the staging set is held while the commit request is high, and the core loads it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_core_cfg.status_data"]
+to     = ["u_cfg_regs.errors_q", "u_cfg_regs.frame_count_q"]
+reason = "the status word is held while the status request is high, and the cfg side loads it on the synchronized request"
