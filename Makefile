@@ -58,6 +58,7 @@ GPLACE_INPUTS    := $(ROOT)/flow/place.mk $(ROOT)/flow/scan_stitch.tcl
 PLACE_INPUTS     :=
 CTS_INPUTS       := $(ROOT)/flow/cts.mk $(ROOT)/flow/post_cts.tcl
 ROUTE_INPUTS     := $(ROOT)/flow/route.mk
+DROUTE_INPUTS    :=
 FINAL_INPUTS     :=
 
 define content_stamp
@@ -76,14 +77,15 @@ $(eval $(call content_stamp,floorplan,outline,$(FLOORPLAN_INPUTS)))
 $(eval $(call content_stamp,gplace,floorplan,$(GPLACE_INPUTS)))
 $(eval $(call content_stamp,place,gplace,$(PLACE_INPUTS)))
 $(eval $(call content_stamp,cts,place,$(CTS_INPUTS)))
-$(eval $(call content_stamp,route,cts,$(ROUTE_INPUTS)))
+$(eval $(call content_stamp,grt,cts,$(ROUTE_INPUTS)))
+$(eval $(call content_stamp,route,grt,$(DROUTE_INPUTS)))
 $(eval $(call content_stamp,final,route,$(FINAL_INPUTS)))
 
 # ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: all synth floorplan gplace place cts route final ci ci-place check-floorplan check-layout scan-sim signoff image clean FORCE
+.PHONY: all synth floorplan gplace place cts grt route final ci ci-place check-floorplan check-layout scan-sim signoff image clean FORCE
 
 all: final
 
@@ -92,6 +94,7 @@ floorplan: $(STAMPS)/floorplan.done
 gplace:    $(STAMPS)/gplace.done
 place:     $(STAMPS)/place.done
 cts:       $(STAMPS)/cts.done
+grt:       $(STAMPS)/grt.done
 route:     $(STAMPS)/route.done
 final:     $(STAMPS)/final.done
 
@@ -125,8 +128,15 @@ $(STAMPS)/cts.done: $(STAMPS)/cts.hash $(STAMPS)/place.done
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-cts
 	touch $@
 
-$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/cts.done
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-route
+# Global route with its repairs, and detailed route with fill cells, are
+# stages of their own, so that a stopped detailed route restarts from the
+# global-route database.
+$(STAMPS)/grt.done: $(STAMPS)/grt.hash $(STAMPS)/cts.done
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_1_grt
+	touch $@
+
+$(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done

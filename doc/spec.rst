@@ -553,3 +553,13 @@ image buses that cross the block, by full-height M7 routing blockages evenly
 spaced and left free in the LEF. The power grid has M1 and M2 rails, M5 and M6
 straps, and M8 and M9 straps that are the block's supply pins, with via
 stacks through M7 and no M7 straps.
+
+11 RTL freeze
+=============
+
+The RTL is frozen at commit d604172, from which the clock-tree and routed
+databases are built. A later change to the RTL needs a reason from a timing
+or sign-off report, a review or a failing test, and is recorded with it.
+The outline at freeze is a die of 238.464 x 162.000 um (38,631 um2) with a
+core of 235.008 x 157.680 um, from the six-lane synthesis at 54% starting
+utilization and a ratio of 1.5.

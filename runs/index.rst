@@ -9,7 +9,9 @@ Runs
 Each run that decided something has a record in this folder. Slack is at the
 SS corner with 5% OCV derates and 30 ps setup uncertainty on core_clk, ideal
 clocks and placement parasitics unless the record says otherwise. Area is the
-standard-cell area without taps. Figures not measured in a run are left blank.
+standard-cell area without taps (marked * where taps are in). Figures not
+measured in a run are left blank. Global-route figures are the flow's own,
+with both clock trees propagated and global-route parasitics.
 
 =====  ===========  ==============  ========  ===========  ======  ========  =====  =========  =================
 Run    Commit       Stage reached   WNS (ps)  TNS (ps)     Hold    Overflow  DRC    Area um2   Cells (no taps)
@@ -18,4 +20,6 @@ r01    5713e43      synthesis                                                   
 r02    e3203c8      detail place    -118      -5,649                                 13,650     95,550 (6 lanes)
 r03    d604172      detail place    +48       0                                      13,667     95,557 (6 lanes)
 r04    d604172      clock tree      +1.5      0            -71.7                                116,835 (6 lanes)
+r05    d604172      global route    -0.4      -0.4         +3.4    0                  16,247 *   124,276 (6 lanes)
+r06    b94c8ba      global route    +0.1      0            +12.1   0                  15,697 *   116,673 (6 lanes)
 =====  ===========  ==============  ========  ===========  ======  ========  =====  =========  =================

@@ -5,11 +5,15 @@
 include = "signoff/mhe.limits.toml"
 design  = "design.json"
 
+# The flow's work folder under build/, which make's WORK names
+[vars]
+work = "flow"
+
 # The flow's synthesized netlist, routed database and merged GDS
 [files]
-synth = "build/flow/results/asap7/mhe/base/1_2_yosys.v"
-odb   = "build/flow/results/asap7/mhe/base/6_final.odb"
-gds   = "build/flow/results/asap7/mhe/base/6_final.gds"
+synth = "build/$work/results/asap7/mhe/base/1_2_yosys.v"
+odb   = "build/$work/results/asap7/mhe/base/6_final.odb"
+gds   = "build/$work/results/asap7/mhe/base/6_final.gds"
 
 # ----------------------------------------------------------------------
 # Modes

@@ -8,30 +8,42 @@ ring on cfg_clk and seven SRAM macros. Points arrive on a 64-bit valid/ready
 stream, are accumulated into weighted normal equations by a broadcast MAC
 array, and are solved by one FP32 Cholesky unit with a neighbour prior.
 
-![Placed layout](runs/mhe_placed.png)
+![Layout after global routing, run r06](runs/mhe_global_route.png)
 
-The block is **not signed off**. The table below gives each target against
-the latest measured figure, with the commit and run it comes from. Open items
+The block is **not signed off**. It has been routed globally, and its
+detailed routing had not finished when this state was recorded, so no GDS
+and no full sign-off run exist yet. The table gives each target against the
+latest measured figure, with the commit and run it comes from. Open items
 stand in `signoff/pending`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk at SS with OCV | 1.111 ns, WNS >= 0 | not yet measured | |
-| Placed WNS at SS (trial goal) | >= -56 ps | +48 ps, ideal clocks, before timing repair | run r03, commit d604172 |
+| core_clk at SS with OCV | 1.111 ns, WNS >= 0 | +0.1 ps at global route, the flow's estimate; sign-off not run | run r06, commit b94c8ba |
+| Hold at FF | WNS >= 0 | +12.1 ps at global route, the flow's estimate | run r06, commit b94c8ba |
+| Global-route overflow | 0 | 0 on M2 to M7, 27.8% usage | run r06, commit b94c8ba |
 | Throughput frame (`bench_frame_cycles`) | <= 99,999 (plan 95,000) | 81,979 | bench `test=workload`, commit 94c9bc0 |
 | Worst solve (`bench_solve_cycles_max`) | <= 700 | 550 | bench `test=workload` (sparse frame), commit 94c9bc0 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 14 of 20 | `signoff --only mutants`, commit 94c9bc0 |
 | Line and branch coverage | 90% | 98.9%, 98.3% | `signoff --only coverage`, commit 94c9bc0 |
-| Placed cells, taps aside | about 50,000 (plan) | 95,557 at 6 lanes | run r03, commit d604172 |
-| SLVT share | <= 25% | 4 cells (0.004%) after placement | run r03 |
+| Placed cells, taps aside | about 50,000 (plan) | 95,557 at 6 lanes before the tree, 116,673 after hold repair | runs r03 and r06 |
+| SLVT share | <= 25% | 440 of 124,276 cells (0.35%) at global route | run r05 |
 | Static IR drop | <= 3% per rail | not yet measured | |
+| Gate-level bench, equivalence, crossings | pass | pass on the global-route database | run r05 |
+| RTL against the layout (`rtl`) | pass | fails: 149 registers differ, 200 undecided | run r05 |
 
 ## Open items
 
-- The block has been taken to legalized placement only. Clock trees,
-  routing, GDS and the full sign-off run are the next work, so every check
-  that needs a routed database stands in `signoff/pending`, and `make
-  signoff` does not exist yet.
+- Detailed routing, fill, GDS and the full sign-off run in both modes
+  remain to be done, so the checks that need them stand in
+  `signoff/pending`. Detailed routing of about 129,000 cells takes over two
+  hours on eight threads.
+- Hold repair dominates the cell count after the tree: 24,679 hold buffers
+  in r05 and about 17,000 with the chains ordered by clock branch (r06),
+  nearly one on every scan input. The 20 ps hold margin against that cost
+  has not been weighed yet.
+- The `rtl` check fails on the global-route database while `equiv` and the
+  gate-level bench pass on it. The cause lies between the RTL and the
+  synthesized netlist as the check reads them and has not been found.
 - The placed cell count is about twice the plan's estimate of 50,000, at the
   lowest accepted lane count (`runs/r01`). The excess lies outside the MAC
   lanes: configuration registers, the converter's snapshot and the solver's
@@ -44,8 +56,16 @@ stand in `signoff/pending`.
   `mhe_solver.sv:662` and `mhe_mac_lane.sv:211` (reset values overwritten
   before use), `mhe_convert.sv:194` (zeros of an unread half word). This is
   an argument, not a proof, and stands as a weakness of the bench.
-- The four-state Icarus simulation of the top and the scan shift simulation
-  have not run.
+- The four-state Icarus simulation of the top has not run. The scan shift
+  simulation (`make scan-sim`) passes all 16 chains on the clock-tree
+  database of r04 and fails on a broken chain, and has not yet run on a
+  routed database.
+
+## RTL freeze
+
+The RTL is frozen at commit d604172: the routed databases of r04 to r06 are
+built from it, and no RTL file has changed since. A later RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Layout of the repository
 
@@ -77,6 +97,9 @@ signoff/mhe.toml` is signed off.
 | `scripts/run_bench.sh` | the top-level bench runs on the RTL in Verilator |
 | `python3 -m model.check` | the model's own checks |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
-| `make final` | clock tree, routing and GDS (not yet run on this design) |
+| `make final` | clock tree, global and detailed routing, fill and GDS; each stage is redone only when the content of its inputs changes |
+| `make signoff` | the whole flow, then `signoff run signoff/mhe.toml`, `make check-layout` and `make scan-sim`; any failure fails it |
+| `make scan-sim` | shifts a random pattern through all 16 scan chains of the final netlist in four-state Icarus |
+| `make check-layout` | utilization, SLVT share, skew and insertion delay, the M7 reservation, pins and macros on the final database |
 
 `build/` is a link to a folder under `/var/cache` and is never committed.
