@@ -40,5 +40,10 @@ netlist the detailed router does not change: size, structure, equiv,
 crossings and gatesim passed, and rtl failed (149 registers whose next
 state differs from the RTL, 200 undecided, 643 unmatched). Equiv compares
 the layout with the synthesized netlist and gatesim runs the bench on the
-layout's netlist, and both pass, so the difference lies between the RTL
-and synthesis as the rtl check reads them. It has not been diagnosed.
+layout's netlist, and both pass. The rtl check run on the synthesized
+netlist alone (``1_synth.odb``, before scan) finds the same 149 registers,
+among them ``u_ingest.end_q[1]`` and ``end_q[2]`` of a plain shift register
+behind a clock gate, the carry half of the row-formation multipliers and
+the broadcast registers of row formation. So the difference lies between
+the RTL and synthesis as the check reads them, not in the layout. It has
+not been diagnosed.

@@ -39,8 +39,15 @@ first tree, 16,704 in the second). In the routed database of r05, 13,693
 of the 16,646 scan inputs and 521 functional D inputs are driven by a hold
 buffer. So nearly every shift hop needs a buffer at the 20 ps hold margin
 (``HOLD_SLACK_MARGIN``), also inside one branch, and skew between branches
-is not the main cause. Which share of that comes from the margin itself
-has not been measured yet.
+is not the main cause. The margin is. On the global-route database of the
+second tree, with placement parasitics at FF, the 2,860 scan inputs driven
+straight from a QN have a median hold slack of 23.8 ps, and the 6,080
+behind one hold buffer a median of 30.1 ps. The buffers there (BUFx2 in
+RVT) take 17 to 27 ps at FF, so most of those hops would hold by about
+10 ps without their buffer. A margin of 5 to 10 ps, which still covers the
+few picoseconds that flat timing in a parent adds, would drop most of
+these buffers. The sample covers 9,645 of the 16,646 scan inputs, since the
+script stopped at an unconnected net.
 
 The second tree was routed globally with the flow of commit b94c8ba. No
 layer overflowed (27.8% usage), and the repair at global-route parasitics
