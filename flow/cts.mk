@@ -14,5 +14,8 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -bala
                                 -buf_list {$(CTS_BUF_LIST)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(MHE_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 20
+# A shift hop behind one hold buffer holds by about 10 ps without it at FF
+# (runs/r06), so a 20 ps margin cost a buffer on nearly every scan input.
+# 6 ps covers what flat timing in a parent adds to a block's hold.
+export HOLD_SLACK_MARGIN      = 6
 export SETUP_SLACK_MARGIN     = 0

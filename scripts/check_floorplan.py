@@ -412,4 +412,5 @@ def main():
     sys.exit(1 if report.failures else 0)
 
 
-main()
+if __name__ == "__main__":
+    main()
