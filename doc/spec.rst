@@ -509,8 +509,8 @@ per-stage delay is most even. Where a result feeds back in the next cycle
 is kept to one carry-propagate add, because no register can be inserted in
 it without changing the schedule.
 
-The clock tree is balanced so that skew at the registers of each port
-interface stays within 5% of the period. Skew on a path relieves or adds to
+The clock tree is balanced so that the clock arrives at every register of
+a port interface within 5% of the period of the interface's mean arrival. Skew on a path relieves or adds to
 the stage budget above exactly as the cited section II states, which is
 why the stall and broadcast paths, which cross the whole lane array, are
 reported separately by the timing triage.
@@ -547,6 +547,14 @@ channels carry soft placement blockages. Logic follows the data flow from
 west to east: ingest by the ``pt_*`` pins, row formation, the lanes, the
 converter under the queue channel, the solver under the queue and solution
 macros, and the output register by the east edge.
+
+The pins sit on the edges that the interface gives: the point stream on
+the west edge and the homography stream on the east edge on M4, and the
+clocks, resets, ring and scan pins on the south edge on M5.
+
+After timing repair the same ratio, with taps, fill and decap cells left out
+of the standard-cell area, is reported for the final database. At most 25%
+of the standard cells (taps, fill and decap aside) may be SLVT.
 
 Signals route on M2 to M7. One third of the M7 tracks is reserved for the
 image buses that cross the block, by full-height M7 routing blockages evenly
