@@ -22,5 +22,5 @@ r03    d604172      detail place    +48       0                                 
 r04    d604172      clock tree      +1.5      0            -71.7                                116,835 (6 lanes)
 r05    d604172      global route    -0.4      -0.4         +3.4    0                  16,247 *   124,276 (6 lanes)
 r06    b94c8ba      global route    +0.1      0            +12.1   0                  15,697 *   116,673 (6 lanes)
-r07    b94c8ba      clock tree      +0.5      0            +1.4                                about 102,300 (6 lanes)
+r07    6417def      global route    +0.2      0            +6.0    0                  14,691 *   102,810 (6 lanes)
 =====  ===========  ==============  ========  ===========  ======  ========  =====  =========  =================

@@ -47,3 +47,13 @@ behind a clock gate, the carry half of the row-formation multipliers and
 the broadcast registers of row formation. So the difference lies between
 the RTL and synthesis as the check reads them, not in the layout. It has
 not been diagnosed.
+
+Detailed routing started from this database on eight threads. Its first
+pass took 91 minutes at up to 36 GB and left 47,650 violations, most of
+them on M2 (14,361 end-of-line keep-outs, 6,340 rechecks, 4,547 shorts,
+2,735 end-of-line spacings), then M3 and M4, with 769,275 um of wire. The
+run was stopped in its second pass, since it could not finish within the
+session and r07 had made this tree's hold repair obsolete. M2 carries 47.8%
+of its global-route capacity here, the highest of all layers, and the
+pin-access layer of every cell, which is where the next routing run should
+look first.

@@ -55,12 +55,7 @@ found 1,046 failing hold endpoints, against 4,305 in r05, and added 1,488
 hold buffers in 25 minutes. The flow then reads setup +0.1 ps at SS and
 hold +12.1 ps at FF, with 121,080 instances (116,673 cells without taps,
 15,697 um2 with taps). So the second tree carries about 17,070 hold
-buffers, against 24,679 in r05, and is the one to finish. Its detailed
+buffers, against 24,679 in r05, until r07 lowered the margin. Its detailed
 routing was stopped after a few minutes, because two detailed routes of
 this size (about 28 GB each) do not fit in the machine's memory side by
 side with the one of r05.
-
-The layout picture ``runs/mhe_global_route.png`` was drawn from this
-global-route database by ``scripts/layout_image.py``: macros in blue, cell
-density in grey (darker is fuller), the reserved M7 columns as pale green
-bands and pins as red ticks.

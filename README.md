@@ -8,27 +8,29 @@ ring on cfg_clk and seven SRAM macros. Points arrive on a 64-bit valid/ready
 stream, are accumulated into weighted normal equations by a broadcast MAC
 array, and are solved by one FP32 Cholesky unit with a neighbour prior.
 
-![Layout after global routing, run r06](runs/mhe_global_route.png)
+![Layout after global routing, run r07](runs/mhe_global_route.png)
 
 The block is **not signed off**. It has been routed globally, and its
-detailed routing had not finished when this state was recorded, so no GDS
-and no full sign-off run exist yet. The table gives each target against the
+detailed routing has not been completed, so no GDS and no full sign-off run
+exist yet. The table gives each target against the
 latest measured figure, with the commit and run it comes from. Open items
 stand in `signoff/pending`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk at SS with OCV | 1.111 ns, WNS >= 0 | +0.1 ps at global route, the flow's estimate; sign-off not run | run r06, commit b94c8ba |
-| Hold at FF | WNS >= 0 | +12.1 ps at global route, the flow's estimate | run r06, commit b94c8ba |
-| Global-route overflow | 0 | 0 on M2 to M7, 27.8% usage | run r06, commit b94c8ba |
+| core_clk at SS with OCV | 1.111 ns, WNS >= 0 | +0.2 ps at global route, the flow's estimate; sign-off not run | run r07, commit 6417def |
+| Hold at FF | WNS >= 0 | +6.0 ps at global route, the flow's estimate | run r07, commit 6417def |
+| Global-route overflow | 0 | 0 on M2 to M7, 27.3% usage | run r07, commit 6417def |
+| Detailed routing | 0 violations | not finished; 47,650 after the first pass on the r05 tree, mostly M2 | run r05 |
 | Throughput frame (`bench_frame_cycles`) | <= 99,999 (plan 95,000) | 81,979 | bench `test=workload`, commit 94c9bc0 |
 | Worst solve (`bench_solve_cycles_max`) | <= 700 | 550 | bench `test=workload` (sparse frame), commit 94c9bc0 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 14 of 20 | `signoff --only mutants`, commit 94c9bc0 |
 | Line and branch coverage | 90% | 98.9%, 98.3% | `signoff --only coverage`, commit 94c9bc0 |
-| Placed cells, taps aside | about 50,000 (plan) | 95,557 at 6 lanes before the tree, 116,673 after hold repair | runs r03 and r06 |
-| SLVT share | <= 25% | 440 of 124,276 cells (0.35%) at global route | run r05 |
+| Placed cells, taps aside | about 50,000 (plan) | 95,557 at 6 lanes before the tree, 102,810 after hold repair | runs r03 and r07, commit 6417def |
+| SLVT share | <= 25% | 452 of 102,810 cells (0.44%) at global route, `scripts/check_layout.py` | run r07, commit 6417def |
 | Static IR drop | <= 3% per rail | not yet measured | |
-| Gate-level bench, equivalence, crossings | pass | pass on the global-route database | run r05 |
+| Gate-level bench, equivalence, crossings | pass | pass on the global-route database | runs r05 and r07 |
+| Scan shift of all 16 chains | pass | 16 of 16 on the global-route database | run r07, commit 6417def |
 | RTL against the layout (`rtl`) | pass | fails: 149 registers differ, 200 undecided | run r05 |
 
 ## Open items
@@ -37,10 +39,14 @@ stand in `signoff/pending`.
   remain to be done, so the checks that need them stand in
   `signoff/pending`. Detailed routing of about 129,000 cells takes over two
   hours on eight threads.
-- Hold repair dominates the cell count after the tree: 24,679 hold buffers
-  in r05 and about 17,000 with the chains ordered by clock branch (r06),
-  nearly one on every scan input. The 20 ps hold margin against that cost
-  has not been weighed yet.
+- At a 20 ps hold margin the repair put a buffer on nearly every scan
+  input (24,679 hold buffers in r05). At 6 ps, which r06 showed to be
+  enough for those hops, r07 needs 3,086 in all and closes hold after the
+  tree.
+- Detailed routing of the r05 tree (about 129,000 cells) left 47,650
+  violations after a first pass of 91 minutes, mostly end-of-line and
+  spacing faults on M2, and was stopped. The r07 database, with 107,000
+  instances, is where routing continues.
 - The `rtl` check fails on the global-route database while `equiv` and the
   gate-level bench pass on it. The cause lies between the RTL and the
   synthesized netlist as the check reads them and has not been found.
@@ -57,9 +63,9 @@ stand in `signoff/pending`.
   before use), `mhe_convert.sv:194` (zeros of an unread half word). This is
   an argument, not a proof, and stands as a weakness of the bench.
 - The four-state Icarus simulation of the top has not run. The scan shift
-  simulation (`make scan-sim`) passes all 16 chains on the clock-tree
-  database of r04 and fails on a broken chain, and has not yet run on a
-  routed database.
+  simulation (`make scan-sim`) passes all 16 chains on the global-route
+  database of r07 and fails on a broken chain, and has not yet run on a
+  detailed-routed database.
 
 ## RTL freeze
 
