@@ -46,8 +46,9 @@ utilization with macros           59.8%
 antenna violations                0 nets, 0 pins
 ================================  =========================================
 
-On this database the sign-off groups size, structure, equiv and
-crossings pass, and the scan shift simulation passes all 16 chains (245 s).
+On this database the sign-off groups size, structure, equiv, crossings
+and gatesim (16 of 16) pass, and the scan shift simulation passes all 16
+chains (245 s).
 ``scripts/check_layout.py`` passes utilization (59.5% as the specification
 defines it), SLVT share (452 of 102,810 cells, 0.44%), pin sides, macros
 and the clock tree (core_clk insertion 393 to 576 ps at SS and 226 to
