@@ -59,7 +59,7 @@ PLACE_INPUTS     :=
 CTS_INPUTS       := $(ROOT)/flow/cts.mk $(ROOT)/flow/post_cts.tcl
 ROUTE_INPUTS     := $(ROOT)/flow/route.mk
 DROUTE_INPUTS    :=
-FINAL_INPUTS     :=
+FINAL_INPUTS     := $(ROOT)/flow/grid_vias.tcl
 
 define content_stamp
 $(STAMPS)/$(1).hash: FORCE $(if $(2),$(STAMPS)/$(2).hash)
@@ -85,7 +85,7 @@ $(eval $(call content_stamp,final,route,$(FINAL_INPUTS)))
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: all synth floorplan gplace place cts grt route final ci ci-place check-floorplan check-layout scan-sim signoff image clean FORCE
+.PHONY: all synth floorplan gplace place cts grt route final ci ci-place check-floorplan check-layout scan-sim four-state-sim signoff image clean FORCE
 
 all: final
 
@@ -139,8 +139,11 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# The grid's via trim runs on the routed database before the final
+# database and DEF are written. It is set here rather than in config.mk,
+# whose hash every earlier stage carries.
 $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-finish gds
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' PRE_FINAL_REPORT_TCL=$(ROOT)/flow/grid_vias.tcl do-finish gds
 	touch $@
 
 # ----------------------------------------------------------------------
@@ -156,6 +159,7 @@ ci:
 	@passed=0; failed=0; \
 	for step in "signoff run $(SIGNOFF_CONFIG) --only lock,design,bench" \
 	            "$(MAKE) --no-print-directory ci-place" \
+	            "$(MAKE) --no-print-directory four-state-sim" \
 	            "signoff run $(SIGNOFF_CONFIG) --early $(patsubst $(ROOT)/%,%,$(RESULTS))/3_3_place_gp.odb"; do \
 	  echo "ci: $$step"; \
 	  if (cd $(ROOT) && eval "$$step"); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: failed: $$step"; fi; \
@@ -185,6 +189,12 @@ check-layout: $(STAMPS)/final.done
 	$(PYTHON) $(ROOT)/scripts/check_layout.py --odb $(FINAL_ODB) \
 	  --config $(ROOT)/flow --outline $(OUTLINE_MK) --work $(WORK)/check_layout
 
+# Four-state reset run of the synthesized netlist: the handshake outputs
+# are 0 in reset and known after it
+four-state-sim: $(STAMPS)/netlist.done
+	$(PYTHON) $(ROOT)/scripts/four_state_sim.py --netlist $(RESULTS)/1_2_yosys.v \
+	  --work $(WORK)/four_state_sim
+
 scan-sim: $(STAMPS)/final.done
 	$(PYTHON) $(ROOT)/scripts/scan_shift_sim.py --odb $(FINAL_ODB) \
 	  --chains $(RESULTS)/scan_chains.json --work $(WORK)/scan_sim
@@ -195,7 +205,8 @@ signoff: $(STAMPS)/final.done
 	@passed=0; failed=0; \
 	for step in "signoff run $(SIGNOFF_CONFIG)" \
 	            "$(MAKE) --no-print-directory check-layout" \
-	            "$(MAKE) --no-print-directory scan-sim"; do \
+	            "$(MAKE) --no-print-directory scan-sim" \
+	            "$(MAKE) --no-print-directory four-state-sim"; do \
 	  echo "signoff: $$step"; \
 	  if (cd $(ROOT) && eval "$$step"); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: failed: $$step"; fi; \
 	done; \

@@ -154,12 +154,20 @@ cover above has run and passed. The exceptions and limits are these.
 * DR-9. In the trial placement (``runs/r02``) no lane path fails. The
   failing paths were in the solver flags, the divide recurrence, the
   converter and row formation, and are being fixed in the RTL.
-* DR-11. Global routing has not been run, so the channel congestion is not
-  yet measured. The placed cell count (95,550 at six lanes) is in
-  ``runs/r02`` and contains no hold buffers yet.
+* DR-11. Global routing of run r07 has no overflow, with 27.3% of the
+  tracks used and 45.6% on M2 (``runs/index.rst``).
 * R2. With the specification's renormalization and floor, in-range outlier
   matches do not make a prior non-finite, so the bench reaches the
   replacement with a negative diagonal term. The solver unit bench forces
   non-finite priors into the solution store directly.
-* R4 and DR-8. The four-state Icarus run of the top has not run, because
-  Icarus 13 does not compile the solver's program package.
+* R4 and DR-8. The four-state Icarus run (``make four-state-sim``) runs
+  on the synthesized netlist, since Icarus 13 does not compile the solver's
+  program package. Every input and flop starts unknown. ``pt_ready``,
+  ``hom_valid`` and ``cfg_out_valid`` are 0 from the edge on which the logic
+  enters reset and known at every sample after it, and the run fails when a
+  reset synchronizer is tied off or one of the three is driven unknown.
+  Until that edge, two clock edges after the pin falls, they are unknown
+  from power-up, as spec 7.2 allows. The run is short and idle, and 14,125
+  of 17,131 flops are still unknown at its end, among them the ring's decode
+  registers and the sequencer's range registers. It does not show that these
+  are harmless once traffic starts.

@@ -406,6 +406,11 @@ logic behind it is in reset, and the neighbours' flops never see an
 asynchronous edge. ``core_rst_n`` is also synchronized into cfg_clk for the
 handshake rules below.
 
+From power-up until the logic enters reset, the three outputs are
+undefined. ``hom_data`` and ``cfg_out_data`` are defined only while their
+valid is high, and ``scan_out`` carries scan data only, so none of them is
+defined in reset or while idle.
+
 ===============  ===================================  ==============================================
 Reset            Minimum length                       Reason
 ===============  ===================================  ==============================================
