@@ -99,13 +99,14 @@ signoff/mhe.toml` is signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, and `signoff run --early` on the placed database; about 37 minutes on 15 cores, of which the mutant check takes 5 to 10 |
+| `bash .ci/run` | the test command: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the four-state reset run, and `signoff run --early` on the placed database; about 37 minutes on 15 cores, of which the mutant check takes 5 to 10 |
 | `scripts/run_bench.sh` | the top-level bench runs on the RTL in Verilator |
 | `python3 -m model.check` | the model's own checks |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
 | `make final` | clock tree, global and detailed routing, fill and GDS; each stage is redone only when the content of its inputs changes |
 | `make signoff` | the whole flow, then `signoff run signoff/mhe.toml`, `make check-layout` and `make scan-sim`; any failure fails it |
 | `make scan-sim` | shifts a random pattern through all 16 scan chains of the final netlist in four-state Icarus |
+| `make four-state-sim` | resets the synthesized netlist from unknown in four-state Icarus and checks that `pt_ready`, `hom_valid` and `cfg_out_valid` are 0 in reset and known after it |
 | `make check-layout` | utilization, SLVT share, skew and insertion delay, the M7 reservation, pins and macros on the final database |
 
 `build/` is a link to a folder under `/var/cache` and is never committed.
