@@ -23,4 +23,5 @@ r04    d604172      clock tree      +1.5      0            -71.7                
 r05    d604172      global route    -0.4      -0.4         +3.4    0                  16,247 *   124,276 (6 lanes)
 r06    b94c8ba      global route    +0.1      0            +12.1   0                  15,697 *   116,673 (6 lanes)
 r07    6417def      global route    +0.2      0            +6.0    0                  14,691 *   102,810 (6 lanes)
+r07g   0233f7d      grid deck                                                0
 =====  ===========  ==============  ========  ===========  ======  ========  =====  =========  =================
