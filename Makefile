@@ -57,7 +57,7 @@ FLOORPLAN_INPUTS := $(addprefix $(ROOT)/flow/,pins.tcl scan_replace.tcl macros.t
 GPLACE_INPUTS    := $(ROOT)/flow/place.mk $(ROOT)/flow/scan_stitch.tcl
 PLACE_INPUTS     :=
 CTS_INPUTS       := $(ROOT)/flow/cts.mk $(ROOT)/flow/post_cts.tcl
-ROUTE_INPUTS     := $(ROOT)/flow/route.mk
+ROUTE_INPUTS     := $(ROOT)/flow/route.mk $(ROOT)/flow/grt_layers.tcl
 DROUTE_INPUTS    :=
 FINAL_INPUTS     := $(ROOT)/flow/grid_vias.tcl
 

@@ -7,3 +7,5 @@ export SKIP_REPORT_METRICS = 0
 # The kit ships no layout of its fake SRAMs, only their LEF abstracts, so
 # the merged GDS keeps the two macro cells empty.
 export GDS_ALLOW_EMPTY = fakeram.*
+
+export PRE_GLOBAL_ROUTE_TCL = $(MHE_FLOW)/grt_layers.tcl
