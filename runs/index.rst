@@ -11,17 +11,19 @@ SS corner with 5% OCV derates and 30 ps setup uncertainty on core_clk, ideal
 clocks and placement parasitics unless the record says otherwise. Area is the
 standard-cell area without taps (marked * where taps are in). Figures not
 measured in a run are left blank. Global-route figures are the flow's own,
-with both clock trees propagated and global-route parasitics.
+with both clock trees propagated and global-route parasitics. Router faults
+are the detailed router's count after the pass named, where the route was
+stopped.
 
-====  =======  =============  ========  ========  =====  ========  ===  ========  =================
-Run   Commit   Stage reached  WNS (ps)  TNS (ps)  Hold   Overflow  DRC  Area um2  Cells (no taps)
-====  =======  =============  ========  ========  =====  ========  ===  ========  =================
-r01   5713e43  synthesis                                                13,020    102,414 (8 lanes)
-r02   e3203c8  detail place   -118      -5,649                          13,650    95,550 (6 lanes)
-r03   d604172  detail place   +48       0                               13,667    95,557 (6 lanes)
-r04   d604172  clock tree     +1.5      0         -71.7                           116,835 (6 lanes)
-r05   d604172  global route   -0.4      -0.4      +3.4   0              16,247 *  124,276 (6 lanes)
-r06   b94c8ba  global route   +0.1      0         +12.1  0              15,697 *  116,673 (6 lanes)
-r07   6417def  global route   +0.2      0         +6.0   0              14,691 *  102,810 (6 lanes)
-r07g  0233f7d  grid deck                                           0
-====  =======  =============  ========  ========  =====  ========  ===  ========  =================
+====  =======  =============  ========  ========  =====  ========  ===============  ===  ========  =================
+Run   Commit   Stage reached  WNS (ps)  TNS (ps)  Hold   Overflow  Router faults    DRC  Area um2  Cells (no taps)
+====  =======  =============  ========  ========  =====  ========  ===============  ===  ========  =================
+r01   5713e43  synthesis                                                                 13,020    102,414 (8 lanes)
+r02   e3203c8  detail place   -118      -5,649                                           13,650    95,550 (6 lanes)
+r03   d604172  detail place   +48       0                                                13,667    95,557 (6 lanes)
+r04   d604172  clock tree     +1.5      0         -71.7                                            116,835 (6 lanes)
+r05   d604172  global route   -0.4      -0.4      +3.4   0         47,650 (pass 0)       16,247 *  124,276 (6 lanes)
+r06   b94c8ba  global route   +0.1      0         +12.1  0                               15,697 *  116,673 (6 lanes)
+r07   6417def  global route   +0.2      0         +6.0   0         5,750 (pass 2)        14,691 *  102,810 (6 lanes)
+r07g  0233f7d  grid deck                                                            0
+====  =======  =============  ========  ========  =====  ========  ===============  ===  ========  =================
