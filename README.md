@@ -10,18 +10,21 @@ array, and are solved by one FP32 Cholesky unit with a neighbour prior.
 
 ![Layout after global routing, run r07](runs/mhe_global_route.png)
 
-The block is **not signed off**. It has been routed globally, and its
-detailed routing has not been completed, so no GDS and no full sign-off run
-exist yet. The table gives each target against the
-latest measured figure, with the commit and run it comes from. Open items
-stand in `signoff/pending`.
+The block is **not signed off**. Run r07 (commit 6417def) is routed
+globally. Its detailed route was stopped after three passes with 5,750
+faults left, and run r08 (commit eb09a47) routes the same clock-tree
+database again with less capacity on M2 and M3. No GDS and no full
+sign-off run exist yet. The table gives each target against the latest
+measured figure, with the commit and run it comes from. Open items stand
+in `signoff/pending`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | core_clk at SS with OCV | 1.111 ns, WNS >= 0 | +0.2 ps at global route, the flow's estimate; sign-off not run | run r07, commit 6417def |
 | Hold at FF | WNS >= 0 | +6.0 ps at global route, the flow's estimate | run r07, commit 6417def |
 | Global-route overflow | 0 | 0 on M2 to M7, 27.3% usage | run r07, commit 6417def |
-| Detailed routing | 0 violations | not finished; 47,650 after the first pass on the r05 tree, mostly M2 | run r05 |
+| Detailed routing | 0 violations | not finished: 42,441 faults after the first pass, 7,168 after the second, 5,750 after the third, 3,133 of them on M2; stopped | run r07, commit 6417def (`runs/r07_detailed_route.rst`) |
+| DRC (the kit's deck, judged rules) | 0 | 0 on the grid, cells and fill of r07 before routing, with the grid's via trim; 269 without it | run r07g, commit 0233f7d |
 | Throughput frame (`bench_frame_cycles`) | <= 99,999 (plan 95,000) | 81,979 | bench `test=workload`, commit 94c9bc0 |
 | Worst solve (`bench_solve_cycles_max`) | <= 700 | 550 | bench `test=workload` (sparse frame), commit 94c9bc0 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 14 of 20 | `signoff --only mutants`, commit 94c9bc0 |
@@ -31,25 +34,33 @@ stand in `signoff/pending`.
 | Static IR drop | <= 3% per rail | not yet measured | |
 | Gate-level bench, equivalence, crossings | pass | pass on the global-route database | runs r05 and r07 |
 | Scan shift of all 16 chains | pass | 16 of 16 on the global-route database | run r07, commit 6417def |
-| RTL against the layout (`rtl`) | pass | fails: 149 registers differ, 200 undecided | run r05 |
+| Handshake outputs in four-state reset | 0 in reset, known after | pass on the synthesized netlist, `make four-state-sim` | commit 0233f7d |
+| RTL against the layout (`rtl`) | pass | fails: 149 registers differ, 641 unmatched; no functional difference found (`runs/r07_rtl_check.rst`) | runs r05 and r07 |
 
 ## Open items
 
 - Detailed routing, fill, GDS and the full sign-off run in both modes
   remain to be done, so the checks that need them stand in
-  `signoff/pending`. Detailed routing of about 129,000 cells takes over two
-  hours on eight threads.
-- At a 20 ps hold margin the repair put a buffer on nearly every scan
-  input (24,679 hold buffers in r05). At 6 ps, which r06 showed to be
-  enough for those hops, r07 needs 3,086 in all and closes hold after the
-  tree.
-- Detailed routing of the r05 tree (about 129,000 cells) left 47,650
-  violations after a first pass of 91 minutes, mostly end-of-line and
-  spacing faults on M2, and was stopped. The r07 database, with 107,000
-  instances, is where routing continues.
-- The `rtl` check fails on the global-route database while `equiv` and the
-  gate-level bench pass on it. The cause lies between the RTL and the
-  synthesized netlist as the check reads them and has not been found.
+  `signoff/pending`. r07's detailed route took 81 to 109 minutes a pass on
+  eight threads at up to 37 GB, and after three passes 5,750 faults were
+  left, most of them end-of-line keep-outs on M2, the fullest layer at
+  global route. r08 has the global router take 50% of the M2 tracks and
+  40% of the M3 tracks out of its capacity (`flow/grt_layers.tcl`), against
+  the platform's 25%, so that trunks move to the nearly empty M4 to M7.
+- The kit's deck, run on r07's grid, cells and fill before routing, failed
+  M6.W.2 at every M5-M8 via stack: pdngen's pads and fill bars on M6 are
+  1.17 um high, where 0.64 um is allowed. `flow/grid_vias.tcl` trims the
+  stacks to 8 rows in the final stage, on the routed database, and the deck
+  then finds no judged marker (`runs/r07_grid_drc.rst`). Only 82 of the
+  die's 408 windows were judged.
+- The `rtl` check fails on the synthesized netlist of the frozen RTL while
+  `equiv` and the gate-level bench pass. Synthesis packs two register arrays
+  into memories, recodes a reset-less state register one-hot, ties constant
+  lane bits and moves one register behind a ROM, and the check's name
+  pairing does not follow these. No functional difference was found. An RTL
+  change that makes the check pass on the unchanged netlist is kept in
+  `runs/r07_rtl_check.patch`. It is not applied, since the flow hashes the
+  RTL and would start the layout again from synthesis.
 - The placed cell count is about twice the plan's estimate of 50,000, at the
   lowest accepted lane count (`runs/r01`). The excess lies outside the MAC
   lanes: configuration registers, the converter's snapshot and the solver's
@@ -62,14 +73,16 @@ stand in `signoff/pending`.
   `mhe_solver.sv:662` and `mhe_mac_lane.sv:211` (reset values overwritten
   before use), `mhe_convert.sv:194` (zeros of an unread half word). This is
   an argument, not a proof, and stands as a weakness of the bench.
-- The four-state Icarus simulation of the top has not run. The scan shift
-  simulation (`make scan-sim`) passes all 16 chains on the global-route
-  database of r07 and fails on a broken chain, and has not yet run on a
-  detailed-routed database.
+- The four-state run is short and idle. 14,125 of 17,131 flops are still
+  unknown at its end, among them the ring's decode registers and the
+  sequencer's range registers, so it does not show that these are harmless
+  once traffic starts. The scan shift simulation (`make scan-sim`) passes
+  all 16 chains on r07's global-route database and has not yet run on a
+  detailed-routed one.
 
 ## RTL freeze
 
-The RTL is frozen at commit d604172: the routed databases of r04 to r06 are
+The RTL is frozen at commit d604172: the databases of r03 to r07 are
 built from it, and no RTL file has changed since. A later RTL change needs a
 reason from a report, a review or a failing test.
 
@@ -103,8 +116,8 @@ signoff/mhe.toml` is signed off.
 | `scripts/run_bench.sh` | the top-level bench runs on the RTL in Verilator |
 | `python3 -m model.check` | the model's own checks |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
-| `make final` | clock tree, global and detailed routing, fill and GDS; each stage is redone only when the content of its inputs changes |
-| `make signoff` | the whole flow, then `signoff run signoff/mhe.toml`, `make check-layout` and `make scan-sim`; any failure fails it |
+| `make final` | clock tree, global and detailed routing, fill, the grid's via trim and GDS; each stage is redone only when the content of its inputs changes |
+| `make signoff` | the whole flow, then `signoff run signoff/mhe.toml`, `make check-layout`, `make scan-sim` and `make four-state-sim`; any failure fails it |
 | `make scan-sim` | shifts a random pattern through all 16 scan chains of the final netlist in four-state Icarus |
 | `make four-state-sim` | resets the synthesized netlist from unknown in four-state Icarus and checks that `pt_ready`, `hom_valid` and `cfg_out_valid` are 0 in reset and known after it |
 | `make check-layout` | utilization, SLVT share, skew and insertion delay, the M7 reservation, pins and macros on the final database |
