@@ -13,16 +13,17 @@ array, and are solved by one FP32 Cholesky unit with a neighbour prior.
 The block is **not signed off**. Run r07 (commit 6417def) is routed
 globally. Its detailed route was stopped after three passes with 5,750
 faults left, and run r08 (commit eb09a47) routes the same clock-tree
-database again with less capacity on M2 and M3. No GDS and no full
+database again with less capacity on M2 and M3. Its global route has no
+overflow, and its detailed route is running. No GDS and no full
 sign-off run exist yet. The table gives each target against the latest
 measured figure, with the commit and run it comes from. Open items stand
 in `signoff/pending`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk at SS with OCV | 1.111 ns, WNS >= 0 | +0.2 ps at global route, the flow's estimate; sign-off not run | run r07, commit 6417def |
-| Hold at FF | WNS >= 0 | +6.0 ps at global route, the flow's estimate | run r07, commit 6417def |
-| Global-route overflow | 0 | 0 on M2 to M7, 27.3% usage | run r07, commit 6417def |
+| core_clk at SS with OCV | 1.111 ns, WNS >= 0 | +2.5 ps at global route, the flow's estimate; sign-off not run | run r08, commit eb09a47 |
+| Hold at FF | WNS >= 0 | +6.0 ps at global route, the flow's estimate | run r08, commit eb09a47 |
+| Global-route overflow | 0 | 0 on M2 to M7, with 50% of M2 and 40% of M3 held back | run r08, commit eb09a47 |
 | Detailed routing | 0 violations | not finished: 42,441 faults after the first pass, 7,168 after the second, 5,750 after the third, 3,133 of them on M2; stopped | run r07, commit 6417def (`runs/r07_detailed_route.rst`) |
 | DRC (the kit's deck, judged rules) | 0 | 0 on the grid, cells and fill of r07 before routing, with the grid's via trim; 269 without it | run r07g, commit 0233f7d |
 | Throughput frame (`bench_frame_cycles`) | <= 99,999 (plan 95,000) | 81,979 | bench `test=workload`, commit 94c9bc0 |
