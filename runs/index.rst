@@ -26,5 +26,5 @@ r05   d604172  global route   -0.4      -0.4      +3.4   0         47,650 (pass 
 r06   b94c8ba  global route   +0.1      0         +12.1  0                               15,697 *  116,673 (6 lanes)
 r07   6417def  global route   +0.2      0         +6.0   0         5,750 (pass 2)        14,691 *  102,810 (6 lanes)
 r07g  0233f7d  grid deck                                                            0
-r08   eb09a47  global route   +2.5      0         +6.0   0                               14,725 *  103,061 (6 lanes)
+r08   eb09a47  global route   +2.5      0         +6.0   0         35,789 (pass 0)       14,725 *  103,061 (6 lanes)
 ====  =======  =============  ========  ========  =====  ========  ===============  ===  ========  =================

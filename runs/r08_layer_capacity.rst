@@ -40,4 +40,21 @@ and hold +6.0 ps at FF, with 107,468 instances (r07: +0.2 ps, +6.0 ps,
 Detailed route
 ==============
 
-Running when this record was written.
+The first pass ended with 35,789 faults in 56 minutes at 33 GB, against
+r07's 42,441 in 81 minutes. r07's first pass ran partly beside deck runs,
+so its time is not a fair comparison. The count is.
+
+===================  =======  =======
+Fault on M2          r07      r08
+===================  =======  =======
+eolKeepOut           12,963   10,515
+Recheck              6,493    6,580
+Short                3,953    2,272
+EOL                  2,448    1,606
+Metal Spacing        1,024    693
+===================  =======  =======
+
+M2 holds 21,666 faults after r08's first pass, against 26,881 in r07. M3
+holds 7,490 against 9,211, M4 about the same (4,036 against 4,044) and M5
+more (933 against 625).
+The later passes were running when this record was written.

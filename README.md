@@ -14,7 +14,8 @@ The block is **not signed off**. Run r07 (commit 6417def) is routed
 globally. Its detailed route was stopped after three passes with 5,750
 faults left, and run r08 (commit eb09a47) routes the same clock-tree
 database again with less capacity on M2 and M3. Its global route has no
-overflow, and its detailed route is running. No GDS and no full
+overflow, and its first detailed-route pass left 35,789 faults against
+r07's 42,441. No GDS and no full
 sign-off run exist yet. The table gives each target against the latest
 measured figure, with the commit and run it comes from. Open items stand
 in `signoff/pending`.
