@@ -43,6 +43,8 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        WORK_HOME=$(WORK) \
        NUM_CORES=$(NUM_CORES)
 
+include $(ROOT)/flow/droute.mk
+
 # ----------------------------------------------------------------------
 # Content stamps
 # ----------------------------------------------------------------------
@@ -58,7 +60,7 @@ GPLACE_INPUTS    := $(ROOT)/flow/place.mk $(ROOT)/flow/scan_stitch.tcl
 PLACE_INPUTS     :=
 CTS_INPUTS       := $(ROOT)/flow/cts.mk $(ROOT)/flow/post_cts.tcl
 ROUTE_INPUTS     := $(ROOT)/flow/route.mk $(ROOT)/flow/grt_layers.tcl
-DROUTE_INPUTS    :=
+DROUTE_INPUTS    := $(ROOT)/flow/droute.mk
 FINAL_INPUTS     := $(ROOT)/flow/grid_vias.tcl
 
 define content_stamp
@@ -136,7 +138,10 @@ $(STAMPS)/grt.done: $(STAMPS)/grt.hash $(STAMPS)/cts.done
 	touch $@
 
 $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' NUM_CORES=$(DR_CORES) \
+	  DETAILED_ROUTE_END_ITERATION=$(DR_END_ITER) \
+	  SKIP_ANTENNA_REPAIR_POST_DRT=$(DR_SKIP_ANTENNA_POST) \
+	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # The grid's via trim runs on the routed database before the final

@@ -5,6 +5,10 @@
 include = "signoff/mhe.limits.toml"
 design  = "design.json"
 
+# The block has about 100,000 placed cells and a 38,600 um2 die: every
+# tool of the full run gets twice its default time.
+patience = 2
+
 # The flow's work folder under build/, which make's WORK names
 [vars]
 work = "flow"

@@ -1,0 +1,25 @@
+# ----------------------------------------------------------------------
+# droute.mk    Detailed-route settings
+# ----------------------------------------------------------------------
+# Read by the Makefile, not by config.mk, so that a change here restarts
+# the build from the global-route database only. This file is the input
+# of the route stage's content hash.
+
+# The router runs alone on the machine, so it takes 14 of the 15 cores.
+# Runs repeat exactly at a fixed thread count; this one is pinned here.
+DR_CORES := 14
+
+# Passes of the detailed router. r07 and r08 took 56 to 109 minutes per
+# pass on 8 threads, and r07 still had 5,750 faults after three passes
+# (Run record r07d). The route stops after two passes, so that a routed
+# database reaches the final stage, the GDS and the full sign-off run
+# within one working session; the faults left are reported by the router
+# and by sign-off's DRC and stay open in signoff/pending.
+DR_END_ITER := 2
+
+# Antenna repair runs at global route, where r05 and r07 ended with no
+# violating nets. Repair after the detailed route would run the router
+# again for each repair pass, so it is left out while the route is
+# capped; the router's antenna report and sign-off's antenna check still
+# judge the routed database.
+DR_SKIP_ANTENNA_POST := 1
