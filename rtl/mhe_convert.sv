@@ -103,6 +103,28 @@ module mhe_convert #(
 
   localparam logic [8 * UNITS * GROUPS - 1:0] EXPONENT_BASE = exponent_table();
 
+  // Bits of a unit's exponent base that differ between the groups its group
+  // register can select
+  function automatic logic [8 * UNITS - 1:0] base_varying();
+    logic [8 * UNITS - 1:0] mask;
+    mask = '0;
+    for (int n = 0; n < UNITS; n++)
+      for (int g = 0; g < 16; g++)
+        if (n * GROUPS + g < UNITS * GROUPS)
+          mask[8 * n +: 8] = mask[8 * n +: 8]
+                           | (EXPONENT_BASE[8 * (n * GROUPS + g) +: 8] ^ EXPONENT_BASE[8 * n * GROUPS +: 8]);
+    return mask;
+  endfunction
+
+  function automatic logic [8 * UNITS - 1:0] base_fixed();
+    logic [8 * UNITS - 1:0] bits;
+    for (int n = 0; n < UNITS; n++) bits[8 * n +: 8] = EXPONENT_BASE[8 * n * GROUPS +: 8];
+    return bits & ~base_varying();
+  endfunction
+
+  localparam logic [8 * UNITS - 1:0] BASE_VARYING = base_varying();
+  localparam logic [8 * UNITS - 1:0] BASE_FIXED   = base_fixed();
+
   // ----------------------------------------------------------------------
   // Slot metadata
   // ----------------------------------------------------------------------
@@ -272,6 +294,8 @@ module mhe_convert #(
   always_ff @(posedge stage1_clk) begin
     stage1_group_q <= run_group_q;
     stage1_slot_q  <= run_slot_q;
+    for (int n = 0; n < UNITS; n++)
+      exponent_base_q[n] <= EXPONENT_BASE[8 * (n * GROUPS + int'(run_group_q)) +: 8] & BASE_VARYING[8 * n +: 8];
     for (int n = 0; n < UNITS; n++) begin
       sign_q[n]      <= slice_sign[n][SLICES - 1];
       magnitude_q[n] <= magnitude[n];
@@ -293,6 +317,7 @@ module mhe_convert #(
   logic        round_q [UNITS];
   logic        sticky_q [UNITS];
   logic [7:0]  exponent_q [UNITS];
+  logic [UNITS-1:0][7:0] exponent_base_q;
   logic        zero_q [UNITS];
   logic        stage2_sign_q [UNITS];
 
@@ -324,7 +349,7 @@ module mhe_convert #(
         normalized[n]       = normalized[n] << 1;
         leading_zeros[n][0] = 1'b1;
       end
-      exponent[n] = EXPONENT_BASE[8 * (n * GROUPS + int'(stage1_group_q)) +: 8] - 8'(leading_zeros[n]);
+      exponent[n] = (exponent_base_q[n] | BASE_FIXED[8 * n +: 8]) - 8'(leading_zeros[n]);
     end
   end
 

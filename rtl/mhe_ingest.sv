@@ -193,7 +193,7 @@ module mhe_ingest (
   // Shift register of the 96 cell ends, four per count beat. Beat 0 ends up
   // in cells 0 to 3 after the 24th shift.
   logic        shift_clk;
-  logic [10:0] end_q [96];
+  logic [95:0][10:0] end_q;
 
   mhe_clock_gate u_shift_gate (
     .clk     (clk),

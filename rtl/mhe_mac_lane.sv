@@ -287,7 +287,8 @@ module mhe_mac_lane #(
   logic [63:0] tree;
   logic [43:0] product_sum;
   logic [43:0] product_carry;
-  logic [43:0] product_sum_q;
+  logic [31:0] product_sum_q;
+  logic [43:0] product_sum_word;
   logic [43:0] product_carry_q;
 
   mhe_clock_gate u_operand_gate (
@@ -319,7 +320,7 @@ module mhe_mac_lane #(
   );
 
   always_ff @(posedge product_clk) begin
-    product_sum_q   <= product_sum;
+    product_sum_q   <= product_sum[31:0];
     product_carry_q <= product_carry;
   end
 
@@ -337,6 +338,8 @@ module mhe_mac_lane #(
   logic [43:0] acc_carry;
   logic [43:0] acc_next;
 
+  assign product_sum_word = {BOOTH_OFFSET[43:32], product_sum_q};
+
   always_comb begin
     acc_slot     = SLOT_SELECT[4 * product_phase_q +: 4];
     acc_opens    = SLOT_OPENS[product_phase_q];
@@ -344,9 +347,9 @@ module mhe_mac_lane #(
     acc_selected = '0;
     for (int j = 0; j < SLOTS; j++) acc_selected = acc_selected | ({44{acc_slot == 4'(j)}} & acc_value[j]);
     acc_addend   = (product_first_q && acc_opens) ? 44'd0 : acc_selected;
-    acc_sum      = acc_addend ^ product_sum_q ^ product_carry_q;
-    acc_carry    = ((acc_addend & product_sum_q) | (acc_addend & product_carry_q)
-                 | (product_sum_q & product_carry_q)) << 1;
+    acc_sum      = acc_addend ^ product_sum_word ^ product_carry_q;
+    acc_carry    = ((acc_addend & product_sum_word) | (acc_addend & product_carry_q)
+                 | (product_sum_word & product_carry_q)) << 1;
     acc_next     = acc_sum + acc_carry;
   end
 

@@ -311,12 +311,12 @@ module mhe_rowform #(
   logic [17:0]        mul_a [2];
   logic [15:0]        mul_b [2];
   logic               mul_negative;
-  logic [17:0]        mul_a_q [2];
-  logic [15:0]        mul_b_q [2];
+  logic [1:0][17:0]   mul_a_q;
+  logic [1:0][15:0]   mul_b_q;
   logic               mul_negative_q;
   logic [71:0]        tree [2];
-  logic [35:0]        mul_sum_q [2];
-  logic [35:0]        mul_carry_q [2];
+  logic [1:0][35:0]   mul_sum_q;
+  logic [1:0][35:0]   mul_carry_q;
   logic [35:0]        rounding_half;
   logic [35:0]        total [2];
   logic [15:0]        round8 [2];

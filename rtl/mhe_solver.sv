@@ -216,15 +216,11 @@ module mhe_solver
   assign top_row    = row == '0;
   assign left_col   = col == '0;
 
-  typedef enum logic [2:0] {
-    PRIOR_GLOBAL,
-    PRIOR_CORNER,
-    PRIOR_TOP,
-    PRIOR_LEFT,
-    PRIOR_INNER
-  } prior_t;
-
-  prior_t      prior_case;
+  // One-hot prior cases; none set is the global solve
+  logic        prior_corner;
+  logic        prior_top;
+  logic        prior_left;
+  logic        prior_inner;
   logic [5:0]  source_p;
   logic [5:0]  source_q;
   logic [5:0]  write_word;
@@ -239,22 +235,34 @@ module mhe_solver
     global_solve <= vertex == 8'd255;
     write_word   <= vertex == 8'd255 ? 6'(GLOBAL_WORD) : own_word;
     if (vertex == 8'd255 || corner) begin
-      prior_case <= corner ? PRIOR_CORNER : PRIOR_GLOBAL;
+      prior_corner <= corner;
+      prior_top    <= 1'b0;
+      prior_left   <= 1'b0;
+      prior_inner  <= 1'b0;
       source_p   <= 6'(GLOBAL_WORD);
       source_q   <= 6'(GLOBAL_WORD);
     end
     else if (top_row) begin
-      prior_case <= PRIOR_TOP;
+      prior_corner <= 1'b0;
+      prior_top    <= 1'b1;
+      prior_left   <= 1'b0;
+      prior_inner  <= 1'b0;
       source_p   <= left_word;
       source_q   <= left_word;
     end
     else if (left_col) begin
-      prior_case <= PRIOR_LEFT;
+      prior_corner <= 1'b0;
+      prior_top    <= 1'b0;
+      prior_left   <= 1'b1;
+      prior_inner  <= 1'b0;
       source_p   <= upper_word;
       source_q   <= upper_word;
     end
     else begin
-      prior_case <= PRIOR_INNER;
+      prior_corner <= 1'b0;
+      prior_top    <= 1'b0;
+      prior_left   <= 1'b0;
+      prior_inner  <= 1'b1;
       source_p   <= left_word;
       source_q   <= upper_word;
     end
@@ -262,33 +270,12 @@ module mhe_solver
 
   // Offsets and scale factors of the two sources
   always_comb begin
-    k1   = prior_case == PRIOR_CORNER ? FP_EIGHT : FP_ONE;
-    k2   = prior_case == PRIOR_CORNER ? FP_EIGHTH : FP_ONE;
-    dx_p = '0;
-    dy_p = '0;
-    dx_q = '0;
-    dy_q = '0;
-    case (prior_case)
-      PRIOR_CORNER: begin
-        dx_p = FP_MINUS_6;
-        dy_p = FP_MINUS_4;
-        dx_q = FP_MINUS_6;
-        dy_q = FP_MINUS_4;
-      end
-      PRIOR_TOP: begin
-        dx_p = FP_ONE;
-        dx_q = FP_ONE;
-      end
-      PRIOR_LEFT: begin
-        dy_p = FP_ONE;
-        dy_q = FP_ONE;
-      end
-      PRIOR_INNER: begin
-        dx_p = FP_ONE;
-        dy_q = FP_ONE;
-      end
-      default: ;
-    endcase
+    k1   = prior_corner ? FP_EIGHT : FP_ONE;
+    k2   = prior_corner ? FP_EIGHTH : FP_ONE;
+    dx_p = ({32{prior_corner}} & FP_MINUS_6) | ({32{prior_top | prior_inner}} & FP_ONE);
+    dy_p = ({32{prior_corner}} & FP_MINUS_4) | ({32{prior_left}} & FP_ONE);
+    dx_q = ({32{prior_corner}} & FP_MINUS_6) | ({32{prior_top}} & FP_ONE);
+    dy_q = ({32{prior_corner}} & FP_MINUS_4) | ({32{prior_left | prior_inner}} & FP_ONE);
   end
 
   // ----------------------------------------------------------------------
