@@ -570,9 +570,15 @@ stacks through M7 and no M7 straps.
 11 RTL freeze
 =============
 
-The RTL is frozen at commit d604172, from which the clock-tree and routed
-databases are built. A later change to the RTL needs a reason from a timing
-or sign-off report, a review or a failing test, and is recorded with it.
+The RTL was frozen at commit d604172. A later change to the RTL needs a
+reason from a timing or sign-off report, a review or a failing test, and is
+recorded with it. One change followed, at commit 1a238ef: the sign-off rtl
+check could not pair five groups of registers of the synthesized netlist
+with the RTL, and the RTL now keeps the register layout that synthesis gives
+them (packed arrays, four prior-case flags, only the varying product and
+exponent-base bits registered). It changes no port behaviour; the top-level
+bench, coverage and mutants pass on it. The routed databases from run r09 on
+are built from it.
 The outline at freeze is a die of 238.464 x 162.000 um (38,631 um2) with a
 core of 235.008 x 157.680 um, from the six-lane synthesis at 54% starting
 utilization and a ratio of 1.5.

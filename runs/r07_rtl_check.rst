@@ -42,19 +42,21 @@ lanes' ``product_sum_q[43:32]``, ``acc_q``     These bits are always 1 (the Boot
                                                reaches, so a ``[[retimed]]`` entry cannot serve.
 =============================================  ========================================================
 
-Proposed RTL change
-===================
+RTL change
+==========
 
-``r07_rtl_check.patch`` (five files) packs ``end_q`` and the multiplier
-arrays, registers only ``product_sum_q[31:0]``, replaces ``prior_case`` by
-four flags and registers the varying bits of the exponent base. With it the
-rtl check passes on r05's unchanged synthesized netlist: 16,914 of 17,074
-registers are proved, the other 160 points show no difference in 64 random
-runs of 20,000 cycles. The top-level bench passes with it, at 81,979 frame
-cycles and 550 solve cycles. The gate-level bench, coverage and mutants were
-not run on it.
+The change packs ``end_q`` and the multiplier arrays, registers only
+``product_sum_q[31:0]``, replaces ``prior_case`` by four flags and registers
+the varying bits of the exponent base. With it the rtl check passed on r05's
+unchanged synthesized netlist: 16,914 of 17,074 registers proved, the other
+160 points showing no difference in 64 random runs of 20,000 cycles.
 
-It is not applied. The flow hashes the RTL, so committing it starts the
-layout again from synthesis, and the routed database of this run was built
-from the frozen RTL. The check's report (``points.txt``) is the reason for
-the change under the RTL freeze.
+It was first kept out of the RTL, since the flow hashes the RTL and the
+routed databases of r07 and r08 were built from the frozen RTL. It is in the
+RTL since commit 1a238ef, when the layout was started again from synthesis
+as run r09. On r09's own synthesized netlist (with its placed database) the
+rtl check passes except for the then stale pending row, with 150 of 51,782
+compare points resting on 20,000 random cycles. Bench, coverage (99.0% of
+lines, 98.5% of branches) and mutants (30 of 30, 14 of 20 in control) pass
+on that commit. The check's report (``points.txt``) is the reason for the
+change under the RTL freeze.

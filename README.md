@@ -27,17 +27,17 @@ in `signoff/pending`.
 | Global-route overflow | 0 | 0 on M2 to M7, with 50% of M2 and 40% of M3 held back | run r08, commit eb09a47 |
 | Detailed routing | 0 violations | not finished: 42,441 faults after the first pass, 7,168 after the second, 5,750 after the third, 3,133 of them on M2; stopped | run r07, commit 6417def (`runs/r07_detailed_route.rst`) |
 | DRC (the kit's deck, judged rules) | 0 | 0 on the grid, cells and fill of r07 before routing, with the grid's via trim; 269 without it | run r07g, commit 0233f7d |
-| Throughput frame (`bench_frame_cycles`) | <= 99,999 (plan 95,000) | 81,979 | bench `test=workload`, commit 94c9bc0 |
-| Worst solve (`bench_solve_cycles_max`) | <= 700 | 550 | bench `test=workload` (sparse frame), commit 94c9bc0 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 14 of 20 | `signoff --only mutants`, commit 94c9bc0 |
-| Line and branch coverage | 90% | 98.9%, 98.3% | `signoff --only coverage`, commit 94c9bc0 |
+| Throughput frame (`bench_frame_cycles`) | <= 99,999 (plan 95,000) | 81,979 | bench `test=workload`, commit 1a238ef |
+| Worst solve (`bench_solve_cycles_max`) | <= 700 | 550 | bench `test=workload` (sparse frame), commit 1a238ef |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 14 of 20 | `signoff --only mutants`, commit 1a238ef |
+| Line and branch coverage | 90% | 99.0%, 98.5% | `signoff --only coverage`, commit 1a238ef |
 | Placed cells, taps aside | about 50,000 (plan) | 95,557 at 6 lanes before the tree, 102,810 after hold repair | runs r03 and r07, commit 6417def |
 | SLVT share | <= 25% | 452 of 102,810 cells (0.44%) at global route, `scripts/check_layout.py` | run r07, commit 6417def |
 | Static IR drop | <= 3% per rail | not yet measured | |
 | Gate-level bench, equivalence, crossings | pass | pass on the global-route database | runs r05 and r07 |
 | Scan shift of all 16 chains | pass | 16 of 16 on the global-route database | run r07, commit 6417def |
 | Handshake outputs in four-state reset | 0 in reset, known after | pass on the synthesized netlist, `make four-state-sim` | commit 0233f7d |
-| RTL against the layout (`rtl`) | pass | fails: 149 registers differ, 641 unmatched; no functional difference found (`runs/r07_rtl_check.rst`) | runs r05 and r07 |
+| RTL against the layout (`rtl`) | pass | pass on the synthesized netlist, with the placed database (`--only rtl`); 150 of 51,782 points rest on random cycles | run r09, commit 1a238ef |
 
 ## Open items
 
@@ -55,26 +55,26 @@ in `signoff/pending`.
   stacks to 8 rows in the final stage, on the routed database, and the deck
   then finds no judged marker (`runs/r07_grid_drc.rst`). Only 82 of the
   die's 408 windows were judged.
-- The `rtl` check fails on the synthesized netlist of the frozen RTL while
-  `equiv` and the gate-level bench pass. Synthesis packs two register arrays
-  into memories, recodes a reset-less state register one-hot, ties constant
-  lane bits and moves one register behind a ROM, and the check's name
-  pairing does not follow these. No functional difference was found. An RTL
-  change that makes the check pass on the unchanged netlist is kept in
-  `runs/r07_rtl_check.patch`. It is not applied, since the flow hashes the
-  RTL and would start the layout again from synthesis.
+- The `rtl` check failed on the synthesized netlist of the frozen RTL: the
+  check's name pairing did not follow five register moves of synthesis
+  (`runs/r07_rtl_check.rst`). The RTL now keeps the register layout that
+  synthesis gives (commit 1a238ef), and the check passes on run r09's
+  synthesized netlist.
 - The placed cell count is about twice the plan's estimate of 50,000, at the
   lowest accepted lane count (`runs/r01`). The excess lies outside the MAC
   lanes: configuration registers, the converter's snapshot and the solver's
   register-file ports.
-- Six mutants in control logic survive, and the control catch rate is
-  exactly at its bar, 14 of 20. Reading each against the specification, none
-  of them can change a port: `mhe_mac_group.sv:82` (phase bit while idle),
-  `mhe_solver.sv:112` (a redundant load of the queue word index),
-  `mhe_sequencer.sv:126` (end mark of vertex 116 only in DRAIN),
-  `mhe_solver.sv:662` and `mhe_mac_lane.sv:211` (reset values overwritten
-  before use), `mhe_convert.sv:194` (zeros of an unread half word). This is
-  an argument, not a proof, and stands as a weakness of the bench.
+- Six mutants in control logic survive (commit 1a238ef), and the control
+  catch rate is exactly at its bar, 14 of 20. Reading each against the
+  specification, none of them can change a port: `mhe_mac_group.sv:82`
+  (phase bit while idle), `mhe_solver.sv:112` (a redundant load of the
+  queue word index), `mhe_sequencer.sv:126` (end mark of vertex 116 only in
+  DRAIN), `mhe_solver.sv:649` and `mhe_mac_lane.sv:211` (reset values
+  overwritten before use), `mhe_convert.sv:216` (the run's slot register
+  loads on every edge but the capture edge, so it takes the new slot one
+  edge late and holds it through the run; that its first read comes after
+  that edge is read from the pipeline, not proved). This is an argument,
+  not a proof, and stands as a weakness of the bench.
 - The four-state run is short and idle. 14,125 of 17,131 flops are still
   unknown at its end, among them the ring's decode registers and the
   sequencer's range registers, so it does not show that these are harmless
@@ -84,8 +84,11 @@ in `signoff/pending`.
 
 ## RTL freeze
 
-The RTL is frozen at commit d604172: the databases of r03 to r07 are
-built from it, and no RTL file has changed since. A later RTL change needs a
+The RTL was frozen at commit d604172, from which the databases of r03 to r08
+are built. One change has been made since, at commit 1a238ef, for the rtl
+check's report (`runs/r07_rtl_check.rst`): the RTL now keeps the register
+layout that synthesis gives it, so that the check can pair the netlist with
+the RTL. Run r09 is built from that commit. A later RTL change needs a
 reason from a report, a review or a failing test.
 
 ## Layout of the repository
