@@ -65,16 +65,21 @@ in `signoff/pending`.
   lanes: configuration registers, the converter's snapshot and the solver's
   register-file ports.
 - Six mutants in control logic survive (commit 1a238ef), and the control
-  catch rate is exactly at its bar, 14 of 20. Reading each against the
-  specification, none of them can change a port: `mhe_mac_group.sv:82`
-  (phase bit while idle), `mhe_solver.sv:112` (a redundant load of the
-  queue word index), `mhe_sequencer.sv:126` (end mark of vertex 116 only in
-  DRAIN), `mhe_solver.sv:649` and `mhe_mac_lane.sv:211` (reset values
-  overwritten before use), `mhe_convert.sv:216` (the run's slot register
-  loads on every edge but the capture edge, so it takes the new slot one
-  edge late and holds it through the run; that its first read comes after
-  that edge is read from the pipeline, not proved). This is an argument,
-  not a proof, and stands as a weakness of the bench.
+  catch rate is exactly at its bar, 14 of 20. Each was rebuilt by hand in
+  the RTL and run through all eight bench runs and six more from random
+  register states, with every output port hashed in every cycle; the
+  hashes equal the clean design's. From the RTL, none can reach a port:
+  `mhe_mac_group.sv:82` (phase bit toggles only while the group is idle,
+  and the next start loads 0), `mhe_solver.sv:112` (drops a load of the
+  queue word index that already holds 3; the check's text quotes the LOAD
+  arm, whose literal change every run catches), `mhe_sequencer.sv:126` (the
+  end mark of vertex 116 always arrives in DRAIN), `mhe_solver.sv:649` and
+  `mhe_mac_lane.sv:211` (reset values reloaded before any read), and
+  `mhe_convert.sv:216` (the first group's write goes to the previous slot,
+  but it carries only zeros into the high half of word 3, which the solver
+  never reads). This is an argument and a simulation, not a proof, and
+  stands as a weakness of the bench: no bench can catch these six, so a
+  new control survivor after an RTL change fails the check.
 - The four-state run is short and idle. 14,125 of 17,131 flops are still
   unknown at its end, among them the ring's decode registers and the
   sequencer's range registers, so it does not show that these are harmless
