@@ -59,7 +59,7 @@ FLOORPLAN_INPUTS := $(addprefix $(ROOT)/flow/,pins.tcl scan_replace.tcl macros.t
 GPLACE_INPUTS    := $(ROOT)/flow/place.mk $(ROOT)/flow/scan_stitch.tcl
 PLACE_INPUTS     :=
 CTS_INPUTS       := $(ROOT)/flow/cts.mk $(ROOT)/flow/post_cts.tcl
-ROUTE_INPUTS     := $(ROOT)/flow/route.mk $(ROOT)/flow/grt_layers.tcl
+ROUTE_INPUTS     := $(ROOT)/flow/route.mk $(ROOT)/flow/pre_grt.tcl
 DROUTE_INPUTS    := $(ROOT)/flow/droute.mk
 FINAL_INPUTS     := $(ROOT)/flow/grid_vias.tcl
 
@@ -146,9 +146,10 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
 
 # The grid's via trim runs on the routed database before the final
 # database and DEF are written. It is set here rather than in config.mk,
-# whose hash every earlier stage carries.
+# whose hash every earlier stage carries. The GDS is streamed by do-gds,
+# since the flow's own gds target follows file dates back to synthesis.
 $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' PRE_FINAL_REPORT_TCL=$(ROOT)/flow/grid_vias.tcl do-finish gds
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' PRE_FINAL_REPORT_TCL=$(ROOT)/flow/grid_vias.tcl do-finish do-gds
 	touch $@
 
 # ----------------------------------------------------------------------

@@ -8,4 +8,4 @@ export SKIP_REPORT_METRICS = 0
 # the merged GDS keeps the two macro cells empty.
 export GDS_ALLOW_EMPTY = fakeram.*
 
-export PRE_GLOBAL_ROUTE_TCL = $(MHE_FLOW)/grt_layers.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(MHE_FLOW)/pre_grt.tcl

@@ -2,11 +2,13 @@
 # layout_image.py    Small PNG of a placed mhe database
 # ----------------------------------------------------------------------
 
-# Run as: openroad -python layout_image.py DATABASE.odb OUT.png
+# Run as: openroad -python layout_image.py DATABASE.odb OUT.png [ROUTER.rpt]
 # Cells are drawn as density (darker is fuller), macros in blue with
 # their pin edge in red, soft blockages in yellow, reserved M7 columns
-# as pale green bands and pins as red ticks.
+# as pale green bands and pins as red ticks. With the detailed router's
+# report, each fault left is a magenta dot. Filler cells are left out.
 
+import re
 import struct
 import sys
 import zlib
@@ -33,6 +35,7 @@ def write_png(path, width, height, pixels):
 
 def main():
     odb_path, png_path = sys.argv[1], sys.argv[2]
+    faults_path = sys.argv[3] if len(sys.argv) > 3 else None
     db = odb.dbDatabase.create()
     odb.read_db(db, odb_path)
     block = db.getChip().getBlock()
@@ -78,6 +81,8 @@ def main():
     macros = []
     for inst in block.getInsts():
         if not inst.getPlacementStatus() in ("PLACED", "FIRM", "LOCKED", "FIXED", "COVER"):
+            continue
+        if inst.getMaster().getType() == "CORE_SPACER":
             continue
         shape = inst.getBBox()
         if inst.getMaster().isBlock():
@@ -125,6 +130,25 @@ def main():
         placed, x, y = bterm.getFirstPinLocation()
         if placed:
             fill(x - 400, y - 400, x + 400, y + 400, (200, 0, 0))
+
+    # Router faults
+    if faults_path:
+        units = block.getDbUnitsPerMicron()
+        count = 0
+        listed = 0
+        with open(faults_path) as report:
+            for line in report:
+                listed += line.startswith("violation type:")
+                found = re.search(r"bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)", line)
+                if not found:
+                    continue
+                x0, y0, x1, y1 = (float(v) * units for v in found.groups())
+                x, y = (x0 + x1) / 2, (y0 + y1) / 2
+                fill(x - 150, y - 150, x + 150, y + 150, (230, 0, 200))
+                count += 1
+        if count != listed:
+            sys.exit(f"layout_image.py: {listed} faults listed in {faults_path}, {count} boxes read")
+        print(f"layout_image.py: {count} router faults drawn")
 
     write_png(png_path, width, height, pixels)
     print(f"layout_image.py: wrote {png_path} ({width} x {height})")

@@ -47,7 +47,7 @@ in `signoff/pending`.
   eight threads at up to 37 GB, and after three passes 5,750 faults were
   left, most of them end-of-line keep-outs on M2, the fullest layer at
   global route. r08 has the global router take 50% of the M2 tracks and
-  40% of the M3 tracks out of its capacity (`flow/grt_layers.tcl`), against
+  40% of the M3 tracks out of its capacity (`flow/pre_grt.tcl`), against
   the platform's 25%, so that trunks move to the nearly empty M4 to M7.
 - The kit's deck, run on r07's grid, cells and fill before routing, failed
   M6.W.2 at every M5-M8 via stack: pdngen's pads and fill bars on M6 are
