@@ -9,13 +9,14 @@
 # Runs repeat exactly at a fixed thread count; this one is pinned here.
 DR_CORES := 14
 
-# Passes of the detailed router. r07 and r08 took 56 to 109 minutes per
-# pass on 8 threads, and r07 still had 5,750 faults after three passes
-# (Run record r07d). The route stops after two passes, so that a routed
-# database reaches the final stage, the GDS and the full sign-off run
-# within one working session; the faults left are reported by the router
-# and by sign-off's DRC and stay open in signoff/pending.
-DR_END_ITER := 2
+# Passes of the detailed router, counted from 0. r07 still had 5,750
+# faults after three passes on 8 threads (Run record r07d); r09's three
+# passes on 14 threads took 67 minutes and left 4,118. The route stops
+# after four passes, so that a routed database reaches the final stage,
+# the GDS and sign-off within one working session; the faults left are
+# reported by the router and by sign-off's DRC and stay open in
+# signoff/pending.
+DR_END_ITER := 3
 
 # Antenna repair runs at global route, where r05 and r07 ended with no
 # violating nets. Repair after the detailed route would run the router

@@ -41,7 +41,8 @@ set ::env(SLEW_MARGIN) 20
 # Chains are stitched after the ports were buffered, so some scan inputs
 # drive a flop's SI directly and every scan output hangs on its last
 # flop's functional net. Each such port gets a buffer of its own beside
-# it, kept out of later buffer removal.
+# it. The buffers are not marked dont_touch: the repair of this stage
+# then fails (RSZ-3006) where it buffers a net that one of them loads.
 set block [ord::get_db_block]
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set core [$block getCoreArea]
@@ -85,7 +86,6 @@ foreach bterm [$block getBTerms] {
 }
 
 if { [llength $port_buffers] > 0 } {
-  set_dont_touch [get_cells $port_buffers]
   detailed_placement
   check_placement -verbose
 }

@@ -8,58 +8,64 @@ ring on cfg_clk and seven SRAM macros. Points arrive on a 64-bit valid/ready
 stream, are accumulated into weighted normal equations by a broadcast MAC
 array, and are solved by one FP32 Cholesky unit with a neighbour prior.
 
-![Layout after global routing, run r07](runs/mhe_global_route.png)
+![Routed layout of run r09, with the detailed router's faults in magenta](runs/mhe_detailed_route.png)
 
-The block is **not signed off**. Run r07 (commit 6417def) is routed
-globally. Its detailed route was stopped after three passes with 5,750
-faults left, and run r08 (commit eb09a47) routes the same clock-tree
-database again with less capacity on M2 and M3. Its global route has no
-overflow, and its first detailed-route pass left 35,789 faults against
-r07's 42,441. No GDS and no full
-sign-off run exist yet. The table gives each target against the latest
-measured figure, with the commit and run it comes from. Open items stand
-in `signoff/pending`.
+The block is **not signed off**. Run r09 (commit 1a238ef) is the first
+routed database. Its detailed route was stopped after three passes with
+4,118 router faults, and the full sign-off run on its final database
+(`runs/r09_first_signoff.rst`) leaves six checks open: routing, drc, lvs,
+slack, clocks and electrical. The table gives each target against the
+latest measured figure, with the commit and run it comes from. Figures on
+paths through the SRAMs rest on their typical-only timing views and are
+estimates. Open items stand in `signoff/pending`.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk at SS with OCV | 1.111 ns, WNS >= 0 | +2.5 ps at global route, the flow's estimate; sign-off not run | run r08, commit eb09a47 |
-| Hold at FF | WNS >= 0 | +6.0 ps at global route, the flow's estimate | run r08, commit eb09a47 |
-| Global-route overflow | 0 | 0 on M2 to M7, with 50% of M2 and 40% of M3 held back | run r08, commit eb09a47 |
-| Detailed routing | 0 violations | not finished: 42,441 faults after the first pass, 7,168 after the second, 5,750 after the third, 3,133 of them on M2; stopped | run r07, commit 6417def (`runs/r07_detailed_route.rst`) |
-| DRC (the kit's deck, judged rules) | 0 | 0 on the grid, cells and fill of r07 before routing, with the grid's via trim; 269 without it | run r07g, commit 0233f7d |
-| Throughput frame (`bench_frame_cycles`) | <= 99,999 (plan 95,000) | 81,979 | bench `test=workload`, commit 1a238ef |
-| Worst solve (`bench_solve_cycles_max`) | <= 700 | 550 | bench `test=workload` (sparse frame), commit 1a238ef |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 14 of 20 | `signoff --only mutants`, commit 1a238ef |
-| Line and branch coverage | 90% | 99.0%, 98.5% | `signoff --only coverage`, commit 1a238ef |
-| Placed cells, taps aside | about 50,000 (plan) | 95,557 at 6 lanes before the tree, 102,810 after hold repair | runs r03 and r07, commit 6417def |
-| SLVT share | <= 25% | 452 of 102,810 cells (0.44%) at global route, `scripts/check_layout.py` | run r07, commit 6417def |
-| Static IR drop | <= 3% per rail | not yet measured | |
-| Gate-level bench, equivalence, crossings | pass | pass on the global-route database | runs r05 and r07 |
-| Scan shift of all 16 chains | pass | 16 of 16 on the global-route database | run r07, commit 6417def |
+| core_clk at SS with OCV | 1.111 ns, WNS >= 0 | +24.1 ps, sign-off on the routed database | run r09, commit 1a238ef |
+| Hold at FF | WNS >= 0 | -2.6 ps at two SRAM data pins (2 of 34,485 endpoints), an estimate | run r09, commit 1a238ef |
+| Global-route overflow | 0 | 0 on M2 to M7, with 50% of M2 and 40% of M3 held back | run r09, commit 1a238ef |
+| Detailed routing | 0 violations | stopped after three passes with 4,118 router faults; sign-off reads 286 shorts and 3,315 rule markers, no open net | run r09, commit 1a238ef |
+| DRC (the kit's deck, judged rules) | 0 | 113 in 82 of 408 windows, each at a router fault | run r09, commit 1a238ef |
+| LVS | clean | 160 shorts, from the router's faults | run r09, commit 1a238ef |
+| Port-register skew | 5% of the period | core_clk 61.4 ps at SS against 55.6 ps (3 of 396 port registers); cfg_clk 4.1 ps | run r09, commit 1a238ef |
+| Slew | 0.32 ns data, 60 ps clock | 43 data pins over at SS (worst 0.372 ns); one clock pin at 66.8 ps at TT | run r09, commit 1a238ef |
+| Port buffers | every port | 15 scan ports without a buffer | run r09, commit 1a238ef |
+| Static IR drop | <= 3% per rail | 1.10% on VDD, 0.94% on VSS, with 2.5 mW per SRAM (an estimate) | run r09, commit 1a238ef |
+| Power on the workload at TT | reported | 52.7 mW (SRAMs at their stated 2.5 mW, an estimate) | run r09, commit 1a238ef |
+| Throughput frame (`bench_frame_cycles`) | <= 99,999 (plan 95,000) | 81,979 | run r09 sign-off, commit 1a238ef |
+| Worst solve (`bench_solve_cycles_max`) | <= 700 | 550 | run r09 sign-off, commit 1a238ef |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 14 of 20 | run r09 sign-off, commit 1a238ef |
+| Line and branch coverage | 90% | 99.0%, 98.5% | run r09 sign-off, commit 1a238ef |
+| Gate-level bench, equivalence, rtl, crossings | pass | pass on the routed database | run r09, commit 1a238ef |
+| Placed cells, taps aside | about 50,000 (plan) | 102,478 standard cells without taps, decaps and fill | run r09, `scripts/check_layout.py` |
+| Utilization | 54% at the start | 53.6% starting, 59.4% final as the specification defines it | run r09, `scripts/check_layout.py` |
+| SLVT share | <= 25% | 395 of 102,478 cells (0.39%) | run r09, `scripts/check_layout.py` |
+| M7 reservation, pin sides, macros | as planned | pass; 0 signal shapes in the 42 reserved M7 columns | run r09, `scripts/check_layout.py` |
+| Scan shift of all 16 chains | pass | 16 of 16 on the final netlist | run r09, `scripts/scan_shift_sim.py` |
 | Handshake outputs in four-state reset | 0 in reset, known after | pass on the synthesized netlist, `make four-state-sim` | commit 0233f7d |
-| RTL against the layout (`rtl`) | pass | pass on the synthesized netlist, with the placed database (`--only rtl`); 150 of 51,782 points rest on random cycles | run r09, commit 1a238ef |
 
 ## Open items
 
-- Detailed routing, fill, GDS and the full sign-off run in both modes
-  remain to be done, so the checks that need them stand in
-  `signoff/pending`. r07's detailed route took 81 to 109 minutes a pass on
-  eight threads at up to 37 GB, and after three passes 5,750 faults were
-  left, most of them end-of-line keep-outs on M2, the fullest layer at
-  global route. r08 has the global router take 50% of the M2 tracks and
-  40% of the M3 tracks out of its capacity (`flow/pre_grt.tcl`), against
-  the platform's 25%, so that trunks move to the nearly empty M4 to M7.
-- The kit's deck, run on r07's grid, cells and fill before routing, failed
-  M6.W.2 at every M5-M8 via stack: pdngen's pads and fill bars on M6 are
-  1.17 um high, where 0.64 um is allowed. `flow/grid_vias.tcl` trims the
-  stacks to 8 rows in the final stage, on the routed database, and the deck
-  then finds no judged marker (`runs/r07_grid_drc.rst`). Only 82 of the
-  die's 408 windows were judged.
-- The `rtl` check failed on the synthesized netlist of the frozen RTL: the
-  check's name pairing did not follow five register moves of synthesis
-  (`runs/r07_rtl_check.rst`). The RTL now keeps the register layout that
-  synthesis gives (commit 1a238ef), and the check passes on run r09's
-  synthesized netlist.
+- The detailed route is not finished. Each pass re-routes most of the die:
+  r09's three passes on 14 threads took 67 minutes at up to 39 GB and left
+  4,118 faults, 2,246 of them on M2 (1,407 end-of-line keep-outs). The
+  global router takes 50% of the M2 tracks and 40% of the M3 tracks out of
+  its capacity (`flow/pre_grt.tcl`), against the platform's 25%. The DRC
+  markers and LVS shorts of r09 all come from these faults.
+- Hold misses by 2.6 ps at two SRAM data pins at FF, 43 data pins break the
+  slew limit at SS and 15 scan ports have no buffer (run r09). All three
+  are repaired in the global-route stage from commit fb4df6f
+  (`flow/pre_grt.tcl`), which run r10 builds.
+- Port-register skew of core_clk at SS is 61.4 ps against 55.6 ps at three
+  of 396 port registers, and one clock pin has 66.8 ps of slew at TT
+  against 60 ps. Both need a change to the clock tree, not yet made. The
+  project's own skew report (`scripts/check_layout.py`) takes the spread
+  within each port interface (worst 13.6 ps, homography) while sign-off
+  takes all 396 port registers of core_clk together, so the script does
+  not catch this miss.
+- The kit's deck judged 82 of the die's 408 windows. On r09 it finds no
+  marker on the grid's trimmed via stacks (`flow/grid_vias.tcl`,
+  `runs/r07_grid_drc.rst`); other windows have not been drawn.
 - The placed cell count is about twice the plan's estimate of 50,000, at the
   lowest accepted lane count (`runs/r01`). The excess lies outside the MAC
   lanes: configuration registers, the converter's snapshot and the solver's
@@ -83,9 +89,7 @@ in `signoff/pending`.
 - The four-state run is short and idle. 14,125 of 17,131 flops are still
   unknown at its end, among them the ring's decode registers and the
   sequencer's range registers, so it does not show that these are harmless
-  once traffic starts. The scan shift simulation (`make scan-sim`) passes
-  all 16 chains on r07's global-route database and has not yet run on a
-  detailed-routed one.
+  once traffic starts.
 
 ## RTL freeze
 
