@@ -13,7 +13,8 @@ standard-cell area without taps (marked * where taps are in). Figures not
 measured in a run are left blank. Global-route figures are the flow's own,
 with both clock trees propagated and global-route parasitics. Router faults
 are the detailed router's count after the pass named, where the route was
-stopped.
+stopped. Rows reaching sign-off give sign-off's figures on the extracted
+final database, and its area is sign-off's cell area.
 
 ====  =======  =============  ========  ========  =====  ========  ===============  ===  ========  =================
 Run   Commit   Stage reached  WNS (ps)  TNS (ps)  Hold   Overflow  Router faults    DRC  Area um2  Cells (no taps)
@@ -27,4 +28,5 @@ r06   b94c8ba  global route   +0.1      0         +12.1  0                      
 r07   6417def  global route   +0.2      0         +6.0   0         5,750 (pass 2)        14,691 *  102,810 (6 lanes)
 r07g  0233f7d  grid deck                                                            0
 r08   eb09a47  global route   +2.5      0         +6.0   0         35,789 (pass 0)       14,725 *  103,061 (6 lanes)
+r09   1a238ef  sign-off       +24.1     0         -2.6   0         4,118 (pass 2)   113  14,552    102,478 (6 lanes)
 ====  =======  =============  ========  ========  =====  ========  ===============  ===  ========  =================
