@@ -151,11 +151,13 @@ cover above has run and passed. The exceptions and limits are these.
   bench forces stall onsets in every phase of a contribution and passes.
 * DR-4 and DR-10. ``python3 -m model.check`` passes. The solver program is
   541 cycles, 550 with the slot load (commit e57bec1).
-* DR-9. In the trial placement (``runs/r02``) no lane path fails. The
+* DR-9. In the trial placement (``runs/r02``) no lane path failed. The
   failing paths were in the solver flags, the divide recurrence, the
-  converter and row formation, and are being fixed in the RTL.
-* DR-11. Global routing of run r07 has no overflow, with 27.3% of the
-  tracks used and 45.6% on M2 (``runs/index.rst``).
+  converter and row formation, and were fixed in the RTL. On the routed
+  database of run r09, sign-off reads +24.1 ps of setup at SS.
+* DR-11. Global routing of runs r07 to r09 has no overflow. r09's detailed
+  route was stopped after three passes with 4,118 faults, 2,246 of them on
+  M2 (``runs/r09_first_signoff.rst``), so routability is not yet shown.
 * R2. With the specification's renormalization and floor, in-range outlier
   matches do not make a prior non-finite, so the bench reaches the
   replacement with a negative diagonal term. The solver unit bench forces
