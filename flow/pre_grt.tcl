@@ -64,17 +64,21 @@ foreach bterm [$block getBTerms] {
     continue
   }
 
-  regsub -all {[\[\]]} $port _ base
-  set port_net [odb::dbNet_create $block "${base}port"]
-  set buffer [odb::dbInst_create $block $buffer_master "${base}port_buf"]
-  $bterm disconnect
-  $bterm connect $port_net
+  # The port keeps its own net, whose name the netlist writer gives the
+  # port. The cells move to a new net behind the buffer.
+  set base [string map {[ _ ] {}} $port]
+  set inner_net [odb::dbNet_create $block "${base}_inner"]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inner_net
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "${base}_port_buf"]
   if { [$bterm getIoType] == "INPUT" } {
-    [$buffer findITerm A] connect $port_net
-    [$buffer findITerm Y] connect $net
-  } else {
     [$buffer findITerm A] connect $net
-    [$buffer findITerm Y] connect $port_net
+    [$buffer findITerm Y] connect $inner_net
+  } else {
+    [$buffer findITerm A] connect $inner_net
+    [$buffer findITerm Y] connect $net
   }
 
   lassign [$bterm getFirstPinLocation] placed x y
