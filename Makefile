@@ -44,6 +44,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
        NUM_CORES=$(NUM_CORES)
 
 include $(ROOT)/flow/droute.mk
+include $(ROOT)/flow/eco.mk
 
 # ----------------------------------------------------------------------
 # Content stamps
@@ -61,6 +62,7 @@ PLACE_INPUTS     :=
 CTS_INPUTS       := $(ROOT)/flow/cts.mk $(ROOT)/flow/post_cts.tcl
 ROUTE_INPUTS     := $(ROOT)/flow/route.mk $(ROOT)/flow/pre_grt.tcl
 DROUTE_INPUTS    := $(ROOT)/flow/droute.mk
+ECO_INPUTS       := $(ROOT)/flow/eco.mk $(ROOT)/flow/eco.tcl
 FINAL_INPUTS     := $(ROOT)/flow/grid_vias.tcl
 
 define content_stamp
@@ -81,13 +83,14 @@ $(eval $(call content_stamp,place,gplace,$(PLACE_INPUTS)))
 $(eval $(call content_stamp,cts,place,$(CTS_INPUTS)))
 $(eval $(call content_stamp,grt,cts,$(ROUTE_INPUTS)))
 $(eval $(call content_stamp,route,grt,$(DROUTE_INPUTS)))
-$(eval $(call content_stamp,final,route,$(FINAL_INPUTS)))
+$(eval $(call content_stamp,eco,route,$(ECO_INPUTS)))
+$(eval $(call content_stamp,final,eco,$(FINAL_INPUTS)))
 
 # ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: all synth floorplan gplace place cts grt route final ci ci-place check-floorplan check-layout scan-sim four-state-sim signoff image clean FORCE
+.PHONY: all synth floorplan gplace place cts grt route eco final ci ci-place check-floorplan check-layout scan-sim four-state-sim signoff image clean FORCE
 
 all: final
 
@@ -98,6 +101,7 @@ place:     $(STAMPS)/place.done
 cts:       $(STAMPS)/cts.done
 grt:       $(STAMPS)/grt.done
 route:     $(STAMPS)/route.done
+eco:       $(STAMPS)/eco.done
 final:     $(STAMPS)/final.done
 
 $(STAMPS)/netlist.done: $(STAMPS)/netlist.hash
@@ -148,7 +152,18 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
 # database and DEF are written. It is set here rather than in config.mk,
 # whose hash every earlier stage carries. The GDS is streamed by do-gds,
 # since the flow's own gds target follows file dates back to synthesis.
-$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/route.done
+# Hold and slew repair on the routed database's own extraction
+# (flow/eco.tcl). It reads the filled database and writes 5_route.odb
+# again, so a rerun starts from the router's result.
+$(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' NUM_CORES=$(DR_CORES) \
+	  DETAILED_ROUTE_END_ITERATION=$(DR_END_ITER) \
+	  MHE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	  RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	grep -q '^MHE-ECO done' $(LOGS)/5_4_eco.log
+	touch $@
+
+$(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' PRE_FINAL_REPORT_TCL=$(ROOT)/flow/grid_vias.tcl do-finish do-gds
 	touch $@
 

@@ -9,14 +9,12 @@
 # Runs repeat exactly at a fixed thread count; this one is pinned here.
 DR_CORES := 14
 
-# Passes of the detailed router, counted from 0. r07 still had 5,750
-# faults after three passes on 8 threads (Run record r07d); r09's three
-# passes on 14 threads took 67 minutes and left 4,118. The route stops
-# after four passes, so that a routed database reaches the final stage,
-# the GDS and sign-off within one working session; the faults left are
-# reported by the router and by sign-off's DRC and stay open in
-# signoff/pending.
-DR_END_ITER := 3
+# Passes of the detailed router, counted from 0. r09's three passes on
+# 14 threads took 67 minutes and left 4,118 faults; r10's four passes took
+# 72 minutes, the fourth from 3,987 faults to 126. Later passes work only where
+# faults are left, and the router stops at the first pass that leaves
+# none, so up to eight passes are allowed.
+DR_END_ITER := 7
 
 # Antenna repair runs at global route, where r05 and r07 ended with no
 # violating nets. Repair after the detailed route would run the router

@@ -89,8 +89,80 @@ foreach bterm [$block getBTerms] {
   lappend port_buffers [$buffer getName]
 }
 
-if { [llength $port_buffers] > 0 } {
-  detailed_placement
-  check_placement -verbose
+# ----------------------------------------------------------------------
+# Scan ports gated by scan_en
+# ----------------------------------------------------------------------
+
+# In the functional mode the last flop of each chain drove its scan_out
+# port, and the first flop's SI pin hung on its scan_in port, so these
+# flops counted among the core_clk registers on port paths. They lie
+# anywhere on the die. In run r09 three of the 396 port registers were
+# clocked more than 5% of the period (55.6 ps) from their mean, the
+# latest by 61.4 ps: chain 7's last flop, an accumulator register of
+# MAC group 2. An AND gate with scan_en between each scan port's
+# buffer and its chain holds scan_out at 0 in the functional mode, as the
+# RTL ties it, and cuts the SI path; in shift mode it passes the chain.
+# repair_design of this stage then buffers the scan_en branch that it
+# adds.
+set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set scan_en_net [[$block findBTerm scan_en] getNet]
+set scan_en_loads [$scan_en_net getITerms]
+if { [llength $scan_en_loads] == 1 && [string match BUF* [[[[lindex $scan_en_loads 0] getInst] getMaster] getName]] } {
+  set scan_en_net [[[[lindex $scan_en_loads 0] getInst] findITerm Y] getNet]
 }
-puts "pre_grt: [llength $port_buffers] scan port buffers"
+set scan_gates {}
+
+foreach bterm [$block getBTerms] {
+  set port [$bterm getName]
+  if { ![string match scan_in* $port] && ![string match scan_out* $port] } {
+    continue
+  }
+  set port_net [$bterm getNet]
+  set port_iterms [$port_net getITerms]
+  if { [llength $port_iterms] != 1 || ![string match BUF* [[[[lindex $port_iterms 0] getInst] getMaster] getName]] } {
+    error "pre_grt: $port is not driven or loaded by one buffer"
+  }
+  set buffer [[lindex $port_iterms 0] getInst]
+  set base [string map {[ _ ] {}} $port]
+  set gated_net [odb::dbNet_create $block "${base}_gated"]
+  set gate [odb::dbInst_create $block $and_master "${base}_scan_en_gate"]
+  [$gate findITerm B] connect $scan_en_net
+  if { [$bterm getIoType] == "INPUT" } {
+    # buffer -> inner net -> gate -> gated net -> SI pins
+    set inner_net [[$buffer findITerm Y] getNet]
+    foreach iterm [$inner_net getITerms] {
+      if { [$iterm getInst] ne $buffer } {
+        $iterm disconnect
+        $iterm connect $gated_net
+      }
+    }
+    [$gate findITerm A] connect $inner_net
+    [$gate findITerm Y] connect $gated_net
+  } else {
+    # chain end's net -> gate -> gated net -> buffer -> port
+    set chain_net [[$buffer findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $gated_net
+    [$gate findITerm A] connect $chain_net
+    [$gate findITerm Y] connect $gated_net
+  }
+  set location [$buffer getLocation]
+  $gate setLocation [lindex $location 0] [lindex $location 1]
+  $gate setPlacementStatus PLACED
+  lappend scan_gates [$gate getName]
+}
+
+detailed_placement
+check_placement -verbose
+global_connect
+puts "pre_grt: [llength $port_buffers] scan port buffers, [llength $scan_gates] scan_en gates on [$scan_en_net getName]"
+
+# ----------------------------------------------------------------------
+# Hold margin
+# ----------------------------------------------------------------------
+
+# In run r10 four converter scan hops missed hold at FF by up to 6.2 ps
+# after extraction where this stage had left 6 ps of margin. The repair of
+# this stage keeps 10 ps; the routed database's own extraction then
+# decides the rest (flow/eco.tcl).
+set ::env(HOLD_SLACK_MARGIN) 10

@@ -1,0 +1,11 @@
+# ----------------------------------------------------------------------
+# eco.mk    Repair on the routed database
+# ----------------------------------------------------------------------
+# Read by the Makefile; with flow/eco.tcl, the input of the eco stage's
+# content hash, so a change here restarts from the routed database.
+
+# Hold margin in ps at the fast corner, on the routed database's own
+# extraction, read for each corner on its own. The margin is kept against
+# a difference between this extraction and sign-off's, which run r11
+# measures.
+ECO_HOLD_MARGIN := 3
