@@ -152,13 +152,12 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
 # database and DEF are written. It is set here rather than in config.mk,
 # whose hash every earlier stage carries. The GDS is streamed by do-gds,
 # since the flow's own gds target follows file dates back to synthesis.
-# Hold and slew repair on the routed database's own extraction
-# (flow/eco.tcl). It reads the filled database and writes 5_route.odb
-# again, so a rerun starts from the router's result.
+# Hold and slew repair by threshold-voltage swaps on the routed
+# database's own extraction (flow/eco.tcl). It reads the filled database
+# and writes 5_route.odb again, so a rerun starts from the router's result.
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
-	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' NUM_CORES=$(DR_CORES) \
-	  DETAILED_ROUTE_END_ITERATION=$(DR_END_ITER) \
-	  MHE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' \
+	  MHE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) MHE_ECO_SETUP_KEEP=$(ECO_SETUP_KEEP) \
 	  RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	grep -q '^MHE-ECO done' $(LOGS)/5_4_eco.log
 	touch $@

@@ -47,7 +47,10 @@ Interface                  Budget in and out   Driver       Load
 
 The scan budgets are 20% of the core_clk period in the functional mode and
 of the 10 ns shift period in the shift mode, where the other ports keep their
-functional budgets. Clocks, resets and ``scan_en`` are driven by a BUFx2.
+functional budgets. In the functional mode each scan port is gated by
+``scan_en`` at its buffer, so ``scan_out`` is 0 and the functional budget
+binds only in the flow, which leaves ``scan_en`` free so that shift paths
+get hold repair. Clocks, resets and ``scan_en`` are driven by a BUFx2.
 
 2 Point input
 =============

@@ -448,7 +448,10 @@ three ``mhe_reset_sync`` instances is a scan flop (SDFH, whose QN output
 inverts the chain), stitched into 16 chains of balanced length. Chains 0 to
 13 shift on core_clk and chains 14 and 15 on cfg_clk, and ``scan_in[i]`` and
 ``scan_out[i]`` belong to chain i. The clock gates pass the clock when
-``scan_en`` is 1.
+``scan_en`` is 1. At each scan port an AND gate with ``scan_en`` stands
+between the port's buffer and its chain, so that in ``func`` mode
+``scan_out`` is 0, as the RTL ties it, and ``scan_in`` reaches no flop; the
+chains' end flops then lie on no functional port path.
 
 Within a chain the flops are ordered by leaf clock net first and by place
 second, so that a shift hop crosses from one clock-gate branch to another only

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# eco.mk    Repair on the routed database
+# eco.mk    Threshold-voltage ECO on the routed database
 # ----------------------------------------------------------------------
 # Read by the Makefile; with flow/eco.tcl, the input of the eco stage's
 # content hash, so a change here restarts from the routed database.
@@ -9,3 +9,7 @@
 # a difference between this extraction and sign-off's, which run r11
 # measures.
 ECO_HOLD_MARGIN := 3
+
+# A cell goes slower for hold only where every setup path through it keeps
+# this many ps at SS.
+ECO_SETUP_KEEP := 30

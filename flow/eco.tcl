@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------
-# eco.tcl    Hold and slew repair on the routed database
+# eco.tcl    Threshold-voltage ECO on the routed database
 # ----------------------------------------------------------------------
 # Run by the Makefile's eco stage through the flow's 'run' target, with
 # the flow's environment. Reads the filled, routed database, extracts it
@@ -7,17 +7,18 @@
 # its own (one set serves both in this kit), and repairs what the
 # estimates of the global-route stage missed:
 #
-#   - hold at the fast corner below MHE_ECO_HOLD_MARGIN ps: in run r10,
-#     four converter scan hops missed hold at FF by up to 6.2 ps after
-#     extraction where global route had read at least 6 ps of margin;
-#   - Liberty and SDC slew and capacitance limits (neither sets a fanout
-#     limit).
+#   - hold at the fast corner below MHE_ECO_HOLD_MARGIN ps: a cell on the
+#     failing path, the one with the most setup slack, goes one flavour
+#     slower (SLVT to LVT, LVT to RVT);
+#   - slew over the Liberty limit: the net's driver goes one flavour
+#     faster (RVT to LVT, LVT to SLVT).
 #
-# New cells go in beside their loads; all other cells are locked while
-# the new ones are legalised, and only nets with a new or moved pin lose
-# their wires, so the incremental global route and the detailed route
-# see only those. Fill goes back in afterwards. Without a miss, the
-# database passes through unchanged.
+# The three flavours of a cell share its footprint and pins, so a swap
+# needs no placement or routing change, and the extraction stays valid.
+# A first version of this stage inserted buffers and rerouted the touched
+# nets; the detailed router then took the whole routed database as its
+# work, counted 1.38 million violations a third into its first pass and
+# grew to 43 GB, and was stopped (run r11).
 #
 # Reads  results/5_3_fillcell.odb, results/5_route.sdc
 # Writes results/5_route.odb, results/5_4_eco.spef, logs/5_4_eco.log
@@ -27,15 +28,14 @@ load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
 set hold_margin $::env(MHE_ECO_HOLD_MARGIN)
+set setup_keep  $::env(MHE_ECO_SETUP_KEEP)
 set block [ord::get_db_block]
-set spef $::env(RESULTS_DIR)/5_4_eco.spef
+set db [ord::get_db]
 
-proc mhe_extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/5_4_eco.spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
-  }
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
 
 # Worst slack in ps (the kit's Liberty unit), of all corners
@@ -43,114 +43,138 @@ proc mhe_worst {min_max} {
   return [sta::worst_slack -$min_max]
 }
 
-proc mhe_electrical_count {} {
-  set count 0
-  foreach kind {slew capacitance} {
-    incr count [sta::max_${kind}_violation_count]
+# Pins over their slew limit, from the checker's own report
+proc mhe_slew_violators {} {
+  set file $::env(RESULTS_DIR)/5_4_eco_slew.rpt
+  report_check_types -max_slew -violators > $file
+  set pins {}
+  set stream [open $file]
+  foreach line [split [read $stream] "\n"] {
+    if { [regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin] } {
+      lappend pins $pin
+    }
   }
-  return $count
+  close $stream
+  return $pins
 }
 
-mhe_extract
+# The same cell in the next flavour, or "" where there is none
+proc mhe_flavour {master direction} {
+  set name [$master getName]
+  if { ![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $name -> stem vt] } {
+    return ""
+  }
+  set order {SL L R}
+  set index [expr { [lsearch $order $vt] + ($direction eq "slower" ? 1 : -1) }]
+  if { $index < 0 || $index >= [llength $order] } {
+    return ""
+  }
+  set other [[ord::get_db] findMaster "${stem}[lindex $order $index]"]
+  if { $other eq "NULL" || [$other getWidth] != [$master getWidth] } {
+    return ""
+  }
+  return $other
+}
+
+# Through the timer's own command, so that its graph follows the change
+proc mhe_swap {sta_inst inst master why} {
+  puts "MHE-ECO swap [$inst getName] [[$inst getMaster] getName] -> [$master getName] ($why)"
+  replace_cell $sta_inst [lindex [get_lib_cells */[$master getName]] 0]
+}
+
 set hold_before [mhe_worst min]
 set setup_before [mhe_worst max]
-set electrical_before [mhe_electrical_count]
-puts [format "MHE-ECO before: setup %.1f ps, hold %.1f ps, %d electrical violations" \
-  $setup_before $hold_before $electrical_before]
+set slew_before [mhe_slew_violators]
+puts [format "MHE-ECO before: setup %.1f ps, hold %.1f ps, %d slew violations" \
+  $setup_before $hold_before [llength $slew_before]]
 report_checks -path_delay min -group_path_count 10 -format end
-report_check_types -max_slew -max_capacitance -violators
-
-if { $hold_before >= $hold_margin && $electrical_before == 0 } {
-  puts "MHE-ECO nothing to repair"
-  orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-  puts "MHE-ECO done"
-  exit
-}
 
 # ----------------------------------------------------------------------
-# Repair
+# Choices
 # ----------------------------------------------------------------------
 
-set locations {}
-foreach inst [$block getInsts] {
-  dict set locations [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+# Every choice is made on the timing of the routed database as it stands,
+# and the swaps follow together: after a swap, the timer's path objects of
+# this version crash the session (Path::vertex), so there is one round.
+# The paths' own pins are read before any other timing query.
+set chosen {}
 
-remove_fillers
-global_route -start_incremental
-
-if { $electrical_before > 0 } {
-  repair_design -verbose
+# Hold: on each path under the margin, the cell with the most setup
+# slack, from the endpoint back to the launching register, one flavour
+# slower.
+# The paths' pins are copied out first: a timing query made while the
+# path objects are held invalidates them (the session then crashes).
+set hold_paths {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
+                    -group_path_count 200 -endpoint_path_count 1] {
+  set path [$path_end path]
+  lappend hold_paths [list [get_full_name [$path pin]] [$path pins]]
 }
-if { $hold_before < $hold_margin } {
-  repair_timing -hold -hold_margin $hold_margin -verbose
-}
-
-# Only new and resized cells are legalised: every other cell is locked.
-set unlocked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [dict exists $locations $name] && [lindex [dict get $locations $name] 1] eq [[$inst getMaster] getName]
-       && [$inst getPlacementStatus] eq "PLACED" } {
-    $inst setPlacementStatus LOCKED
-    lappend unlocked $inst
+foreach hold_path $hold_paths {
+  lassign $hold_path endpoint pins
+  set best ""
+  set best_slack 0
+  foreach pin $pins {
+    if { ![$pin is_driver] || [$pin is_top_level_port] } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if { $inst eq "NULL" || $inst eq "" } {
+      break
+    }
+    set slack [get_property $pin slack_max]
+    set slower [mhe_flavour [$inst getMaster] slower]
+    if { $slower ne "" && $slack > $setup_keep && $slack > $best_slack } {
+      set best [list [$pin instance] $inst $slower]
+      set best_slack $slack
+    }
+    if { [[$inst getMaster] isSequential] || [string match "*clkbuf*" [$inst getName]] } {
+      break
+    }
+  }
+  if { $best eq "" } {
+    puts "MHE-ECO no cell to slow on the hold path to $endpoint"
+  } elseif { ![dict exists $chosen [[lindex $best 1] getName]] } {
+    dict set chosen [[lindex $best 1] getName] [concat $best [list "hold at $endpoint"]]
   }
 }
-detailed_placement
-foreach inst $unlocked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# Nets with a new, resized or moved cell lose their wires; a net that a
-# hold buffer splits has the buffer's input pin on it.
-set touched {}
-set new_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if { [dict exists $locations $name] && [dict get $locations $name] eq $now } {
+# Slew: the driver of each pin over its limit one flavour faster
+foreach name $slew_before {
+  set slash [string last "/" $name]
+  set load [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+  if { $load eq "NULL" } {
+    puts "MHE-ECO no instance for the slew pin $name"
     continue
   }
-  if { ![dict exists $locations $name] } {
-    incr new_cells
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && ![$net isSpecial] } {
-      dict set touched [$net getName] $net
+  set net [[$load findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set faster [mhe_flavour [$inst getMaster] faster]
+    if { $faster ne "" && ![dict exists $chosen [$inst getName]] } {
+      dict set chosen [$inst getName] [list [get_cells [$inst getName]] $inst $faster "slew at $name"]
     }
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if { $wire ne "NULL" } {
-    odb::dbWire_destroy $wire
-  }
+
+set swaps 0
+dict for {name choice} $chosen {
+  mhe_swap {*}$choice
+  incr swaps
 }
-puts "MHE-ECO $new_cells new cells, [dict size $touched] nets rerouted"
 
-global_route -end_incremental
+# ----------------------------------------------------------------------
+# Result
+# ----------------------------------------------------------------------
 
-set droute_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-append_env_var droute_args dbProcessNode -db_process_node 1
-append_env_var droute_args OR_SEED -or_seed 1
-append_env_var droute_args OR_K -or_k 1
-append_env_var droute_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var droute_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var droute_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var droute_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-log_cmd detailed_route {*}$droute_args
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-mhe_extract
-puts [format "MHE-ECO after: setup %.1f ps, hold %.1f ps, %d electrical violations" \
-  [mhe_worst max] [mhe_worst min] [mhe_electrical_count]]
+set slew_after [mhe_slew_violators]
+puts [format "MHE-ECO after: %d swaps; setup %.1f ps, hold %.1f ps, %d slew violations" \
+  $swaps [mhe_worst max] [mhe_worst min] [llength $slew_after]]
 report_checks -path_delay min -group_path_count 10 -format end
+report_check_types -max_slew -max_capacitance -violators
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 puts "MHE-ECO done"
