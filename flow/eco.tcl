@@ -20,6 +20,10 @@
 # work, counted 1.38 million violations a third into its first pass and
 # grew to 43 GB, and was stopped (run r11).
 #
+# The extraction rewrites the session's wires, so the swaps are written
+# to a fresh copy of the routed database; the stage's output then differs
+# from the router's only in the swapped cells' masters.
+#
 # Reads  results/5_3_fillcell.odb, results/5_route.sdc
 # Writes results/5_route.odb, results/5_4_eco.spef, logs/5_4_eco.log
 
@@ -176,5 +180,22 @@ puts [format "MHE-ECO after: %d swaps; setup %.1f ps, hold %.1f ps, %d slew viol
 report_checks -path_delay min -group_path_count 10 -format end
 report_check_types -max_slew -max_capacitance -violators
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# The extraction rewrites the session's wires (run r11 lost the router's
+# 180,000 patch rectangles and 30,000 V1 vias this way, and sign-off's
+# deck then found 26,055 V1 enclosure markers), so the swaps are made on
+# a fresh copy of the routed database, which is what is written.
+set clean [odb::dbDatabase_create]
+odb::read_db $clean $::env(RESULTS_DIR)/5_3_fillcell.odb
+set clean_block [[$clean getChip] getBlock]
+dict for {name choice} $chosen {
+  set master [lindex $choice 2]
+  set inst [$clean_block findInst $name]
+  set clean_master [$clean findMaster [$master getName]]
+  if { $inst eq "NULL" || $clean_master eq "NULL" } {
+    error "eco: $name or [$master getName] not found in the routed database"
+  }
+  $inst swapMaster $clean_master
+}
+odb::write_db $clean $::env(RESULTS_DIR)/5_route.odb
+puts "MHE-ECO wrote [dict size $chosen] swaps to a fresh copy of the routed database"
 puts "MHE-ECO done"
