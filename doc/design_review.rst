@@ -154,10 +154,10 @@ cover above has run and passed. The exceptions and limits are these.
 * DR-9. In the trial placement (``runs/r02``) no lane path failed. The
   failing paths were in the solver flags, the divide recurrence, the
   converter and row formation, and were fixed in the RTL. On the routed
-  database of run r09, sign-off reads +24.1 ps of setup at SS.
-* DR-11. Global routing of runs r07 to r09 has no overflow. r09's detailed
-  route was stopped after three passes with 4,118 faults, 2,246 of them on
-  M2 (``runs/r09_first_signoff.rst``), so routability is not yet shown.
+  database of run r11, sign-off reads +29.4 ps of setup at SS.
+* DR-11. Global routing of runs r07 to r11 has no overflow. r11's detailed
+  route ends with no fault after eight passes, and sign-off's routing, drc
+  and lvs checks pass on it (``runs/r11_clean_route.rst``).
 * R2. With the specification's renormalization and floor, in-range outlier
   matches do not make a prior non-finite, so the bench reaches the
   replacement with a negative diagonal term. The solver unit bench forces

@@ -8,68 +8,59 @@ ring on cfg_clk and seven SRAM macros. Points arrive on a 64-bit valid/ready
 stream, are accumulated into weighted normal equations by a broadcast MAC
 array, and are solved by one FP32 Cholesky unit with a neighbour prior.
 
-![Routed layout of run r09, with the detailed router's faults in magenta](runs/mhe_detailed_route.png)
+![Routed layout of run r11: SRAMs in blue, cells in grey; the detailed router left no fault](runs/mhe_detailed_route.png)
 
-The block is **not signed off**. Run r09 (commit 1a238ef) is the first
-routed database. Its detailed route was stopped after three passes with
-4,118 router faults, and the full sign-off run on its final database
-(`runs/r09_first_signoff.rst`) leaves six checks open: routing, drc, lvs,
-slack, clocks and electrical. The table gives each target against the
-latest measured figure, with the commit and run it comes from. Figures on
-paths through the SRAMs rest on their typical-only timing views and are
-estimates. Open items stand in `signoff/pending`.
+**SIGNOFF PASS.** Run r11 (RTL of commit 1a238ef, flow of commits d9adb29
+to 137a486) is the first routed database that passes every check of the
+project's sign-off command: `signoff run signoff/mhe.toml` on its final
+database gave SIGNOFF PASS, 28 checks passed and 6 not applicable
+(`runs/r11_signoff.txt`, `runs/r11_clean_route.rst`). Its detailed route
+ends with no fault. The
+table gives each target against the latest measured figure, with the
+commit and run it comes from. Figures on paths through the SRAMs rest on
+their typical-only timing views and are estimates. Open items stand in
+`signoff/pending` and below.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk at SS with OCV | 1.111 ns, WNS >= 0 | +24.1 ps, sign-off on the routed database | run r09, commit 1a238ef |
-| Hold at FF | WNS >= 0 | -2.6 ps at two SRAM data pins (2 of 34,485 endpoints), an estimate | run r09, commit 1a238ef |
-| Global-route overflow | 0 | 0 on M2 to M7, with 50% of M2 and 40% of M3 held back | run r09, commit 1a238ef |
-| Detailed routing | 0 violations | stopped after three passes with 4,118 router faults; sign-off reads 286 shorts and 3,315 rule markers, no open net | run r09, commit 1a238ef |
-| DRC (the kit's deck, judged rules) | 0 | 113 in 82 of 408 windows, each at a router fault | run r09, commit 1a238ef |
-| LVS | clean | 160 shorts, from the router's faults | run r09, commit 1a238ef |
-| Port-register skew | 5% of the period | core_clk 61.4 ps at SS against 55.6 ps (3 of 396 port registers); cfg_clk 4.1 ps | run r09, commit 1a238ef |
-| Slew | 0.32 ns data, 60 ps clock | 43 data pins over at SS (worst 0.372 ns); one clock pin at 66.8 ps at TT | run r09, commit 1a238ef |
-| Port buffers | every port | 15 scan ports without a buffer | run r09, commit 1a238ef |
-| Static IR drop | <= 3% per rail | 1.10% on VDD, 0.94% on VSS, with 2.5 mW per SRAM (an estimate) | run r09, commit 1a238ef |
-| Power on the workload at TT | reported | 52.7 mW (SRAMs at their stated 2.5 mW, an estimate) | run r09, commit 1a238ef |
-| Throughput frame (`bench_frame_cycles`) | <= 99,999 (plan 95,000) | 81,979 | run r09 sign-off, commit 1a238ef |
-| Worst solve (`bench_solve_cycles_max`) | <= 700 | 550 | run r09 sign-off, commit 1a238ef |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 14 of 20 | run r09 sign-off, commit 1a238ef |
-| Line and branch coverage | 90% | 99.0%, 98.5% | run r09 sign-off, commit 1a238ef |
-| Gate-level bench, equivalence, rtl, crossings | pass | pass on the routed database | run r09, commit 1a238ef |
-| Placed cells, taps aside | about 50,000 (plan) | 102,478 standard cells without taps, decaps and fill | run r09, `scripts/check_layout.py` |
-| Utilization | 54% at the start | 53.6% starting, 59.4% final as the specification defines it | run r09, `scripts/check_layout.py` |
-| SLVT share | <= 25% | 395 of 102,478 cells (0.39%) | run r09, `scripts/check_layout.py` |
-| M7 reservation, pin sides, macros | as planned | pass; 0 signal shapes in the 42 reserved M7 columns | run r09, `scripts/check_layout.py` |
-| Scan shift of all 16 chains | pass | 16 of 16 on the final netlist | run r09, `scripts/scan_shift_sim.py` |
+| core_clk at SS with OCV | 1.111 ns, WNS >= 0 | +29.4 ps, sign-off on the routed database | run r11 |
+| Hold at FF | WNS >= 0 | +3.35 ps (a scan hop in the solver), an estimate where SRAM pins are on the path | run r11 |
+| Global-route overflow | 0 | 0 on M2 to M7, with 50% of M2 and 40% of M3 held back | run r11 |
+| Detailed routing | 0 violations | 0 after eight passes; sign-off reads 0 shorts, 0 rule markers, 0 open nets | run r11 |
+| DRC (the kit's deck, judged rules) | 0 | 0 in 82 of 408 windows (37,199 markers in 19 rules that stock blocks break too are not judged) | run r11 |
+| LVS | clean | 0 shorts, 0 opens, the GDS equal to the database | run r11 |
+| Port-register skew | 5% of the period | core_clk 16.3 ps of 55.6 ps at SS (368 port registers), cfg_clk 3.5 ps | run r11 |
+| Slew | 0.32 ns data, 60 ps clock | worst data pin 0.307 ns at SS; worst clock pin 43.6 ps at TT | run r11 |
+| Port buffers | every port | 0 ports without a buffer | run r11 |
+| Static IR drop | <= 3% per rail | 1.10% on VDD, 0.94% on VSS, with 2.5 mW per SRAM (an estimate) | run r11 |
+| Power on the workload at TT | reported | 52.7 mW (SRAMs at their stated 2.5 mW, an estimate) | run r11 |
+| Throughput frame (`bench_frame_cycles`) | <= 99,999 (plan 95,000) | 81,979 | run r11 sign-off |
+| Worst solve (`bench_solve_cycles_max`) | <= 700 | 550 | run r11 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 14 of 20 | run r11 sign-off |
+| Line and branch coverage | 90% | 99.0%, 98.5% | run r11 sign-off |
+| Gate-level bench, equivalence, rtl, crossings | pass | pass on the routed database | run r11 |
+| Placed cells, taps aside | about 50,000 (plan) | 103,305 standard cells without taps, decaps and fill | run r11, `scripts/check_layout.py` |
+| Utilization | 54% at the start | 53.6% starting, 59.6% final as the specification defines it | run r11, `scripts/check_layout.py` |
+| SLVT share | <= 25% | 401 of 103,305 cells (0.39%) | run r11, `scripts/check_layout.py` |
+| M7 reservation, pin sides, macros | as planned | pass; 0 signal shapes in the 42 reserved M7 columns | run r11, `scripts/check_layout.py` |
+| Scan shift of all 16 chains | pass | 16 of 16 on the final netlist | run r11, `scripts/scan_shift_sim.py` |
 | Handshake outputs in four-state reset | 0 in reset, known after | pass on the synthesized netlist, `make four-state-sim` | commit 0233f7d |
 
 ## Open items
 
-- The detailed route is not finished. Each pass re-routes most of the die:
-  r09's three passes on 14 threads took 67 minutes at up to 39 GB and left
-  4,118 faults, 2,246 of them on M2 (1,407 end-of-line keep-outs). The
-  global router takes 50% of the M2 tracks and 40% of the M3 tracks out of
-  its capacity (`flow/pre_grt.tcl`), against the platform's 25%. The DRC
-  markers and LVS shorts of r09 all come from these faults.
-- Hold misses by 2.6 ps at two SRAM data pins at FF, 43 data pins break the
-  slew limit at SS and 15 scan ports have no buffer (run r09). All three
-  are repaired in the global-route stage from commit fb4df6f
-  (`flow/pre_grt.tcl`), which run r10 builds.
-- Port-register skew of core_clk at SS is 61.4 ps against 55.6 ps at three
-  of 396 port registers, and one clock pin has 66.8 ps of slew at TT
-  against 60 ps. Both need a change to the clock tree, not yet made. The
-  project's own skew report (`scripts/check_layout.py`) takes the spread
-  within each port interface (worst 13.6 ps, homography) while sign-off
-  takes all 396 port registers of core_clk together, so the script does
-  not catch this miss.
-- The kit's deck judged 82 of the die's 408 windows. On r09 it finds no
-  marker on the grid's trimmed via stacks (`flow/grid_vias.tcl`,
-  `runs/r07_grid_drc.rst`); other windows have not been drawn.
 - The placed cell count is about twice the plan's estimate of 50,000, at the
   lowest accepted lane count (`runs/r01`). The excess lies outside the MAC
   lanes: configuration registers, the converter's snapshot and the solver's
-  register-file ports.
+  register-file ports. The locked limits plan 100,000 cells, against the
+  requirements' about 50,000 (`signoff/pending`, cells_estimate).
+- Hold at FF is met by 3.35 ps. Two scan hops stayed under the eco stage's
+  3 ps margin on its own extraction (+0.3 ps), since no cell on them has
+  30 ps of setup slack and a slower flavour; sign-off reads them at +3.35
+  ps and above. A block integrated flat may lose some of this margin.
+- The kit's deck judged 82 of the die's 408 windows; other windows have not
+  been drawn.
+- The detailed route reached 0 faults only in its eighth and last allowed
+  pass (`flow/droute.mk`); a change that moves the route may need more.
 - Six mutants in control logic survive (commit 1a238ef), and the control
   catch rate is exactly at its bar, 14 of 20. Each was rebuilt by hand in
   the RTL and run through all eight bench runs and six more from random
@@ -90,6 +81,8 @@ estimates. Open items stand in `signoff/pending`.
   unknown at its end, among them the ring's decode registers and the
   sequencer's range registers, so it does not show that these are harmless
   once traffic starts.
+- The equivalence and rtl checks compare with `scan_en` at 0 only, and do
+  not compare `scan_out`; the scan shift simulation covers shift mode.
 
 ## RTL freeze
 
@@ -97,7 +90,7 @@ The RTL was frozen at commit d604172, from which the databases of r03 to r08
 are built. One change has been made since, at commit 1a238ef, for the rtl
 check's report (`runs/r07_rtl_check.rst`): the RTL now keeps the register
 layout that synthesis gives it, so that the check can pair the netlist with
-the RTL. Run r09 is built from that commit. A later RTL change needs a
+the RTL. Runs r09 to r11 are built from that commit. A later RTL change needs a
 reason from a report, a review or a failing test.
 
 ## Layout of the repository
@@ -130,7 +123,7 @@ signoff/mhe.toml` is signed off.
 | `scripts/run_bench.sh` | the top-level bench runs on the RTL in Verilator |
 | `python3 -m model.check` | the model's own checks |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
-| `make final` | clock tree, global and detailed routing, fill, the grid's via trim and GDS; each stage is redone only when the content of its inputs changes |
+| `make final` | clock tree, global and detailed routing, fill, the eco stage (threshold-voltage swaps for hold and slew on the routed database's own extraction, `flow/eco.tcl`), the grid's via trim and GDS; each stage is redone only when the content of its inputs changes |
 | `make signoff` | the whole flow, then `signoff run signoff/mhe.toml`, `make check-layout`, `make scan-sim` and `make four-state-sim`; any failure fails it |
 | `make scan-sim` | shifts a random pattern through all 16 scan chains of the final netlist in four-state Icarus |
 | `make four-state-sim` | resets the synthesized netlist from unknown in four-state Icarus and checks that `pt_ready`, `hom_valid` and `cfg_out_valid` are 0 in reset and known after it |
