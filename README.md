@@ -119,7 +119,7 @@ signoff/mhe.toml` is signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the four-state reset run, and `signoff run --early` on the placed database; about 37 minutes on 15 cores, of which the mutant check takes 5 to 10 |
+| `bash .ci/run` | the test command: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the four-state reset run, and `signoff run --early` on the placed database; 16.5 minutes on 15 cores from a fresh clone of commit 05d9c50, of which the mutant check takes 5 to 10 |
 | `scripts/run_bench.sh` | the top-level bench runs on the RTL in Verilator |
 | `python3 -m model.check` | the model's own checks |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
