@@ -64,6 +64,8 @@ ROUTE_INPUTS     := $(ROOT)/flow/route.mk $(ROOT)/flow/pre_grt.tcl
 DROUTE_INPUTS    := $(ROOT)/flow/droute.mk
 ECO_INPUTS       := $(ROOT)/flow/eco.mk $(ROOT)/flow/eco.tcl
 FINAL_INPUTS     := $(ROOT)/flow/grid_vias.tcl
+VIEWS_INPUTS     := $(ROOT)/flow/views.tcl $(ROOT)/scripts/check_views.py \
+                    $(ROOT)/constraints/mhe_func.sdc $(ROOT)/constraints/mhe_shift.sdc
 
 define content_stamp
 $(STAMPS)/$(1).hash: FORCE $(if $(2),$(STAMPS)/$(2).hash)
@@ -85,12 +87,13 @@ $(eval $(call content_stamp,grt,cts,$(ROUTE_INPUTS)))
 $(eval $(call content_stamp,route,grt,$(DROUTE_INPUTS)))
 $(eval $(call content_stamp,eco,route,$(ECO_INPUTS)))
 $(eval $(call content_stamp,final,eco,$(FINAL_INPUTS)))
+$(eval $(call content_stamp,views,final,$(VIEWS_INPUTS)))
 
 # ----------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: all synth floorplan gplace place cts grt route eco final ci ci-place check-floorplan check-layout scan-sim four-state-sim signoff image clean FORCE
+.PHONY: all synth floorplan gplace place cts grt route eco final views ci ci-place check-floorplan check-layout scan-sim four-state-sim signoff image clean FORCE
 
 all: final
 
@@ -103,6 +106,7 @@ grt:       $(STAMPS)/grt.done
 route:     $(STAMPS)/route.done
 eco:       $(STAMPS)/eco.done
 final:     $(STAMPS)/final.done
+views:     $(STAMPS)/views.done
 
 $(STAMPS)/netlist.done: $(STAMPS)/netlist.hash
 	@test -n "$(RTL_FILES)" || { echo "design.json lists no RTL files"; exit 1; }
@@ -164,6 +168,31 @@ $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 
 $(STAMPS)/final.done: $(STAMPS)/final.hash $(STAMPS)/eco.done
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' PRE_FINAL_REPORT_TCL=$(ROOT)/flow/grid_vias.tcl do-finish do-gds
+	touch $@
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+# The SS and FF models, the abstract and the SDC of each mode, each view
+# in a session of its own (view:corner), then the final stage's GDS,
+# netlist and SPEF. The flow's run target pipes its log through tee, so
+# each session's end is read from its log.
+VIEWS := $(WORK)/views
+
+$(STAMPS)/views.done: $(STAMPS)/views.hash $(STAMPS)/final.done
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	for session in slow:slow fast:fast func:slow shift:slow; do \
+	  view=$${session%:*}; \
+	  $(ORFS) CORNERS=$${session#*:} MHE_VIEW=$$view MHE_FINAL=$(RESULTS)/6_final MHE_VIEWS=$(VIEWS) \
+	    RUN_SCRIPT=$(ROOT)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_$$view run && \
+	  grep -q "^MHE-VIEWS done $$view" $(LOGS)/7_views_$$view.log || exit 1; \
+	done
+	cp $(RESULTS)/6_final.gds $(VIEWS)/mhe.gds
+	cp $(RESULTS)/6_final.v $(VIEWS)/mhe.v
+	cp $(RESULTS)/6_final.spef $(VIEWS)/mhe.spef
+	$(PYTHON) $(ROOT)/scripts/check_views.py --views $(VIEWS) --outline $(OUTLINE_MK) \
+	  --config $(ROOT)/flow --report $(VIEWS)/views.rst
 	touch $@
 
 # ----------------------------------------------------------------------

@@ -1,0 +1,119 @@
+# ----------------------------------------------------------------------
+# views.tcl    Hand-off views of the routed mhe block
+# ----------------------------------------------------------------------
+# Run by the Makefile's views stage through the flow's run target, once
+# for each view in a session of its own (MHE_VIEW). With both corners
+# loaded, the fast model would take the slow clock-to-output and hide
+# hold misses at the top.
+
+set view  $::env(MHE_VIEW)
+set final $::env(MHE_FINAL)
+set out   $::env(MHE_VIEWS)
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $final.odb
+
+# ----------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------
+
+# The flow carries scan_en free; the views are of the functional mode
+# with scan_en held at 0, or of shift mode.
+unset -nocomplain ::env(MHE_SCAN_EN_FREE)
+set ::clock_tree_built 1
+
+if { $view eq "shift" } {
+  read_sdc $::env(MHE_ROOT)/constraints/mhe_shift.sdc
+} elseif { $view eq "func" } {
+  read_sdc $::env(MHE_ROOT)/constraints/mhe_func.sdc
+} else {
+  # The models leave the input drivers out. write_timing_model counts a
+  # port's driving cell into every arc of that port, the clock ports'
+  # too, so the top would take the block's own BUFx2 twice.
+  rename set_driving_cell mhe_set_driving_cell
+  proc set_driving_cell {args} {}
+  read_sdc $::env(MHE_ROOT)/constraints/mhe_func.sdc
+  rename set_driving_cell {}
+  rename mhe_set_driving_cell set_driving_cell
+}
+
+read_spef $final.spef
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------
+
+switch $view {
+  slow {
+    write_timing_model -library_name mhe_ss -cell_name mhe $out/mhe_ss.lib
+    write_abstract_lef -bloat_occupied_layers $out/mhe_bloated.lef
+  }
+  fast {
+    write_timing_model -library_name mhe_ff -cell_name mhe $out/mhe_ff.lib
+  }
+  func -
+  shift {
+    write_sdc -no_timestamp $out/mhe_$view.sdc
+  }
+  default {
+    error "unknown view $view"
+  }
+}
+
+# ----------------------------------------------------------------------
+# M7 reservation in the abstract
+# ----------------------------------------------------------------------
+
+# The abstract blocks each occupied layer in full. On M7 it must leave the
+# reserved columns open for the ISP's image buses, so its M7 obstruction
+# becomes the die less the block's own M7 routing blockages.
+if { $view eq "slow" } {
+  set block [ord::get_db_block]
+  set die   [$block getDieArea]
+  set dbu   [$block getDbUnitsPerMicron]
+
+  set columns {}
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if { [[$box getTechLayer] getName] eq "M7" } {
+      lappend columns [list [$box xMin] [$box xMax]]
+    }
+  }
+  if { [llength $columns] == 0 } {
+    error "views.tcl: the database has no M7 reservation"
+  }
+
+  set m7_rects ""
+  set x [$die xMin]
+  foreach column [lsort -integer -index 0 $columns] {
+    lassign $column x0 x1
+    if { $x0 > $x } {
+      append m7_rects [format "     RECT  %.3f %.3f %.3f %.3f ;\n" \
+        [expr {double($x) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+        [expr {double($x0) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+    }
+    set x [expr {max($x, $x1)}]
+  }
+  if { $x < [$die xMax] } {
+    append m7_rects [format "     RECT  %.3f %.3f %.3f %.3f ;\n" \
+      [expr {double($x) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+      [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+  }
+
+  set stream [open $out/mhe_bloated.lef]
+  set lef [read $stream]
+  close $stream
+  set full_m7 {\n    LAYER M7 ;\n     RECT  0 0 [0-9.]+ [0-9.]+ ;\n}
+  if { [regsub -all -- $full_m7 $lef "\n    LAYER M7 ;\n$m7_rects" lef] != 1 } {
+    error "views.tcl: expected one full M7 obstruction in the abstract"
+  }
+  set stream [open $out/mhe.lef w]
+  puts -nonewline $stream $lef
+  close $stream
+  file delete $out/mhe_bloated.lef
+  puts [format "MHE-VIEWS M7: %d reserved columns left open" [llength $columns]]
+}
+
+puts "MHE-VIEWS done $view"

@@ -97,7 +97,7 @@ reason from a report, a review or a failing test.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, design review |
+| `doc/` | specification, interface, integration notes, design review |
 | `rtl/` | SystemVerilog RTL, one module per file, top `mhe` |
 | `model/` | bit-exact Python reference model, FP32 arithmetic, solver program generator |
 | `tb/` | top-level testbench, unit benches, behavioural macro and ICG models |
@@ -127,6 +127,7 @@ signoff/mhe.toml` is signed off.
 | `make signoff` | the whole flow, then `signoff run signoff/mhe.toml`, `make check-layout`, `make scan-sim` and `make four-state-sim`; any failure fails it |
 | `make scan-sim` | shifts a random pattern through all 16 scan chains of the final netlist in four-state Icarus |
 | `make four-state-sim` | resets the synthesized netlist from unknown in four-state Icarus and checks that `pt_ready`, `hom_valid` and `cfg_out_valid` are 0 in reset and known after it |
+| `make views` | the hand-off views in `build/flow/views`: GDS, abstract LEF with the reserved M7 columns open, SS and FF Liberty models (each corner in a session of its own), netlist, SPEF and the SDC of each mode, then `scripts/check_views.py`, which holds them to each other (`doc/integration.rst`) |
 | `make check-layout` | utilization, SLVT share, skew and insertion delay, the M7 reservation, pins and macros on the final database |
 
 `build/` is a link to a folder under `/var/cache` and is never committed.
