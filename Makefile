@@ -93,7 +93,7 @@ $(eval $(call content_stamp,views,final,$(VIEWS_INPUTS)))
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: all synth floorplan gplace place cts grt route eco final views ci ci-place check-floorplan check-layout scan-sim four-state-sim signoff image clean FORCE
+.PHONY: all synth floorplan gplace place cts grt route eco final views triage ci ci-place check-floorplan check-layout scan-sim four-state-sim signoff image clean FORCE
 
 all: final
 
@@ -196,6 +196,26 @@ $(STAMPS)/views.done: $(STAMPS)/views.hash $(STAMPS)/final.done
 	touch $@
 
 # ----------------------------------------------------------------------
+# Timing triage
+# ----------------------------------------------------------------------
+
+# Worst slack and driver fanout of the stall-enable and broadcast paths
+# on the routed database, setup at the slow corner and hold at the fast
+# corner, each corner in a session of its own
+TRIAGE := $(WORK)/triage
+
+triage: $(STAMPS)/final.done
+	@mkdir -p $(TRIAGE)
+	rm -f $(TRIAGE)/triage_slow.txt $(TRIAGE)/triage_fast.txt $(TRIAGE)/triage.rst
+	for corner in slow fast; do \
+	  $(ORFS) NUM_CORES=4 CORNERS=$$corner RUN_SCRIPT=$(ROOT)/scripts/triage.tcl RUN_LOG_NAME_STEM=triage_$$corner \
+	    MHE_TRIAGE_ODB=$(RESULTS)/6_final.odb MHE_TRIAGE_SPEF=$(RESULTS)/6_final.spef \
+	    MHE_TRIAGE_OUT=$(TRIAGE)/triage_$$corner.txt run || exit 1; \
+	done
+	$(PYTHON) $(ROOT)/scripts/triage.py --slow $(TRIAGE)/triage_slow.txt \
+	  --fast $(TRIAGE)/triage_fast.txt --out $(TRIAGE)/triage.rst
+
+# ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
 
@@ -248,11 +268,14 @@ scan-sim: $(STAMPS)/final.done
 	$(PYTHON) $(ROOT)/scripts/scan_shift_sim.py --odb $(FINAL_ODB) \
 	  --chains $(RESULTS)/scan_chains.json --work $(WORK)/scan_sim
 
-# The whole flow to GDS, then sign-off and the project's own checks. Every
-# step runs, and any failure fails the target.
+# The whole flow to GDS, then sign-off, the hand-off views, the triage
+# report and the project's own checks. Every step runs, and any failure
+# fails the target.
 signoff: $(STAMPS)/final.done
 	@passed=0; failed=0; \
 	for step in "signoff run $(SIGNOFF_CONFIG)" \
+	            "$(MAKE) --no-print-directory views" \
+	            "$(MAKE) --no-print-directory triage" \
 	            "$(MAKE) --no-print-directory check-layout" \
 	            "$(MAKE) --no-print-directory scan-sim" \
 	            "$(MAKE) --no-print-directory four-state-sim"; do \
