@@ -223,6 +223,7 @@ triage: $(STAMPS)/final.done
 # placement with its checks, and sign-off's early constraint and tap run
 # on that placement. Every step runs, and any failure fails the target.
 SIGNOFF_CONFIG := signoff/mhe.toml
+SIGNOFF_ARGS   ?=
 
 ci:
 	@passed=0; failed=0; \
@@ -273,7 +274,7 @@ scan-sim: $(STAMPS)/final.done
 # fails the target.
 signoff: $(STAMPS)/final.done
 	@passed=0; failed=0; \
-	for step in "signoff run $(SIGNOFF_CONFIG)" \
+	for step in "signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)" \
 	            "$(MAKE) --no-print-directory views" \
 	            "$(MAKE) --no-print-directory triage" \
 	            "$(MAKE) --no-print-directory check-layout" \

@@ -44,6 +44,9 @@ their typical-only timing views and are estimates. Open items stand in
 | SLVT share | <= 25% | 401 of 103,305 cells (0.39%) | run r11, `scripts/check_layout.py` |
 | M7 reservation, pin sides, macros | as planned | pass; 0 signal shapes in the 42 reserved M7 columns | run r11, `scripts/check_layout.py` |
 | Scan shift of all 16 chains | pass | 16 of 16 on the final netlist | run r11, `scripts/scan_shift_sim.py` |
+| Hand-off views (GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC) | built and consistent | 8 of 8 views; 42 reserved M7 columns open in the LEF; `scripts/check_views.py` passes | run r12, `make views` |
+| Triage: stall-enable paths | worst slack, worst driver fanout | setup +271.7 ps SS, hold +26.5 ps FF; fanout 11 (`full_next` to its 11 copies) | run r12, `make triage` |
+| Triage: broadcast paths | worst slack, worst driver fanout | setup +473.4 ps SS, hold +9.3 ps FF; fanout 24 (`bcast_start`) | run r12, `make triage` |
 | Handshake outputs in four-state reset | 0 in reset, known after | pass on the synthesized netlist, `make four-state-sim` | commit 0233f7d |
 
 ## Open items
@@ -124,10 +127,11 @@ signoff/mhe.toml` is signed off.
 | `python3 -m model.check` | the model's own checks |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
 | `make final` | clock tree, global and detailed routing, fill, the eco stage (threshold-voltage swaps for hold and slew on the routed database's own extraction, `flow/eco.tcl`), the grid's via trim and GDS; each stage is redone only when the content of its inputs changes |
-| `make signoff` | the whole flow, then `signoff run signoff/mhe.toml`, `make check-layout`, `make scan-sim` and `make four-state-sim`; any failure fails it |
+| `make signoff` | the whole flow, then `signoff run signoff/mhe.toml` (with `SIGNOFF_ARGS`, for example `--record`), `make views`, `make triage`, `make check-layout`, `make scan-sim` and `make four-state-sim`; any failure fails it |
 | `make scan-sim` | shifts a random pattern through all 16 scan chains of the final netlist in four-state Icarus |
 | `make four-state-sim` | resets the synthesized netlist from unknown in four-state Icarus and checks that `pt_ready`, `hom_valid` and `cfg_out_valid` are 0 in reset and known after it |
 | `make views` | the hand-off views in `build/flow/views`: GDS, abstract LEF with the reserved M7 columns open, SS and FF Liberty models (each corner in a session of its own), netlist, SPEF and the SDC of each mode, then `scripts/check_views.py`, which holds them to each other (`doc/integration.rst`) |
+| `make triage` | the timing triage of the final database: worst slack, worst path and worst driver fanout of the stall-enable and broadcast paths, setup at SS and hold at FF (`runs/r12_handoff_views.rst`) |
 | `make check-layout` | utilization, SLVT share, skew and insertion delay, the M7 reservation, pins and macros on the final database |
 
 `build/` is a link to a folder under `/var/cache` and is never committed.
