@@ -63,16 +63,16 @@ small or negative and their hold figures large, as the next table gives for
 the worst port of each interface at SS, in ps from the clock edge at the
 block's pin (clock-to-output at the port loads of the interface specification).
 
-=================  ========  =====  =====  ===============
-Interface          Clock     Setup  Hold   Clock to output
-=================  ========  =====  =====  ===============
-point input        core_clk  99.7   240.2  .
-point ready        core_clk  .      .      767.7
-homography output  core_clk  .      .      599.6
-homography ready   core_clk  -134.5 238.9  .
-ring input         cfg_clk   53.6   98.0   .
-ring output        cfg_clk   .      .      300.2
-=================  ========  =====  =====  ===============
+=================  ========  ======  =====  ===============
+Interface          Clock     Setup   Hold   Clock to output
+=================  ========  ======  =====  ===============
+point input        core_clk  99.7    240.2  .
+point ready        core_clk  .       .      767.7
+homography output  core_clk  .       .      599.6
+homography ready   core_clk  -134.5  238.9  .
+ring input         cfg_clk   53.6    98.0   .
+ring output        cfg_clk   .       .      300.2
+=================  ========  ======  =====  ===============
 
 These figures fit the port budgets of the interface specification (section
 1), which count from the mean arrival of the clock at the block's registers.

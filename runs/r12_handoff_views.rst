@@ -73,14 +73,14 @@ Triage
 mode, setup at SS and hold at FF, each corner in its own session. The
 table gives each class.
 
-=================  =====  =========  ===========  ==========  ======  ======  =====================================
-Class              Paths  SS setup   FF hold      Worst net   Loads   Group   Note
-=================  =====  =========  ===========  ==========  ======  ======  =====================================
-Flag to copies     11     +271.7     +120.9       full_next   11      stall   adverse skew of about 95 ps at SS
-Copies to enables  184    +502.7     +26.5        rowform     10      stall   five drivers with 10 loads
-Row to group       454    +628.8     +10.7        bcast_start 24      bcast   includes the groups' data clock gate
-Group to lane      243    +473.4     +9.3         grp_phase   19      bcast   the phase select of the operand mux
-=================  =====  =========  ===========  ==========  ======  ======  =====================================
+=================  =====  =========  ===========  ===========  ======  ======  =====================================
+Class              Paths  SS setup   FF hold      Worst net    Loads   Group   Note
+=================  =====  =========  ===========  ===========  ======  ======  =====================================
+Flag to copies     11     +271.7     +120.9       full_next    11      stall   adverse skew of about 95 ps at SS
+Copies to enables  184    +502.7     +26.5        rowform      10      stall   five drivers with 10 loads
+Row to group       454    +628.8     +10.7        bcast_start  24      bcast   includes the groups' data clock gate
+Group to lane      243    +473.4     +9.3         grp_phase    19      bcast   the phase select of the operand mux
+=================  =====  =========  ===========  ===========  ======  ======  =====================================
 
 The worst setup path of the flag class starts in lane 0's end mark, whose
 clock arrives about 95 ps after that of the sequencer's stall copy. This is
