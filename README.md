@@ -59,7 +59,10 @@ their typical-only timing views and are estimates. Open items stand in
 - Hold at FF is met by 3.35 ps. Two scan hops stayed under the eco stage's
   3 ps margin on its own extraction (+0.3 ps), since no cell on them has
   30 ps of setup slack and a slower flavour; sign-off reads them at +3.35
-  ps and above. A block integrated flat may lose some of this margin.
+  ps and above. A block integrated flat may lose some of this margin. An
+  eco step with 363 hold buffers on the routed database (run r13,
+  `runs/r13_hold_buffers.rst`) was stopped: its route reran every region
+  at 40 GB and still had 1,266 violations in its third pass.
 - The kit's deck judged 82 of the die's 408 windows; other windows have not
   been drawn.
 - The detailed route reached 0 faults only in its eighth and last allowed
