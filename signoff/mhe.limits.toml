@@ -89,3 +89,13 @@ max    = 99999
 [[goal]]
 figure = "bench_solve_cycles_max"
 max    = 700
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+# Outline at RTL freeze: 238.464 x 162.000 um, 54% starting utilization
+# at about 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max    = 38700
