@@ -35,15 +35,15 @@ Port                Dir  Width  Clock     Edge    Function
 ``scan_out``        out  16     both      south   chain outputs
 ==================  ===  =====  ========  ======  ==========================================
 
-=========================  ==================  ===========  =========
-Interface                  Budget in and out   Driver       Load
-=========================  ==================  ===========  =========
-``pt_*``                   440 ps              BUFx2 (LVT)  3 fF
-``hom_*``                  555 ps              BUFx2 (LVT)  5 fF
-``cfg_in_*``, ``cfg_out_*``  2.25 ns           BUFx2 (LVT)  3 fF
-``scan_*`` in func mode    222 ps              BUFx2 (LVT)  3 fF
-``scan_*`` in shift mode   2.0 ns              BUFx2 (LVT)  3 fF
-=========================  ==================  ===========  =========
+===========================  ==================  ===========  =========
+Interface                    Budget in and out   Driver       Load
+===========================  ==================  ===========  =========
+``pt_*``                     440 ps              BUFx2 (LVT)  3 fF
+``hom_*``                    555 ps              BUFx2 (LVT)  5 fF
+``cfg_in_*``, ``cfg_out_*``  2.25 ns             BUFx2 (LVT)  3 fF
+``scan_*`` in func mode      222 ps              BUFx2 (LVT)  3 fF
+``scan_*`` in shift mode     2.0 ns              BUFx2 (LVT)  3 fF
+===========================  ==================  ===========  =========
 
 The scan budgets are 20% of the core_clk period in the functional mode and
 of the 10 ns shift period in the shift mode, where the other ports keep their

@@ -2,9 +2,9 @@
 .. r01_first_synthesis.rst    First synthesis and the lane count
 .. ----------------------------------------------------------------------
 
-=====================================
+=======================================
 r01: First synthesis and the lane count
-=====================================
+=======================================
 
 The first synthesis of the whole block at its planned eight MAC lanes
 (OpenROAD-flow-scripts, Yosys with read_slang, ASAP7 LVT at the SS corner,

@@ -2,9 +2,9 @@
 .. r04_clock_tree.rst    First clock tree at six lanes
 .. ----------------------------------------------------------------------
 
-================================
+==================================
 r04: First clock tree at six lanes
-================================
+==================================
 
 The flow took the RTL of commit d604172 through synthesis (95,402 cells),
 wirelength-driven placement (94,843 cells without taps) and the clock tree

@@ -2,9 +2,9 @@
 .. r06_clock_tree_by_branch.rst    Scan order and tree balance
 .. ----------------------------------------------------------------------
 
-==========================================
+=============================================
 r06: Scan order by clock branch, tree balance
-==========================================
+=============================================
 
 The RTL is that of commit d604172, as in r04 and r05. Two clock trees were
 built from one placement, in which ``flow/scan_stitch.tcl`` orders each

@@ -12,16 +12,16 @@ clock tree and repair with ``HOLD_SLACK_MARGIN`` lowered from 20 to 6 ps
 buffer holds by about 10 ps at FF without it. The tree itself is the same
 as the second tree of r06.
 
-===================================  ==============  ==============
-Figure after the tree and repair     r06, 20 ps      r07, 6 ps
-===================================  ==============  ==============
-failing hold endpoints before repair 16,704          1,615
-hold buffers                         15,582          2,902
-repair time                          12 min          3 min
-hold WNS at FF                       -52.9 ps        +1.4 ps
-setup WNS at SS                      +0.3 ps         +0.5 ps
-core_clk setup skew                  313.6 ps        313.6 ps
-===================================  ==============  ==============
+=====================================  ==============  ==============
+Figure after the tree and repair       r06, 20 ps      r07, 6 ps
+=====================================  ==============  ==============
+failing hold endpoints before repair   16,704          1,615
+hold buffers                           15,582          2,902
+repair time                            12 min          3 min
+hold WNS at FF                         -52.9 ps        +1.4 ps
+setup WNS at SS                        +0.3 ps         +0.5 ps
+core_clk setup skew                    313.6 ps        313.6 ps
+=====================================  ==============  ==============
 
 Hold now closes after the tree with about 12,700 fewer cells. The margin
 of 6 ps is what flat timing in a parent was seen to take from a block's
@@ -37,9 +37,9 @@ against 2 h 35 min in r05.
 ================================  =========================================
 Figure at global route            r07
 ================================  =========================================
-setup WNS at SS                   +0.2 ps, TNS 0
-hold WNS at FF                    +6.0 ps
-hold buffers                      3,086 in all
+setup WNS at SS                        +0.2 ps, TNS 0
+hold WNS at FF                         +6.0 ps
+hold buffers                           3,086 in all
 instances                         107,217 with 4,400 taps
 standard-cell area                14,691 um2 with taps
 utilization with macros           59.8%
