@@ -63,6 +63,43 @@ switch $view {
 }
 
 # ----------------------------------------------------------------------
+# Port slack against the budgets
+# ----------------------------------------------------------------------
+
+# The SDC states each interface's budget from the mean clock arrival at
+# its registers, so the slack of a port path is the margin that the model
+# leaves the top within that budget. Setup is read at SS, hold at both.
+if { $view eq "slow" || $view eq "fast" } {
+  set interfaces {
+    point_input       in  {pt_valid pt_sof pt_data[*]}
+    point_ready       out {pt_ready}
+    homography_output out {hom_valid hom_data[*]}
+    homography_ready  in  {hom_ready}
+    ring_input        in  {cfg_in_valid cfg_in_data[*]}
+    ring_output       out {cfg_out_valid cfg_out_data[*]}
+  }
+  set stream [open $out/ports_$view.txt w]
+  foreach {name direction ports} $interfaces {
+    foreach check {max min} {
+      if { $direction eq "in" } {
+        set paths [find_timing_paths -from [get_ports $ports] -path_delay $check -group_path_count 1]
+      } else {
+        set paths [find_timing_paths -to [get_ports $ports] -path_delay $check -group_path_count 1]
+      }
+      if { [llength $paths] == 0 } {
+        error "views.tcl: no $check path for $name"
+      }
+      set path [lindex $paths 0]
+      set slack [get_property $path slack]
+      set start [get_full_name [get_property $path startpoint]]
+      set end   [get_full_name [get_property $path endpoint]]
+      puts $stream [format "port %s %s %s slack=%.1f start=%s end=%s" $view $name $check $slack $start $end]
+    }
+  }
+  close $stream
+}
+
+# ----------------------------------------------------------------------
 # M7 reservation in the abstract
 # ----------------------------------------------------------------------
 

@@ -26,6 +26,13 @@ OUTPUT_LOAD_FF = {"pt_ready": 3.0, "cfg_out": 3.0, "hom": 5.0}
 
 SUPPLIES = {"VDD": "POWER", "VSS": "GROUND"}
 
+# External delays of the functional SDC in ps: the neighbour's share of
+# the period, counted from the mean clock arrival at the registers
+BUDGETS = {"point input": 440, "point ready": 440, "homography output": 555,
+           "homography ready": 555, "ring input": 2250, "ring output": 2250}
+PERIODS = {"core_clk": 1111, "cfg_clk": 5000}
+PORT_LINE = re.compile(r"port (slow|fast) (\w+) (max|min) slack=(-?\d+(?:\.\d+)?) start=(\S+) end=(\S+)$")
+
 
 class CheckError(Exception):
     pass
@@ -335,6 +342,35 @@ def die_area(outline):
     return tuple(float(v) for v in m.groups())
 
 
+def port_slack(views):
+    """Worst port slack by interface, corner and check, from the views' sessions."""
+    slack = {}
+    for corner in ("slow", "fast"):
+        path = views / f"ports_{corner}.txt"
+        if not path.is_file():
+            raise CheckError(f"{path}: missing")
+        for number, line in enumerate(path.read_text().splitlines(), 1):
+            match = PORT_LINE.match(line.strip())
+            if not match or match.group(1) != corner:
+                raise CheckError(f"{path}:{number}: unreadable line: {line.strip()[:100]}")
+            label = match.group(2).replace("_", " ")
+            if label not in BUDGETS:
+                raise CheckError(f"{path}:{number}: unknown interface {label}")
+            slack[(label, corner, match.group(3))] = float(match.group(4))
+    missing = [(label, corner, check) for label in BUDGETS for corner in ("slow", "fast")
+               for check in ("max", "min") if (label, corner, check) not in slack]
+    if missing:
+        raise CheckError(f"port slack missing for {missing[:3]}")
+    return slack
+
+
+def table(header, rows):
+    widths = [max(len(row[i]) for row in [header] + rows) for i in range(len(header))]
+    rule = "  ".join("=" * w for w in widths)
+    return ([rule, "  ".join(h.ljust(w) for h, w in zip(header, widths)).rstrip(), rule]
+            + ["  ".join(c.ljust(w) for c, w in zip(row, widths)).rstrip() for row in rows] + [rule, ""])
+
+
 def fmt(value):
     return "" if value is None else f"{value:.1f}"
 
@@ -361,6 +397,7 @@ def main():
         nets = check_spef(views / "mhe.spef", ports, errors)
         check_sdc(views / "mhe_func.sdc", {"core_clk": 1111, "cfg_clk": 5000}, errors)
         check_sdc(views / "mhe_shift.sdc", {"core_clk": 10000, "cfg_clk": 10000}, errors)
+        slack = port_slack(views)
     except (CheckError, OSError, ValueError, KeyError, IndexError) as error:
         print(f"check_views: FAIL: {error}")
         return 1
@@ -385,6 +422,19 @@ def main():
             high = latency.get((clock, "max_clock_tree_path"))
             lines.append(f"{clock} insertion delay in the {corner.upper()} model: {fmt(low)} to {fmt(high)} ps (rise).")
         lines.append("")
+    lines += ["Against the budgets of the functional SDC, the ports leave the slack below, "
+              "in ps. The budget is the neighbour's share of the period from the mean clock "
+              "arrival at the interface's registers. As in the models, the inputs have no "
+              "driving cell.", ""]
+    rows = []
+    for label, _, clock, _ in INTERFACES:
+        setup = slack[(label, "slow", "max")]
+        hold = slack[(label, "fast", "min")]
+        rows.append((label, clock, str(BUDGETS[label]), str(PERIODS[clock] - BUDGETS[label]),
+                     fmt(setup), fmt(hold), fmt(slack[(label, "slow", "min")])))
+        if setup < 0 or hold < 0:
+            errors.append(f"{label}: port slack below 0 against the budget (setup {setup}, hold {hold})")
+    lines += table(("Interface", "Clock", "Budget", "Block's share", "Setup SS", "Hold FF", "Hold SS"), rows)
     Path(args.report).write_text("\n".join(lines))
     print("\n".join(lines))
 
