@@ -93,7 +93,7 @@ $(eval $(call content_stamp,views,final,$(VIEWS_INPUTS)))
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: all synth floorplan gplace place cts grt route eco final views triage ci ci-place check-floorplan check-layout scan-sim four-state-sim signoff image clean FORCE
+.PHONY: all synth floorplan gplace place cts grt route eco final views triage handoff ci ci-place check-floorplan check-layout scan-sim four-state-sim signoff image clean FORCE
 
 all: final
 
@@ -214,6 +214,22 @@ triage: $(STAMPS)/final.done
 	done
 	$(PYTHON) $(ROOT)/scripts/triage.py --slow $(TRIAGE)/triage_slow.txt \
 	  --fast $(TRIAGE)/triage_fast.txt --out $(TRIAGE)/triage.rst
+
+# ----------------------------------------------------------------------
+# Hand-off package
+# ----------------------------------------------------------------------
+
+# The views, the triage report and the scan chain list in one folder,
+# with a manifest of sizes, checksums, commit and run (RUN=rNN names the
+# run that built the database)
+HANDOFF := $(ROOT)/build/handoff
+RUN     ?=
+
+handoff: $(STAMPS)/views.done
+	@test -n "$(RUN)" || { echo "handoff: FAIL no run named, give RUN=rNN"; exit 1; }
+	$(MAKE) --no-print-directory triage
+	$(PYTHON) $(ROOT)/scripts/handoff.py --views $(VIEWS) --triage $(TRIAGE) --chains $(RESULTS) \
+	  --out $(HANDOFF) --run $(RUN)
 
 # ----------------------------------------------------------------------
 # Checks
