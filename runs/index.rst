@@ -33,4 +33,5 @@ r10   157aba8  sign-off       +26.7               -6.2   0         126 (pass 3) 
 r11   137a486  sign-off       +29.4     0         +3.4   0         0 (pass 7)       0    14,620    103,305 (6 lanes)
 r12   83933cd  views          +29.4     0         +3.4   0         0 (pass 7)       0    14,620    103,305 (6 lanes)
 r13   141ecf7  eco route                                           1,266 (pass 2)
+r14   acee53d  sign-off       +29.4     0         +3.4   0         0 (pass 7)       0    14,620    103,305 (6 lanes)
 ====  =======  =============  ========  ========  =====  ========  ===============  ===  ========  =================
