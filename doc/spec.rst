@@ -637,6 +637,20 @@ them (packed arrays, four prior-case flags, only the varying product and
 exponent-base bits registered). It changes no port behaviour; the top-level
 bench, coverage and mutants pass on it. The routed databases from run r09 on
 are built from it.
+
+A second change followed at the next commit after run r14, for the
+four-state run under traffic (``runs/r16_four_state_traffic.rst``). On the
+synthesized netlist, ``pt_ready`` and then ``hom_valid`` turned unknown at
+the last beat of a frame. The ingest's running pair total has no reset, and
+the gates that load it on the first count beat combine a bit with its own
+inverse, so a bit that starts unknown never becomes known in simulation.
+The lane accumulators, which the first product of a slot overwrites in the
+same way, carried unknown bits into every result. Both now have a
+synchronous reset (``mhe_ingest`` ``total_q`` and ``clip_sum_q``, and the
+accumulator banks of ``mhe_mac_lane``, whose clock gates open in reset).
+No port behaviour changes, the synthesized area grows by 28 um2 and the
+outline stays as below. Run r15 and later runs are built from it.
+
 The outline at freeze is a die of 238.464 x 162.000 um (38,631 um2) with a
 core of 235.008 x 157.680 um, from the six-lane synthesis at 54% starting
 utilization and a ratio of 1.5.

@@ -183,8 +183,13 @@ module mhe_ingest (
     total_next = total_base + 23'(beat_sum);
   end
 
+  // The running sums feed the frame-end decode, so they are reset even
+  // though the first count beat overwrites them
   always_ff @(posedge clk) begin
-    if (count_valid_q) begin
+    if (rst) begin
+      clip_sum_q <= '0;
+      total_q    <= '0;
+    end else if (count_valid_q) begin
       clip_sum_q <= new_end[3];
       total_q    <= total_next;
     end

@@ -359,12 +359,17 @@ module mhe_mac_lane #(
 
     mhe_clock_gate u_acc_gate (
       .clk     (clk),
-      .en      (~stall_q & acc_active & (acc_slot == 4'(j))),
+      .en      (rst | (~stall_q & acc_active & (acc_slot == 4'(j)))),
       .scan_en (scan_en),
       .gclk    (acc_clk)
     );
 
-    always_ff @(posedge acc_clk) acc_q <= acc_next;
+    // The first product of a slot overwrites the bank, but the reset
+    // keeps unknown bits out of the gate-level adder in simulation
+    always_ff @(posedge acc_clk) begin
+      if (rst) acc_q <= '0;
+      else     acc_q <= acc_next;
+    end
 
     assign acc_value[j] = acc_q;
   end
