@@ -157,7 +157,10 @@ cover above has run and passed. The exceptions and limits are these.
   database of run r11, sign-off reads +29.4 ps of setup at SS.
 * DR-11. Global routing of runs r07 to r11 has no overflow. r11's detailed
   route ends with no fault after eight passes, and sign-off's routing, drc
-  and lvs checks pass on it (``runs/r11_clean_route.rst``).
+  and lvs checks pass on it (``runs/r11_clean_route.rst``). The placed cell
+  count stays about twice the plan's estimate, so the planned size is
+  corrected in spec 10, with each unit's count from the final synthesis and
+  the cause of its excess.
 * R2. With the specification's renormalization and floor, in-range outlier
   matches do not make a prior non-finite, so the bench reaches the
   replacement with a negative diagonal term. The solver unit bench forces
@@ -166,10 +169,17 @@ cover above has run and passed. The exceptions and limits are these.
   on the synthesized netlist, since Icarus 13 does not compile the solver's
   program package. Every input and flop starts unknown. ``pt_ready``,
   ``hom_valid`` and ``cfg_out_valid`` are 0 from the edge on which the logic
-  enters reset and known at every sample after it, and the run fails when a
-  reset synchronizer is tied off or one of the three is driven unknown.
-  Until that edge, two clock edges after the pin falls, they are unknown
-  from power-up, as spec 7.2 allows. The run is short and idle, and 14,125
-  of 17,131 flops are still unknown at its end, among them the ring's decode
-  registers and the sequencer's range registers. It does not show that these
-  are harmless once traffic starts.
+  enters reset, and until that edge, two clock edges after the pin falls,
+  they are unknown from power-up, as spec 7.2 allows. After both resets the
+  run writes, reads back and commits a ring register and sends a nine-pair
+  frame with ``hom_ready`` toggling. The three outputs stay known in every
+  sample, ``hom_data`` and ``cfg_out_data`` are known whenever their valid
+  is high, and the read-back and both results equal the model's
+  (``runs/r16_four_state_traffic.rst``). This needed the resets of commit
+  e911065 on the ingest's running total and the lane accumulators. At the
+  end 192 of 17,131 flops are unknown, all of them read registers of point
+  banks that the frame does not read. The run fails when a reset
+  synchronizer is tied off, when one of the three outputs is driven
+  unknown, or when the reset of the flop behind ``pt_ready`` is removed.
+  The frame is short, so long frames and back-to-back frames are not run
+  from unknown.

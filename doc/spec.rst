@@ -535,28 +535,27 @@ locked sign-off limit of 100,000 cells states. Sign-off's size check
 allows 1.5 times that figure.
 
 The units of the final synthesis compare with the plan as the table gives.
-The figures are Yosys's cell counts of the flow's synthesis at commit
-1a238ef, before scan insertion and timing repair, printed by
-``scripts/unit_cells.py`` from the flow's ``synth_stat.txt``. Run r15, the
-release rebuild from a clean clone, gave exactly the same figures as the
-earlier runs on this RTL.
+The figures are Yosys's cell counts of the flow's synthesis in run r15,
+the release rebuild of commit e911065, before scan insertion and timing
+repair. ``scripts/unit_cells.py`` prints them from the flow's
+``synth_stat.txt``.
 
 ========================  ======  ======  =========  =================================================
 Unit                      Cells   Flops   Plan       Cause of the difference
 ========================  ======  ======  =========  =================================================
-``mhe_solver``            28,682  4,570   10,000     FP32 register file with four 32-bit read ports
-                                                     (20,753 cells), FP multiply 3,552, divide and
+``mhe_solver``            28,842  4,570   10,000     FP32 register file with four 32-bit read ports
+                                                     (20,913 cells), FP multiply 3,552, divide and
                                                      square root 2,612, add 1,695
-six ``mhe_mac_lane``      21,548  2,780   6 x 2,800  3,445 to 3,592 a lane, accumulator banks with
-                                                     their clock gates
+six ``mhe_mac_lane``      21,743  2,780   6 x 2,800  3,565 to 3,647 a lane, accumulator banks with
+                                                     their clock gates and reset
 three ``mhe_mac_group``   1,920   912     (lanes)    288-bit group broadcast register
-``mhe_convert``           9,403   3,071   1,500      1,936-bit snapshot of the 44 entry sums and its
+``mhe_convert``           9,363   3,071   1,500      1,936-bit snapshot of the 44 entry sums and its
                                                      select
 ``mhe_rowform``           8,528   684     6,000      weight lookup and the eighteen 16-bit products
-``mhe_cfg_regs``          8,379   1,154   2,500      1,122 staging bits with write-enable and reset
+``mhe_cfg_regs``          8,333   1,154   2,500      1,122 staging bits with write-enable and reset
                                                      multiplexers, read-back select
 ``mhe_core_cfg``          6,215   1,187   1,800      1,122 active bits with load and reset multiplexers
-``mhe_ingest``            4,103   1,203   2,500      per-cell counts and start offsets
+``mhe_ingest``            4,081   1,203   2,500      per-cell counts and start offsets
 ``mhe_sequencer``         2,296   115     1,500
 ``mhe_nmq``               1,222   552     800
 ``mhe_output``            1,154   266     600
@@ -565,18 +564,18 @@ three ``mhe_mac_group``   1,920   912     (lanes)    288-bit group broadcast reg
 ``mhe_cfg_ring``          170     33      800
 top level, synchronizers  32      6
 SRAM macros               7
-Total                     95,436  17,131  about      95,429 standard cells and 7 macros
+Total                     95,683  17,131  about      95,676 standard cells and 7 macros
                                           50,000
 ========================  ======  ======  =========  =================================================
 
-The lanes with their group registers take 23,468 cells, a quarter of the
+The lanes with their group registers take 23,663 cells, a quarter of the
 block, against the plan's 22,400 for eight lanes. The excess over the
 estimate is in the solver's register file, the configuration registers
 on both clocks and the converter's snapshot. Scan insertion, the clock
-tree and timing repair bring the placed design to 103,305 standard cells,
-taps, decaps and fill aside (run r11). No function is cut and nothing is
-added to move the count. Area recovery in those three places is left open
-and is listed in the README as a deviation from the estimate.
+tree and timing repair bring the placed design to about 103,000 standard
+cells, taps, decaps and fill aside. No function is cut and nothing is added
+to move the count. Area recovery in those three places is left open and is
+listed in the README as a deviation from the estimate.
 
 11 Floorplan
 ============
