@@ -6,30 +6,52 @@
 Mesh Homography Estimator: Integration
 =========================================
 
-1 Views
-=======
+1 Hand-off package
+==================
 
-The block is delivered as one flat hard macro, ``mhe``, with the views in
-the table below. ``make views`` builds them from the final database of the
-flow into ``build/flow/views`` and checks them against each other with
-``scripts/check_views.py``.
+The block is delivered as one flat hard macro, ``mhe``. ``make views``
+builds its views from the final database of the flow into
+``build/flow/views`` and checks them against each other with
+``scripts/check_views.py``. ``make handoff RUN=rNN`` then runs the timing
+triage and collects the views, the triage report and the scan chain list
+in ``build/handoff``, with a manifest. The package holds the files in the
+table, and the ISP top uses each as the last column gives.
 
-==================  ==========================================================
-File                Contents
-==================  ==========================================================
-``mhe.gds``         routed layout with fill, streamed by the flow
-``mhe.lef``         abstract: pins, supply straps, obstructions
-``mhe_ss.lib``      timing model at SS (0.63 V, 100 C), functional mode
-``mhe_ff.lib``      timing model at FF, functional mode
-``mhe.v``           final gate-level netlist, without supplies
-``mhe.spef``        parasitics of the final database (the kit has one RC corner)
-``mhe_func.sdc``    functional constraints, written from the final database
-``mhe_shift.sdc``   shift-mode constraints, written from the final database
-==================  ==========================================================
+====================  ====================================  ==============================================
+File                  Contents                              Use at the top
+====================  ====================================  ==============================================
+``mhe.gds``           routed layout with fill, streamed     merged into the top's GDS for DRC, LVS and
+                      by the flow                           tape-out
+``mhe.lef``           abstract: die, signal pins, supply    placement and routing of the top; the open M7
+                      pins, obstructions                    columns carry the image buses
+``mhe_ss.lib``        timing model at SS (0.63 V, 100 C),   setup of the top's paths to and from the block
+                      functional mode
+``mhe_ff.lib``        timing model at FF (0.77 V, 0 C),     hold of the top's paths to and from the block
+                      functional mode
+``mhe.v``             final gate-level netlist, without     flat timing and gate-level simulation of the
+                      supplies and physical cells           top, LVS against the merged GDS
+``mhe.spef``          parasitics of the final database      flat timing of the top with ``mhe.v``
+                      (one RC corner serves both)
+``mhe_func.sdc``      functional constraints as written     flat timing of the top in the functional mode
+                      from the final database
+``mhe_shift.sdc``     shift-mode constraints as written     flat timing of the top in shift mode, since the
+                      from the final database               models have no scan arcs
+``views.rst``         the view checks, the models' worst    the figures of section 2, to set the top's
+                      port figures and the port slack       budgets and tree
+``triage.rst``        worst slack, worst path and worst     the margin of the stall and broadcast paths
+                      driver fanout of the stall-enable     that cross the lane array, for an ECO at the
+                      and broadcast paths                   top or a later respin
+``scan_chains.json``  order, length, clock and inversion    the top's scan stitching and its test patterns
+                      of the 16 scan chains
+``MANIFEST``          each file's size and SHA-256, the     acceptance of the package at the top
+                      commit and the run
+====================  ====================================  ==============================================
 
-The views are built from a routed database that passed the project's
-sign-off (SIGNOFF PASS, run r11). Figures on paths through the SRAMs rest on
-their typical-only Liberty with a 10% derate and are estimates.
+The figures below come from run r15, the rebuild of commit e911065 from a
+clean clone. Its database misses sign-off on two items (section 7), so its
+package is a candidate for release 1.0 and is not signed off. The last
+database that passed sign-off, that of run r14, is built from the RTL before
+the reset fix of commit e911065.
 
 2 Clocks and timing models
 ==========================
@@ -49,13 +71,13 @@ appear in the models as inputs without arcs, as the timer writes them.
 
 The clock arrives at the block's registers after the insertion delay that
 the models carry as clock tree path arcs. The top balances its own tree to
-these figures (run r11, ``make views``):
+these figures:
 
 ============  =================  =================
 Clock         SS insertion (ps)  FF insertion (ps)
 ============  =================  =================
-``core_clk``  267 to 422         164 to 245
-``cfg_clk``   146 to 165         91 to 103
+``core_clk``  290 to 437         178 to 256
+``cfg_clk``   136 to 154         82 to 93
 ============  =================  =================
 
 Because the insertion delay is inside the models, their setup figures are
@@ -66,20 +88,42 @@ block's pin (clock-to-output at the port loads of the interface specification).
 =================  ========  ======  =====  ===============
 Interface          Clock     Setup   Hold   Clock to output
 =================  ========  ======  =====  ===============
-point input        core_clk  99.7    240.2  .
-point ready        core_clk  .       .      767.7
-homography output  core_clk  .       .      599.6
-homography ready   core_clk  -134.5  238.9  .
-ring input         cfg_clk   53.6    98.0   .
-ring output        cfg_clk   .       .      300.2
+point input        core_clk  62.1    259.2  .
+point ready        core_clk  .       .      745.6
+homography output  core_clk  .       .      620.6
+homography ready   core_clk  -112.0  249.9  .
+ring input         cfg_clk   58.7    80.7   .
+ring output        cfg_clk   .       .      296.3
 =================  ========  ======  =====  ===============
 
-These figures fit the port budgets of the interface specification (section
-1), which count from the mean arrival of the clock at the block's registers.
-``mhe_func.sdc`` states those budgets with the register at the mean arrival
-as the reference pin, so a top timed flat with the netlist and SPEF keeps the
-same budgets. The reset pins have only setup arcs: both are bounded by one
-period of their clock and have no hold check, as the constraints state.
+The interface specification (section 1) gives each interface a budget, the
+neighbour's share of the period, counted from the mean arrival of the clock
+at the interface's registers. ``mhe_func.sdc`` states the budgets with the
+register at the mean arrival as the reference pin, so the slack of a port
+path in that SDC is the margin that the block leaves within its own share.
+The models carry the same paths, with the insertion delay inside their
+arcs. The table gives the worst port slack of each interface in the
+sessions that wrote the models, in ps, without input drivers as in the
+models. The block's share is the period less the budget, before the clock
+uncertainty of the SDC (30 ps for setup and 8 ps for hold on core_clk, 150
+ps and 8 ps on cfg_clk).
+
+=================  ========  ======  =============  ========  =======  =======
+Interface          Clock     Budget  Block's share  Setup SS  Hold FF  Hold SS
+=================  ========  ======  =============  ========  =======  =======
+point input        core_clk  440     671            127.8     21.3     68.3
+point ready        core_clk  440     671            273.9     52.4     98.1
+homography output  core_clk  555     556            287.2     29.3     50.5
+homography ready   core_clk  555     556            196.5     25.0     76.6
+ring input         cfg_clk   2250    2750           2371.3    10.8     34.1
+ring output        cfg_clk   2250    2750           2443.5    41.7     86.8
+=================  ========  ======  =============  ========  =======  =======
+
+A top that keeps each neighbour within its budget, with its clock at the
+block's pin balanced to the mean insertion delay, therefore meets the port
+paths with these margins. The reset pins have only setup arcs: both are
+bounded by one period of their clock and have no hold check, as the
+constraints state.
 
 3 Physical
 ==========
@@ -93,31 +137,86 @@ which are left open for the ISP's image buses. ``scripts/check_layout.py``
 finds no signal wire, pin or macro of the block in those columns, and the
 supply via stacks stand between them.
 
-``VDD`` and ``VSS`` are pins on the block's M8 and M9 straps. The static
-drop of the block alone, with every M9 strap fed along its length and 2.5 mW
-per SRAM, is 1.10% on VDD and 0.94% on VSS (run r11), which leaves about 1.9%
-of the 3% rail budget to the top's grid. Power on the sustained workload at TT
-is 52.7 mW (run r11, SRAM power an estimate).
+``VDD`` and ``VSS`` are pins on the block's M8 and M9 straps, which the top's
+grid joins from above. The static drop of the block alone, with every M9
+strap fed along its length and 2.5 mW per SRAM, is 1.12% on VDD and 1.16% on
+VSS, which leaves about 1.8% of the 3% rail budget to the top's grid and
+bumps. Power on the sustained workload at TT is 52.8 mW.
 
-4 Test and reset
-================
+4 Reset
+=======
 
-Scan uses 16 chains (``scan_in[i]`` to ``scan_out[i]``, chains 0 to 13 on
-core_clk and 14 to 15 on cfg_clk) with ``scan_en`` high in shift. The shift
-order, length and inversion of every chain are in ``scan_chains.json`` beside
-the final database. In the functional mode ``scan_out`` is 0.
+Both resets are asynchronous at the pins and synchronized inside, in
+assertion and in release, so the logic enters reset two edges of its clock
+after the pin falls and leaves it two edges after the pin rises.
+``core_rst_n`` is also synchronized into cfg_clk for the commit and status
+handshakes. Each reset must be held low for the length in the table with
+its clock running.
 
-Both resets are asynchronous at the pins and synchronized inside in both
-directions. ``core_rst_n`` must be held low for 32 core_clk cycles and
-``cfg_rst_n`` for 8 cfg_clk cycles with the clocks running. The handshake
-outputs are undefined from power-up until the block enters reset, so the
-neighbours must not trust ``pt_ready``, ``hom_valid`` or ``cfg_out_valid``
-before the first reset.
+===============  ==================  =============================================
+Reset            Minimum length      Reason
+===============  ==================  =============================================
+``core_rst_n``   32 core_clk cycles  2 to enter, 16 of status hold, cfg side sees it
+``cfg_rst_n``    8 cfg_clk cycles    2 to enter, 3 of staging hold, margin
+===============  ==================  =============================================
 
-5 Known limits
+Either reset may also be applied alone, with the effects that the datasheet
+(section 7.2) gives. At power-up the top asserts both, runs both clocks for
+the longer of the two lengths, and releases them in either order. A frame
+sent before any commit is processed with the configuration's reset values.
+A configuration written on the ring takes effect once it has been
+committed, as the interface specification (section 4) gives.
+The handshake outputs are undefined from power-up until the block enters
+reset, so the neighbours must not trust ``pt_ready``, ``hom_valid`` or
+``cfg_out_valid`` before the first reset has taken effect.
+
+5 Test
+======
+
+Scan uses 16 chains, ``scan_in[i]`` to ``scan_out[i]``, with ``scan_en``
+high in shift and both clocks at 100 MHz. In the functional mode
+``scan_out`` is 0. The chains have the lengths in the table. The three
+reset synchronizers' six flops are not on any chain.
+
+==============  ========  ======================  =========================
+Chains          Clock     Length (flops)          Inverting
+==============  ========  ======================  =========================
+0 to 13         core_clk  1,104 or 1,105          2, 6 and 11 (length 1,105)
+14, 15          cfg_clk   594 and 593             15
+==============  ========  ======================  =========================
+
+Every scan flop is an SDFH cell whose QN output feeds the next, so the data
+inverts at each hop. ``scan_chains.json`` gives each chain's flops in shift
+order and whether the chain inverts from ``scan_in`` to ``scan_out`` as a
+whole. ``make scan-sim`` shifts a random pattern through every chain of the
+final netlist.
+
+6 Estimates
+===========
+
+The SRAM macros have a typical-only Liberty view, which serves both corners
+with a 10% derate, and a stated power of 2.5 mW each. The following figures
+rest on those views and are estimates:
+
+* setup and hold on every path that starts or ends at an SRAM pin, in the
+  block's sign-off and in both models
+* the block's power, 52.8 mW, of which the SRAMs' share is their stated
+  power
+* the static IR drop of 1.12% and 1.16%, whose SRAM currents follow from
+  that power
+
+The worst port paths of section 2 run between ports and registers and
+pass no SRAM pin.
+
+7 Known limits
 ==============
 
-The placed cell count is about twice the plan's estimate of 50,000 cells.
-Hold at FF is met by 3.35 ps inside the block, and a top timed flat may find
-a few picoseconds less. The DRC deck was run on the windows that the sign-off
-command samples (82 of 408), so the full die has not been checked against it.
+Run r15's database misses sign-off on two items. One net into the high
+queue macro, ``wdata_hi[158]``, has a slew of 0.367 ns at SS against the
+limit of 0.32 ns, and one shift-mode hold path, ``scan_in[2]`` to the first
+flop of chain 2, misses by 0.6 ps at FF (``runs/r15_release_rebuild.rst``).
+Functional hold at FF is met by 3.8 ps, and a top timed flat may find a few
+picoseconds less. The placed cell count, 104,803, is about twice the
+requirements' estimate of 50,000 cells (datasheet section 10). The DRC deck
+was run on the windows that the sign-off command samples (82 of 408), so the
+full die has not been checked against it.

@@ -572,8 +572,8 @@ The lanes with their group registers take 23,663 cells, a quarter of the
 block, against the plan's 22,400 for eight lanes. The excess over the
 estimate is in the solver's register file, the configuration registers
 on both clocks and the converter's snapshot. Scan insertion, the clock
-tree and timing repair bring the placed design to about 103,000 standard
-cells, taps, decaps and fill aside. No function is cut and nothing is added
+tree and timing repair bring the placed design to 104,803 standard cells,
+taps, decaps and fill aside (run r15). No function is cut and nothing is added
 to move the count. Area recovery in those three places is left open and is
 listed in the README as a deviation from the estimate.
 

@@ -34,5 +34,6 @@ r11   137a486  sign-off       +29.4     0         +3.4   0         0 (pass 7)   
 r12   83933cd  views          +29.4     0         +3.4   0         0 (pass 7)       0    14,620    103,305 (6 lanes)
 r13   141ecf7  eco route                                           1,266 (pass 2)
 r14   acee53d  sign-off       +29.4     0         +3.4   0         0 (pass 7)       0    14,620    103,305 (6 lanes)
+r15   e911065  sign-off       +11.2     0         -0.6   0         0 (pass 7)       0    14,722    104,803 (6 lanes)
 r16   e911065  synthesis                                                                 12,426    95,676 (6 lanes)
 ====  =======  =============  ========  ========  =====  ========  ===============  ===  ========  =================

@@ -8,69 +8,89 @@ ring on cfg_clk and seven SRAM macros. Points arrive on a 64-bit valid/ready
 stream, are accumulated into weighted normal equations by a broadcast MAC
 array, and are solved by one FP32 Cholesky unit with a neighbour prior.
 
-![Routed layout of run r11: SRAMs in blue, cells in grey; the detailed router left no fault](runs/mhe_detailed_route.png)
+**Release 1.0 has not been made.** Its rebuild from a clean clone (run r15,
+RTL of commit e911065) misses sign-off on two items, so no commit is tagged
+`v1.0`. The notes of the release candidate are in `doc/release_notes.rst`
+and the integration notes in `doc/integration.rst`.
 
-**SIGNOFF PASS.** Run r11 (RTL of commit 1a238ef, flow of commits d9adb29
-to 137a486) is the first routed database that passes every check of the
-project's sign-off command: `signoff run signoff/mhe.toml` on its final
-database gave SIGNOFF PASS, 28 checks passed and 6 not applicable
-(`runs/r11_signoff.txt`, `runs/r11_clean_route.rst`). Its detailed route
-ends with no fault. The
-table gives each target against the latest measured figure, with the
-commit and run it comes from. Figures on paths through the SRAMs rest on
-their typical-only timing views and are estimates. Open items stand in
-`signoff/pending` and below.
+![Routed layout of run r15: SRAMs in blue, cells in grey; the detailed router left no fault](runs/mhe_detailed_route.png)
+
+**SIGNOFF FAIL at the current RTL.** Run r15 rebuilt the block from a
+clean clone with an empty build folder, and `make signoff` on its final
+database ended 5 passed, 1 failed: the views, the triage, the layout checks,
+the scan shift and the four-state run under traffic passed, and the
+project's sign-off command (`signoff run signoff/mhe.toml`) gave SIGNOFF
+FAIL, 26 checks passed, with two items failed (`runs/r15_release_rebuild.rst`,
+`runs/r15_signoff.txt`). One net into the high queue macro has a slew of
+0.367 ns at SS against 0.32 ns, and one shift-mode hold path misses by
+0.6 ps at FF. The last SIGNOFF PASS is run r14 (28 passed, 3 of 3 goals,
+the die-area goal met), on the database of the RTL before the reset fix
+(commit 1a238ef, `runs/r14_signoff_outline.rst`); `runs/signoff.csv` holds
+its figures. The table gives each target against the figure of run r15.
+Figures on paths through the SRAMs rest on their typical-only timing views
+and are estimates. Open items stand below; `signoff/pending` is empty.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk at SS with OCV | 1.111 ns, WNS >= 0 | +29.4 ps, sign-off on the routed database | run r11 |
-| Hold at FF | WNS >= 0 | +3.35 ps (a scan hop in the solver), an estimate where SRAM pins are on the path | run r11 |
-| Global-route overflow | 0 | 0 on M2 to M7, with 50% of M2 and 40% of M3 held back | run r11 |
-| Detailed routing | 0 violations | 0 after eight passes; sign-off reads 0 shorts, 0 rule markers, 0 open nets | run r11 |
-| DRC (the kit's deck, judged rules) | 0 | 0 in 82 of 408 windows (37,199 markers in 19 rules that stock blocks break too are not judged) | run r11 |
-| LVS | clean | 0 shorts, 0 opens, the GDS equal to the database | run r11 |
-| Port-register skew | 5% of the period | core_clk 16.3 ps of 55.6 ps at SS (368 port registers), cfg_clk 3.5 ps | run r11 |
-| Slew | 0.32 ns data, 60 ps clock | worst data pin 0.307 ns at SS; worst clock pin 43.6 ps at TT | run r11 |
-| Port buffers | every port | 0 ports without a buffer | run r11 |
-| Static IR drop | <= 3% per rail | 1.10% on VDD, 0.94% on VSS, with 2.5 mW per SRAM (an estimate) | run r11 |
-| Power on the workload at TT | reported | 52.7 mW (SRAMs at their stated 2.5 mW, an estimate) | run r11 |
-| Throughput frame (`bench_frame_cycles`) | <= 99,999 (plan 95,000) | 81,979 | run r11 sign-off |
-| Worst solve (`bench_solve_cycles_max`) | <= 700 | 550 | run r11 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 14 of 20 | run r11 sign-off |
-| Line and branch coverage | 90% | 99.0%, 98.5% | run r11 sign-off |
-| Gate-level bench, equivalence, rtl, crossings | pass | pass on the routed database | run r11 |
-| Placed cells, taps aside | about 50,000 (plan) | 103,305 standard cells without taps, decaps and fill | run r11, `scripts/check_layout.py` |
-| Utilization | 54% at the start | 53.6% starting, 59.6% final as the specification defines it | run r11, `scripts/check_layout.py` |
-| SLVT share | <= 25% | 401 of 103,305 cells (0.39%) | run r11, `scripts/check_layout.py` |
-| M7 reservation, pin sides, macros | as planned | pass; 0 signal shapes in the 42 reserved M7 columns | run r11, `scripts/check_layout.py` |
-| Scan shift of all 16 chains | pass | 16 of 16 on the final netlist | run r11, `scripts/scan_shift_sim.py` |
-| Hand-off views (GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC) | built and consistent | 8 of 8 views; 42 reserved M7 columns open in the LEF; `scripts/check_views.py` passes | run r12, `make views` |
-| Triage: stall-enable paths | worst slack, worst driver fanout | setup +271.7 ps SS, hold +26.5 ps FF; fanout 11 (`full_next` to its 11 copies) | run r12, `make triage` |
-| Triage: broadcast paths | worst slack, worst driver fanout | setup +473.4 ps SS, hold +9.3 ps FF; fanout 24 (`bcast_start`) | run r12, `make triage` |
-| Handshake outputs in four-state reset | 0 in reset, known after | pass on the synthesized netlist, `make four-state-sim` | commit 0233f7d |
+| core_clk at SS with OCV | 1.111 ns, WNS >= 0 | +11.2 ps (r14: +29.4 ps) | run r15 sign-off |
+| Hold at FF | WNS >= 0 | **-0.58 ps in shift mode** (`scan_in[2]` to chain 2's first flop, 1 of 34,485 endpoints); +3.76 ps in the functional mode; an estimate where SRAM pins are on the path | run r15 sign-off |
+| Global-route overflow | 0 | 0 on M2 to M7 | run r15 |
+| Detailed routing | 0 violations | 0 after eight passes; sign-off reads 0 shorts, 0 rule markers, 0 open nets | run r15 |
+| DRC (the kit's deck, judged rules) | 0 | 0 in 82 of 408 windows (37,882 markers in 18 rules that stock blocks break too are not judged) | run r15 sign-off |
+| LVS | clean | 0 shorts, 0 opens, the GDS equal to the database | run r15 sign-off |
+| Port-register skew | 5% of the period | core_clk 13.1 ps of 55.6 ps at SS (368 port registers), cfg_clk 3.0 ps | run r15 sign-off |
+| Slew | 0.32 ns data, 60 ps clock | **worst data pin 0.367 ns at SS** (net `wdata_hi[158]`, 2 pins over); worst clock pin 54.5 ps at TT | run r15 sign-off |
+| Port buffers | every port | 0 ports without a buffer | run r15 sign-off |
+| Static IR drop | <= 3% per rail | 1.12% on VDD, 1.16% on VSS, with 2.5 mW per SRAM (an estimate) | run r15 sign-off |
+| Power on the workload at TT | reported | 52.8 mW (SRAMs at their stated 2.5 mW, an estimate) | run r15 sign-off |
+| Die area (goal of the locked limits) | <= 38,700 um2 | 38,631 um2 (238.464 x 162.000 um) | runs r14 and r15 sign-off |
+| Throughput frame (`bench_frame_cycles`) | <= 99,999 (plan 95,000) | 81,979 | run r15 sign-off |
+| Worst solve (`bench_solve_cycles_max`) | <= 700 | 550 | run r15 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 14 of 20 | run r15 sign-off |
+| Line and branch coverage | 90% | 99.0%, 98.5% | run r15 sign-off |
+| Gate-level bench, equivalence, rtl, crossings | pass | pass on the routed database | run r15 sign-off |
+| Synthesized cells | about 50,000 (requirements), about 95,000 (corrected plan, locked 100,000) | 95,676 standard cells and 7 macros | run r15 sign-off, `scripts/unit_cells.py` |
+| Placed cells, taps aside | about 50,000 (requirements' estimate) | 104,803 standard cells without taps, decaps and fill | run r15, `scripts/check_layout.py` |
+| Utilization | 54% at the start | 53.7% starting, 59.9% final as the specification defines it | run r15, `scripts/check_layout.py` |
+| SLVT share | <= 25% | 431 of 104,803 cells (0.41%) | run r15, `scripts/check_layout.py` |
+| M7 reservation, pin sides, macros | as planned | pass; 0 signal shapes in the 42 reserved M7 columns | run r15, `scripts/check_layout.py` |
+| Scan shift of all 16 chains | pass | 16 of 16 on the final netlist | run r15, `scripts/scan_shift_sim.py` |
+| Hand-off views and package | built and consistent | 8 of 8 views, `scripts/check_views.py` passes; 11 files with a manifest in `build/handoff` | run r15, `make views`, `make handoff` |
+| Triage: stall-enable paths | worst slack, worst driver fanout | setup +338.0 ps SS, hold +35.0 ps FF; fanout 10 (`u_rowform/_01052_`, 5 drivers) | run r15, `make triage` |
+| Triage: broadcast paths | worst slack, worst driver fanout | setup +389.1 ps SS, hold +6.7 ps FF; fanout 24 (`bcast_start`) | run r15, `make triage` |
+| Four-state run under traffic | controls known after reset, results equal to the model | pass; 2 of 2 results equal, 192 of 17,131 flops unknown at the end | run r15 (`make signoff`), `runs/r16_four_state_traffic.rst` |
 
 ## Open items
 
-- The placed cell count is about twice the plan's estimate of 50,000, at the
-  lowest accepted lane count (`runs/r01`). The excess lies outside the MAC
-  lanes: configuration registers, the converter's snapshot and the solver's
-  register-file ports. The locked limits plan 100,000 cells, against the
-  requirements' about 50,000 (`signoff/pending`, cells_estimate).
-- Hold at FF is met by 3.35 ps. Two scan hops stayed under the eco stage's
-  3 ps margin on its own extraction (+0.3 ps), since no cell on them has
-  30 ps of setup slack and a slower flavour; sign-off reads them at +3.35
-  ps and above. A block integrated flat may lose some of this margin. An
-  eco step with 363 hold buffers on the routed database (run r13,
-  `runs/r13_hold_buffers.rst`) was stopped: its route reran every region
-  at 40 GB and still had 1,266 violations in its third pass.
+- The block has 95,676 synthesized and 104,803 placed standard cells
+  (taps, decaps and fill aside) at the lowest accepted lane count, against
+  the requirements' estimate of about 50,000. The planned size is corrected
+  to about 95,000 synthesized cells (datasheet section 10), which the
+  locked limit of 100,000 cells states, and sign-off's size check passes.
+  This stands as a deviation from the estimate. The excess lies outside the
+  MAC lanes, in the solver's register file, the configuration registers on
+  both clocks and the converter's snapshot; no function was cut.
+- Run r15 misses sign-off on two items. The net `wdata_hi[158]` has a
+  slew of 0.367 ns at SS: its SLVT INVx1 drives a hold buffer 38 um away in
+  the queue channel, which the global-route repair placed without a slew
+  margin and the eco stage, which only swaps flavours, cannot mend. One
+  shift-mode hold path misses by 0.58 ps at FF, where the eco stage read
+  +3.1 ps on its own extraction with the flow's SDC. Both need the routes
+  again (`runs/r15_release_rebuild.rst`), and release 1.0 waits for them.
+- Hold at FF is met by 3.76 ps in the functional mode, and a top timed flat
+  may lose some of this margin. An eco step with 363 hold buffers on the routed
+  database (run r13, `runs/r13_hold_buffers.rst`) was stopped: its route
+  reran every region at 40 GB and still had 1,266 violations in its third
+  pass.
 - The kit's deck judged 82 of the die's 408 windows; other windows have not
   been drawn.
-- The detailed route reached 0 faults only in its eighth and last allowed
-  pass (`flow/droute.mk`); a change that moves the route may need more.
-- Six mutants in control logic survive (commit 1a238ef), and the control
-  catch rate is exactly at its bar, 14 of 20. Each was rebuilt by hand in
-  the RTL and run through all eight bench runs and six more from random
-  register states, with every output port hashed in every cycle; the
+- The detailed route reached 0 faults only in its eighth and last pass, with eight
+  allowed (`flow/droute.mk`), as in r11; a change that moves the route may
+  need more.
+- Six mutants in control logic survive, the same six at commits 1a238ef
+  and e911065, and the control catch rate is exactly at its bar, 14 of 20.
+  At commit 1a238ef each was rebuilt by hand in the RTL and run through all
+  eight bench runs and six more from random register states, with every output port hashed in every cycle; the
   hashes equal the clean design's. From the RTL, none can reach a port:
   `mhe_mac_group.sv:82` (phase bit toggles only while the group is idle,
   and the next start loads 0), `mhe_solver.sv:112` (drops a load of the
@@ -83,33 +103,43 @@ their typical-only timing views and are estimates. Open items stand in
   never reads). This is an argument and a simulation, not a proof, and
   stands as a weakness of the bench: no bench can catch these six, so a
   new control survivor after an RTL change fails the check.
-- The four-state run is short and idle. 14,125 of 17,131 flops are still
-  unknown at its end, among them the ring's decode registers and the
-  sequencer's range registers, so it does not show that these are harmless
-  once traffic starts.
+- The four-state run under traffic ends with 192 of 17,131 flops unknown,
+  all of them read registers of the three point banks that its frame does
+  not read. Its frame is short (nine pairs, two results), so long and
+  back-to-back frames have not been run from unknown, and it cannot tell an
+  unknown that hardware would show from one that only four-state
+  simulation gives.
+- The MAC unit bench's Icarus run (`tb/unit/mac/run.sh`, eight lanes) does
+  not compile: Icarus cannot elaborate the loop over `exponent_base_q` in
+  `mhe_convert.sv` line 298, unchanged since commit 1a238ef. Its five
+  Verilator runs at six lanes pass. The step stays in the bench as a miss.
 - The equivalence and rtl checks compare with `scan_en` at 0 only, and do
   not compare `scan_out`; the scan shift simulation covers shift mode.
 
 ## RTL freeze
 
 The RTL was frozen at commit d604172, from which the databases of r03 to r08
-are built. One change has been made since, at commit 1a238ef, for the rtl
-check's report (`runs/r07_rtl_check.rst`): the RTL now keeps the register
-layout that synthesis gives it, so that the check can pair the netlist with
-the RTL. Runs r09 to r11 are built from that commit. A later RTL change needs a
-reason from a report, a review or a failing test.
+are built. Two changes have been made since. At commit 1a238ef the RTL came
+to keep the register layout that synthesis gives it, so that the sign-off
+rtl check can pair the netlist with the RTL (`runs/r07_rtl_check.rst`);
+runs r09 to r14 are built from it. At commit e911065 the ingest's running
+pair total and the lane accumulators gained a synchronous reset, because
+the four-state run under traffic found `pt_ready`, `hom_valid` and every
+result unknown on the synthesized netlist (`runs/r16_four_state_traffic.rst`);
+run r15 is built from it. A later RTL change needs a reason from a report,
+a review or a failing test.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface, integration notes, design review |
+| `doc/` | specification, interface, integration notes, design review, release notes |
 | `rtl/` | SystemVerilog RTL, one module per file, top `mhe` |
 | `model/` | bit-exact Python reference model, FP32 arithmetic, solver program generator |
-| `tb/` | top-level testbench, unit benches, behavioural macro and ICG models |
+| `tb/` | top-level testbench, unit benches, four-state and scan benches, behavioural macro and ICG models |
 | `tests/cases/` | test vectors generated by `model/gen_cases.py` |
 | `constraints/` | functional and shift-mode SDC |
-| `flow/` | OpenROAD-flow-scripts settings, floorplan, power grid and scan scripts |
+| `flow/` | OpenROAD-flow-scripts settings, floorplan, power grid, scan, eco and view scripts |
 | `scripts/` | project checks and reports |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | run table, run records and report excerpts |
@@ -125,16 +155,18 @@ signoff/mhe.toml` is signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the four-state reset run, and `signoff run --early` on the placed database; 16.5 minutes on 15 cores from a fresh clone of commit 05d9c50, of which the mutant check takes 5 to 10 |
+| `bash .ci/run` | the test command: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the four-state run under traffic, and `signoff run --early` on the placed database; 18.9 minutes on 15 cores from a fresh clone of commit d60d89b with an empty HOME (21.4 minutes while the release flow ran beside it); the four-state run takes about a minute of it |
 | `scripts/run_bench.sh` | the top-level bench runs on the RTL in Verilator |
 | `python3 -m model.check` | the model's own checks |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
 | `make final` | clock tree, global and detailed routing, fill, the eco stage (threshold-voltage swaps for hold and slew on the routed database's own extraction, `flow/eco.tcl`), the grid's via trim and GDS; each stage is redone only when the content of its inputs changes |
-| `make signoff` | the whole flow, then `signoff run signoff/mhe.toml` (with `SIGNOFF_ARGS`, for example `--record`), `make views`, `make triage`, `make check-layout`, `make scan-sim` and `make four-state-sim`; any failure fails it |
+| `make signoff` | the whole flow, then `signoff run signoff/mhe.toml` (with `SIGNOFF_ARGS`, for example `--record -j 14`), `make views`, `make triage`, `make check-layout`, `make scan-sim` and `make four-state-sim`; any failure fails it |
+| `make handoff RUN=rNN` | the triage again, then the views, `triage.rst` and `scan_chains.json` in `build/handoff` with a `MANIFEST` of each file's size, SHA-256, the commit and the run (`doc/integration.rst`) |
 | `make scan-sim` | shifts a random pattern through all 16 scan chains of the final netlist in four-state Icarus |
-| `make four-state-sim` | resets the synthesized netlist from unknown in four-state Icarus and checks that `pt_ready`, `hom_valid` and `cfg_out_valid` are 0 in reset and known after it |
-| `make views` | the hand-off views in `build/flow/views`: GDS, abstract LEF with the reserved M7 columns open, SS and FF Liberty models (each corner in a session of its own), netlist, SPEF and the SDC of each mode, then `scripts/check_views.py`, which holds them to each other (`doc/integration.rst`) |
-| `make triage` | the timing triage of the final database: worst slack, worst path and worst driver fanout of the stall-enable and broadcast paths, setup at SS and hold at FF (`runs/r12_handoff_views.rst`) |
+| `make four-state-sim` | resets the synthesized netlist from unknown in four-state Icarus, then writes, reads back and commits a ring register and sends a short frame, and checks that `pt_ready`, `hom_valid` and `cfg_out_valid` are 0 in reset and known after it and that the results equal the model's; about a minute, so it stays in CI |
+| `make views` | the hand-off views in `build/flow/views`: GDS, abstract LEF with the reserved M7 columns open, SS and FF Liberty models (each corner in a session of its own), netlist, SPEF and the SDC of each mode, with each interface's port slack against its budget, then `scripts/check_views.py`, which holds them to each other |
+| `make triage` | the timing triage of the final database: worst slack, worst path and worst driver fanout of the stall-enable and broadcast paths, setup at SS and hold at FF |
 | `make check-layout` | utilization, SLVT share, skew and insertion delay, the M7 reservation, pins and macros on the final database |
+| `python3 scripts/unit_cells.py FILE` | synthesized cells, flops and area by unit from the flow's `synth_stat.txt` |
 
 `build/` is a link to a folder under `/var/cache` and is never committed.
