@@ -77,6 +77,11 @@ and are estimates. Open items stand below; `signoff/pending` is empty.
   shift-mode hold path misses by 0.58 ps at FF, where the eco stage read
   +3.1 ps on its own extraction with the flow's SDC. Both need the routes
   again (`runs/r15_release_rebuild.rst`), and release 1.0 waits for them.
+  A flow change for both, `runs/r17_slew_hold.patch` (the slew repair run
+  again after the global-route hold repair, and 6 ps of eco hold margin),
+  was started as run r17 from r15's clock-tree database and had not reached
+  the end of its route when these notes were written; it is not yet part
+  of the flow.
 - Hold at FF is met by 3.76 ps in the functional mode, and a top timed flat
   may lose some of this margin. An eco step with 363 hold buffers on the routed
   database (run r13, `runs/r13_hold_buffers.rst`) was stopped: its route
