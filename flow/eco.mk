@@ -7,8 +7,9 @@
 # Hold margin in ps at the fast corner, on the routed database's own
 # extraction, read for each corner on its own. The margin is kept against
 # a difference between this extraction and sign-off's, which run r11
-# measures.
-ECO_HOLD_MARGIN := 3
+# measures; in run r15 sign-off read a shift-mode hold path 3.7 ps below
+# this stage's worst figure, so 6 ps are kept.
+ECO_HOLD_MARGIN := 6
 
 # A cell goes slower for hold only where every setup path through it keeps
 # this many ps at SS.

@@ -9,3 +9,4 @@ export SKIP_REPORT_METRICS = 0
 export GDS_ALLOW_EMPTY = fakeram.*
 
 export PRE_GLOBAL_ROUTE_TCL = $(MHE_FLOW)/pre_grt.tcl
+export POST_GLOBAL_ROUTE_TCL = $(MHE_FLOW)/post_grt.tcl
