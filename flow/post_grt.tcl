@@ -1,15 +1,41 @@
 # ----------------------------------------------------------------------
-# post_grt.tcl    Slew repair after the global-route hold repair
+# post_grt.tcl    Slew and hold repair again after the global-route repair
 # ----------------------------------------------------------------------
+# Sourced by the flow's global-route stage after its own slew repair,
+# timing repair and power recovery, and before the database is written;
+# the detailed route takes its guides from that database.
 
-# The hold repair of this stage inserts its buffers after the slew
-# repair. In run r15 one of them stood 38 um from its SLVT INVx1 driver in
-# the queue channel, and that net read 0.367 ns of slew at SS after
-# extraction, which no flavour swap of the eco stage could mend. The slew
-# repair runs again on the repaired netlist, with the same margin.
-global_route -start_incremental
-repair_design_helper
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
+# The hold repair of this stage inserts its buffers after the slew repair
+# and does not keep the slew margin. In run r15, four of its buffers
+# stood in the queue channel up to 38 um from their INVx1 drivers in the
+# converter, and after extraction one of these nets read 0.367 ns of slew
+# at SS against the 0.32 ns limit, which no flavour swap of the eco stage
+# could mend. The slew repair runs again on the repaired netlist with the
+# same 20% margin; the timing repair then mends the setup that its
+# buffers cost and the hold that its faster nets lost, and a last slew
+# repair catches any net that the new hold buffers overload. Each step is
+# followed by a legal placement and an incremental global route, as in the
+# flow's own repair.
+#
+# A trial on run r15's global-route database (routed afresh, so its setup
+# read -18.2 ps where the stage had ended at +0.4 ps) found 54 nets over
+# the margin, 49 of them buffered; setup fell by 12.2 ps and 172 endpoints
+# came under the 10 ps hold margin, which 164 hold buffers mended. The
+# last slew repair found nothing, and no pin was left over its limit.
+proc mhe_post_grt_step {what script} {
+  puts "MHE-POST-GRT $what"
+  global_route -start_incremental
+  uplevel #0 $script
+  detailed_placement
+  global_route -end_incremental \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_grt_[string map {" " _} $what].rpt
+  estimate_parasitics -global_routing
+  puts [format "MHE-POST-GRT after %s: setup %.1f ps, hold %.1f ps" $what \
+    [sta::worst_slack -max] [sta::worst_slack -min]]
+}
+
+mhe_post_grt_step "slew repair" { repair_design_helper }
+mhe_post_grt_step "timing repair" { repair_timing_helper }
+mhe_post_grt_step "last slew repair" { repair_design_helper }
 report_check_types -max_slew -max_capacitance -violators
+puts "MHE-POST-GRT done"

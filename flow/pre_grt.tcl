@@ -104,13 +104,25 @@ foreach bterm [$block getBTerms] {
 # RTL ties it, and cuts the SI path; in shift mode it passes the chain.
 # repair_design of this stage then buffers the scan_en branch that it
 # adds.
+#
+# Behind each scan input's gate a hold buffer (HB4xp67, about 45 ps at
+# FF) delays the chain's first SI pin. A scan input's hold counts from the
+# clock's mean arrival at the registers, and each timer picks its own
+# reference register for that mean: in run r15 the eco stage read
+# scan_in[2]'s path at +3.1 ps where sign-off, with another reference,
+# read -0.58 ps in shift mode, because the chain's first flop sits behind
+# a clock gate, 64 ps later than the reference. The scan inputs have no
+# setup need for this time (shift runs at 100 MHz, and in the functional
+# mode the gate holds them at 0), so the delay costs nothing.
 set and_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
+set delay_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
 set scan_en_net [[$block findBTerm scan_en] getNet]
 set scan_en_loads [$scan_en_net getITerms]
 if { [llength $scan_en_loads] == 1 && [string match BUF* [[[[lindex $scan_en_loads 0] getInst] getMaster] getName]] } {
   set scan_en_net [[[[lindex $scan_en_loads 0] getInst] findITerm Y] getNet]
 }
 set scan_gates {}
+set scan_delays {}
 
 foreach bterm [$block getBTerms] {
   set port [$bterm getName]
@@ -128,16 +140,25 @@ foreach bterm [$block getBTerms] {
   set gate [odb::dbInst_create $block $and_master "${base}_scan_en_gate"]
   [$gate findITerm B] connect $scan_en_net
   if { [$bterm getIoType] == "INPUT" } {
-    # buffer -> inner net -> gate -> gated net -> SI pins
+    # buffer -> inner net -> gate -> gated net -> delay cell -> delayed
+    # net -> SI pins
     set inner_net [[$buffer findITerm Y] getNet]
+    set delayed_net [odb::dbNet_create $block "${base}_delayed"]
     foreach iterm [$inner_net getITerms] {
       if { [$iterm getInst] ne $buffer } {
         $iterm disconnect
-        $iterm connect $gated_net
+        $iterm connect $delayed_net
       }
     }
     [$gate findITerm A] connect $inner_net
     [$gate findITerm Y] connect $gated_net
+    set delay [odb::dbInst_create $block $delay_master "${base}_hold_delay"]
+    [$delay findITerm A] connect $gated_net
+    [$delay findITerm Y] connect $delayed_net
+    set location [$buffer getLocation]
+    $delay setLocation [lindex $location 0] [lindex $location 1]
+    $delay setPlacementStatus PLACED
+    lappend scan_delays [$delay getName]
   } else {
     # chain end's net -> gate -> gated net -> buffer -> port
     set chain_net [[$buffer findITerm A] getNet]
@@ -155,7 +176,10 @@ foreach bterm [$block getBTerms] {
 detailed_placement
 check_placement -verbose
 global_connect
-puts "pre_grt: [llength $port_buffers] scan port buffers, [llength $scan_gates] scan_en gates on [$scan_en_net getName]"
+puts "pre_grt: [llength $port_buffers] scan port buffers, [llength $scan_gates] scan_en gates on [$scan_en_net getName], [llength $scan_delays] scan-in delay cells"
+if { [llength $scan_delays] != 16 } {
+  error "pre_grt: [llength $scan_delays] scan-in delay cells, 16 expected"
+}
 
 # ----------------------------------------------------------------------
 # Hold margin
