@@ -47,11 +47,10 @@ File                  Contents                              Use at the top
                       commit and the run
 ====================  ====================================  ==============================================
 
-The figures below come from run r15, the rebuild of commit e911065 from a
-clean clone. Its database misses sign-off on two items (section 7), so its
-package is a candidate for release 1.0 and is not signed off. The last
-database that passed sign-off, that of run r14, is built from the RTL before
-the reset fix of commit e911065.
+The figures below come from run r18, the rebuild of release 1.0 from a
+clean clone (``runs/r18_release_rebuild.rst``), whose database passed
+sign-off (SIGNOFF PASS, 28 passed, 3 of 3 goals) and whose package
+``make handoff RUN=r18`` wrote.
 
 2 Clocks and timing models
 ==========================
@@ -76,8 +75,8 @@ these figures:
 ============  =================  =================
 Clock         SS insertion (ps)  FF insertion (ps)
 ============  =================  =================
-``core_clk``  290 to 437         178 to 256
-``cfg_clk``   136 to 154         82 to 93
+``core_clk``  281 to 437         174 to 252
+``cfg_clk``   135 to 154         82 to 93
 ============  =================  =================
 
 Because the insertion delay is inside the models, their setup figures are
@@ -88,12 +87,12 @@ block's pin (clock-to-output at the port loads of the interface specification).
 =================  ========  ======  =====  ===============
 Interface          Clock     Setup   Hold   Clock to output
 =================  ========  ======  =====  ===============
-point input        core_clk  62.1    259.2  .
-point ready        core_clk  .       .      745.6
-homography output  core_clk  .       .      620.6
-homography ready   core_clk  -112.0  249.9  .
-ring input         cfg_clk   58.7    80.7   .
-ring output        cfg_clk   .       .      296.3
+point input        core_clk  81.5    259.3  .
+point ready        core_clk  .       .      741.5
+homography output  core_clk  .       .      620.3
+homography ready   core_clk  -88.1   225.6  .
+ring input         cfg_clk   58.4    81.2   .
+ring output        cfg_clk   .       .      296.5
 =================  ========  ======  =====  ===============
 
 The interface specification (section 1) gives each interface a budget, the
@@ -111,12 +110,12 @@ ps and 8 ps on cfg_clk).
 =================  ========  ======  =============  ========  =======  =======
 Interface          Clock     Budget  Block's share  Setup SS  Hold FF  Hold SS
 =================  ========  ======  =============  ========  =======  =======
-point input        core_clk  440     671            127.8     21.3     68.3
-point ready        core_clk  440     671            273.9     52.4     98.1
-homography output  core_clk  555     556            287.2     29.3     50.5
-homography ready   core_clk  555     556            196.5     25.0     76.6
-ring input         cfg_clk   2250    2750           2371.3    10.8     34.1
-ring output        cfg_clk   2250    2750           2443.5    41.7     86.8
+point input        core_clk  440     671            112.2     17.7     63.8
+point ready        core_clk  440     671            273.2     55.8     100.2
+homography output  core_clk  555     556            283.9     33.9     55.2
+homography ready   core_clk  555     556            176.3     31.2     95.4
+ring input         cfg_clk   2250    2750           2370.6    10.7     34.5
+ring output        cfg_clk   2250    2750           2444.3    41.4     86.1
 =================  ========  ======  =============  ========  =======  =======
 
 A top that keeps each neighbour within its budget, with its clock at the
@@ -191,6 +190,18 @@ order and whether the chain inverts from ``scan_in`` to ``scan_out`` as a
 whole. ``make scan-sim`` shifts a random pattern through every chain of the
 final netlist.
 
+Behind each ``scan_in`` pin the block has a port buffer, an AND gate with
+``scan_en`` and an HB4xp67 delay cell before the chain's first flop. The
+delay keeps the scan inputs' hold at FF independent of which register a
+timer takes as the reference for the clock's mean arrival; it costs no
+setup, since shift runs at 100 MHz.
+
+``scan_en`` switches between shift and capture with the clocks stopped. Its
+tree reaches its last ``SE`` pin 2.31 ns after the block's pin at SS (the
+eco stage's extraction in run r18), 36 ps over the 2,000 ps bound that the
+flow sets, so the tester lets it settle that long before the next edge.
+Sign-off holds ``scan_en`` constant in each mode and does not time it.
+
 6 Estimates
 ===========
 
@@ -211,12 +222,10 @@ pass no SRAM pin.
 7 Known limits
 ==============
 
-Run r15's database misses sign-off on two items. One net into the high
-queue macro, ``wdata_hi[158]``, has a slew of 0.367 ns at SS against the
-limit of 0.32 ns, and one shift-mode hold path, ``scan_in[2]`` to the first
-flop of chain 2, misses by 0.6 ps at FF (``runs/r15_release_rebuild.rst``).
-Functional hold at FF is met by 3.8 ps, and a top timed flat may find a few
-picoseconds less. The placed cell count, 104,803, is about twice the
+Hold at FF is met by 3.45 ps inside the block, in both modes, and a top
+timed flat may find a few picoseconds less. The worst clock pin's slew at TT
+is 59.7 ps against the limit of 60 ps. The placed cell count, 104,871, is
+about twice the
 requirements' estimate of 50,000 cells (datasheet section 10). The DRC deck
 was run on the windows that the sign-off command samples (82 of 408), so the
 full die has not been checked against it.

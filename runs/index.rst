@@ -36,4 +36,6 @@ r13   141ecf7  eco route                                           1,266 (pass 2
 r14   acee53d  sign-off       +29.4     0         +3.4   0         0 (pass 7)       0    14,620    103,305 (6 lanes)
 r15   e911065  sign-off       +11.2     0         -0.6   0         0 (pass 7)       0    14,722    104,803 (6 lanes)
 r16   e911065  synthesis                                                                 12,426    95,676 (6 lanes)
+r17   5ced135  stopped
+r18   87820e8  sign-off       +18.2     0         +3.5   0         0 (pass 6)       0    14,732    104,871 (6 lanes)
 ====  =======  =============  ========  ========  =====  ========  ===============  ===  ========  =================

@@ -8,61 +8,78 @@ ring on cfg_clk and seven SRAM macros. Points arrive on a 64-bit valid/ready
 stream, are accumulated into weighted normal equations by a broadcast MAC
 array, and are solved by one FP32 Cholesky unit with a neighbour prior.
 
-**Release 1.0 has not been made.** Its rebuild from a clean clone (run r15,
-RTL of commit e911065) misses sign-off on two items, so no commit is tagged
-`v1.0`. The notes of the release candidate are in `doc/release_notes.rst`
-and the integration notes in `doc/integration.rst`.
+**This is release 1.0 of `mhe`, the commit tagged `v1.0`.** Its flow,
+RTL and scripts are those of commit 87820e8, from a fresh clone of which
+run r18 rebuilt the block with an empty build folder; the commits after it
+up to the tag change only documents and run records, which no flow stage
+reads. The release notes are in `doc/release_notes.rst` and the
+integration notes in `doc/integration.rst`.
 
-![Routed layout of run r15: SRAMs in blue, cells in grey; the detailed router left no fault](runs/mhe_detailed_route.png)
+![Routed layout of run r18: SRAMs in blue, cells in grey; the detailed router left no fault](runs/mhe_detailed_route.png)
 
-**SIGNOFF FAIL at the current RTL.** Run r15 rebuilt the block from a
-clean clone with an empty build folder, and `make signoff` on its final
-database ended 5 passed, 1 failed: the views, the triage, the layout checks,
-the scan shift and the four-state run under traffic passed, and the
-project's sign-off command (`signoff run signoff/mhe.toml`) gave SIGNOFF
-FAIL, 26 checks passed, with two items failed (`runs/r15_release_rebuild.rst`,
-`runs/r15_signoff.txt`). One net into the high queue macro has a slew of
-0.367 ns at SS against 0.32 ns, and one shift-mode hold path misses by
-0.6 ps at FF. The last SIGNOFF PASS is run r14 (28 passed, 3 of 3 goals,
-the die-area goal met), on the database of the RTL before the reset fix
-(commit 1a238ef, `runs/r14_signoff_outline.rst`); `runs/signoff.csv` holds
-its figures. The table gives each target against the figure of run r15.
-Figures on paths through the SRAMs rest on their typical-only timing views
-and are estimates. Open items stand below; `signoff/pending` is empty.
+**SIGNOFF PASS.** On run r18's final database, `make signoff` passed every
+step: the project's sign-off command (`signoff run signoff/mhe.toml
+--record`) gave SIGNOFF PASS with 28 checks passed and 3 of 3 goals met,
+and the views, the triage, the layout checks, the scan shift and the
+four-state run under traffic passed (`runs/r18_release_rebuild.rst`,
+`runs/r18_signoff.txt`, figures in `runs/signoff.csv`). `make handoff
+RUN=r18` wrote the package with its manifest. The table gives each target
+against the figure of run r18. Figures on paths through the SRAMs rest on
+their typical-only timing views and are estimates. Open items stand below;
+`signoff/pending` is empty.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core_clk at SS with OCV | 1.111 ns, WNS >= 0 | +11.2 ps (r14: +29.4 ps) | run r15 sign-off |
-| Hold at FF | WNS >= 0 | **-0.58 ps in shift mode** (`scan_in[2]` to chain 2's first flop, 1 of 34,485 endpoints); +3.76 ps in the functional mode; an estimate where SRAM pins are on the path | run r15 sign-off |
-| Global-route overflow | 0 | 0 on M2 to M7 | run r15 |
-| Detailed routing | 0 violations | 0 after eight passes; sign-off reads 0 shorts, 0 rule markers, 0 open nets | run r15 |
-| DRC (the kit's deck, judged rules) | 0 | 0 in 82 of 408 windows (37,882 markers in 18 rules that stock blocks break too are not judged) | run r15 sign-off |
-| LVS | clean | 0 shorts, 0 opens, the GDS equal to the database | run r15 sign-off |
-| Port-register skew | 5% of the period | core_clk 13.1 ps of 55.6 ps at SS (368 port registers), cfg_clk 3.0 ps | run r15 sign-off |
-| Slew | 0.32 ns data, 60 ps clock | **worst data pin 0.367 ns at SS** (net `wdata_hi[158]`, 2 pins over); worst clock pin 54.5 ps at TT | run r15 sign-off |
-| Port buffers | every port | 0 ports without a buffer | run r15 sign-off |
-| Static IR drop | <= 3% per rail | 1.12% on VDD, 1.16% on VSS, with 2.5 mW per SRAM (an estimate) | run r15 sign-off |
-| Power on the workload at TT | reported | 52.8 mW (SRAMs at their stated 2.5 mW, an estimate) | run r15 sign-off |
-| Die area (goal of the locked limits) | <= 38,700 um2 | 38,631 um2 (238.464 x 162.000 um) | runs r14 and r15 sign-off |
-| Throughput frame (`bench_frame_cycles`) | <= 99,999 (plan 95,000) | 81,979 | run r15 sign-off |
-| Worst solve (`bench_solve_cycles_max`) | <= 700 | 550 | run r15 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 14 of 20 | run r15 sign-off |
-| Line and branch coverage | 90% | 99.0%, 98.5% | run r15 sign-off |
-| Gate-level bench, equivalence, rtl, crossings | pass | pass on the routed database | run r15 sign-off |
-| Synthesized cells | about 50,000 (requirements), about 95,000 (corrected plan, locked 100,000) | 95,676 standard cells and 7 macros | run r15 sign-off, `scripts/unit_cells.py` |
-| Placed cells, taps aside | about 50,000 (requirements' estimate) | 104,803 standard cells without taps, decaps and fill | run r15, `scripts/check_layout.py` |
-| Utilization | 54% at the start | 53.7% starting, 59.9% final as the specification defines it | run r15, `scripts/check_layout.py` |
-| SLVT share | <= 25% | 431 of 104,803 cells (0.41%) | run r15, `scripts/check_layout.py` |
-| M7 reservation, pin sides, macros | as planned | pass; 0 signal shapes in the 42 reserved M7 columns | run r15, `scripts/check_layout.py` |
-| Scan shift of all 16 chains | pass | 16 of 16 on the final netlist | run r15, `scripts/scan_shift_sim.py` |
-| Hand-off views and package | built and consistent | 8 of 8 views, `scripts/check_views.py` passes; 11 files with a manifest in `build/handoff` | run r15, `make views`, `make handoff` |
-| Triage: stall-enable paths | worst slack, worst driver fanout | setup +338.0 ps SS, hold +35.0 ps FF; fanout 10 (`u_rowform/_01052_`, 5 drivers) | run r15, `make triage` |
-| Triage: broadcast paths | worst slack, worst driver fanout | setup +389.1 ps SS, hold +6.7 ps FF; fanout 24 (`bcast_start`) | run r15, `make triage` |
-| Four-state run under traffic | controls known after reset, results equal to the model | pass; 2 of 2 results equal, 192 of 17,131 flops unknown at the end | run r15 (`make signoff`), `runs/r16_four_state_traffic.rst` |
+| core_clk at SS with OCV | 1.111 ns, WNS >= 0 | +18.2 ps | run r18 sign-off |
+| Hold at FF | WNS >= 0 | +3.45 ps in the functional and in the shift mode; an estimate where SRAM pins are on the path | run r18 sign-off |
+| Global-route overflow | 0 | 0 on M2 to M7 | run r18 |
+| Detailed routing | 0 violations | 0 after seven passes; sign-off reads 0 shorts, 0 rule markers, 0 open nets | run r18 |
+| DRC (the kit's deck, judged rules) | 0 | 0 in 82 of 408 windows (37,929 markers in 18 rules that stock blocks break too are not judged) | run r18 sign-off |
+| LVS | clean | 0 shorts, 0 opens, the GDS equal to the database | run r18 sign-off |
+| Port-register skew | 5% of the period | core_clk 9.8 ps of 55.6 ps at SS (368 port registers), cfg_clk 3.3 ps | run r18 sign-off |
+| Slew | 0.32 ns data, 60 ps clock | worst data pin 0.306 ns at SS; worst clock pin 59.7 ps at TT | run r18 sign-off |
+| Port buffers | every port | 0 ports without a buffer | run r18 sign-off |
+| Static IR drop | <= 3% per rail | 1.12% on VDD, 1.16% on VSS, with 2.5 mW per SRAM (an estimate) | run r18 sign-off |
+| Power on the workload at TT | reported | 52.8 mW (SRAMs at their stated 2.5 mW, an estimate) | run r18 sign-off |
+| Die area (goal of the locked limits) | <= 38,700 um2 | 38,631 um2 (238.464 x 162.000 um) | run r18 sign-off |
+| Throughput frame (`bench_frame_cycles`) | <= 99,999 (plan 95,000) | 81,979 | run r18 sign-off |
+| Worst solve (`bench_solve_cycles_max`) | <= 700 | 550 | run r18 sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 14 of 20 | run r18 sign-off |
+| Line and branch coverage | 90% | 99.0%, 98.5% | run r18 sign-off |
+| Gate-level bench, equivalence, rtl, crossings | pass | pass on the routed database | run r18 sign-off |
+| Synthesized cells | about 50,000 (requirements), about 95,000 (corrected plan, locked 100,000) | 95,676 standard cells and 7 macros | run r18 sign-off, `scripts/unit_cells.py` |
+| Placed cells, taps aside | about 50,000 (requirements' estimate) | 104,871 standard cells without taps, decaps and fill | run r18, `scripts/check_layout.py` |
+| Utilization | 54% at the start | 53.7% starting, 59.9% final as the specification defines it | run r18, `scripts/check_layout.py` |
+| SLVT share | <= 25% | 426 of 104,871 cells (0.41%) | run r18, `scripts/check_layout.py` |
+| M7 reservation, pin sides, macros | as planned | pass; 0 signal shapes in the 42 reserved M7 columns | run r18, `scripts/check_layout.py` |
+| Scan shift of all 16 chains | pass | 16 of 16 on the final netlist | run r18, `scripts/scan_shift_sim.py` |
+| Hand-off views and package | built and consistent | 8 of 8 views, `scripts/check_views.py` passes; 11 files with a manifest in `build/handoff` | run r18, `make views`, `make handoff` |
+| Triage: stall-enable paths | worst slack, worst driver fanout | setup +343.5 ps SS, hold +37.5 ps FF; fanout 10 (`u_rowform/_01052_`, 6 drivers) | run r18, `make triage` |
+| Triage: broadcast paths | worst slack, worst driver fanout | setup +381.0 ps SS, hold +6.4 ps FF; fanout 24 (`bcast_start`) | run r18, `make triage` |
+| Four-state run under traffic | controls known after reset, results equal to the model | pass; results equal, 192 of 17,131 flops unknown at the end | run r18 (`make signoff`), `runs/r16_four_state_traffic.rst` |
+| CI from a fresh clone, empty HOME | within 20 minutes | to be measured on the release commit | `.ci/run` |
 
 ## Open items
 
-- The block has 95,676 synthesized and 104,803 placed standard cells
+- Hold at FF is met by 3.45 ps in both modes, and a top timed flat may lose
+  some of this margin. An eco step with 363 hold buffers on the routed
+  database (run r13, `runs/r13_hold_buffers.rst`) was stopped: its route
+  reran every region at 40 GB and still had 1,266 violations in its third
+  pass.
+- The worst clock pin's slew at TT is 59.7 ps against the 60 ps limit
+  (`g_group[1].u_group/g_lane[0].g_used.u_lane/stall_q`); it was 54.5 ps
+  in r15 on the same clock tree, so the detailed route of the clock nets
+  moved it. The cause has not been examined.
+- The flow's own 2,000 ps bound on the `scan_en` tree is missed by 36 ps at
+  the eco stage's reading (2,309 ps to the worst `SE` pin at SS). Sign-off
+  holds `scan_en` constant in each mode and does not time it; the
+  integration notes ask the tester for that settling time.
+- The detailed route reached 0 faults in its seventh of eight allowed passes
+  (`flow/droute.mk`); r11 and r15 needed all eight, so a change that moves
+  the route may need more.
+- The kit's deck judged 82 of the die's 408 windows; other windows have not
+  been drawn.
+- The block has 95,676 synthesized and 104,871 placed standard cells
   (taps, decaps and fill aside) at the lowest accepted lane count, against
   the requirements' estimate of about 50,000. The planned size is corrected
   to about 95,000 synthesized cells (datasheet section 10), which the
@@ -70,28 +87,6 @@ and are estimates. Open items stand below; `signoff/pending` is empty.
   This stands as a deviation from the estimate. The excess lies outside the
   MAC lanes, in the solver's register file, the configuration registers on
   both clocks and the converter's snapshot; no function was cut.
-- Run r15 misses sign-off on two items. The net `wdata_hi[158]` has a
-  slew of 0.367 ns at SS: its SLVT INVx1 drives a hold buffer 38 um away in
-  the queue channel, which the global-route repair placed without a slew
-  margin and the eco stage, which only swaps flavours, cannot mend. One
-  shift-mode hold path misses by 0.58 ps at FF, where the eco stage read
-  +3.1 ps on its own extraction with the flow's SDC. Both need the routes
-  again (`runs/r15_release_rebuild.rst`), and release 1.0 waits for them.
-  A flow change for both, `runs/r17_slew_hold.patch` (the slew repair run
-  again after the global-route hold repair, and 6 ps of eco hold margin),
-  was started as run r17 from r15's clock-tree database and had not reached
-  the end of its route when these notes were written; it is not yet part
-  of the flow.
-- Hold at FF is met by 3.76 ps in the functional mode, and a top timed flat
-  may lose some of this margin. An eco step with 363 hold buffers on the routed
-  database (run r13, `runs/r13_hold_buffers.rst`) was stopped: its route
-  reran every region at 40 GB and still had 1,266 violations in its third
-  pass.
-- The kit's deck judged 82 of the die's 408 windows; other windows have not
-  been drawn.
-- The detailed route reached 0 faults only in its eighth and last pass, with eight
-  allowed (`flow/droute.mk`), as in r11; a change that moves the route may
-  need more.
 - Six mutants in control logic survive, the same six at commits 1a238ef
   and e911065, and the control catch rate is exactly at its bar, 14 of 20.
   At commit 1a238ef each was rebuilt by hand in the RTL and run through all
@@ -131,7 +126,7 @@ runs r09 to r14 are built from it. At commit e911065 the ingest's running
 pair total and the lane accumulators gained a synchronous reset, because
 the four-state run under traffic found `pt_ready`, `hom_valid` and every
 result unknown on the synthesized netlist (`runs/r16_four_state_traffic.rst`);
-run r15 is built from it. A later RTL change needs a reason from a report,
+runs r15 and r18 are built from it. A later RTL change needs a reason from a report,
 a review or a failing test.
 
 ## Layout of the repository
