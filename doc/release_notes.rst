@@ -24,7 +24,10 @@ The release was rebuilt from a clean clone with an empty build folder, and
 every figure below comes from that rebuild, run r18
 (``runs/r18_release_rebuild.rst``). The release commit is the one tagged
 ``v1.0``; it differs from commit 87820e8, at which the flow ran, only in
-documents and run records, which no stage of the flow reads.
+documents and run records, which no stage of the flow reads. A fresh clone
+of the release candidate (commit 8782c40, whose files differ from the
+tag's only in the README and these notes) gave every stage of the flow,
+from the netlist to the views, the same content hash as r18's build.
 
 2 Sign-off state
 ================
@@ -85,7 +88,9 @@ the README.
 * Hold at FF is met by 3.45 ps inside the block. A top timed flat may find
   a few picoseconds less, and hold on paths through the SRAMs rests on
   their typical-only models with a 10% derate.
-* The worst clock pin's slew at TT is 59.7 ps against the limit of 60 ps.
+* The worst clock pin's slew at TT is 59.7 ps against the limit of 60 ps,
+  on a stall copy that hangs directly on an upper tree net with 21 fF of
+  wire.
 * The flow's own bound on the ``scan_en`` tree (2,000 ps, 20% of the shift
   period) is missed by 36 ps at the eco stage's reading. Sign-off holds
   ``scan_en`` constant in each mode and does not time it. The tree's last

@@ -177,9 +177,13 @@ What moved and why:
   stage's 6 ps margin reached but could slow by one flavour only.
 - The worst clock pin's slew at TT rose from 54.5 to 59.7 ps, 0.3 ps under
   the 60 ps limit, on ``g_group[1].u_group/g_lane[0].g_used.u_lane/stall_q``.
-  The tree is r15's, so the change lies in the detailed route of the clock
-  nets; the cause has not been examined. It is the thinnest margin of the
-  release.
+  The tree is r15's. On the eco stage's extraction, this flop and a second
+  stall copy hang directly on the upper tree net
+  ``clknet_5_15_0_core_clk_regs``, whose BUFx12 at (76, 98) um drives 21 fF
+  of wire to four leaf buffers near (95, 150) um, so the slew at the two
+  flops follows that net's detailed route, which differs from r15's. It is
+  the thinnest margin of the release; a leaf buffer of their own would
+  remove the dependence, and needs the tree again.
 
 5 Next
 ======
