@@ -185,7 +185,31 @@ What moved and why:
   the thinnest margin of the release; a leaf buffer of their own would
   remove the dependence, and needs the tree again.
 
-5 Next
+5 The release commit
+====================
+
+Release 1.0 is commit 950cf10, tagged ``v1.0``. The commits after 87820e8
+up to it change only the README, the documents in ``doc/`` and the run
+records, which no stage of the flow reads. Two runs confirm this.
+
+- A fresh clone of commit 8782c40 computed every stage's content hash, from
+  the netlist to the views, into an empty build folder, and each hash
+  equalled the one in r18's build. After a one-line change to
+  ``flow/eco.tcl`` the same comparison reported the eco and final stages
+  as different.
+- A fresh clone of ``v1.0`` with its build folder linked to a copy of
+  r18's, without the sign-off and hand-off output, ran ``make signoff
+  SIGNOFF_ARGS="--record -j 14"``. No flow stage was redone. Every step
+  passed, in 27 min. The sign-off command gave SIGNOFF PASS with 28 passed,
+  and every figure of its report equals r18's except the RTL simulation's
+  run time. ``--record`` left ``runs/signoff.csv`` unchanged, and
+  ``make handoff RUN=r18`` wrote the 11 files with the same sizes and
+  checksums as r18's package, under a manifest that names commit 950cf10.
+
+``.ci/run`` on a fresh clone of ``v1.0`` with an empty HOME and nothing
+beside it ended 5 passed, 0 failed, in 18.4 min (1,105 s).
+
+6 Next
 ======
 
 The thin margins stand as open items: clock slew 0.3 ps under its limit

@@ -8,13 +8,17 @@ ring on cfg_clk and seven SRAM macros. Points arrive on a 64-bit valid/ready
 stream, are accumulated into weighted normal equations by a broadcast MAC
 array, and are solved by one FP32 Cholesky unit with a neighbour prior.
 
-**This is release 1.0 of `mhe`, the commit tagged `v1.0`.** Its flow,
-RTL and scripts are those of commit 87820e8, from a fresh clone of which
-run r18 rebuilt the block with an empty build folder; the commits after it
-up to the tag change only documents and run records, which no flow stage
-reads: a fresh clone of commit 8782c40 gave every stage, from the netlist to
-the views, the same content hash as r18's build. The release notes are in `doc/release_notes.rst` and the
-integration notes in `doc/integration.rst`.
+**This is release 1.0 of `mhe`: commit 950cf10, tagged `v1.0`.** Its
+flow, RTL and scripts are those of commit 87820e8, from a fresh clone of
+which run r18 rebuilt the block with an empty build folder. The commits
+after 87820e8 up to the tag change only documents and run records, which no
+flow stage reads: a fresh clone of commit 8782c40 gave every stage, from the
+netlist to the views, the same content hash as r18's build, and `make
+signoff` on a fresh clone of `v1.0`, with its build folder a copy of r18's,
+redid no stage and passed every step with SIGNOFF PASS and r18's figures
+(`runs/r18_release_rebuild.rst`, section 5). Commits after the tag add only
+the records of these confirmations and of CI on the tag. The release notes are in
+`doc/release_notes.rst` and the integration notes in `doc/integration.rst`.
 
 ![Routed layout of run r18: SRAMs in blue, cells in grey; the detailed router left no fault](runs/mhe_detailed_route.png)
 
@@ -58,7 +62,7 @@ their typical-only timing views and are estimates. Open items stand below;
 | Triage: stall-enable paths | worst slack, worst driver fanout | setup +343.5 ps SS, hold +37.5 ps FF; fanout 10 (`u_rowform/_01052_`, 6 drivers) | run r18, `make triage` |
 | Triage: broadcast paths | worst slack, worst driver fanout | setup +381.0 ps SS, hold +6.4 ps FF; fanout 24 (`bcast_start`) | run r18, `make triage` |
 | Four-state run under traffic | controls known after reset, results equal to the model | pass; results equal, 192 of 17,131 flops unknown at the end | run r18 (`make signoff`), `runs/r16_four_state_traffic.rst` |
-| CI from a fresh clone, empty HOME | within 20 minutes (aim) | 20.2 minutes (1,210 s), 5 passed, 0 failed, on commit 8782c40, whose files differ from the release commit's only in the README and the release notes; a one-thread timing session ran beside it for its first 3 minutes | `.ci/run` |
+| CI from a fresh clone, empty HOME | within 20 minutes (aim) | 18.4 minutes (1,105 s), 5 passed, 0 failed, on a fresh clone of `v1.0` with nothing beside it (20.2 minutes on commit 8782c40 with a one-thread timing session beside it for 3 minutes) | `.ci/run` |
 
 ## Open items
 
@@ -160,7 +164,7 @@ signoff/mhe.toml` is signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the four-state run under traffic, and `signoff run --early` on the placed database; 20.2 minutes on 15 cores from a fresh clone of commit 8782c40 with an empty HOME (18.9 minutes at commit d60d89b, 21.4 minutes there while the release flow ran beside it); the four-state run takes about a minute of it |
+| `bash .ci/run` | the test command: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the four-state run under traffic, and `signoff run --early` on the placed database; 18.4 minutes on 15 cores from a fresh clone of `v1.0` with an empty HOME (20.2 minutes at commit 8782c40 with a small job beside it; 18.9 minutes at commit d60d89b); the four-state run takes about a minute of it |
 | `scripts/run_bench.sh` | the top-level bench runs on the RTL in Verilator |
 | `python3 -m model.check` | the model's own checks |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
