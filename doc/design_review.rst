@@ -11,9 +11,12 @@ Mesh Homography Estimator: Review
 
 The block plan was reviewed by readers who had no part in it, working
 concrete cases through it. A second reading of the plan and the requirements
-added cases R1 to R6. Each row gives the failing case, its severity, the fix
-now in the specification, and the bench run, model check or flow run that
-covers it. The state of each cover is given in section 2.
+added cases R1 to R6. The area recovery of release 1.1 (spec 10) changes
+the converter, the configuration banks and the solver's register file, and
+its plan was reviewed the same way, which gave DR-12 to DR-14. Each row
+gives the failing case, its severity, the fix now in the specification, and
+the bench run, model check or flow run that covers it. The state of each
+cover is given in section 2.
 
 .. list-table::
    :header-rows: 1
@@ -137,6 +140,47 @@ covers it. The state of each cover is given in section 2.
      - Fixed one-cycle forwarding of every beat, read data filled in place
        (interface 4.1).
      - bench ``test=ring``, cfg unit bench (back-to-back packets to other nodes)
+   * - DR-12
+     - In-place conversion converts stale sums for an empty vertex. After a
+       full frame the accumulators still hold vertex 116's sums, and an
+       empty next frame converts them for its global solve and every
+       vertex. Vertex 0 with an empty cell 0, any empty vertex after a full
+       one, and an empty first frame after a core reset (unknown sums) fail
+       the same way.
+     - high
+     - Each end mark carries a flag that the vertex had a contribution.
+       Without it the converter writes +0 for all 44 entries and reads no
+       accumulator. The converter starts on the edge after each end mark,
+       outside the stall's frozen region (spec 3.6, 5).
+     - MAC unit bench directed cases (empty frame after a full frame, empty
+       cell 0, empty vertex after a full one, empty first frame after a core
+       reset, stall on the end-mark edge before a minimum-length vertex), the
+       eight top-level bench runs bit-exact
+   * - DR-13
+     - The 700-cycle solve limit does not bind at six lanes. Outside the
+       solver a frame takes 16,458 cycles, so a 95,000-cycle frame leaves
+       665 cycles a solve, and a rescheduled solver at 700 cycles gives a
+       99,058-cycle frame.
+     - medium
+     - The program is held to 600 cycles. It is scheduled first and its
+       words assigned afterwards, so register sharing cannot lengthen it, and
+       the generator reports the length and fails above the budget
+       (spec 3.8, 8).
+     - generator length check (seen failing on a lowered budget), bench
+       figures ``frame_cycles`` and ``solve_cycles_max``
+   * - DR-14
+     - Staging clock gates one per named group load the ring data byte into
+       every byte of the group (a write to weight byte 6 writes all 128
+       weight bytes), and a staging gate closed in cfg reset keeps the
+       written value, so a read-back after a cfg reset does not return the
+       reset value.
+     - low
+     - One clock gate per ring-writable byte, opened by that byte's write
+       strobe when no commit is pending or by the staging clear of a cfg
+       reset. Each byte's D input is the ring data byte forced to its reset
+       value in reset (spec 6).
+     - bench ``test=ring`` and ``test=cfg_reset``, cfg unit bench (one byte
+       written and every other byte read back, read-back after a cfg reset)
 
 2 State of the covers
 =====================
