@@ -367,6 +367,7 @@ module mhe #(
   mhe_core_cfg u_core_cfg (
     .clk           (core_clk),
     .rst           (core_rst),
+    .scan_en       (scan_en),
     .front_idle    (front_idle),
     .ev_sof        (ev_sof),
     .ev_count      (ev_count),
@@ -425,6 +426,7 @@ module mhe #(
     .clk           (cfg_clk),
     .rst           (cfg_rst),
     .core_rst      (core_rst_cfg),
+    .scan_en       (scan_en),
     .reg_wr_en     (reg_wr_en),
     .reg_wr_addr   (reg_wr_addr),
     .reg_wr_data   (reg_wr_data),

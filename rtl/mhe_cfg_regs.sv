@@ -6,6 +6,7 @@ module mhe_cfg_regs (
   input  logic          clk,
   input  logic          rst,
   input  logic          core_rst,
+  input  logic          scan_en,
 
   input  logic          reg_wr_en,
   input  logic [7:0]    reg_wr_addr,
@@ -46,12 +47,13 @@ module mhe_cfg_regs (
   localparam logic [15:0]   RESET_ORIGIN_Y   = 16'h0000;
   localparam logic [1:0]    RESET_CELL_SIZE  = 2'd2;
 
-  logic [1023:0] stg_weight_q;
-  logic [31:0]   stg_lambda_q;
-  logic [31:0]   stg_floor_q;
-  logic [15:0]   stg_origin_x_q;
-  logic [15:0]   stg_origin_y_q;
+  // Full staging bytes, addresses 0x00 to 0x8B
+  localparam int            FULL_BYTES       = 140;
+  localparam logic [1119:0] RESET_BYTES      = {RESET_ORIGIN_Y, RESET_ORIGIN_X, RESET_FLOOR, RESET_LAMBDA, RESET_WEIGHT};
+
+  logic [1119:0] staging_q;
   logic [1:0]    stg_cell_size_q;
+  logic          cell_size_clk;
 
   logic          commit_req_q;
   logic          commit_ack_sync;
@@ -59,6 +61,7 @@ module mhe_cfg_regs (
   logic          status_ack_q;
   logic [6:0]    errors_q;
   logic [15:0]   frame_count_q;
+  logic          frame_count_clk;
   logic [2:0]    reset_history_q;
 
   logic          pending;
@@ -121,39 +124,45 @@ module mhe_cfg_regs (
 
   assign staging_clear = rst && &reset_history_q;
 
-  always_ff @(posedge clk) begin
-    if (staging_clear) begin
-      stg_weight_q    <= RESET_WEIGHT;
-      stg_lambda_q    <= RESET_LAMBDA;
-      stg_floor_q     <= RESET_FLOOR;
-      stg_origin_x_q  <= RESET_ORIGIN_X;
-      stg_origin_y_q  <= RESET_ORIGIN_Y;
-      stg_cell_size_q <= RESET_CELL_SIZE;
-    end else if (staging_write) begin
-      // Byte writes by constant index: Verilator mis-evaluates the
-      // negative-offset part-select that Yosys makes of a variable one
-      for (int i = 0; i < 128; i++) begin
-        if (reg_wr_addr == 8'(i)) stg_weight_q[8*i +: 8] <= reg_wr_data;
-      end
-      for (int i = 0; i < 4; i++) begin
-        if (reg_wr_addr == 8'h80 + 8'(i)) stg_lambda_q[8*i +: 8] <= reg_wr_data;
-        if (reg_wr_addr == 8'h84 + 8'(i)) stg_floor_q[8*i +: 8]  <= reg_wr_data;
-      end
-      for (int i = 0; i < 2; i++) begin
-        if (reg_wr_addr == 8'h88 + 8'(i)) stg_origin_x_q[8*i +: 8] <= reg_wr_data;
-        if (reg_wr_addr == 8'h8A + 8'(i)) stg_origin_y_q[8*i +: 8] <= reg_wr_data;
-      end
-      if (reg_wr_addr == ADDR_CELL_SIZE) begin
-        stg_cell_size_q <= reg_wr_data[1:0];
-      end
+  // One gate a byte, opened by that byte's write or by the staging clear.
+  // Behind its gate each byte takes the ring data byte, or its reset value
+  // in reset, and needs no hold multiplexer.
+  for (genvar i = 0; i < FULL_BYTES; i++) begin : g_byte
+    logic       byte_clk;
+    logic [7:0] byte_q;
+
+    mhe_clock_gate u_gate (
+      .clk     (clk),
+      .en      (staging_clear || (staging_write && reg_wr_addr == 8'(i))),
+      .scan_en (scan_en),
+      .gclk    (byte_clk)
+    );
+
+    always_ff @(posedge byte_clk) begin
+      if (rst) byte_q <= RESET_BYTES[8*i +: 8];
+      else     byte_q <= reg_wr_data;
     end
+
+    assign staging_q[8*i +: 8] = byte_q;
   end
 
-  assign stg_weight    = stg_weight_q;
-  assign stg_lambda    = stg_lambda_q;
-  assign stg_floor     = stg_floor_q;
-  assign stg_origin_x  = stg_origin_x_q;
-  assign stg_origin_y  = stg_origin_y_q;
+  mhe_clock_gate u_cell_size_gate (
+    .clk     (clk),
+    .en      (staging_clear || (staging_write && reg_wr_addr == ADDR_CELL_SIZE)),
+    .scan_en (scan_en),
+    .gclk    (cell_size_clk)
+  );
+
+  always_ff @(posedge cell_size_clk) begin
+    if (rst) stg_cell_size_q <= RESET_CELL_SIZE;
+    else     stg_cell_size_q <= reg_wr_data[1:0];
+  end
+
+  assign stg_weight    = staging_q[1023:0];
+  assign stg_lambda    = staging_q[1055:1024];
+  assign stg_floor     = staging_q[1087:1056];
+  assign stg_origin_x  = staging_q[1103:1088];
+  assign stg_origin_y  = staging_q[1119:1104];
   assign stg_cell_size = stg_cell_size_q;
 
   // ----------------------------------------------------------------------
@@ -188,12 +197,16 @@ module mhe_cfg_regs (
 
   assign status_ack = status_ack_q;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      frame_count_q <= 16'h0000;
-    end else if (status_take) begin
-      frame_count_q <= status_data[15:0];
-    end
+  mhe_clock_gate u_frame_count_gate (
+    .clk     (clk),
+    .en      (rst || status_take),
+    .scan_en (scan_en),
+    .gclk    (frame_count_clk)
+  );
+
+  always_ff @(posedge frame_count_clk) begin
+    if (rst) frame_count_q <= 16'h0000;
+    else     frame_count_q <= status_data[15:0];
   end
 
   // ----------------------------------------------------------------------
@@ -219,21 +232,21 @@ module mhe_cfg_regs (
   always_comb begin
     reg_rd_data = 8'h00;
     if (!reg_rd_addr[7]) begin
-      reg_rd_data = stg_weight_q[8*reg_rd_addr[6:0] +: 8];
+      reg_rd_data = stg_weight[8*reg_rd_addr[6:0] +: 8];
     end else begin
       case (reg_rd_addr)
-        8'h80:           reg_rd_data = stg_lambda_q[7:0];
-        8'h81:           reg_rd_data = stg_lambda_q[15:8];
-        8'h82:           reg_rd_data = stg_lambda_q[23:16];
-        8'h83:           reg_rd_data = stg_lambda_q[31:24];
-        8'h84:           reg_rd_data = stg_floor_q[7:0];
-        8'h85:           reg_rd_data = stg_floor_q[15:8];
-        8'h86:           reg_rd_data = stg_floor_q[23:16];
-        8'h87:           reg_rd_data = stg_floor_q[31:24];
-        8'h88:           reg_rd_data = stg_origin_x_q[7:0];
-        8'h89:           reg_rd_data = stg_origin_x_q[15:8];
-        8'h8A:           reg_rd_data = stg_origin_y_q[7:0];
-        8'h8B:           reg_rd_data = stg_origin_y_q[15:8];
+        8'h80:           reg_rd_data = stg_lambda[7:0];
+        8'h81:           reg_rd_data = stg_lambda[15:8];
+        8'h82:           reg_rd_data = stg_lambda[23:16];
+        8'h83:           reg_rd_data = stg_lambda[31:24];
+        8'h84:           reg_rd_data = stg_floor[7:0];
+        8'h85:           reg_rd_data = stg_floor[15:8];
+        8'h86:           reg_rd_data = stg_floor[23:16];
+        8'h87:           reg_rd_data = stg_floor[31:24];
+        8'h88:           reg_rd_data = stg_origin_x[7:0];
+        8'h89:           reg_rd_data = stg_origin_x[15:8];
+        8'h8A:           reg_rd_data = stg_origin_y[7:0];
+        8'h8B:           reg_rd_data = stg_origin_y[15:8];
         ADDR_CELL_SIZE:  reg_rd_data = {6'b00_0000, stg_cell_size_q};
         ADDR_CONTROL:    reg_rd_data = {6'b00_0000, core_rst, pending};
         ADDR_FRAME_LOW:  reg_rd_data = frame_count_q[7:0];

@@ -5,6 +5,7 @@
 module mhe_core_cfg (
   input  logic          clk,
   input  logic          rst,
+  input  logic          scan_en,
   input  logic          front_idle,
 
   input  logic          ev_sof,
@@ -49,6 +50,7 @@ module mhe_core_cfg (
   logic        request_seen_low_q;
   logic        commit_ack_q;
   logic        commit_take;
+  logic        active_clk;
   logic        floor_valid;
   logic [31:0] floor_clamped;
 
@@ -58,6 +60,8 @@ module mhe_core_cfg (
   logic [4:0]  events_q;
   logic [4:0]  event_pulses;
   logic [15:0] frame_count_q;
+  logic        frame_count_clk;
+  logic        status_data_clk;
   logic [15:0] reset_history_q;
   logic        status_send;
   logic        status_clear;
@@ -114,7 +118,16 @@ module mhe_core_cfg (
   // Active set
   // ----------------------------------------------------------------------
 
-  always_ff @(posedge clk) begin
+  // One gate for the whole set, opened by the commit load and by reset.
+  // Between commits the active flops see no clock edge.
+  mhe_clock_gate u_active_gate (
+    .clk     (clk),
+    .en      (rst || commit_take),
+    .scan_en (scan_en),
+    .gclk    (active_clk)
+  );
+
+  always_ff @(posedge active_clk) begin
     if (rst) begin
       act_weight    <= RESET_WEIGHT;
       act_lambda    <= RESET_LAMBDA;
@@ -122,7 +135,7 @@ module mhe_core_cfg (
       act_origin_x  <= RESET_ORIGIN_X;
       act_origin_y  <= RESET_ORIGIN_Y;
       act_cell_size <= RESET_CELL_SIZE;
-    end else if (commit_take) begin
+    end else begin
       act_weight    <= stg_weight;
       act_lambda    <= stg_lambda;
       act_floor     <= floor_clamped;
@@ -150,10 +163,17 @@ module mhe_core_cfg (
     end
   end
 
-  always_ff @(posedge clk) begin
+  mhe_clock_gate u_frame_count_gate (
+    .clk     (clk),
+    .en      (rst || ev_frame_done),
+    .scan_en (scan_en),
+    .gclk    (frame_count_clk)
+  );
+
+  always_ff @(posedge frame_count_clk) begin
     if (rst) begin
       frame_count_q <= 16'h0000;
-    end else if (ev_frame_done) begin
+    end else begin
       frame_count_q <= frame_count_q + 16'h0001;
     end
   end
@@ -185,10 +205,19 @@ module mhe_core_cfg (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (status_clear) begin
+  // The clear comes only in reset and a send only out of it, so the reset
+  // alone picks the D value behind the gate.
+  mhe_clock_gate u_status_data_gate (
+    .clk     (clk),
+    .en      (status_clear || status_send),
+    .scan_en (scan_en),
+    .gclk    (status_data_clk)
+  );
+
+  always_ff @(posedge status_data_clk) begin
+    if (rst) begin
       status_data_q <= 24'h00_0000;
-    end else if (status_send) begin
+    end else begin
       status_data_q <= {3'b000, events_q, frame_count_q};
     end
   end

@@ -141,6 +141,7 @@ module cfg_tb;
     .clk           (cfg_clk),
     .rst           (cfg_rst),
     .core_rst      (core_rst_cfg),
+    .scan_en       (1'b0),
     .reg_wr_en     (reg_wr_en),
     .reg_wr_addr   (reg_wr_addr),
     .reg_wr_data   (reg_wr_data),
@@ -163,6 +164,7 @@ module cfg_tb;
   mhe_core_cfg u_core (
     .clk           (core_clk),
     .rst           (core_rst),
+    .scan_en       (1'b0),
     .front_idle    (front_idle),
     .ev_sof        (ev_sof),
     .ev_count      (ev_count),

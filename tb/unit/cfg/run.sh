@@ -16,6 +16,8 @@ tests=${TESTS:-"regs ring commit commit_core_reset status status_core_reset cfg_
 
 sources="
   rtl/mhe_sync.sv
+  rtl/mhe_clock_gate.sv
+  tb/models/ICGx1_ASAP7_75t_L.v
   rtl/mhe_reset_sync.sv
   rtl/mhe_cfg_ring.sv
   rtl/mhe_cfg_regs.sv
@@ -37,9 +39,11 @@ done
 
 mkdir -p "$build"
 
-# The status word's top three bits are reserved, and the cfg side leaves them unread
-if ! verilator --lint-only -Wall --top-module mhe_core_cfg rtl/mhe_sync.sv rtl/mhe_core_cfg.sv > "$build/lint.log" 2>&1 ||
-   ! verilator --lint-only -Wall -Wno-UNUSEDSIGNAL --top-module mhe_cfg_regs rtl/mhe_sync.sv rtl/mhe_cfg_regs.sv >> "$build/lint.log" 2>&1 ||
+# The status word's top three bits are reserved, and the cfg side leaves them unread.
+# The clock-gate model's latch makes every enable look asynchronous to Verilator.
+gate="rtl/mhe_clock_gate.sv tb/models/ICGx1_ASAP7_75t_L.v"
+if ! verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SYNCASYNCNET --top-module mhe_core_cfg rtl/mhe_sync.sv $gate rtl/mhe_core_cfg.sv > "$build/lint.log" 2>&1 ||
+   ! verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-SYNCASYNCNET -Wno-UNUSEDSIGNAL --top-module mhe_cfg_regs rtl/mhe_sync.sv $gate rtl/mhe_cfg_regs.sv >> "$build/lint.log" 2>&1 ||
    ! verilator --lint-only -Wall --top-module mhe_cfg_ring rtl/mhe_cfg_ring.sv >> "$build/lint.log" 2>&1; then
   cat "$build/lint.log"
   echo "FAIL lint"
