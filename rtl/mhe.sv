@@ -136,6 +136,7 @@ module mhe #(
   logic       tok_global;
   logic [7:0] tok_vertex;
   logic       acc_end;
+  logic       acc_end_filled;
   logic [7:0] acc_end_vertex;
 
   mhe_sequencer u_sequencer (
@@ -166,6 +167,7 @@ module mhe #(
   logic         bcast_start;
   logic         bcast_first;
   logic         bcast_end;
+  logic         bcast_filled;
   logic [7:0]   bcast_vertex;
 
   mhe_rowform #(
@@ -191,6 +193,7 @@ module mhe #(
     .bcast_start   (bcast_start),
     .bcast_first   (bcast_first),
     .bcast_end     (bcast_end),
+    .bcast_filled  (bcast_filled),
     .bcast_vertex  (bcast_vertex)
   );
 
@@ -200,6 +203,7 @@ module mhe #(
 
   logic [GROUPS*704-1:0] group_acc;
   logic [GROUPS-1:0]     group_end;
+  logic [GROUPS-1:0]     group_end_filled;
   logic [7:0]            group_end_vertex [GROUPS];
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
@@ -215,15 +219,18 @@ module mhe #(
       .bcast_start    (bcast_start),
       .bcast_first    (bcast_first),
       .bcast_end      (bcast_end),
+      .bcast_filled   (bcast_filled),
       .bcast_vertex   (bcast_vertex),
       .acc_out        (group_acc[704 * g +: 704]),
       .acc_end        (group_end[g]),
+      .acc_end_filled (group_end_filled[g]),
       .acc_end_vertex (group_end_vertex[g])
     );
   end
 
   // Every group runs in lockstep, so group 0 carries the end mark
   assign acc_end        = group_end[0];
+  assign acc_end_filled = group_end_filled[0];
   assign acc_end_vertex = group_end_vertex[0];
 
   // ----------------------------------------------------------------------
@@ -255,6 +262,7 @@ module mhe #(
     .scan_en        (scan_en),
     .lane_acc       (group_acc[MAC_LANES*352-1:0]),
     .acc_end        (acc_end),
+    .acc_end_filled (acc_end_filled),
     .acc_end_vertex (acc_end_vertex),
     .act_lambda     (act_lambda),
     .act_floor      (act_floor),

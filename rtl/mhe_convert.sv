@@ -10,6 +10,7 @@ module mhe_convert #(
   input  logic                       scan_en,
   input  logic [MAC_LANES*352-1:0]   lane_acc,
   input  logic                       acc_end,
+  input  logic                       acc_end_filled,
   input  logic [7:0]                 acc_end_vertex,
   input  logic [31:0]                act_lambda,
   input  logic [31:0]                act_floor,
@@ -27,13 +28,13 @@ module mhe_convert #(
   // Sizes
   // ----------------------------------------------------------------------
 
-  // Each group of UNITS entries lands in one half of a queue word. Four units
-  // are enough where the 11 groups fit in one contribution time, else eight.
+  // Each group of UNITS entries lands in one half of a queue word. The word
+  // buffer takes word 3 and the groups in GROUPS + 2 edges, so four units are
+  // enough where that fits in one contribution time, else eight.
   localparam int CYCLES  = (88 + MAC_LANES - 1) / MAC_LANES;
-  localparam int UNITS   = (11 <= CYCLES) ? 4 : 8;
+  localparam int UNITS   = (11 + 2 <= CYCLES) ? 4 : 8;
   localparam int GROUPS  = (44 + UNITS - 1) / UNITS;
   localparam int ENTRIES = GROUPS * UNITS;
-  localparam int META_GROUP = 8 / UNITS;
 
   // Each conversion unit reads its entry in four 11-bit slices
   localparam int SLICES     = 4;
@@ -63,6 +64,53 @@ module mhe_convert #(
 
   localparam logic [8 * MAC_LANES - 1:0] FIRST_ENTRY = entry_bounds(1'b0);
   localparam logic [8 * MAC_LANES - 1:0] LAST_ENTRY  = entry_bounds(1'b1);
+
+  // Cycle of a contribution in which a lane forms the first product of its
+  // slot, which overwrites the slot
+  function automatic int open_cycle(int lane, int slot);
+    return (slot == 0) ? 0 : 2 * slot - lane_start(lane) % 2;
+  endfunction
+
+  // Lowest lane holding a partial of entry e, and the slot in it
+  function automatic logic [8 * ENTRIES - 1:0] entry_places(bit slot);
+    logic [8 * ENTRIES - 1:0] places;
+    places = '0;
+    for (int e = 0; e < 44; e++)
+      for (int l = MAC_LANES - 1; l >= 0; l--)
+        if (e >= lane_first_entry(l) && e <= lane_last_entry(l))
+          places[8 * e +: 8] = 8'(slot ? e - lane_first_entry(l) : l);
+    return places;
+  endfunction
+
+  // Entries whose second partial is slot 0 of the next lane
+  function automatic logic [ENTRIES-1:0] entry_splits();
+    logic [ENTRIES-1:0] splits;
+    splits = '0;
+    for (int l = 1; l < MAC_LANES; l++)
+      if (lane_start(l) % 2 == 1) splits[lane_first_entry(l)] = 1'b1;
+    return splits;
+  endfunction
+
+  // Entries that the next vertex can overwrite before their group is read.
+  // These are captured on the first edge after the end mark.
+  function automatic logic [ENTRIES-1:0] entry_holds();
+    logic [ENTRIES-1:0] holds;
+    int               deadline;
+    holds = '0;
+    for (int e = 0; e < 44; e++) begin
+      deadline = 88;
+      for (int l = 0; l < MAC_LANES; l++)
+        if (e >= lane_first_entry(l) && e <= lane_last_entry(l) && open_cycle(l, e - lane_first_entry(l)) < deadline)
+          deadline = open_cycle(l, e - lane_first_entry(l));
+      holds[e] = deadline < e / UNITS;
+    end
+    return holds;
+  endfunction
+
+  localparam logic [8 * ENTRIES - 1:0] ENTRY_LANE  = entry_places(1'b0);
+  localparam logic [8 * ENTRIES - 1:0] ENTRY_SLOT  = entry_places(1'b1);
+  localparam logic [ENTRIES-1:0]       ENTRY_SPLIT = entry_splits();
+  localparam logic [ENTRIES-1:0]       ENTRY_HOLD  = entry_holds();
 
   // Power of two of one unit of column c: -13, -14 or -10
   function automatic int column_scale(int col);
@@ -126,7 +174,7 @@ module mhe_convert #(
   localparam logic [8 * UNITS - 1:0] BASE_FIXED   = base_fixed();
 
   // ----------------------------------------------------------------------
-  // Slot metadata
+  // Slot metadata and read sequence
   // ----------------------------------------------------------------------
 
   // Taken on the end-mark edge, because the configuration may change on the next one
@@ -134,8 +182,10 @@ module mhe_convert #(
   logic [31:0] meta_lambda_q;
   logic [31:0] meta_floor_q;
   logic [7:0]  meta_vertex_q;
-  logic [3:0]  meta_slot_q;
-  logic        capture_q;
+  logic        hold_load_q;
+  logic        run_q;
+  logic [3:0]  run_group_q;
+  logic [3:0]  run_slot_q;
 
   mhe_clock_gate u_meta_gate (
     .clk     (clk),
@@ -148,72 +198,70 @@ module mhe_convert #(
     meta_lambda_q <= act_lambda;
     meta_floor_q  <= act_floor;
     meta_vertex_q <= acc_end_vertex;
-    meta_slot_q   <= wr_slot;
+    run_slot_q    <= wr_slot;
   end
 
+  // Group g is read on the (g + 1)th edge after the end mark, and the next
+  // end mark comes no sooner than GROUPS edges after this one
   always_ff @(posedge clk) begin
-    if (rst) capture_q <= 1'b0;
-    else     capture_q <= acc_end;
-  end
-
-  // ----------------------------------------------------------------------
-  // Snapshot of the entry sums
-  // ----------------------------------------------------------------------
-
-  // Loaded one edge after the end mark, when the last product has been added.
-  // The conversion units then read one group per cycle, the last group no
-  // later than the edge that loads the next vertex.
-  logic [43:0] entry_sum [ENTRIES];
-  logic [43:0] snapshot_value [ENTRIES];
-  logic        run_q;
-  logic [3:0]  run_group_q;
-  logic [3:0]  run_slot_q;
-
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      entry_sum[e] = '0;
-      for (int l = 0; l < MAC_LANES; l++) begin
-        if (e >= int'(FIRST_ENTRY[8 * l +: 8]) && e <= int'(LAST_ENTRY[8 * l +: 8]))
-          entry_sum[e] = entry_sum[e] + lane_acc[352 * l + 44 * (e - int'(FIRST_ENTRY[8 * l +: 8])) +: 44];
+    if (rst) begin
+      hold_load_q <= 1'b0;
+      run_q       <= 1'b0;
+      run_group_q <= '0;
+    end else begin
+      hold_load_q <= acc_end & acc_end_filled;
+      if (acc_end) begin
+        run_q       <= 1'b1;
+        run_group_q <= '0;
+      end else if (run_q) begin
+        run_q       <= (run_group_q != 4'(GROUPS - 1));
+        run_group_q <= run_group_q + 4'd1;
       end
     end
   end
 
-  for (genvar g = 0; g < GROUPS; g++) begin : g_snapshot
-    logic        snapshot_clk;
-    logic [43:0] snapshot_q [UNITS];
+  // ----------------------------------------------------------------------
+  // Entry sums in place
+  // ----------------------------------------------------------------------
 
-    mhe_clock_gate u_snapshot_gate (
-      .clk     (clk),
-      .en      (capture_q),
-      .scan_en (scan_en),
-      .gclk    (snapshot_clk)
-    );
+  // The next vertex can overwrite slot 0 of every lane on the first edge
+  // after the end mark, and slot j on edge 2j (odd lane start) or 2j + 1.
+  // An entry whose group is read after that edge is held from the first
+  // edge, and the others are read from the lanes. A stall freezes only the
+  // lanes, so it can only move the overwrites later.
+  logic        hold_clk;
+  logic [43:0] entry_value [ENTRIES];
 
-    always_ff @(posedge snapshot_clk) begin
-      for (int n = 0; n < UNITS; n++) snapshot_q[n] <= entry_sum[g * UNITS + n];
+  mhe_clock_gate u_hold_gate (
+    .clk     (clk),
+    .en      (hold_load_q),
+    .scan_en (scan_en),
+    .gclk    (hold_clk)
+  );
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    localparam int LANE = int'(ENTRY_LANE[8 * e +: 8]);
+    localparam int SLOT = int'(ENTRY_SLOT[8 * e +: 8]);
+
+    logic [43:0] sum;
+
+    if (e >= 44) begin : g_pad
+      assign sum = '0;
+    end else if (ENTRY_SPLIT[e]) begin : g_split
+      assign sum = lane_acc[352 * LANE + 44 * SLOT +: 44] + lane_acc[352 * (LANE + 1) +: 44];
+    end else begin : g_whole
+      assign sum = lane_acc[352 * LANE + 44 * SLOT +: 44];
     end
 
-    for (genvar n = 0; n < UNITS; n++) begin : g_unit
-      assign snapshot_value[g * UNITS + n] = snapshot_q[n];
-    end
-  end
+    if (ENTRY_HOLD[e]) begin : g_hold
+      logic [43:0] hold_q;
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      run_q       <= 1'b0;
-      run_group_q <= '0;
-    end else if (capture_q) begin
-      run_q       <= 1'b1;
-      run_group_q <= '0;
-    end else if (run_q) begin
-      run_q       <= (run_group_q != 4'(GROUPS - 1));
-      run_group_q <= run_group_q + 4'd1;
-    end
-  end
+      always_ff @(posedge hold_clk) hold_q <= sum;
 
-  always_ff @(posedge clk) begin
-    if (capture_q) run_slot_q <= meta_slot_q;
+      assign entry_value[e] = hold_q;
+    end else begin : g_read
+      assign entry_value[e] = sum;
+    end
   end
 
   // ----------------------------------------------------------------------
@@ -221,14 +269,15 @@ module mhe_convert #(
   // ----------------------------------------------------------------------
 
   // One-hot group selects, one register per unit and slice, so no select
-  // fans out beyond its own slice. The capture edge clears every bit but the
-  // first, so the shift register needs no reset.
+  // fans out beyond its own slice. The end mark clears every bit but the
+  // first, so the shift register needs no reset. A vertex without a
+  // contribution selects nothing and converts zeros.
   logic              select_clk;
   logic [GROUPS-1:0] select [UNITS][SLICES];
 
   mhe_clock_gate u_select_gate (
     .clk     (clk),
-    .en      (capture_q | run_q),
+    .en      (acc_end | run_q),
     .scan_en (scan_en),
     .gclk    (select_clk)
   );
@@ -239,22 +288,23 @@ module mhe_convert #(
 
       // Kept as cells, so synthesis does not merge the replicated copies
       (* keep *)
-      always_ff @(posedge select_clk) select_q <= GROUPS'({select_q & {GROUPS{~capture_q}}, capture_q});
+      always_ff @(posedge select_clk)
+        select_q <= GROUPS'({select_q & {GROUPS{~acc_end}}, acc_end & acc_end_filled});
 
       assign select[n][s] = select_q;
     end
   end
 
-  logic        stage1_clk;
-  logic        stage1_valid_q;
-  logic [3:0]  stage1_group_q;
-  logic [3:0]  stage1_slot_q;
-  logic [43:0] magnitude_q [UNITS];
-  logic        sign_q [UNITS];
-  logic [43:0] selected [UNITS];
-  logic        slice_sign [UNITS][SLICES];
-  logic [43:0] lower_nonzero [UNITS];
-  logic [43:0] magnitude [UNITS];
+  logic                  stage1_clk;
+  logic                  stage1_valid_q;
+  logic [3:0]            stage1_group_q;
+  logic [UNITS-1:0][7:0] exponent_base_q;
+  logic [43:0]           magnitude_q [UNITS];
+  logic                  sign_q [UNITS];
+  logic [43:0]           selected [UNITS];
+  logic                  slice_sign [UNITS][SLICES];
+  logic [43:0]           lower_nonzero [UNITS];
+  logic [43:0]           magnitude [UNITS];
 
   // Each slice also selects its own copy of the sign, which drives only the
   // slice's negation. The negation inverts every bit above the lowest one.
@@ -265,8 +315,8 @@ module mhe_convert #(
         slice_sign[n][s] = 1'b0;
         for (int g = 0; g < GROUPS; g++) begin
           selected[n][SLICE_BITS * s +: SLICE_BITS] = selected[n][SLICE_BITS * s +: SLICE_BITS]
-            | ({SLICE_BITS{select[n][s][g]}} & snapshot_value[g * UNITS + n][SLICE_BITS * s +: SLICE_BITS]);
-          slice_sign[n][s] = slice_sign[n][s] | (select[n][s][g] & snapshot_value[g * UNITS + n][43]);
+            | ({SLICE_BITS{select[n][s][g]}} & entry_value[g * UNITS + n][SLICE_BITS * s +: SLICE_BITS]);
+          slice_sign[n][s] = slice_sign[n][s] | (select[n][s][g] & entry_value[g * UNITS + n][43]);
         end
       end
       // Prefix OR of the bits below
@@ -293,7 +343,6 @@ module mhe_convert #(
 
   always_ff @(posedge stage1_clk) begin
     stage1_group_q <= run_group_q;
-    stage1_slot_q  <= run_slot_q;
     for (int n = 0; n < UNITS; n++)
       exponent_base_q[n] <= EXPONENT_BASE[8 * (n * GROUPS + int'(run_group_q)) +: 8] & BASE_VARYING[8 * n +: 8];
     for (int n = 0; n < UNITS; n++) begin
@@ -309,7 +358,6 @@ module mhe_convert #(
   logic        stage2_clk;
   logic        stage2_valid_q;
   logic [3:0]  stage2_group_q;
-  logic [3:0]  stage2_slot_q;
   logic [43:0] normalized [UNITS];
   logic [5:0]  leading_zeros [UNITS];
   logic [7:0]  exponent [UNITS];
@@ -317,7 +365,6 @@ module mhe_convert #(
   logic        round_q [UNITS];
   logic        sticky_q [UNITS];
   logic [7:0]  exponent_q [UNITS];
-  logic [UNITS-1:0][7:0] exponent_base_q;
   logic        zero_q [UNITS];
   logic        stage2_sign_q [UNITS];
 
@@ -367,7 +414,6 @@ module mhe_convert #(
 
   always_ff @(posedge stage2_clk) begin
     stage2_group_q <= stage1_group_q;
-    stage2_slot_q  <= stage1_slot_q;
     for (int n = 0; n < UNITS; n++) begin
       mantissa_q[n]    <= normalized[n][43:20];
       round_q[n]       <= normalized[n][19];
@@ -379,7 +425,7 @@ module mhe_convert #(
   end
 
   // ----------------------------------------------------------------------
-  // Conversion stage 3: rounding into the word buffers
+  // Conversion stage 3: rounding into the word buffer
   // ----------------------------------------------------------------------
 
   logic [31:0] result [UNITS];
@@ -394,71 +440,77 @@ module mhe_convert #(
     end
   end
 
-  // Group g covers entries g * UNITS onward, all in half (g * UNITS / 8) % 2
-  // of word g * UNITS / 16. The high half also takes the zeros of word 3 on
-  // the first group's edge, and the low half the metadata on META_GROUP's.
+  // One half-word buffer feeds both queue macros. It takes the metadata of
+  // word 3 on the first edge after the end mark, zeros for the high half of
+  // word 3 on the second, and group g on edge g + 3. Group g covers entries
+  // g * UNITS onward in half (g * UNITS / 8) % 2 of word g * UNITS / 16.
+  logic        meta_load_q;
+  logic        zero_load_q;
   logic        buffer_half;
   logic [2:0]  buffer_base;
   logic [1:0]  buffer_word;
-  logic        first_group;
-  logic        meta_group;
   logic        last_group;
-  logic [31:0] buffer_value [16];
+  logic        half_complete;
+  logic [31:0] buffer_value [8];
 
-  always_comb begin
-    buffer_half = 1'((int'(stage2_group_q) * UNITS / 8) % 2);
-    buffer_base = 3'((int'(stage2_group_q) * UNITS) % 8);
-    buffer_word = 2'(int'(stage2_group_q) * UNITS / 16);
-    first_group = stage2_group_q == 4'd0;
-    meta_group  = stage2_group_q == 4'(META_GROUP);
-    last_group  = stage2_group_q == 4'(GROUPS - 1);
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      meta_load_q <= 1'b0;
+      zero_load_q <= 1'b0;
+    end else begin
+      meta_load_q <= acc_end;
+      zero_load_q <= meta_load_q;
+    end
   end
 
-  for (genvar h = 0; h < 2; h++) begin : g_half
-    for (genvar k = 0; k < 8; k++) begin : g_slot
-      localparam int UNIT = k % UNITS;
+  always_comb begin
+    buffer_half   = 1'((int'(stage2_group_q) * UNITS / 8) % 2);
+    buffer_base   = 3'((int'(stage2_group_q) * UNITS) % 8);
+    buffer_word   = 2'(int'(stage2_group_q) * UNITS / 16);
+    last_group    = stage2_group_q == 4'(GROUPS - 1);
+    half_complete = (int'(buffer_base) + UNITS == 8) || last_group;
+  end
 
-      logic        slot_clk;
-      logic [31:0] slot_q;
-      logic        slot_load;
-      logic        slot_clear;
-      logic        slot_meta;
-      logic [31:0] slot_data;
+  for (genvar k = 0; k < 8; k++) begin : g_slot
+    localparam int UNIT = k % UNITS;
 
-      always_comb begin
-        slot_clear = 1'b0;
-        slot_meta  = 1'b0;
-        slot_load  = (buffer_half == 1'(h)) && (int'(buffer_base) == k - UNIT);
-        if (h == 1 && first_group)          slot_clear = 1'b1;
-        if (h == 1 && last_group && k >= 4) slot_clear = 1'b1;
-        if (h == 0 && meta_group)           slot_meta  = 1'b1;
+    logic        slot_clk;
+    logic [31:0] slot_q;
+    logic        slot_load;
+    logic [31:0] slot_data;
+
+    // With four units the last group also clears entries 44 to 47
+    always_comb begin
+      slot_load = stage2_valid_q && (int'(buffer_base) == k - UNIT || (last_group && k >= UNITS));
+      slot_data = '0;
+      if (stage2_valid_q) begin
+        if (!(last_group && k >= UNITS)) slot_data = result[UNIT];
+      end else if (meta_load_q) begin
         case (k)
           0:       slot_data = meta_lambda_q;
           1:       slot_data = meta_floor_q;
           2:       slot_data = {24'd0, meta_vertex_q};
           default: slot_data = '0;
         endcase
-        if (slot_load && !slot_clear) slot_data = result[UNIT];
-        if (slot_clear)               slot_data = '0;
       end
-
-      mhe_clock_gate u_slot_gate (
-        .clk     (clk),
-        .en      (stage2_valid_q & (slot_load | slot_clear | slot_meta)),
-        .scan_en (scan_en),
-        .gclk    (slot_clk)
-      );
-
-      always_ff @(posedge slot_clk) slot_q <= slot_data;
-
-      assign buffer_value[8 * h + k] = slot_q;
     end
+
+    mhe_clock_gate u_slot_gate (
+      .clk     (clk),
+      .en      (slot_load | meta_load_q | zero_load_q),
+      .scan_en (scan_en),
+      .gclk    (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) slot_q <= slot_data;
+
+    assign buffer_value[k] = slot_q;
   end
 
   always_comb begin
     for (int k = 0; k < 8; k++) begin
       wdata_lo[32 * k +: 32] = buffer_value[k];
-      wdata_hi[32 * k +: 32] = buffer_value[8 + k];
+      wdata_hi[32 * k +: 32] = buffer_value[k];
     end
   end
 
@@ -466,15 +518,11 @@ module mhe_convert #(
   // Write requests, registered by the queue on the buffer edge
   // ----------------------------------------------------------------------
 
-  logic half_complete;
-
-  assign half_complete = (int'(buffer_base) + UNITS == 8) || last_group;
-
   always_comb begin
-    wr_lo      = stage2_valid_q & ((buffer_half == 1'b0 && half_complete) || meta_group);
-    wr_hi      = stage2_valid_q & ((buffer_half == 1'b1 && half_complete) || first_group);
-    wr_lo_addr = {stage2_slot_q, meta_group ? 2'd3 : buffer_word};
-    wr_hi_addr = {stage2_slot_q, first_group ? 2'd3 : buffer_word};
+    wr_lo      = meta_load_q | (stage2_valid_q & half_complete & (buffer_half == 1'b0));
+    wr_hi      = zero_load_q | (stage2_valid_q & half_complete & (buffer_half == 1'b1));
+    wr_lo_addr = {run_slot_q, stage2_valid_q ? buffer_word : 2'd3};
+    wr_hi_addr = {run_slot_q, stage2_valid_q ? buffer_word : 2'd3};
     wr_last    = stage2_valid_q & last_group;
   end
 

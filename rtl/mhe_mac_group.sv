@@ -14,9 +14,11 @@ module mhe_mac_group #(
   input  logic         bcast_start,
   input  logic         bcast_first,
   input  logic         bcast_end,
+  input  logic         bcast_filled,
   input  logic [7:0]   bcast_vertex,
   output logic [703:0] acc_out,
   output logic         acc_end,
+  output logic         acc_end_filled,
   output logic [7:0]   acc_end_vertex
 );
 
@@ -44,6 +46,7 @@ module mhe_mac_group #(
   logic [287:0] bcast_grp_q;
   logic         grp_first_q;
   logic         grp_end_q;
+  logic         grp_filled_q;
   logic [7:0]   grp_vertex_q;
 
   mhe_clock_gate u_data_gate (
@@ -57,6 +60,7 @@ module mhe_mac_group #(
     bcast_grp_q  <= bcast_q;
     grp_first_q  <= bcast_first;
     grp_end_q    <= bcast_end;
+    grp_filled_q <= bcast_filled;
     grp_vertex_q <= bcast_vertex;
   end
 
@@ -89,6 +93,7 @@ module mhe_mac_group #(
   // ----------------------------------------------------------------------
 
   logic [1:0] lane_end;
+  logic [1:0] lane_end_filled;
   logic [7:0] lane_end_vertex [2];
 
   for (genvar i = 0; i < 2; i++) begin : g_lane
@@ -106,19 +111,23 @@ module mhe_mac_group #(
         .grp_phase      (grp_phase_q),
         .grp_first      (grp_first_q),
         .grp_end        (grp_end_q),
+        .grp_filled     (grp_filled_q),
         .grp_vertex     (grp_vertex_q),
         .acc_out        (acc_out[352 * i +: 352]),
         .acc_end        (lane_end[i]),
+        .acc_end_filled (lane_end_filled[i]),
         .acc_end_vertex (lane_end_vertex[i])
       );
     end else begin : g_unused
       assign acc_out[352 * i +: 352] = '0;
       assign lane_end[i]             = 1'b0;
+      assign lane_end_filled[i]      = 1'b0;
       assign lane_end_vertex[i]      = '0;
     end
   end
 
   assign acc_end        = lane_end[0];
+  assign acc_end_filled = lane_end_filled[0];
   assign acc_end_vertex = lane_end_vertex[0];
 
 endmodule

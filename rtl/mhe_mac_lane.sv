@@ -15,9 +15,11 @@ module mhe_mac_lane #(
   input  logic [3:0]   grp_phase,
   input  logic         grp_first,
   input  logic         grp_end,
+  input  logic         grp_filled,
   input  logic [7:0]   grp_vertex,
   output logic [351:0] acc_out,
   output logic         acc_end,
+  output logic         acc_end_filled,
   output logic [7:0]   acc_end_vertex
 );
 
@@ -241,11 +243,13 @@ module mhe_mac_lane #(
   logic [3:0] operand_phase_q;
   logic       operand_first_q;
   logic       operand_end_q;
+  logic       operand_filled_q;
   logic [7:0] operand_vertex_q;
   logic       product_valid_q;
   logic [3:0] product_phase_q;
   logic       product_first_q;
   logic       product_end_q;
+  logic       product_filled_q;
   logic [7:0] product_vertex_q;
 
   mhe_clock_gate u_control_gate (
@@ -269,10 +273,12 @@ module mhe_mac_lane #(
     operand_phase_q  <= grp_phase;
     operand_first_q  <= grp_first;
     operand_end_q    <= grp_end;
+    operand_filled_q <= grp_filled;
     operand_vertex_q <= grp_vertex;
     product_phase_q  <= operand_phase_q;
     product_first_q  <= operand_first_q;
     product_end_q    <= operand_end_q;
+    product_filled_q <= operand_filled_q;
     product_vertex_q <= operand_vertex_q;
   end
 
@@ -384,6 +390,7 @@ module mhe_mac_lane #(
   // ----------------------------------------------------------------------
 
   assign acc_end        = !stall_q && product_valid_q && product_end_q && (product_phase_q == 4'(CYCLES - 1));
+  assign acc_end_filled = product_filled_q;
   assign acc_end_vertex = product_vertex_q;
 
 endmodule

@@ -25,6 +25,7 @@ module mhe_rowform #(
   output logic          bcast_start,
   output logic          bcast_first,
   output logic          bcast_end,
+  output logic          bcast_filled,
   output logic [7:0]    bcast_vertex
 );
 
@@ -452,6 +453,7 @@ module mhe_rowform #(
   logic        weighted_low_clk;
   logic        bcast_first_q;
   logic        bcast_end_q;
+  logic        bcast_filled_q;
   logic [7:0]  bcast_vertex_q;
   logic [17:0] weight_quarter;
 
@@ -486,6 +488,7 @@ module mhe_rowform #(
     bcast_q_wone   <= {weight_quarter[15:1], weight_quarter[0] & (weight_q[1:0] != 2'b10)};
     bcast_first_q  <= first_q;
     bcast_end_q    <= end_q;
+    bcast_filled_q <= ~null_q;
     bcast_vertex_q <= vertex_q;
   end
 
@@ -532,6 +535,7 @@ module mhe_rowform #(
   assign bcast_start  = age_q[11];
   assign bcast_first  = bcast_first_q;
   assign bcast_end    = bcast_end_q;
+  assign bcast_filled = bcast_filled_q;
   assign bcast_vertex = bcast_vertex_q;
 
 endmodule

@@ -80,9 +80,11 @@ module mac_tb;
   logic                       bcast_start;
   logic                       bcast_first;
   logic                       bcast_end;
+  logic                       bcast_filled;
   logic [7:0]                 bcast_vertex;
   logic [GROUPS*704-1:0]      group_acc;
   logic [GROUPS-1:0]          group_end;
+  logic [GROUPS-1:0]          group_end_filled;
   logic [7:0]                 group_end_vertex [GROUPS];
   logic                       full_next;
   logic                       force_stall;
@@ -127,6 +129,7 @@ module mac_tb;
     .bcast_start   (bcast_start),
     .bcast_first   (bcast_first),
     .bcast_end     (bcast_end),
+    .bcast_filled  (bcast_filled),
     .bcast_vertex  (bcast_vertex)
   );
 
@@ -140,9 +143,11 @@ module mac_tb;
       .bcast_start    (bcast_start),
       .bcast_first    (bcast_first),
       .bcast_end      (bcast_end),
+      .bcast_filled   (bcast_filled),
       .bcast_vertex   (bcast_vertex),
       .acc_out        (group_acc[704 * g +: 704]),
       .acc_end        (group_end[g]),
+      .acc_end_filled (group_end_filled[g]),
       .acc_end_vertex (group_end_vertex[g])
     );
   end
@@ -153,6 +158,7 @@ module mac_tb;
     .scan_en        (1'b0),
     .lane_acc       (group_acc[MAC_LANES*352-1:0]),
     .acc_end        (group_end[0]),
+    .acc_end_filled (group_end_filled[0]),
     .acc_end_vertex (group_end_vertex[0]),
     .act_lambda     (act_lambda),
     .act_floor      (act_floor),
