@@ -360,6 +360,44 @@ module cfg_tb;
   endfunction
 
   // ----------------------------------------------------------------------
+  // Read responses as they leave the ring
+  // ----------------------------------------------------------------------
+
+  // Independent of the monitor above, so a read-back is checked against the
+  // bench's own copy of the registers and not against the staging outputs
+  logic [1:0] out_beat;
+  logic       out_hit;
+  logic [7:0] out_cmd;
+  logic [7:0] out_addr;
+  logic [7:0] out_read_q[$];
+  logic [7:0] out_addr_q[$];
+
+  initial begin
+    out_beat = 2'd0;
+  end
+
+  always @(posedge cfg_clk) begin
+    if (cfg_rst || cfg_out_valid !== 1'b1) begin
+      out_beat = 2'd0;
+    end else begin
+      if (out_beat == 2'd0) begin
+        out_hit = cfg_out_data == NODE_ID;
+      end
+      if (out_beat == 2'd1) begin
+        out_cmd = cfg_out_data;
+      end
+      if (out_beat == 2'd2) begin
+        out_addr = cfg_out_data;
+      end
+      if (out_beat == 2'd3 && out_hit && out_cmd == CMD_READ) begin
+        out_read_q.push_back(cfg_out_data);
+        out_addr_q.push_back(out_addr);
+      end
+      out_beat = out_beat + 2'd1;
+    end
+  end
+
+  // ----------------------------------------------------------------------
   // Commit crossing monitor, core side
   // ----------------------------------------------------------------------
 
@@ -1417,6 +1455,125 @@ module cfg_tb;
     end
   endtask
 
+  // Value that a read of addr must return with the given staging set, the
+  // core out of reset, nothing pending and no frames or errors
+  function automatic logic [7:0] idle_read(input logic [SET_BITS-1:0] set, input logic [7:0] addr);
+    if (addr <= 8'h8C) begin
+      return set_byte(set, addr);
+    end
+    return 8'h00;
+  endfunction
+
+  // Reads of every address from first to last in back-to-back packets,
+  // each compared with the value that idle_read gives for the set
+  task automatic read_sweep(input logic [7:0] first, input logic [7:0] last, input logic [SET_BITS-1:0] set, input string what);
+    logic [7:0] data;
+    logic [7:0] addr;
+    out_read_q.delete();
+    out_addr_q.delete();
+    for (int a = first; a <= last; a++) begin
+      ring_packet(NODE_ID, CMD_READ, a[7:0], 8'h5A);
+    end
+    ring_idle(3);
+    if (out_read_q.size() != last - first + 1) begin
+      fail($sformatf("%s: %0d read responses for %0d reads", what, out_read_q.size(), last - first + 1));
+    end
+    while (out_read_q.size() > 0) begin
+      data = out_read_q.pop_front();
+      addr = out_addr_q.pop_front();
+      if (data !== idle_read(set, addr)) begin
+        fail($sformatf("%s: read of %02h gave %02h, expected %02h", what, addr, data, idle_read(set, addr)));
+      end
+    end
+  endtask
+
+  // One staging byte written, then all 141 read back, for every byte in
+  // turn. The first pass starts from the reset values and writes the
+  // inverse of each byte in address order, the second random values in
+  // random order, and a third pass writes every address above the set.
+  task automatic test_byte_write();
+    logic [7:0] addr;
+    logic [7:0] value;
+    int         order[141];
+    int         swap;
+    int         other;
+
+    read_sweep(8'h00, 8'h8C, shadow, "staging set at reset");
+    for (int pass = 0; pass < 2; pass++) begin
+      for (int i = 0; i <= 8'h8C; i++) begin
+        order[i] = i;
+      end
+      if (pass == 1) begin
+        for (int i = 8'h8C; i > 0; i--) begin
+          swap     = $urandom_range(i, 0);
+          other    = order[i];
+          order[i] = order[swap];
+          order[swap] = other;
+        end
+      end
+      for (int i = 0; i <= 8'h8C; i++) begin
+        addr  = order[i][7:0];
+        value = ~set_byte(shadow, addr);
+        if (pass == 1) begin
+          value = $urandom;
+          if (set_byte(shadow_write(shadow, addr, value), addr) == set_byte(shadow, addr)) begin
+            value = ~value;
+          end
+        end
+        ring_write(addr, value);
+        shadow = shadow_write(shadow, addr, value);
+        read_sweep(8'h00, 8'h8C, shadow, $sformatf("after a write of %02h to byte %02h", value, addr));
+        check_staging($sformatf("after a write to byte %02h", addr));
+      end
+    end
+
+    // Writes above the staging set change no staging byte
+    for (int a = 8'h8D; a <= 8'hFF; a++) begin
+      value = (a == ADDR_ERRORS) ? 8'h00 : $urandom;
+      ring_write(a[7:0], value);
+      read_sweep(8'h00, 8'h8C, shadow, $sformatf("after a write of %02h to address %02h", value, a));
+    end
+    check_staging("after writes above the staging set");
+    expect_read(ADDR_ERRORS, 8'h00, "no errors from byte writes");
+  endtask
+
+  // Every staging byte written away from its reset value, then a cfg reset,
+  // then every address read back. The reset lands after the last write with
+  // no gap, during a pending commit, and at its minimum and a longer length.
+  task automatic test_reset_readback();
+    logic [SET_BITS-1:0] set;
+    logic [7:0]          value;
+
+    for (int rep = 0; rep < 6; rep++) begin
+      set = random_set();
+      for (int a = 0; a <= 8'h8C; a++) begin
+        if (set_byte(set, a[7:0]) == set_byte(RESET_SET, a[7:0])) begin
+          set = shadow_write(set, a[7:0], ~set_byte(set, a[7:0]));
+        end
+      end
+      write_set(set);
+      read_sweep(8'h00, 8'h8C, shadow, $sformatf("set before cfg reset %0d", rep));
+      if (rep % 3 == 1) begin
+        front_idle = 1'b0;
+        ring_commit();
+        expect_read(ADDR_CONTROL, 8'h01, "commit pending before cfg reset");
+      end
+      if (rep % 3 == 2) begin
+        value = 8'h8C - rep[7:0];
+        ring_packet(NODE_ID, CMD_WRITE, value, ~set_byte(RESET_SET, value));
+        beat(1'b0, 8'h00);
+      end
+      cfg_reset_pulse(rep < 3 ? CFG_RESET_MIN : CFG_RESET_MIN + $urandom_range(40, 1));
+      front_idle = 1'b1;
+      shadow = RESET_SET;
+      while (cfg_rst !== 1'b0) begin
+        @(negedge cfg_clk);
+      end
+      read_sweep(8'h00, 8'hFF, RESET_SET, $sformatf("read-back after cfg reset %0d", rep));
+      check_staging($sformatf("staging after cfg reset %0d", rep));
+    end
+  endtask
+
   // ----------------------------------------------------------------------
   // Watchdog
   // ----------------------------------------------------------------------
@@ -1480,6 +1637,10 @@ module cfg_tb;
       test_both_resets();
     end else if (test_name == "short_core_reset") begin
       test_short_core_reset();
+    end else if (test_name == "byte_write") begin
+      test_byte_write();
+    end else if (test_name == "reset_readback") begin
+      test_reset_readback();
     end else begin
       fail($sformatf("unknown test %s", test_name));
     end

@@ -8,7 +8,7 @@ set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=$root/build/cfg
 seeds=${SEEDS:-"1 2 3"}
-tests=${TESTS:-"regs ring commit commit_core_reset status status_core_reset cfg_reset both_resets short_core_reset"}
+tests=${TESTS:-"regs ring commit commit_core_reset status status_core_reset cfg_reset both_resets short_core_reset byte_write reset_readback"}
 
 # ----------------------------------------------------------------------
 # Sources
