@@ -2,15 +2,14 @@
 # cts.mk    Clock tree and timing repair settings
 # ----------------------------------------------------------------------
 
-# CTS_ARGS replaces the flow's own arguments, so all are given. The tree
-# of r04 spread the gated flops' arrivals over 397 to 583 ps at SS while
-# the free flops spread over 481 to 538: -balance_levels evens the number
-# of levels across the clock gates. The SRAMs stay on the tree builder's
-# macro tree, which balances them against the registers: hung on the
-# nearest register leaf instead, they were clocked 80 ps after the flops
-# that feed them at SS (runs/r06).
+# CTS_ARGS replaces the flow's own arguments, so all are given. The SRAMs
+# stay on the tree builder's macro tree, which balances them against the
+# registers: hung on the nearest register leaf instead, they were clocked
+# 80 ps after the flops that feed them at SS (runs/r06). The tree builder
+# ignores -balance_levels (CTS-0132), and r18's placement gives the same
+# tree database without it, so it is not given.
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -balance_levels \
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -buf_list {$(CTS_BUF_LIST)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(MHE_FLOW)/post_cts.tcl
