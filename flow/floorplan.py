@@ -27,7 +27,12 @@ MARGIN_Y = 2.16
 POINT_CHANNEL = 8.0
 QUEUE_CHANNEL = 24.0
 SOLUTION_CHANNEL = 12.0
-MIDDLE_LOGIC = 10.0
+
+# macros.tcl refuses a queue pair closer than two point channels to the
+# north point pair, after snapping each of the four origins on that row
+# by up to one site (0.054 um). The row is held to that same bound, so
+# that no outline passes here and then fails in macro placement.
+MIDDLE_LOGIC = 2 * POINT_CHANNEL + 4 * 0.054
 WEST_PIN_STRIP = 20.0
 
 
