@@ -16,6 +16,12 @@ DR_CORES := 14
 # none, so up to eight passes are allowed.
 DR_END_ITER := 7
 
+# The router writes its fault list after every pass instead of every
+# fifth, so that a run shows where the faults of its later passes lie.
+# These arguments replace the flow's own, of which this block sets no
+# other.
+export DETAILED_ROUTE_ARGS := -droute_end_iter $(DR_END_ITER) -verbose 1 -drc_report_iter_step 1
+
 # Antenna repair runs at global route, where r05 and r07 ended with no
 # violating nets. Repair after the detailed route would run the router
 # again for each repair pass, so it is left out while the route is
