@@ -5,6 +5,7 @@
 import importlib
 import random
 import sys
+import tempfile
 from math import ceil
 from pathlib import Path
 
@@ -14,6 +15,7 @@ from model import gen_cases
 from model import mhe_model as mm
 
 SOLVE_CYCLES_MAX = 700
+SOLVE_BUDGET     = 600
 CROSS_CHECK_SLOTS = 300
 
 
@@ -129,6 +131,17 @@ def check_solver_program(report, program):
     cycles = program.solve_cycles()
     report.item('DR-10 solver program cycle count', cycles <= SOLVE_CYCLES_MAX,
                 f'{cycles} cycles per solve with the slot load, limit {SOLVE_CYCLES_MAX}')
+    report.item('DR-13 solver program within its budget', cycles <= SOLVE_BUDGET,
+                f'{cycles} cycles per solve with the slot load, budget {SOLVE_BUDGET}')
+
+    # The committed ROM package must be the generator's output
+    rom = Path(__file__).resolve().parent.parent / 'rtl' / 'mhe_solver_program.sv'
+    with tempfile.TemporaryDirectory() as folder:
+        fresh = Path(folder) / rom.name
+        program.emit_rom(program.program(), fresh)
+        same = rom.exists() and rom.read_text() == fresh.read_text()
+    report.item('solver ROM package matches the generator', same,
+                '' if same else f'regenerate {rom.name} with python3 model/solver_program.py --emit')
 
     rng = random.Random(7)
     differences = []

@@ -553,7 +553,7 @@ def schedule(g, window=None, deadline=None):
 
 
 # ----------------------------------------------------------------------
-# Register allocation by lifetime
+# Lifetimes and schedule choice
 # ----------------------------------------------------------------------
 
 def result_bank(op):
@@ -572,50 +572,48 @@ def bypassed(src, consumer):
             and consumer.issue - 1 == src.issue + latency(src))
 
 
-def allocate(g):
+def lifetimes(g):
+    """Results that a bank must hold, with the cycle of their bank write and of their last read."""
+    values = []
+    for op in g.ops:
+        op.bank = result_bank(op)
+        op.register = None
+        if op.bank is None:
+            continue
+        delay = 0 if op.unit == 'ds' else 1
+        op.write_cycle = op.issue + latency(op) - 1 + delay
+        reads = [c.issue - 1 for c in op.consumers if c.unit != 'ds' and not bypassed(op, c)]
+        assert reads or any(c.unit != 'ds' for c in op.consumers), op.name
+        if not reads:
+            continue
+        op.last_read = max(reads)
+        assert min(reads) > op.write_cycle, op.name
+        values.append(op)
+    values.sort(key=lambda o: (o.write_cycle, o.index))
+    return values
+
+
+def live_words(values):
+    """Most results of each bank live in one cycle. A word read in cycle t
+    can take a new result written in cycle t."""
     sizes = {}
     for bank in ('tm', 'ta', 'rd'):
-        values = []
-        for op in g.ops:
-            if result_bank(op) != bank:
-                continue
-            op.register = None
-            op.bank = bank
-            delay = 0 if op.unit == 'ds' else 1
-            op.write_cycle = op.issue + latency(op) - 1 + delay
-            reads = [c.issue - 1 for c in op.consumers if c.unit != 'ds' and not bypassed(op, c)]
-            assert reads or any(c.unit != 'ds' for c in op.consumers), op.name
-            if not reads:
-                continue
-            op.last_read = max(reads)
-            assert min(reads) > op.write_cycle, op.name
-            values.append(op)
-        values.sort(key=lambda o: (o.write_cycle, o.index))
-        busy_until = []
+        events = []
         for op in values:
-            chosen = None
-            for r, until in enumerate(busy_until):
-                if until <= op.write_cycle:
-                    chosen = r
-                    break
-            if chosen is None:
-                chosen = len(busy_until)
-                busy_until.append(0)
-            busy_until[chosen] = op.last_read
-            op.register = chosen
-        sizes[bank] = len(busy_until)
-        if sizes[bank] > BANK_LIMIT:
-            raise RuntimeError(f'bank {bank} needs {sizes[bank]} words')
+            if op.bank == bank:
+                events += [(op.write_cycle, 1), (op.last_read, -1)]
+        live = most = 0
+        for _, step in sorted(events):
+            live += step
+            most = max(most, live)
+        sizes[bank] = most
     return sizes
 
-
-# ----------------------------------------------------------------------
-# Program tables
-# ----------------------------------------------------------------------
 
 # Read-port connections per word of each bank, for comparing schedules
 PORT_WEIGHT = {'tm': 3, 'ta': 2, 'rd': 1}
 CYCLE_LIMIT = 560
+CYCLE_BUDGET = 600
 
 
 def register_cost(sizes):
@@ -624,7 +622,8 @@ def register_cost(sizes):
 
 def choose_schedule(g):
     """Shortest ASAP schedule, then windows that shorten lifetimes; keep the
-    cheapest register banks within the cycle limit."""
+    one with the fewest live results within the cycle limit. Words are
+    assigned only afterwards, so the assignment never changes the schedule."""
     base = schedule(g)
     candidates = [(None, base)]
     for slack in (0, 4, 8):
@@ -633,22 +632,124 @@ def choose_schedule(g):
     best = None
     for window, deadline in candidates:
         cycles = schedule(g, window, deadline) if window is not None else schedule(g)
-        sizes = allocate(g)
         if cycles > CYCLE_LIMIT:
             continue
-        key = (register_cost(sizes), cycles)
+        key = (register_cost(live_words(lifetimes(g))), cycles)
         if best is None or key < best[0]:
             best = (key, window, deadline)
     _, window, deadline = best
     cycles = schedule(g, window, deadline) if window is not None else schedule(g)
-    sizes = allocate(g)
-    return cycles, sizes, (window, deadline)
+    return cycles, (window, deadline)
+
+
+# ----------------------------------------------------------------------
+# Read ports and word assignment
+# ----------------------------------------------------------------------
+
+# Every value that a read port can select is one operand. A result held
+# in a bank is ('tm', k), ('ta', k) or ('rd', k); the adder bank holds the
+# slot entries in words 0 to 43 until their last read. The write-back
+# registers are ('wb', unit), the store words ('s', k), the constants
+# ('mc', name) and ('ac', name).
+PORTS = ('mul_a', 'mul_b', 'add_a', 'add_b')
+
+
+def operand_ports(op):
+    """(port, source) for each operand of a multiply or add. The multiplier
+    takes a multiplier or adder bank result on A, and a divide/sqrt result
+    or a constant on B."""
+    if op.unit == 'mul':
+        a, b = op.sources
+        if not (isinstance(a, Op) and a.bank in ('tm', 'ta')) or (isinstance(b, Op) and b.bank == 'ta'):
+            a, b = b, a
+        return (('mul_a', a), ('mul_b', b))
+    a = op.sources[op.a_index]
+    b = op.sources[1 - op.a_index]
+    return (('add_a', a), ('add_b', b))
+
+
+def operand_of(src, port, consumer):
+    if isinstance(src, Op):
+        if bypassed(src, consumer):
+            return ('wb', src.unit)
+        assert src.register is not None, src.name
+        return (src.bank, src.register)
+    kind, key = src
+    if kind == 'q':
+        return ('ta', key)
+    if kind == 's':
+        return ('s', key)
+    assert kind == 'c'
+    return ('mc' if port.startswith('mul') else 'ac', key)
+
+
+def entry_reads(g):
+    """Last read of each slot entry; the entries are loaded before cycle 0."""
+    last = {}
+    for op in g.ops:
+        for src in op.sources:
+            if not isinstance(src, Op) and src[0] == 'q':
+                last[src[1]] = max(last.get(src[1], -1), op.issue - 1)
+    assert sorted(last) == list(range(ENTRIES))
+    return last
+
+
+class Word:
+    def __init__(self, until, ports, entry):
+        self.until = until
+        self.ports = set(ports)
+        self.entry = entry
+        self.shared = False
+
+
+def assign_words(g, values):
+    """Interval colouring of each bank on the final schedule. A result takes
+    a word that is free when it is written. Among free words it takes the one
+    that gains the fewest read ports, then the one with the fewest ports,
+    then an entry word that already takes results, then the one freed last.
+    A new word is made only when none is free, so each bank has as many
+    words as it has values live at once."""
+    ports_of = {op: set() for op in values}
+    for op in g.ops:
+        if op.unit in ('mul', 'add'):
+            for port, src in operand_ports(op):
+                if src in ports_of and not bypassed(src, op):
+                    ports_of[src].add(port)
+    banks = {'tm': [], 'rd': [],
+             'ta': [Word(read, ('add_a',), True) for _, read in sorted(entry_reads(g).items())]}
+    for op in values:
+        words = banks[op.bank]
+        free = [k for k, word in enumerate(words) if word.until <= op.write_cycle]
+        if free:
+            chosen = min(free, key=lambda k: (len(ports_of[op] - words[k].ports),
+                                              len(words[k].ports),
+                                              words[k].entry and not words[k].shared,
+                                              -words[k].until, k))
+        else:
+            chosen = len(words)
+            words.append(Word(0, (), False))
+        word = words[chosen]
+        word.until = op.last_read
+        word.ports |= ports_of[op]
+        word.shared = True
+        op.register = chosen
+    for bank, words in banks.items():
+        if len(words) > BANK_LIMIT:
+            raise RuntimeError(f'bank {bank} needs {len(words)} words')
+    return banks
+
+
+def select_bits(count):
+    return max(1, (count - 1).bit_length())
+
 
 class Program:
     def __init__(self):
         g = build_graph()
         self.graph = g
-        self.cycles, self.sizes, self.window = choose_schedule(g)
+        self.cycles, self.window = choose_schedule(g)
+        self.words = assign_words(g, lifetimes(g))
+        self.sizes = {bank: len(words) for bank, words in self.words.items()}
         self.mul_ops = sorted((o for o in g.ops if o.unit == 'mul'), key=lambda o: o.issue)
         self.add_ops = sorted((o for o in g.ops if o.unit == 'add'), key=lambda o: o.issue)
         self.ds_ops = sorted((o for o in g.ops if o.unit == 'ds'), key=lambda o: o.issue)
@@ -657,67 +758,38 @@ class Program:
         for op in self.mul_ops + self.add_ops + self.store_ops:
             self.issue_table.setdefault(op.issue, []).append(op)
 
-    # Source operand encodings per port: (bank code, address). The
-    # write-back registers take one code per port, with the address
-    # naming the unit (0 multiplier, 1 adder).
-    @staticmethod
-    def bypass(src):
-        return 0 if src.unit == 'mul' else 1
+        # Operand list, and the operands that each read port selects
+        self.operands = ([('tm', k) for k in range(self.sizes['tm'])]
+                         + [('ta', k) for k in range(self.sizes['ta'])]
+                         + [('rd', k) for k in range(self.sizes['rd'])]
+                         + [('wb', 'mul'), ('wb', 'add')]
+                         + [('s', k) for k in range(8)]
+                         + [('mc', name) for name in MUL_CONSTANTS]
+                         + [('ac', name) for name in ADD_CONSTANTS])
+        order = {operand: n for n, operand in enumerate(self.operands)}
+        used = {port: set() for port in PORTS}
+        self.reads = {}
+        for op in self.mul_ops + self.add_ops:
+            self.reads[op] = [(port, src, operand_of(src, port, op)) for port, src in operand_ports(op)]
+            for port, _, operand in self.reads[op]:
+                used[port].add(operand)
+        self.port_inputs = {port: sorted(used[port], key=order.get) for port in PORTS}
+        self.select = {port: {operand: n for n, operand in enumerate(inputs)}
+                       for port, inputs in self.port_inputs.items()}
 
-    def mul_a(self, src, op):
-        if bypassed(src, op):
-            return 2, self.bypass(src)
-        if src.bank == 'tm':
-            return 0, src.register
-        assert src.bank == 'ta', src.name
-        return 1, src.register
-
-    def mul_b(self, src, op):
-        if isinstance(src, Op):
-            if bypassed(src, op):
-                assert src.unit == 'mul', src.name
-                return 3, 0
-            if src.bank == 'tm':
-                return 0, src.register
-            assert src.bank == 'rd', src.name
-            return 1, src.register
-        assert src[0] == 'c'
-        return 2, MUL_CONSTANTS.index(src[1])
-
-    def add_a(self, src, op):
-        if isinstance(src, Op):
-            if bypassed(src, op):
-                return 3, self.bypass(src)
-            assert src.bank == 'ta', src.name
-            return 0, src.register
-        if src[0] == 'q':
-            return 1, src[1]
-        assert src[0] == 's'
-        return 2, src[1]
-
-    def add_b(self, src, op):
-        if isinstance(src, Op):
-            if bypassed(src, op):
-                assert src.unit == 'mul', src.name
-                return 2, 0
-            assert src.bank == 'tm', src.name
-            return 0, src.register
-        assert src[0] == 'c'
-        return 1, ADD_CONSTANTS.index(src[1])
+    def selects(self, op):
+        return [self.select[port][operand] for port, _, operand in self.reads[op]]
 
     def mul_word(self, op):
-        a, b = op.sources
-        if not (isinstance(a, Op) and a.bank in ('tm', 'ta')) or (isinstance(b, Op) and b.bank == 'ta'):
-            a, b = b, a
+        a_sel, b_sel = self.selects(op)
         return {
-            'a': self.mul_a(a, op), 'b': self.mul_b(b, op), 'dest_bank': int(op.bank == 'ta'),
+            'a_sel': a_sel, 'b_sel': b_sel, 'dest_bank': int(op.bank == 'ta'),
             'write': int(op.register is not None), 'dest': op.register or 0,
             'check': CHECK_CODES[op.check],
-        }, (a, b)
+        }
 
     def add_word(self, op):
-        a = op.sources[op.a_index]
-        b = op.sources[1 - op.a_index]
+        a_sel, b_sel = self.selects(op)
         replace_a = op.replace[op.a_index]
         replace_b = op.replace[1 - op.a_index]
         if op.destination == 'reg' and op.register is not None:
@@ -727,11 +799,11 @@ class Program:
         else:
             dest_kind, dest = 0, 0
         return {
-            'a': self.add_a(a, op), 'b': self.add_b(b, op), 'sub': int(op.kind == 'sub'),
+            'a_sel': a_sel, 'b_sel': b_sel, 'sub': int(op.kind == 'sub'),
             'replace_a': REPLACE_CODES[replace_a], 'replace_b': REPLACE_CODES[replace_b],
             'one': int(op.identity_one), 'dest_kind': dest_kind, 'dest': dest,
             'ti': TI_CODES[op.ti_check], 'forward': int(op.forward),
-        }, (a, b)
+        }
 
     def ds_word(self, op):
         return {'recip': int(op.kind == 'recip'), 'dest': op.register}
@@ -789,8 +861,9 @@ def execute(entries, lam, floor, vertex_index, store):
     prog = program()
     vertex = Vertex(vertex_index)
     const = vertex.constants(lam)
-    banks = {'tm': [None] * prog.sizes['tm'], 'ta': [None] * prog.sizes['ta'],
-             'rd': [None] * prog.sizes['rd']}
+    banks = {bank: [None] * size for bank, size in prog.sizes.items()}
+    for e in range(ENTRIES):
+        banks['ta'][e] = (('q', e), entries[e])
     source_register = [None] * 8
     result = [None] * 8
     flags = {'P': False, 'Q': False, 'PR': False, 'H': False, 'pivot': False}
@@ -808,24 +881,31 @@ def execute(entries, lam, floor, vertex_index, store):
     events = {}
     horizon = prog.cycles + 1
 
-    def read(src, port_const, consumer):
-        if isinstance(src, Op):
-            if bypassed(src, consumer):
-                value = write_back[src.unit]
-                assert value is not None and value[0] is src, f'write-back of {src.name} missed'
-                return value[1]
-            value = banks[src.bank][src.register]
-            assert value is not None and value[0] is src, f'register of {src.name} overwritten'
-            return value[1]
-        kind, key = src
-        if kind == 'q':
-            return entries[key]
+    def read(consumer, position, select):
+        """The operand that the ROM's select picks on a port, checked against the graph."""
+        port, src, _ = prog.reads[consumer][position]
+        kind, key = prog.port_inputs[port][select]
         if kind == 's':
+            assert src == ('s', key), f'{consumer.name} selects store word {key}'
             return source_register[key]
-        return port_const[key]
+        if kind in ('mc', 'ac'):
+            assert src == ('c', key), f'{consumer.name} selects constant {key}'
+            return const[key]
+        held = write_back[key] if kind == 'wb' else banks[kind][key]
+        assert held is not None and held[0] == src, f'{port} of {consumer.name} finds {kind} {key} overwritten'
+        return held[1]
 
     mul_words = {op: prog.mul_word(op) for op in prog.mul_ops}
     add_words = {op: prog.add_word(op) for op in prog.add_ops}
+
+    def destination(op):
+        """Bank word that the ROM names for a result leaving the write-back register."""
+        if op.unit == 'mul':
+            word = mul_words[op]
+            return word['write'] and ('ta' if word['dest_bank'] else 'tm', word['dest'])
+        word = add_words[op]
+        return word['dest_kind'] == 1 and ('ta', word['dest'])
+
     finish = {}
     for op in prog.mul_ops + prog.add_ops + prog.ds_ops:
         finish.setdefault(op.issue + latency(op) - 1, []).append(op)
@@ -834,12 +914,12 @@ def execute(entries, lam, floor, vertex_index, store):
         # Register-file reads for ops issuing next cycle
         for op in prog.issue_table.get(cycle + 1, []):
             if op.unit == 'mul':
-                _, (a, b) = mul_words[op]
-                operands[op] = (read(a, const, op), read(b, const, op))
+                word = mul_words[op]
+                operands[op] = (read(op, 0, word['a_sel']), read(op, 1, word['b_sel']))
             elif op.unit == 'add':
-                word, (a, b) = add_words[op]
+                word = add_words[op]
                 identity = ONE if word['one'] else POS_ZERO
-                va, vb = read(a, const, op), read(b, const, op)
+                va, vb = read(op, 0, word['a_sel']), read(op, 1, word['b_sel'])
                 for code in (word['replace_a'], word['replace_b']):
                     for name, value in REPLACE_CODES.items():
                         if code and value == code:
@@ -885,8 +965,9 @@ def execute(entries, lam, floor, vertex_index, store):
         for unit in ('mul', 'add'):
             held = write_back[unit]
             write_back[unit] = None
-            if held is not None and held[0].register is not None:
-                banks[held[0].bank][held[0].register] = held
+            target = held and destination(held[0])
+            if target:
+                banks[target[0]][target[1]] = held
         for op in finish.get(cycle, []):
             if op.unit == 'mul':
                 a, b = operands.pop(op)
@@ -906,10 +987,10 @@ def execute(entries, lam, floor, vertex_index, store):
                     value = fp32.fp_div(ONE, fp32.fp_sqrt(s))
                 else:
                     value = fp32.fp_div(ONE, s)
-            if op.unit == 'add' and op.destination == 'result':
-                result[op.result_word] = value
+            if op.unit == 'add' and add_words[op]['dest_kind'] == 2:
+                result[add_words[op]['dest']] = value
             elif op.unit == 'ds':
-                banks[op.bank][op.register] = (op, value)
+                banks['rd'][prog.ds_word(op)['dest']] = (op, value)
             elif result_bank(op) is not None:
                 write_back[op.unit] = (op, value)
 
@@ -941,28 +1022,57 @@ def solve(slot_words, store):
 # ROM emission
 # ----------------------------------------------------------------------
 
+OPERAND_GROUPS = (
+    ('tm', 'OPERAND_TM'), ('ta', 'OPERAND_TA'), ('rd', 'OPERAND_RD'), ('wb', 'OPERAND_WB'),
+    ('s', 'OPERAND_SOURCE'), ('mc', 'OPERAND_MUL_CONSTANT'), ('ac', 'OPERAND_ADD_CONSTANT'),
+)
+PORT_TITLES = {'mul_a': 'Multiplier A', 'mul_b': 'Multiplier B', 'add_a': 'Adder A', 'add_b': 'Adder B'}
+
+
 def emit_rom(prog, path):
-    tm_bits = max(1, (prog.sizes['tm'] - 1).bit_length())
-    ta_bits = max(1, (prog.sizes['ta'] - 1).bit_length())
-    rd_bits = max(1, (prog.sizes['rd'] - 1).bit_length())
     mul_index_bits = (len(prog.mul_ops)).bit_length()
     add_index_bits = (len(prog.add_ops)).bit_length()
     ds_index_bits = (len(prog.ds_ops)).bit_length()
     pc_bits = (prog.cycles).bit_length()
-    width = 6
+    width = select_bits(max(prog.sizes.values()))
+    select = {port: select_bits(len(inputs)) for port, inputs in prog.port_inputs.items()}
+
+    # First operand of each group, and each operand as a group offset
+    base = {}
+    for n, (kind, _) in enumerate(prog.operands):
+        base.setdefault(kind, n)
+    group_name = dict(OPERAND_GROUPS)
+
+    def operand_text(operand):
+        kind, key = operand
+        if kind == 'wb':
+            key = ('mul', 'add').index(key)
+        elif kind == 'mc':
+            key = MUL_CONSTANTS.index(key)
+        elif kind == 'ac':
+            key = ADD_CONSTANTS.index(key)
+        return f'{group_name[kind]} + {key}'
 
     lines = []
     put = lines.append
+
+    def title(text):
+        put('  // ----------------------------------------------------------------------')
+        put(f'  // {text}')
+        put('  // ----------------------------------------------------------------------')
+        put('')
+
+    def field(bits, name):
+        kind = 'logic' if bits == 1 else f'logic [{bits - 1}:0]'
+        put(f'    {kind:<21} {name};')
+
     put('// ----------------------------------------------------------------------')
     put('// mhe_solver_program.sv    Solver program ROM, generated by model/solver_program.py')
     put('// ----------------------------------------------------------------------')
     put('')
     put('package mhe_solver_program;')
     put('')
-    put('  // ----------------------------------------------------------------------')
-    put('  // Sizes')
-    put('  // ----------------------------------------------------------------------')
-    put('')
+    title('Sizes')
     rows = [
         ('PROGRAM_CYCLES', prog.cycles), ('PC_BITS', pc_bits),
         ('MUL_OPS', len(prog.mul_ops)), ('MUL_INDEX_BITS', mul_index_bits),
@@ -972,47 +1082,66 @@ def emit_rom(prog, path):
         ('ADDR_BITS', width),
     ]
     for name, value in rows:
-        put(f'  localparam int {name:<15} = {value};')
+        put(f'  localparam int {name:<20} = {value};')
     put('')
-    put('  // ----------------------------------------------------------------------')
-    put('  // Instruction words')
-    put('  // ----------------------------------------------------------------------')
+
+    title('Operands of the read ports')
+    put(f'  // Adder bank words 0 to {ENTRIES - 1} are loaded with the slot entries. A set')
+    put('  // bit of TA_SHARED marks a word that also takes program results.')
     put('')
+    rows = [('OPERANDS', len(prog.operands))] + [(name, base[kind]) for kind, name in OPERAND_GROUPS]
+    for name, value in rows:
+        put(f'  localparam int {name:<20} = {value};')
+    put('')
+    shared = ''.join('1' if word.shared else '0' for word in reversed(prog.words['ta']))
+    put(f"  localparam logic [TA_WORDS-1:0] TA_SHARED = {len(shared)}'b{shared};")
+    put('')
+    for port in PORTS:
+        inputs = prog.port_inputs[port]
+        name = port.upper()
+        put(f'  // {PORT_TITLES[port]}')
+        put(f'  localparam int {name + "_INPUTS":<20} = {len(inputs)};')
+        put(f'  localparam int {name + "_SEL_BITS":<20} = {select[port]};')
+        put(f'  localparam int {name}_OPERAND [{name}_INPUTS] = \'{{')
+        texts = [operand_text(operand) + ',' for operand in inputs]
+        texts[-1] = texts[-1][:-1]
+        for n in range(0, len(texts), 4):
+            put('    ' + ' '.join(f'{text:<26}' for text in texts[n:n + 4]).rstrip())
+        put('  };')
+        put('')
+
+    title('Instruction words')
     put('  typedef struct packed {')
-    put('    logic                 mul;')
-    put('    logic                 add;')
-    put('    logic [1:0]           store;')
+    field(1, 'mul')
+    field(1, 'add')
+    field(2, 'store')
     put('  } issue_t;')
     put('')
     put('  typedef struct packed {')
-    put('    logic [1:0]           a_bank;')
-    put(f'    logic [{width - 1}:0]           a_addr;')
-    put('    logic [1:0]           b_bank;')
-    put(f'    logic [{width - 1}:0]           b_addr;')
-    put('    logic                 dest_bank;')
-    put('    logic                 write;')
-    put(f'    logic [{width - 1}:0]           dest;')
-    put('    logic [2:0]           check;')
+    field(select['mul_a'], 'a_sel')
+    field(select['mul_b'], 'b_sel')
+    field(1, 'dest_bank')
+    field(1, 'write')
+    field(width, 'dest')
+    field(3, 'check')
     put('  } mul_t;')
     put('')
     put('  typedef struct packed {')
-    put('    logic [1:0]           a_bank;')
-    put(f'    logic [{width - 1}:0]           a_addr;')
-    put('    logic [1:0]           b_bank;')
-    put(f'    logic [{width - 1}:0]           b_addr;')
-    put('    logic                 sub;')
-    put('    logic [2:0]           replace_a;')
-    put('    logic [2:0]           replace_b;')
-    put('    logic                 one;')
-    put('    logic [1:0]           dest_kind;')
-    put(f'    logic [{width - 1}:0]           dest;')
-    put('    logic [1:0]           ti;')
-    put('    logic                 forward;')
+    field(select['add_a'], 'a_sel')
+    field(select['add_b'], 'b_sel')
+    field(1, 'sub')
+    field(3, 'replace_a')
+    field(3, 'replace_b')
+    field(1, 'one')
+    field(2, 'dest_kind')
+    field(width, 'dest')
+    field(2, 'ti')
+    field(1, 'forward')
     put('  } add_t;')
     put('')
     put('  typedef struct packed {')
-    put('    logic                 recip;')
-    put(f'    logic [{width - 1}:0]           dest;')
+    field(1, 'recip')
+    field(width, 'dest')
     put('  } ds_t;')
     put('')
 
@@ -1031,10 +1160,7 @@ def emit_rom(prog, path):
         put('  endfunction')
         put('')
 
-    put('  // ----------------------------------------------------------------------')
-    put('  // Issue ROM, addressed by the issue cycle minus two')
-    put('  // ----------------------------------------------------------------------')
-    put('')
+    title('Issue ROM, addressed by the issue cycle minus two')
     issue_entries = [prog.issue_word(t + FIRST_ISSUE) for t in range(prog.cycles - FIRST_ISSUE + 1)]
 
     def fmt_issue(w):
@@ -1043,23 +1169,19 @@ def emit_rom(prog, path):
         return f"'{{mul: 1'b{w['mul']}, add: 1'b{w['add']}, store: 2'd{w['store']}}}"
     case_function('issue_rom', 'issue_t', pc_bits, issue_entries, fmt_issue)
 
-    put('  // ----------------------------------------------------------------------')
-    put('  // Multiplier, adder and divide/sqrt streams in issue order')
-    put('  // ----------------------------------------------------------------------')
-    put('')
+    title('Multiplier, adder and divide/sqrt streams in issue order')
 
     def fmt_mul(op):
-        w, _ = prog.mul_word(op)
-        return (f"'{{a_bank: 2'd{w['a'][0]}, a_addr: {width}'d{w['a'][1]}, b_bank: 2'd{w['b'][0]}, "
-                f"b_addr: {width}'d{w['b'][1]}, dest_bank: 1'b{w['dest_bank']}, write: 1'b{w['write']}, "
-                f"dest: {width}'d{w['dest']}, "
+        w = prog.mul_word(op)
+        return (f"'{{a_sel: {select['mul_a']}'d{w['a_sel']}, b_sel: {select['mul_b']}'d{w['b_sel']}, "
+                f"dest_bank: 1'b{w['dest_bank']}, write: 1'b{w['write']}, dest: {width}'d{w['dest']}, "
                 f"check: 3'd{w['check']}}}")
     case_function('mul_rom', 'mul_t', mul_index_bits, prog.mul_ops, fmt_mul)
 
     def fmt_add(op):
-        w, _ = prog.add_word(op)
-        return (f"'{{a_bank: 2'd{w['a'][0]}, a_addr: {width}'d{w['a'][1]}, b_bank: 2'd{w['b'][0]}, "
-                f"b_addr: {width}'d{w['b'][1]}, sub: 1'b{w['sub']}, replace_a: 3'd{w['replace_a']}, "
+        w = prog.add_word(op)
+        return (f"'{{a_sel: {select['add_a']}'d{w['a_sel']}, b_sel: {select['add_b']}'d{w['b_sel']}, "
+                f"sub: 1'b{w['sub']}, replace_a: 3'd{w['replace_a']}, "
                 f"replace_b: 3'd{w['replace_b']}, one: 1'b{w['one']}, dest_kind: 2'd{w['dest_kind']}, "
                 f"dest: {width}'d{w['dest']}, ti: 2'd{w['ti']}, forward: 1'b{w['forward']}}}")
     case_function('add_rom', 'add_t', add_index_bits, prog.add_ops, fmt_add)
@@ -1179,23 +1301,30 @@ def main():
     parser.add_argument('--table', metavar='FILE', help='write the per-cycle table')
     parser.add_argument('--check', type=int, default=2000, metavar='N', help='random solves to compare')
     parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--budget', type=int, default=CYCLE_BUDGET, metavar='CYCLES',
+                        help=f'longest solve allowed, slot load included (default {CYCLE_BUDGET})')
     args = parser.parse_args()
 
     prog = program()
-    print(f'program: {prog.cycles} cycles, solve {solve_cycles()} cycles with the slot load')
+    print(f'program: {prog.cycles} cycles, solve {solve_cycles()} cycles with the slot load, '
+          f'budget {args.budget}')
+    if solve_cycles() > args.budget:
+        print(f'FAIL solve takes {solve_cycles()} cycles, over the budget of {args.budget}; nothing written')
+        return 1
     print(f'ops: {len(prog.mul_ops)} multiply, {len(prog.add_ops)} add, {len(prog.ds_ops)} divide/sqrt')
-    print(f'banks: tm {prog.sizes["tm"]}, ta {prog.sizes["ta"]}, rd {prog.sizes["rd"]} words '
-          f'(window {prog.window[0]}, deadline {prog.window[1]})')
+    print(f'banks: tm {prog.sizes["tm"]}, ta {prog.sizes["ta"]} with the {ENTRIES} slot entries, '
+          f'rd {prog.sizes["rd"]} words (window {prog.window[0]}, deadline {prog.window[1]})')
+    print('read ports: ' + ', '.join(f'{port} {len(prog.port_inputs[port])}' for port in PORTS)
+          + f' inputs, {sum(len(inputs) for inputs in prog.port_inputs.values())} in all')
+    if args.check and not self_check(args.check, args.seed):
+        print('FAIL the program differs from the straight evaluation; nothing written')
+        return 1
     if args.emit:
         emit_rom(prog, args.emit)
     if args.table:
         with open(args.table, 'w') as handle:
             handle.write('\n'.join(table_lines(prog)) + '\n')
-    ok = self_check(args.check, args.seed) if args.check else True
-    if solve_cycles() > 600:
-        print(f'FAIL solve takes {solve_cycles()} cycles, target 600')
-        ok = False
-    return 0 if ok else 1
+    return 0
 
 
 if __name__ == '__main__':

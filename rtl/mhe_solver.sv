@@ -157,29 +157,24 @@ module mhe_solver
   end
 
   // ----------------------------------------------------------------------
-  // Slot words: matrix entries and slot parameters
+  // Slot parameters
   // ----------------------------------------------------------------------
 
-  logic [31:0] entry [ENTRIES];
+  // The 44 matrix entries are loaded into adder bank words 0 to 43
   logic [31:0] lambda;
   logic [31:0] floor;
   logic [7:0]  vertex;
+  logic [3:0]  slot_load;
   logic [3:0]  slot_gclk;
 
   for (genvar w = 0; w < 4; w++) begin : g_slot_gate
+    assign slot_load[w] = grant_d2 && word_d2 == 2'(w);
     mhe_clock_gate u_gate (
       .clk     (clk),
-      .en      (grant_d2 && word_d2 == 2'(w)),
+      .en      (slot_load[w]),
       .scan_en (scan_en),
       .gclk    (slot_gclk[w])
     );
-  end
-
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    logic [31:0] word;
-    always_ff @(posedge slot_gclk[e / 16])
-      word <= q_rd_data[32 * (e % 16) +: 32];
-    assign entry[e] = word;
   end
 
   always_ff @(posedge slot_gclk[3]) begin
@@ -349,8 +344,9 @@ module mhe_solver
     assign tm[k] = word;
   end
 
-  // The adder bank takes multiplier results that the adder reads on its A
-  // port; the program never writes it from both units in one cycle
+  // The adder bank holds the slot entries and takes multiplier results
+  // that the adder reads on its A port. The program never writes it from
+  // both units in one cycle.
   logic        add_to_ta;
   logic        mul_to_ta;
   logic [31:0] ta_data;
@@ -359,17 +355,34 @@ module mhe_solver
   assign mul_to_ta = mul_valid[4] && mul_write[4] && mul_dest_bank[4];
   assign ta_data   = add_to_ta ? add_wb : mul_wb;
 
+  // An entry word that the program also writes takes the slot word while
+  // the slot loads, and results only once the program runs
   for (genvar k = 0; k < TA_WORDS; k++) begin : g_ta
-    logic gclk;
-    mhe_clock_gate u_gate (
-      .clk     (clk),
-      .en      ((add_to_ta && add_dest[4] == ADDR_BITS'(k)) || (mul_to_ta && mul_dest[4] == ADDR_BITS'(k))),
-      .scan_en (scan_en),
-      .gclk    (gclk)
-    );
     logic [31:0] word;
-    always_ff @(posedge gclk)
-      word <= ta_data;
+
+    if (k < ENTRIES && !TA_SHARED[k]) begin : g_entry
+      always_ff @(posedge slot_gclk[k / 16])
+        word <= q_rd_data[32 * (k % 16) +: 32];
+    end
+    else begin : g_written
+      logic program_write;
+      logic load;
+      logic gclk;
+
+      assign program_write = (add_to_ta && add_dest[4] == ADDR_BITS'(k)) || (mul_to_ta && mul_dest[4] == ADDR_BITS'(k));
+      assign load          = k < ENTRIES && slot_load[k / 16];
+
+      mhe_clock_gate u_gate (
+        .clk     (clk),
+        .en      (load || program_write),
+        .scan_en (scan_en),
+        .gclk    (gclk)
+      );
+
+      always_ff @(posedge gclk)
+        word <= load ? q_rd_data[32 * (k % 16) +: 32] : ta_data;
+    end
+
     assign ta[k] = word;
   end
 
@@ -479,6 +492,59 @@ module mhe_solver
     assign source_word[k] = global_solve ? IDENTITY : ss_rdata[32 * k +: 32];
   end
 
+  // Operand list, in the order the program package gives
+  logic [31:0] operand [OPERANDS];
+
+  for (genvar k = 0; k < TM_WORDS; k++) begin : g_operand_tm
+    assign operand[OPERAND_TM + k] = tm[k];
+  end
+
+  for (genvar k = 0; k < TA_WORDS; k++) begin : g_operand_ta
+    assign operand[OPERAND_TA + k] = ta[k];
+  end
+
+  for (genvar k = 0; k < RD_WORDS; k++) begin : g_operand_rd
+    assign operand[OPERAND_RD + k] = rd[k];
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_operand_source
+    assign operand[OPERAND_SOURCE + k] = source_word[k];
+  end
+
+  for (genvar k = 0; k < 8; k++) begin : g_operand_mul_constant
+    assign operand[OPERAND_MUL_CONSTANT + k] = mul_constant[k];
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_operand_add_constant
+    assign operand[OPERAND_ADD_CONSTANT + k] = add_constant[k];
+  end
+
+  // A read in the cycle a result is being written takes the write-back register
+  assign operand[OPERAND_WB + 0] = mul_wb;
+  assign operand[OPERAND_WB + 1] = add_wb;
+
+  // Each read port selects only among the operands the program sends it
+  logic [31:0] mul_a_input [MUL_A_INPUTS];
+  logic [31:0] mul_b_input [MUL_B_INPUTS];
+  logic [31:0] add_a_input [ADD_A_INPUTS];
+  logic [31:0] add_b_input [ADD_B_INPUTS];
+
+  for (genvar i = 0; i < MUL_A_INPUTS; i++) begin : g_mul_a_input
+    assign mul_a_input[i] = operand[MUL_A_OPERAND[i]];
+  end
+
+  for (genvar i = 0; i < MUL_B_INPUTS; i++) begin : g_mul_b_input
+    assign mul_b_input[i] = operand[MUL_B_OPERAND[i]];
+  end
+
+  for (genvar i = 0; i < ADD_A_INPUTS; i++) begin : g_add_a_input
+    assign add_a_input[i] = operand[ADD_A_OPERAND[i]];
+  end
+
+  for (genvar i = 0; i < ADD_B_INPUTS; i++) begin : g_add_b_input
+    assign add_b_input[i] = operand[ADD_B_OPERAND[i]];
+  end
+
   logic [31:0] mul_a_read;
   logic [31:0] mul_b_read;
   logic [31:0] add_a_read;
@@ -490,31 +556,21 @@ module mhe_solver
   logic [31:0] add_a;
   logic [31:0] add_b;
 
-  // A read in the cycle a result is being written takes the write-back
-  // register, whose address bit 0 names the unit
+  // Each select is decoded and ORed, because synthesis maps an indexed read
+  // to a multiplexer tree of nearly twice the cells
   always_comb begin
-    case (mul_ir.a_bank)
-      2'd0:    mul_a_read = tm[mul_ir.a_addr];
-      2'd1:    mul_a_read = ta[mul_ir.a_addr];
-      default: mul_a_read = mul_ir.a_addr[0] ? add_wb : mul_wb;
-    endcase
-    case (mul_ir.b_bank)
-      2'd0:    mul_b_read = tm[mul_ir.b_addr];
-      2'd1:    mul_b_read = rd[mul_ir.b_addr];
-      2'd2:    mul_b_read = mul_constant[mul_ir.b_addr[2:0]];
-      default: mul_b_read = mul_wb;
-    endcase
-    case (add_ir.a_bank)
-      2'd0:    add_a_read = ta[add_ir.a_addr];
-      2'd1:    add_a_read = entry[add_ir.a_addr];
-      2'd2:    add_a_read = source_word[add_ir.a_addr[2:0]];
-      default: add_a_read = add_ir.a_addr[0] ? add_wb : mul_wb;
-    endcase
-    case (add_ir.b_bank)
-      2'd0:    add_b_read = tm[add_ir.b_addr];
-      2'd1:    add_b_read = add_constant[add_ir.b_addr[1:0]];
-      default: add_b_read = mul_wb;
-    endcase
+    mul_a_read = '0;
+    mul_b_read = '0;
+    add_a_read = '0;
+    add_b_read = '0;
+    for (int i = 0; i < MUL_A_INPUTS; i++)
+      mul_a_read |= {32{mul_ir.a_sel == MUL_A_SEL_BITS'(i)}} & mul_a_input[i];
+    for (int i = 0; i < MUL_B_INPUTS; i++)
+      mul_b_read |= {32{mul_ir.b_sel == MUL_B_SEL_BITS'(i)}} & mul_b_input[i];
+    for (int i = 0; i < ADD_A_INPUTS; i++)
+      add_a_read |= {32{add_ir.a_sel == ADD_A_SEL_BITS'(i)}} & add_a_input[i];
+    for (int i = 0; i < ADD_B_INPUTS; i++)
+      add_b_read |= {32{add_ir.b_sel == ADD_B_SEL_BITS'(i)}} & add_b_input[i];
   end
 
   function automatic logic replace_on(input logic [2:0] code, input logic p, input logic q,
@@ -628,10 +684,21 @@ module mhe_solver
   logic        pivot_ok;
   logic        ds_done;
 
-  always_ff @(posedge clk) begin
-    if (add_valid[3] && add_forward[3])
-      forward_value <= add_result;
-  end
+  logic        forward_load;
+  logic        forward_gclk;
+  logic        chain_gclk;
+
+  assign forward_load = add_valid[3] && add_forward[3];
+
+  mhe_clock_gate u_forward_gate (
+    .clk     (clk),
+    .en      (forward_load),
+    .scan_en (scan_en),
+    .gclk    (forward_gclk)
+  );
+
+  always_ff @(posedge forward_gclk)
+    forward_value <= add_result;
 
   // Floor is a positive normal number, so an unsigned compare of the
   // magnitude bits orders every non-negative, non-NaN pivot against it
@@ -652,7 +719,7 @@ module mhe_solver
       ds_chain  <= 1'b0;
     end
     else begin
-      ds_start <= add_valid[3] && add_forward[3];
+      ds_start <= forward_load;
       ds_chain <= ds_done && !ds_second;
       if (ds_start)
         ds_second <= ds_ir.recip;
@@ -664,9 +731,17 @@ module mhe_solver
   always_ff @(posedge clk) begin
     if (ds_start)
       ds_dest <= ds_ir.dest;
-    if (ds_done)
-      chain_value <= ds_result;
   end
+
+  mhe_clock_gate u_chain_gate (
+    .clk     (clk),
+    .en      (ds_done),
+    .scan_en (scan_en),
+    .gclk    (chain_gclk)
+  );
+
+  always_ff @(posedge chain_gclk)
+    chain_value <= ds_result;
 
   mhe_fp_divsqrt u_divsqrt (
     .clk    (clk),

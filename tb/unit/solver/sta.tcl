@@ -11,6 +11,7 @@ read_lef $lef/asap7sc7p5t_28_L_1x_220121a.lef
 foreach lib [glob $build/lib/*.lib] {
   read_liberty $lib
 }
+read_liberty [glob $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_*.lib]
 read_verilog $build/synth/$top.v
 link_design $top
 
