@@ -205,6 +205,29 @@ cover above has run and passed. The exceptions and limits are these.
   count stays about twice the plan's estimate, so the planned size is
   corrected in spec 10, with each unit's count from the final synthesis and
   the cause of its excess.
+* DR-12. The MAC unit bench (``tb/unit/mac/run.sh``) runs five directed
+  cases at 6, 8 and 12 lanes, each plain and under random stalls: an empty
+  frame after a full one, an empty cell 0, 18 empty vertices after full
+  ones, an empty first frame after power-up and after a core reset, and 212
+  stalls placed around end marks that a one-contribution vertex follows.
+  All pass on commit 70d3da5, with every slot compared bit for bit with the
+  model. On release 1.0's RTL with null contributions that do not overwrite
+  the accumulators, every case but the reset one failed (236 of 590 slots
+  differ in the first), and with the accumulators' reset also removed the
+  reset case failed too. In the 1.1 RTL a null contribution still writes
+  zeros, so the flag and the zero path give the same result and no port
+  test can tell them apart.
+* DR-13. ``model/solver_program.py`` gives a 550-cycle solve (541 program
+  cycles and the slot load) with the schedule of release 1.0, and with
+  ``--budget 500`` it prints ``FAIL solve takes 550 cycles, over the budget
+  of 500; nothing written`` and exits 1. The bench figures on commit
+  70d3da5 are ``frame_cycles`` 81,978 and ``solve_cycles_max`` 550.
+* DR-14. The cfg unit bench's ``byte_write`` test writes each of the 141
+  staging bytes alone and reads all of them back, and ``reset_readback``
+  reads back all 256 addresses after a cfg reset in six rounds. Both pass
+  on commit 70d3da5. Both failed on release 1.0's RTL altered so that a
+  write loads every byte of its register group, and altered so that the
+  staging clear of a cfg reset does not load the reset values.
 * R2. With the specification's renormalization and floor, in-range outlier
   matches do not make a prior non-finite, so the bench reaches the
   replacement with a negative diagonal term. The solver unit bench forces

@@ -200,19 +200,34 @@ active diagonal term ``LAMBDA`` (bits 31:0), the active pivot floor (63:32),
 the vertex index (71:64, 255 for the global solve) and zeros above. The two
 256-bit halves of a word are written to the two queue macros separately.
 
-Conversion is done in place, without a copy of the sums. The converter
-starts on the edge after each end mark and reads the lanes' accumulators
-group by group, in the order in which the first contribution of the next
-vertex overwrites them, so every group is read before a product of the next
-vertex can reach it. The converter and its read selects lie outside the
-stall's frozen region (section 5), so a stall can only delay the next
-vertex's writes. A vertex is converted within one contribution time T, the
-shortest time that a vertex can take (3.7).
+Conversion is done in place, without a copy of the sums. Let E be the
+edge on which the end mark's last products enter the accumulators. The
+converter's group selects load on E, and group g is read on edge E + 1 + g.
+The first contribution of the next vertex overwrites slot k of lane l no
+earlier than the (k + 1)-th unstalled edge after E, because row formation,
+the group phase and the lanes' operand and product stages advance only on
+unstalled edges. Slot 0 of every lane can therefore be overwritten on
+E + 1, before the four conversion units can read it, so the converter
+holds on E + 1 exactly the entries whose overwrite can come before their
+group's read (17 entries at six lanes, 748 flops against the 1,936 of a
+full copy). The two partials of a split entry are captured together on
+E + 1 and added there. Every other entry is read straight from its lane,
+and a read on the edge of its overwrite samples the old value.
+
+The converter and its read selects lie outside the stall's frozen region
+(section 5), so a stall only adds edges before the next vertex's writes and
+never before the converter's reads. An end mark leaves only on an unstalled
+edge, so a stall on the end-mark edge moves the end mark and its last
+products together. With G groups the last read is on E + G and the last
+queue write on E + G + 3, which is no later than the first edge after the
+next end mark E + T at every lane count from 6 to 12 (13 edges against
+T = 15 at six lanes).
 
 Each end mark carries a flag that the vertex or pass had a contribution
 from at least one stored pair. Without it the converter writes +0 for all
-44 entries and reads no accumulator, because the accumulators then still
-hold an earlier vertex's sums, or unknown values after a core reset.
+44 entries and reads no accumulator, so the result does not depend on what
+the accumulators hold (an earlier vertex's sums, or unknown values after
+power-up).
 
 3.7 Sequencing
 --------------
@@ -240,8 +255,8 @@ of the register file, and two temporaries share a word when their live
 ranges do not overlap, so the assignment never lengthens the program and
 never changes the operation order. Each of the four read ports selects only
 among the words that the program reads through it, and the generator emits
-each port's word set with the ROM. The program takes at most 600 cycles,
-and the generator fails above that budget (section 8).
+each port's word set with the ROM. A solve, slot load included, takes at
+most 600 cycles, and the generator fails above that budget (section 8).
 
 **Prior sources.** Each solve takes two source homographies P and Q, each
 with an offset (dx, dy) and scale factors (k1, k2), which are (1, 1) unless
@@ -555,7 +570,12 @@ is kept to one carry-propagate add, because no register can be inserted in
 it without changing the schedule.
 
 The clock tree is balanced so that the clock arrives at every register of
-a port interface within 5% of the period of the interface's mean arrival. Skew on a path relieves or adds to
+a port interface within 5% of the period of the interface's mean arrival.
+Every register clock pin hangs on a leaf net, one that drives only register
+and macro clock pins. The tree builder leaves a free-running flop among
+gated banks (a lane's stall copy) as a cluster of one on an upper net, so
+the clock-tree stage gives each such flop a leaf buffer of its own and
+fails if one is left. Skew on a path relieves or adds to
 the stage budget above exactly as the cited section II states, which is
 why the stall and broadcast paths, which cross the whole lane array, are
 reported separately by the timing triage.
@@ -616,18 +636,41 @@ to move the count.
 Release 1.1 recovers area in those three places with every port behaviour,
 the register map, the reset values and the solver's operation order
 unchanged, so every result stays bit-exact with the model and with release
-1.0. The table below gives the aim of each change. The whole block is to
-come to at most 82,000 synthesized cells at six lanes, with the throughput
-frame at or under 95,000 cycles.
+1.0. The whole block is to come to at most 82,000 synthesized cells at six
+lanes, with the throughput frame at or under 95,000 cycles. The table
+compares the units of the two releases, from the flow's synthesis in run r18
+(1.0) and run r19 (1.1, commit 70d3da5), with the aim of each change.
 
-==================================  ============  ======  ============================================
-Unit                                Cells at 1.0  Aim     Change
-==================================  ============  ======  ============================================
-``mhe_cfg_regs``, ``mhe_core_cfg``  14,548        7,000   clock gate per staging byte, one clock gate
-                                                          for the active set (section 6)
-``mhe_convert``                     9,363         5,000   conversion in place, no snapshot (3.6)
-``mhe_solver`` register file        20,913        15,000  per-port word sets, shared temporaries (3.8)
-==================================  ============  ======  ============================================
+==================================  ======  ======  ======  ======  ======
+Unit                                Cells   Cells   Flops   Flops   Aim
+                                    1.0     1.1     1.0     1.1
+==================================  ======  ======  ======  ======  ======
+``mhe_cfg_regs``, ``mhe_core_cfg``  14,548  8,232   2,341   2,341   7,000
+``mhe_convert``                     9,363   7,752   3,071   1,617   5,000
+``mhe_solver``                      28,842  20,547  4,570   4,019
+its register file and program       20,913  12,593  4,096   3,545   15,000
+six ``mhe_mac_lane``                21,743  21,712  2,780   2,792
+other units                         21,187  21,385  4,369   4,373
+Total                               95,683  79,628  17,131  15,142  82,000
+==================================  ======  ======  ======  ======  ======
+
+The register-file row is the solver module's own cells, without its FP
+units, as for 1.0; it also holds the program ROM, the control and the
+operand registers. The 1.1 figure for it is from the synthesis of the
+solver change alone. Units whose RTL did not change move by up to 200
+cells between the two syntheses.
+
+The configuration banks miss their aim by about 1,200 cells. The flops
+that synthesis maps to have only an inverted output, which costs about
+2,300 inverters, and the read-back select takes about 1,200 cells. The
+converter misses its aim by about 2,750 cells. The first contribution of
+the next vertex can overwrite slot 0 of every lane on the first edge after
+the end mark, before four conversion units can read it, so 17 entries are
+held on that edge (748 flops), and the four units' select has as many
+inputs as the snapshot's had. The solver's register file is under its aim,
+mostly because each read select is a decoded AND-OR over the port's own
+operands rather than an indexed multiplexer tree. The total is 79,621
+standard cells and 7 macros, under the 82,000 aimed at.
 
 11 Floorplan
 ============
@@ -639,9 +682,16 @@ standard-cell area at 54% starting utilization,
 
 at a width-to-height ratio of 1.5, snapped to 0.432 um in x (a whole number
 of sites and of the M1, M3 and M5 pitches) and 2.16 um in y (a whole number
-of rows and of M4 pitches, so that the macros' M4 pins are on track). With
-the six-lane synthesis of ``runs/r02`` (12,366 um2 of cells) this gives a core
-of 234.6 x 155.5 um and a die of 238.0 x 159.8 um.
+of rows and of M4 pitches, so that the macros' M4 pins are on track). The
+die adds 1.728 um at each side and 2.16 um at the top and bottom. Release
+1.1's synthesis (run r19, 79,621 standard cells, 10,769.7 um2) gives a core
+of 225.072 x 149.040 um at a utilization of 0.544 and a die of
+228.528 x 153.360 um (35,047 um2). Release 1.0's synthesis (12,366 um2 of
+cells in the trial run r02, 238.464 x 162.000 um at freeze) gave a die of
+38,631 um2. The locked limit of 38,700 um2 is the ceiling, and the smaller
+outline is release 1.1's own target. The north row holds the two point
+pairs' channels and the queue and solution macros with their channels, so
+the script refuses a core narrower than that row needs.
 
 The macros sit on the north and west edges, flush with the core, and face
 their pins into channels, as the table gives.
@@ -705,3 +755,10 @@ outline stays as below. Run r15 and later runs are built from it.
 The outline at freeze is a die of 238.464 x 162.000 um (38,631 um2) with a
 core of 235.008 x 157.680 um, from the six-lane synthesis at 54% starting
 utilization and a ratio of 1.5.
+
+The RTL of release 1.1 was frozen at commit 70d3da5, after the three
+changes of section 10, each its own commit with its unit's cells before
+and after: the configuration banks (c336026), conversion in place
+(e8d6f1e) and the solver's register file (70d3da5). The outline of 1.1 is
+computed from that synthesis, as section 11 gives, with the same macro
+arrangement, channels, pin sides, M7 reservation and power grid.
