@@ -159,11 +159,12 @@ scheme = "synchroniser"
 from   = ["u_cfg_regs.commit_req", "u_cfg_regs.status_ack", "u_core_cfg.commit_ack", "u_core_cfg.status_req"]
 reason = "request and acknowledge levels of the commit and status handshakes, each through a two-stage mhe_sync"
 
-# Data held stable by the handshakes while the other side samples it
+# Data held stable by the handshakes while the other side samples it. The
+# staging set is one clock-gated register a ring byte (g_byte), and the
+# cell size one of its own.
 [[crossing]]
 scheme = "qualified"
-from   = ["u_cfg_regs.stg_weight", "u_cfg_regs.stg_origin_x", "u_cfg_regs.stg_origin_y",
-          "u_cfg_regs.stg_lambda", "u_cfg_regs.stg_floor", "u_cfg_regs.stg_cell_size"]
+from   = ["u_cfg_regs.g_byte[*].byte_q", "u_cfg_regs.stg_cell_size"]
 to     = ["u_core_cfg.act_weight", "u_core_cfg.act_origin_x", "u_core_cfg.act_origin_y",
           "u_core_cfg.act_lambda", "u_core_cfg.act_floor", "u_core_cfg.act_cell_size"]
 reason = "the staging set is held while the commit request is high, and the core loads it on the synchronized request"
