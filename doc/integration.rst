@@ -229,3 +229,29 @@ about twice the
 requirements' estimate of 50,000 cells (datasheet section 10). The DRC deck
 was run on the windows that the sign-off command samples (82 of 408), so the
 full die has not been checked against it.
+
+8 Release 1.1
+=============
+
+The package above is that of release 1.0, the released design. Release 1.1
+(run r19, ``runs/r19_release11.rst``) has the same ports, pins, layers,
+clocks and register map, on a smaller abstract.
+
+==========================  ========================  ========================
+Figure                      1.0 (run r18)             1.1 (run r19)
+==========================  ========================  ========================
+Die                         238.464 x 162.000 um      228.528 x 153.360 um
+Die area                    38,631 um2                35,047 um2
+Signal pins                 388 on their edges        388 on their edges
+Reserved M7 columns         42, 33.8% of the tracks   40, 33.6% of the tracks
+Power on the workload, TT   52.8 mW                   48.6 mW
+Static IR drop VDD, VSS     1.12%, 1.16%              1.00%, 1.16%
+==========================  ========================  ========================
+
+The pins keep their edges and layers (M4 on the west and east edges, M5
+on the south edge) and are spread over the shorter edges by the same
+script, so their coordinates differ from 1.0's. A top placed for 1.0 needs
+the 1.1 LEF for the new positions. Release 1.1 has no package yet, because
+its timing models fail the port hold check at FF at the point input and
+the homography ready interfaces (release notes, section 1.2).
+

@@ -6,7 +6,101 @@
 Mesh Homography Estimator: Release Notes
 ==========================================
 
-1 Version 1.0
+1 Version 1.1
+=============
+
+Version 1.1 is the same block with its area and clock power recovered in
+three units, every port behaviour, the register map and the reset values
+unchanged, and every result bit-exact with the model and with version 1.0.
+It is laid out on a smaller outline, 228.528 x 153.360 um, computed at the
+same 54% starting utilization and ratio of 1.5, with the same macro
+arrangement, channels, pin sides, M7 reservation and power grid. It passes
+the sign-off command but is not yet signed off (section 1.2).
+
+1.1 Changes
+-----------
+
+The changes are listed in the order in which they were made. The RTL was
+frozen at commit 70d3da5.
+
+===========================  =========  ==================================================
+Change                       Commit     Effect
+===========================  =========  ==================================================
+Clock-gated configuration    c336026    one clock gate per staging byte on cfg_clk and one
+banks                                   for the active set on core_clk, 14,548 to 8,232
+                                        cells (datasheet section 6, review DR-14)
+Conversion in place          e8d6f1e    no snapshot of the 44 entry sums, 9,363 to 7,752
+                                        cells and 3,071 to 1,617 flops (3.6, DR-12)
+Solver register file         70d3da5    word sets per read port, temporaries sharing
+                                        words after scheduling, 28,842 to 20,547 cells
+                                        (3.8, DR-13)
+Lone-register leaf buffers   591ff94    every register clock pin on a leaf net of the
+                                        clock tree (datasheet section 9)
+===========================  =========  ==================================================
+
+The block synthesizes to 79,628 cells with 7 macros (95,683 in 1.0). The
+throughput frame takes 81,978 cycles, one fewer than in 1.0, because the
+converter's last queue write comes one edge earlier; the worst solve is 550
+cycles as before. Results, their order and every handshake rule are those of
+1.0.
+
+1.2 Sign-off state
+------------------
+
+Version 1.1 is not signed off, and version 1.0 stays the released design.
+Run r19 rebuilt the block from a clean clone of the frozen RTL
+(``runs/r19_release11.rst``), and ``make signoff`` on its database gave
+the results in the table.
+
+==================================  ===================================================
+Step                                Result
+==================================  ===================================================
+``signoff run signoff/mhe.toml``    SIGNOFF PASS, 28 passed, 3 of 3 goals
+``make views``                      fail, port hold at FF of the models at two
+                                    interfaces
+``make triage``                     pass
+``make check-layout``               pass, 6 of 6 checks
+``make scan-sim``                   pass, 16 of 16 chains
+``make four-state-sim``             pass, results equal to the model
+==================================  ===================================================
+
+Setup at SS is met by 9.6 ps and hold at FF by 6.68 ps in both modes. The
+worst data slew is 0.295 ns, the worst clock slew 37.9 ps at TT, routing
+and DRC (on the sampled windows) are clean, LVS matches, the static IR drop
+is 1.00% and 1.16%, and the die of 35,047 um2 meets the goal of 38,700
+um2. Power on the workload at TT is 48.6 mW (52.8 mW in 1.0): clock network
+4.78 mW, registers 3.75 mW, combinational logic 4.74 mW and the SRAMs
+35.36 mW, against 6.34, 5.39, 5.75 and 35.36 mW in 1.0.
+
+The timing models leave out the input drivers, and on them hold at FF from
+``hom_ready`` is -11.0 ps and from ``pt_data[53]`` -5.6 ps against the
+budgets, because the two capturing registers are clocked 41 and 48 ps after
+the mean arrival. ``make handoff`` therefore made no package for 1.1.
+
+1.3 Known limitations
+---------------------
+
+The limitations below stand in version 1.1 besides the failed step. Each
+is also an open item in the README.
+
+* The detailed route reaches 0 faults in its seventh of eight allowed
+  passes, as in 1.0, against the aim of two passes to spare.
+* The configuration banks (8,232 cells) and the converter (7,752) miss
+  their cell aims of about 7,000 and 5,000 (datasheet section 10). The
+  block, at 79,621 synthesized cells, is under its aim of 82,000.
+* Mutant 4 of the overall draw, in a shared word's write compare that the
+  static program never uses, survives (29 of 30); the control rate is 15
+  of 20.
+* The end mark's contribution flag cannot be told apart at the ports from
+  the null contribution's zero writes.
+* ``mhe_fp_divsqrt`` still holds its operation and iteration registers by
+  multiplexer while idle.
+* The kit's DRC deck was run on 74 of 368 windows, and the four-state run
+  ends with 192 of 15,142 flops unknown in unread point banks.
+* Figures on paths through the SRAMs rest on their typical-only views and
+  are estimates.
+
+2 Version 1.0
 =============
 
 Version 1.0 is the first release of ``mhe`` to the ISP top: the flat ASAP7
@@ -29,8 +123,8 @@ of the release candidate (commit 8782c40, whose files differ from the
 tag's only in the README and these notes) gave every stage of the flow,
 from the netlist to the views, the same content hash as r18's build.
 
-2 Sign-off state
-================
+2.1 Sign-off state
+------------------
 
 ``make signoff`` on the rebuilt database gave the results in the table.
 
@@ -50,8 +144,8 @@ The worst data slew is 0.306 ns against 0.32 ns, routing and DRC (on the
 sampled windows) are clean, LVS matches, the static IR drop is 1.12% and
 1.16%, and the die area of 38,631 um2 meets the goal of 38,700 um2.
 
-3 Views
-=======
+2.2 Views
+---------
 
 ``make handoff RUN=r18`` collects the views in ``build/handoff`` with a
 manifest (``MANIFEST``) of each file's size, SHA-256 checksum, the commit it
@@ -79,11 +173,11 @@ File                  Bytes        SHA-256 (start)
 ``scan_chains.json``  917,806      8900f1a9b9141989
 ====================  ===========  ================
 
-4 Known limitations
-===================
+2.3 Known limitations
+---------------------
 
-The limitations below stand in version 1.0. Each is also an open item in
-the README.
+The limitations below stood in version 1.0. Those that version 1.1 does
+not remove are listed in section 1.3.
 
 * Hold at FF is met by 3.45 ps inside the block. A top timed flat may find
   a few picoseconds less, and hold on paths through the SRAMs rests on

@@ -38,4 +38,5 @@ r15   e911065  sign-off       +11.2     0         -0.6   0         0 (pass 7)   
 r16   e911065  synthesis                                                                 12,426    95,676 (6 lanes)
 r17   5ced135  stopped
 r18   87820e8  sign-off       +18.2     0         +3.5   0         0 (pass 6)       0    14,732    104,871 (6 lanes)
+r19   70d3da5  sign-off       +9.6      0         +6.7   0         0 (pass 6)       0    12,773    86,982 (6 lanes)
 ====  =======  =============  ========  ========  =====  ========  ===============  ===  ========  =================

@@ -8,120 +8,126 @@ ring on cfg_clk and seven SRAM macros. Points arrive on a 64-bit valid/ready
 stream, are accumulated into weighted normal equations by a broadcast MAC
 array, and are solved by one FP32 Cholesky unit with a neighbour prior.
 
-**This is release 1.0 of `mhe`: commit 950cf10, tagged `v1.0`.** Its
-flow, RTL and scripts are those of commit 87820e8, from a fresh clone of
-which run r18 rebuilt the block with an empty build folder. The commits
-after 87820e8 up to the tag change only documents and run records, which no
-flow stage reads: a fresh clone of commit 8782c40 gave every stage, from the
-netlist to the views, the same content hash as r18's build, and `make
-signoff` on a fresh clone of `v1.0`, with its build folder a copy of r18's,
-redid no stage and passed every step with SIGNOFF PASS and r18's figures
-(`runs/r18_release_rebuild.rst`, section 5). Commits after the tag add only
-the records of these confirmations and of CI on the tag. The release notes are in
-`doc/release_notes.rst` and the integration notes in `doc/integration.rst`.
+**Release 1.0 (commit 950cf10, tagged `v1.0`) is the released design.
+Release 1.1 is built and passes the sign-off command, but it is not signed
+off:** one of the project's own checks in `make signoff`, the port timing
+of the hand-off models (`make views`), fails on hold at two interfaces.
 
-![Routed layout of run r18: SRAMs in blue, cells in grey; the detailed router left no fault](runs/mhe_detailed_route.png)
+Release 1.1 recovers area and clock power in three units with every port
+behaviour bit-exact (datasheet section 10). Its RTL was frozen at commit
+70d3da5, and run r19 rebuilt it from a fresh clone of that commit with an
+empty build folder (`runs/r19_release11.rst`). On r19's database the
+sign-off command (`signoff run signoff/mhe.toml --record`) gave **SIGNOFF
+PASS with 28 checks passed and 3 of 3 goals met**, at 79,621 synthesized
+standard cells on a 228.528 x 153.360 um die (35,047 um2) and 48.6 mW on
+the workload. The triage, the layout checks, the scan shift and the
+four-state run passed. `make views` failed: without a driving cell on the
+inputs, as the timing models see them, hold at FF is -5.6 ps from
+`pt_data[53]` and -11.0 ps from `hom_ready` against their budgets, so
+`make handoff` made no package. The two items stand in `signoff/pending`,
+with the detailed route's pass margin below among the open items.
 
-**SIGNOFF PASS.** On run r18's final database, `make signoff` passed every
-step: the project's sign-off command (`signoff run signoff/mhe.toml
---record`) gave SIGNOFF PASS with 28 checks passed and 3 of 3 goals met,
-and the views, the triage, the layout checks, the scan shift and the
-four-state run under traffic passed (`runs/r18_release_rebuild.rst`,
-`runs/r18_signoff.txt`, figures in `runs/signoff.csv`). `make handoff
-RUN=r18` wrote the package with its manifest. The table gives each target
-against the figure of run r18. Figures on paths through the SRAMs rest on
-their typical-only timing views and are estimates. Open items stand below;
-`signoff/pending` is empty.
+Release 1.0 is rebuilt from a fresh clone: `git checkout v1.0`, link
+`build/` to an empty folder under `/var/cache`, then `make signoff` and
+`make handoff RUN=r18` (run r18, `runs/r18_release_rebuild.rst`). Its
+release notes are in `doc/release_notes.rst` section 2 and its integration
+figures in `doc/integration.rst` sections 1 to 7.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| core_clk at SS with OCV | 1.111 ns, WNS >= 0 | +18.2 ps | run r18 sign-off |
-| Hold at FF | WNS >= 0 | +3.45 ps in the functional and in the shift mode; an estimate where SRAM pins are on the path | run r18 sign-off |
-| Global-route overflow | 0 | 0 on M2 to M7 | run r18 |
-| Detailed routing | 0 violations | 0 after seven passes; sign-off reads 0 shorts, 0 rule markers, 0 open nets | run r18 |
-| DRC (the kit's deck, judged rules) | 0 | 0 in 82 of 408 windows (37,929 markers in 18 rules that stock blocks break too are not judged) | run r18 sign-off |
-| LVS | clean | 0 shorts, 0 opens, the GDS equal to the database | run r18 sign-off |
-| Port-register skew | 5% of the period | core_clk 9.8 ps of 55.6 ps at SS (368 port registers), cfg_clk 3.3 ps | run r18 sign-off |
-| Slew | 0.32 ns data, 60 ps clock | worst data pin 0.306 ns at SS; worst clock pin 59.7 ps at TT | run r18 sign-off |
-| Port buffers | every port | 0 ports without a buffer | run r18 sign-off |
-| Static IR drop | <= 3% per rail | 1.12% on VDD, 1.16% on VSS, with 2.5 mW per SRAM (an estimate) | run r18 sign-off |
-| Power on the workload at TT | reported | 52.8 mW (SRAMs at their stated 2.5 mW, an estimate) | run r18 sign-off |
-| Die area (goal of the locked limits) | <= 38,700 um2 | 38,631 um2 (238.464 x 162.000 um) | run r18 sign-off |
-| Throughput frame (`bench_frame_cycles`) | <= 99,999 (plan 95,000) | 81,979 | run r18 sign-off |
-| Worst solve (`bench_solve_cycles_max`) | <= 700 | 550 | run r18 sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 14 of 20 | run r18 sign-off |
-| Line and branch coverage | 90% | 99.0%, 98.5% | run r18 sign-off |
-| Gate-level bench, equivalence, rtl, crossings | pass | pass on the routed database | run r18 sign-off |
-| Synthesized cells | about 50,000 (requirements), about 95,000 (corrected plan, locked 100,000) | 95,676 standard cells and 7 macros | run r18 sign-off, `scripts/unit_cells.py` |
-| Placed cells, taps aside | about 50,000 (requirements' estimate) | 104,871 standard cells without taps, decaps and fill | run r18, `scripts/check_layout.py` |
-| Utilization | 54% at the start | 53.7% starting, 59.9% final as the specification defines it | run r18, `scripts/check_layout.py` |
-| SLVT share | <= 25% | 426 of 104,871 cells (0.41%) | run r18, `scripts/check_layout.py` |
-| M7 reservation, pin sides, macros | as planned | pass; 0 signal shapes in the 42 reserved M7 columns | run r18, `scripts/check_layout.py` |
-| Scan shift of all 16 chains | pass | 16 of 16 on the final netlist | run r18, `scripts/scan_shift_sim.py` |
-| Hand-off views and package | built and consistent | 8 of 8 views, `scripts/check_views.py` passes; 11 files with a manifest in `build/handoff` | run r18, `make views`, `make handoff` |
-| Triage: stall-enable paths | worst slack, worst driver fanout | setup +343.5 ps SS, hold +37.5 ps FF; fanout 10 (`u_rowform/_01052_`, 6 drivers) | run r18, `make triage` |
-| Triage: broadcast paths | worst slack, worst driver fanout | setup +381.0 ps SS, hold +6.4 ps FF; fanout 24 (`bcast_start`) | run r18, `make triage` |
-| Four-state run under traffic | controls known after reset, results equal to the model | pass; results equal, 192 of 17,131 flops unknown at the end | run r18 (`make signoff`), `runs/r16_four_state_traffic.rst` |
-| CI from a fresh clone, empty HOME | within 20 minutes (aim) | 18.4 minutes (1,105 s), 5 passed, 0 failed, on a fresh clone of `v1.0` with nothing beside it (20.2 minutes on commit 8782c40 with a one-thread timing session beside it for 3 minutes) | `.ci/run` |
+![Routed layout of run r19: SRAMs in blue, cells in grey; the detailed router left no fault](runs/mhe_detailed_route.png)
+
+The table gives each target against the figures of both releases, from
+run r18 (1.0, commit 87820e8) and run r19 (1.1, flow at commit 70d3da5,
+sign-off configuration at commit 10556a3). Figures on paths through the
+SRAMs rest on their typical-only timing views and are estimates.
+
+| Target | Limit | 1.0, run r18 | 1.1, run r19 | Source |
+|---|---|---|---|---|
+| `make signoff` | every step passes | 6 of 6 | 5 of 6, `make views` fails | `make signoff` |
+| Sign-off command | SIGNOFF PASS | PASS, 28 passed, 3 of 3 goals | PASS, 28 passed, 3 of 3 goals | sign-off |
+| core_clk at SS with OCV | 1.111 ns, WNS >= 0 | +18.2 ps | +9.6 ps | sign-off |
+| Hold at FF | WNS >= 0 | +3.45 ps, both modes | +6.68 ps, both modes | sign-off |
+| Port hold of the models, no input driver | >= 0 against the budget | +10.7 ps worst (ring input) | -11.0 ps (`hom_ready`), -5.6 ps (`pt_data`) | `make views` |
+| Global-route overflow | 0 | 0 | 0 | flow |
+| Detailed routing | 0 violations | 0 after pass 6 (7th of 8) | 0 after pass 6 (7th of 8); the 1.1 aim of two passes to spare is missed | flow, sign-off |
+| DRC (the kit's deck, judged rules) | 0 | 0 in 82 of 408 windows | 0 in 74 of 368 windows (33,784 markers in 17 rules that stock blocks break too are not judged) | sign-off |
+| LVS | clean | clean | clean | sign-off |
+| Port-register skew | 5% of the period | 9.8 ps of 55.6 ps | 18.3 ps of 55.6 ps (homography) | `scripts/check_layout.py` |
+| Slew | 0.32 ns data, 60 ps clock | worst data pin 0.306 ns at SS; worst clock pin 59.7 ps at TT | worst data pin 0.295 ns at SS; worst clock pin 37.9 ps at TT | sign-off |
+| Static IR drop | <= 3% per rail | 1.12% VDD, 1.16% VSS | 1.00% VDD, 1.16% VSS | sign-off |
+| Power on the workload at TT | 1.1 aim <= 50 mW | 52.8 mW | 48.6 mW | sign-off |
+| Power by group: clock, registers, logic, SRAMs | reported | 6.34, 5.39, 5.75, 35.36 mW | 4.78, 3.75, 4.74, 35.36 mW | sign-off |
+| Die area | <= 38,700 um2 (locked); 1.1's own target the smaller outline | 38,631 um2 | 35,047 um2 (228.528 x 153.360 um) | sign-off |
+| Throughput frame (`bench_frame_cycles`) | <= 99,999 (plan 95,000) | 81,979 | 81,978 | sign-off |
+| Worst solve (`bench_solve_cycles_max`) | <= 700, program <= 600 | 550 | 550 | sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 14 of 20 | 29 of 30, 15 of 20 | sign-off |
+| Line and branch coverage | 90% | 99.0%, 98.5% | 99.0%, 98.6% | sign-off |
+| Gate-level bench, equivalence, rtl, crossings | pass | pass | pass | sign-off |
+| Synthesized cells | 1.1 aim <= 82,000 | 95,676 | 79,621 | sign-off, `scripts/unit_cells.py` |
+| Placed cells, taps aside | about 50,000 (requirements' estimate) | 104,871 | 86,982 | `scripts/check_layout.py` |
+| Utilization | 54% at the start | 53.7%, 59.9% final | 54.4%, 60.4% final | `scripts/check_layout.py` |
+| SLVT share | <= 25% | 0.41% | 0.35% (306 of 86,982) | `scripts/check_layout.py` |
+| M7 reservation, pin sides, macros | as planned | pass | pass; 0 signal shapes in the 40 reserved columns | `scripts/check_layout.py` |
+| Scan shift of all 16 chains | pass | 16 of 16 | 16 of 16 | `scripts/scan_shift_sim.py` |
+| Four-state run under traffic | controls known, results equal the model | pass, 192 of 17,131 flops unknown | pass, 192 of 15,142 flops unknown | `make four-state-sim` |
+| Triage: stall-enable paths | worst slack, fanout | setup +343.5 ps, hold +37.5 ps; fanout 10 | setup +360.2 ps, hold +21.3 ps; fanout 16 | `make triage` |
+| Triage: broadcast paths | worst slack, fanout | setup +381.0 ps, hold +6.4 ps; fanout 24 | setup +487.5 ps, hold +7.2 ps; fanout 24 | `make triage` |
+| Hand-off package | built | 11 files with a manifest | not made, since `make views` failed | `make handoff` |
+| CI from a fresh clone, empty HOME | within 20 minutes (aim) | 18.4 minutes on `v1.0` | 16.7 minutes (1,001 s) on commit 1248b66, with the flow's global route beside it | `.ci/run` |
 
 ## Open items
 
-- Hold at FF is met by 3.45 ps in both modes, and a top timed flat may lose
-  some of this margin. An eco step with 363 hold buffers on the routed
-  database (run r13, `runs/r13_hold_buffers.rst`) was stopped: its route
-  reran every region at 40 GB and still had 1,266 violations in its third
-  pass.
-- The worst clock pin's slew at TT is 59.7 ps against the 60 ps limit
-  (`g_group[1].u_group/g_lane[0].g_used.u_lane/stall_q`); it was 54.5 ps
-  in r15 on the same clock tree. That flop and a second stall copy hang
-  directly on an upper tree net, `clknet_5_15_0_core_clk_regs`, whose
-  BUFx12 drives 21 fF of wire to four leaf buffers about 55 um to the
-  north (read on the eco stage's extraction of r18), so their slew follows
-  that net's detailed route. A leaf buffer of their own would remove the
-  dependence; it needs the tree again.
-- The flow's own 2,000 ps bound on the `scan_en` tree is missed by 36 ps at
-  the eco stage's reading (2,309 ps to the worst `SE` pin at SS). Sign-off
-  holds `scan_en` constant in each mode and does not time it; the
-  integration notes ask the tester for that settling time.
-- The detailed route reached 0 faults in its seventh of eight allowed passes
-  (`flow/droute.mk`); r11 and r15 needed all eight, so a change that moves
-  the route may need more.
-- The kit's deck judged 82 of the die's 408 windows; other windows have not
-  been drawn.
-- The block has 95,676 synthesized and 104,871 placed standard cells
-  (taps, decaps and fill aside) at the lowest accepted lane count, against
-  the requirements' estimate of about 50,000. The planned size is corrected
-  to about 95,000 synthesized cells (datasheet section 10), which the
-  locked limit of 100,000 cells states, and sign-off's size check passes.
-  This stands as a deviation from the estimate. The excess lies outside the
-  MAC lanes, in the solver's register file, the configuration registers on
-  both clocks and the converter's snapshot; no function was cut.
-- Six mutants in control logic survive, the same six at commits 1a238ef
-  and e911065, and the control catch rate is exactly at its bar, 14 of 20.
-  At commit 1a238ef each was rebuilt by hand in the RTL and run through all
-  eight bench runs and six more from random register states, with every output port hashed in every cycle; the
-  hashes equal the clean design's. From the RTL, none can reach a port:
-  `mhe_mac_group.sv:82` (phase bit toggles only while the group is idle,
-  and the next start loads 0), `mhe_solver.sv:112` (drops a load of the
-  queue word index that already holds 3; the check's text quotes the LOAD
-  arm, whose literal change every run catches), `mhe_sequencer.sv:126` (the
-  end mark of vertex 116 always arrives in DRAIN), `mhe_solver.sv:649` and
-  `mhe_mac_lane.sv:211` (reset values reloaded before any read), and
-  `mhe_convert.sv:216` (the first group's write goes to the previous slot,
-  but it carries only zeros into the high half of word 3, which the solver
-  never reads). This is an argument and a simulation, not a proof, and
-  stands as a weakness of the bench: no bench can catch these six, so a
-  new control survivor after an RTL change fails the check.
-- The four-state run under traffic ends with 192 of 17,131 flops unknown,
-  all of them read registers of the three point banks that its frame does
-  not read. Its frame is short (nine pairs, two results), so long and
-  back-to-back frames have not been run from unknown, and it cannot tell an
-  unknown that hardware would show from one that only four-state
-  simulation gives.
-- The MAC unit bench's Icarus run (`tb/unit/mac/run.sh`, eight lanes) does
-  not compile: Icarus cannot elaborate the loop over `exponent_base_q` in
-  `mhe_convert.sv` line 298, unchanged since commit 1a238ef. Its five
-  Verilator runs at six lanes pass. The step stays in the bench as a miss.
+These are the open items of release 1.1 (run r19). Release 1.0's stand in
+its release notes.
+
+- **Port hold of the timing models** (`signoff/pending`, `views`). The
+  models leave out the input drivers, since the top adds its own, and
+  `scripts/check_views.py` holds each interface's port slack to its budget
+  on them. At FF, hold from `hom_ready` to `u_output/valid_q` is -11.0 ps
+  and from `pt_data[53]` to `u_ingest/wr_data[53]` -5.6 ps (r18: +31.2 and
+  +17.7 ps). The sign-off command's port check, with the BUFx2 driver of
+  the port budgets, passes, and so does every hold path at +6.68 ps. The
+  flow's hold repair works with that driver, so it leaves the ports less
+  margin than the models need. On the models' view at FF the two capturing
+  registers are clocked 41 and 48 ps after the mean arrival that the
+  budgets count from (230.3 and 237.6 ps against 189.2 ps), so their hold
+  rests on the input buffers alone. Their skew is within the 5% bound, yet
+  large for a hold path with no logic. A repair of port hold as the models
+  see it, or a tree that holds the port registers nearer the mean, before
+  the detailed route, would meet it; either needs the flow again from the
+  clock tree.
+- **Detailed-route margin** (an aim of release 1.1, first attempt). The
+  route reached 0 faults in its seventh of eight allowed passes, as in
+  1.0, against the aim of two passes to spare. The last four faults lay
+  within 3 um in the solver, one of them on the root net of a gated clock
+  branch that carries the tree's wider-spacing rule, as in 1.0
+  (`runs/r19_release11.rst`, section 3). The change that this points to,
+  the rule only on long clock trunks, has not been tried.
+- **Cell aims of two units.** The configuration banks come to 8,232 cells
+  (aim about 7,000) and the converter to 7,752 (aim about 5,000); the
+  causes are in datasheet section 10. The block total, 79,621, is under
+  the 82,000 aimed at, and still about 1.6 times the requirements'
+  estimate of 50,000, a deviation that the datasheet's corrected size
+  states.
+- **A surviving mutant in the solver.** Mutant 4 of the overall draw (bit
+  0 of `add_dest[4]` stuck at 0 in the write compare of shared word 21,
+  `mhe_solver.sv` line 372) survives. The program never writes word 21
+  from the adder, so no bench can reach the change; the compare is logic
+  that the generic write enable keeps and the static program never uses.
+  The control survivors are the five of 1.0 that remain (`mhe_mac_group.sv`
+  86, `mhe_solver.sv` 112 and 716, `mhe_sequencer.sv` 126,
+  `mhe_mac_lane.sv` 213), argued unreachable from the ports at 1.0.
+- **The divider's held registers.** `mhe_fp_divsqrt` holds about 200
+  flops by multiplexer while idle, the pattern of the three changes. Its
+  clock gating is not in release 1.1.
+- **The DR-12 flag is not observable.** A null contribution still writes
+  zeros into every accumulator, so the end mark's contribution flag and
+  the accumulators give the same result, and no port test can tell the
+  flag's path apart from its absence.
+- Hold at FF is +6.68 ps in both modes, and a top timed flat may lose some
+  of it.
+- The kit's DRC deck judged 74 of the die's 368 windows.
+- The four-state run under traffic ends with 192 of 15,142 flops unknown,
+  read registers of point banks that its short frame does not read.
 - The equivalence and rtl checks compare with `scan_en` at 0 only, and do
   not compare `scan_out`; the scan shift simulation covers shift mode.
 
@@ -135,8 +141,11 @@ runs r09 to r14 are built from it. At commit e911065 the ingest's running
 pair total and the lane accumulators gained a synchronous reset, because
 the four-state run under traffic found `pt_ready`, `hom_valid` and every
 result unknown on the synthesized netlist (`runs/r16_four_state_traffic.rst`);
-runs r15 and r18 are built from it. A later RTL change needs a reason from a report,
-a review or a failing test.
+runs r15 and r18 are built from it. The RTL of release 1.1 was frozen at
+commit 70d3da5, after three changes with their own commits: the clock-gated
+configuration banks (c336026), conversion in place (e8d6f1e) and the
+solver's register file (70d3da5); run r19 is built from it. A later RTL
+change needs a reason from a report, a review or a failing test.
 
 ## Layout of the repository
 
@@ -164,7 +173,7 @@ signoff/mhe.toml` is signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the four-state run under traffic, and `signoff run --early` on the placed database; 18.4 minutes on 15 cores from a fresh clone of `v1.0` with an empty HOME (20.2 minutes at commit 8782c40 with a small job beside it; 18.9 minutes at commit d60d89b); the four-state run takes about a minute of it |
+| `bash .ci/run` | the test command: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the four-state run under traffic, and `signoff run --early` on the placed database; 16.7 minutes on 15 cores from a fresh clone of commit 1248b66 with an empty HOME, with the flow's global route beside it (18.4 minutes on `v1.0`); the four-state run takes about a minute of it |
 | `scripts/run_bench.sh` | the top-level bench runs on the RTL in Verilator |
 | `python3 -m model.check` | the model's own checks |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
