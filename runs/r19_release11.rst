@@ -240,6 +240,7 @@ What moved and why:
 - The detailed route's aim of two passes to spare was missed (section 3).
 - The clock-tree step's leaf buffers were checked by its own failure
   case on r18's tree; in r19 it found three lone registers and left none.
-- No second rebuild from scratch was run, and CI was measured on commit
-  1248b66 (16.7 minutes, with the global route beside it), not on a
-  release commit.
+- No second rebuild from scratch was run. CI was measured on commit
+  1248b66 (16.7 minutes, with the global route beside it) and on the
+  commit that lands this record, de96425 (15.3 minutes, 5 passed, nothing
+  beside it); 1.1 has no release commit.

@@ -72,7 +72,7 @@ SRAMs rest on their typical-only timing views and are estimates.
 | Triage: stall-enable paths | worst slack, fanout | setup +343.5 ps, hold +37.5 ps; fanout 10 | setup +360.2 ps, hold +21.3 ps; fanout 16 | `make triage` |
 | Triage: broadcast paths | worst slack, fanout | setup +381.0 ps, hold +6.4 ps; fanout 24 | setup +487.5 ps, hold +7.2 ps; fanout 24 | `make triage` |
 | Hand-off package | built | 11 files with a manifest | not made, since `make views` failed | `make handoff` |
-| CI from a fresh clone, empty HOME | within 20 minutes (aim) | 18.4 minutes on `v1.0` | 16.7 minutes (1,001 s) on commit 1248b66, with the flow's global route beside it | `.ci/run` |
+| CI from a fresh clone, empty HOME | within 20 minutes (aim) | 18.4 minutes on `v1.0` | 15.3 minutes (916 s), 5 passed, 0 failed, on commit de96425 with nothing beside it (16.7 minutes on 1248b66 beside the flow's global route) | `.ci/run` |
 
 ## Open items
 
@@ -173,7 +173,7 @@ signoff/mhe.toml` is signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the four-state run under traffic, and `signoff run --early` on the placed database; 16.7 minutes on 15 cores from a fresh clone of commit 1248b66 with an empty HOME, with the flow's global route beside it (18.4 minutes on `v1.0`); the four-state run takes about a minute of it |
+| `bash .ci/run` | the test command: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the four-state run under traffic, and `signoff run --early` on the placed database; 15.3 minutes on 15 cores from a fresh clone of commit de96425 with an empty HOME (18.4 minutes on `v1.0`); the four-state run takes about a minute of it |
 | `scripts/run_bench.sh` | the top-level bench runs on the RTL in Verilator |
 | `python3 -m model.check` | the model's own checks |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
