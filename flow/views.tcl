@@ -14,6 +14,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $final.odb
 
+# The parasitics are read ahead of the constraints, so that the port
+# budgets are referred to a register picked on the extracted clock tree.
+# Read after them, as in run r19, the budgets counted from a register
+# chosen on unannotated wires, and the FF model's hold at hom_ready read
+# -11.0 ps. Read first, it is +9.1 ps on the same database.
+read_spef $final.spef
+
 # ----------------------------------------------------------------------
 # Constraints
 # ----------------------------------------------------------------------
@@ -38,7 +45,6 @@ if { $view eq "shift" } {
   rename mhe_set_driving_cell set_driving_cell
 }
 
-read_spef $final.spef
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------
