@@ -9,8 +9,16 @@
 # ignores -balance_levels (CTS-0132), and r18's placement gives the same
 # tree database without it, so it is not given.
 export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+
+# The tree's root nets are routed without the builder's double-spacing
+# rule. Each clock gate's output is a root, so run r19 carried 661 such
+# rules over 6.7 mm of clock wire, and these nets held most of the clock
+# faults in the detailed route's later passes (343 of 476 in the third,
+# 41 of 45 in the fourth and 2 of 4 in the sixth), and the route needed
+# seven of its eight passes. Clock slew at TT was 37.9 ps of
+# 60, which leaves room for the coupling of single spacing.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -buf_list {$(CTS_BUF_LIST)}
+                                -apply_ndr none -buf_list {$(CTS_BUF_LIST)}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(MHE_FLOW)/post_cts.tcl
 # A shift hop behind one hold buffer holds by about 10 ps without it at FF
