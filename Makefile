@@ -162,6 +162,7 @@ $(STAMPS)/route.done: $(STAMPS)/route.hash $(STAMPS)/grt.done
 $(STAMPS)/eco.done: $(STAMPS)/eco.hash $(STAMPS)/route.done
 	$(ORFS) DONT_USE_CELLS='$(DONT_USE)' \
 	  MHE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) MHE_ECO_SETUP_KEEP=$(ECO_SETUP_KEEP) \
+	  MHE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) MHE_ECO_HOLD_KEEP=$(ECO_HOLD_KEEP) \
 	  RUN_SCRIPT=$(ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	grep -q '^MHE-ECO done' $(LOGS)/5_4_eco.log
 	touch $@

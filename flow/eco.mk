@@ -14,3 +14,11 @@ ECO_HOLD_MARGIN := 6
 # A cell goes slower for hold only where every setup path through it keeps
 # this many ps at SS.
 ECO_SETUP_KEEP := 30
+
+# Setup margin in ps at the slow corner. This stage's extraction read the
+# worst setup path of run r20 within 0.1 ps of sign-off's.
+ECO_SETUP_MARGIN := 3
+
+# A cell goes faster for setup only where every hold path through its
+# output keeps this many ps at FF.
+ECO_HOLD_KEEP := 20

@@ -7,9 +7,13 @@
 # its own (one set serves both in this kit), and repairs what the
 # estimates of the global-route stage missed:
 #
-#   - hold at the fast corner below MHE_ECO_HOLD_MARGIN ps: a cell on the
-#     failing path, the one with the most setup slack, goes one flavour
-#     slower (SLVT to LVT, LVT to RVT);
+#   - hold at the fast corner below MHE_ECO_HOLD_MARGIN ps: the cells on
+#     the failing path with the most setup slack go one flavour slower
+#     (SLVT to LVT, LVT to RVT), one for each 1.5 ps short of the margin
+#     and at most five;
+#   - setup at the slow corner below MHE_ECO_SETUP_MARGIN ps: every cell
+#     of the failing path whose hold paths keep MHE_ECO_HOLD_KEEP ps goes
+#     one flavour faster;
 #   - slew over the Liberty limit: the net's driver goes one flavour
 #     faster (RVT to LVT, LVT to SLVT).
 #
@@ -24,15 +28,18 @@
 # to a fresh copy of the routed database; the stage's output then differs
 # from the router's only in the swapped cells' masters.
 #
-# Reads  results/5_3_fillcell.odb, results/5_route.sdc
+# Reads  results/5_3_fillcell.odb and the flow's SDC
 # Writes results/5_route.odb, results/5_4_eco.spef, logs/5_4_eco.log
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
-set_propagated_clock [all_clocks]
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 
-set hold_margin $::env(MHE_ECO_HOLD_MARGIN)
-set setup_keep  $::env(MHE_ECO_SETUP_KEEP)
+set hold_margin  $::env(MHE_ECO_HOLD_MARGIN)
+set setup_keep   $::env(MHE_ECO_SETUP_KEEP)
+set setup_margin $::env(MHE_ECO_SETUP_MARGIN)
+set hold_keep    $::env(MHE_ECO_HOLD_KEEP)
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -41,6 +48,15 @@ write_spef $::env(RESULTS_DIR)/5_4_eco.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco.spef
 }
+
+# The constraints are read after the parasitics, so that the port budgets
+# count from a register picked on the extracted tree, as sign-off's do.
+# The stage's own SDC keeps the registers picked at the clock-tree stage
+# on placement parasitics. In run r20 hold from hom_ready was not among
+# this stage's worst paths with them, and sign-off read -1.3 ps.
+set ::clock_tree_built 1
+source $::env(MHE_SDC)
+set_propagated_clock [all_clocks]
 
 # Worst slack in ps (the kit's Liberty unit), of all corners
 proc mhe_worst {min_max} {
@@ -92,6 +108,7 @@ set slew_before [mhe_slew_violators]
 puts [format "MHE-ECO before: setup %.1f ps, hold %.1f ps, %d slew violations" \
   $setup_before $hold_before [llength $slew_before]]
 report_checks -path_delay min -group_path_count 10 -format end
+report_checks -path_delay max -group_path_count 5 -format end
 
 # ----------------------------------------------------------------------
 # Choices
@@ -103,21 +120,21 @@ report_checks -path_delay min -group_path_count 10 -format end
 # The paths' own pins are read before any other timing query.
 set chosen {}
 
-# Hold: on each path under the margin, the cell with the most setup
+# Hold: on each path under the margin, the cells with the most setup
 # slack, from the endpoint back to the launching register, one flavour
-# slower.
+# slower. A small cell's swap gained 1.5 to 1.7 ps at FF in run r20, so a
+# path takes one cell for each 1.5 ps that it lacks, and at most five.
 # The paths' pins are copied out first: a timing query made while the
 # path objects are held invalidates them (the session then crashes).
 set hold_paths {}
 foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin \
                     -group_path_count 200 -endpoint_path_count 1] {
   set path [$path_end path]
-  lappend hold_paths [list [get_full_name [$path pin]] [$path pins]]
+  lappend hold_paths [list [get_full_name [$path pin]] [get_property $path_end slack] [$path pins]]
 }
 foreach hold_path $hold_paths {
-  lassign $hold_path endpoint pins
-  set best ""
-  set best_slack 0
+  lassign $hold_path endpoint path_slack pins
+  set candidates {}
   foreach pin $pins {
     if { ![$pin is_driver] || [$pin is_top_level_port] } {
       continue
@@ -128,18 +145,63 @@ foreach hold_path $hold_paths {
     }
     set slack [get_property $pin slack_max]
     set slower [mhe_flavour [$inst getMaster] slower]
-    if { $slower ne "" && $slack > $setup_keep && $slack > $best_slack } {
-      set best [list [$pin instance] $inst $slower]
-      set best_slack $slack
+    if { $slower ne "" && $slack > $setup_keep && ![dict exists $chosen [$inst getName]] } {
+      lappend candidates [list $slack [$pin instance] $inst $slower]
     }
     if { [[$inst getMaster] isSequential] || [string match "*clkbuf*" [$inst getName]] } {
       break
     }
   }
-  if { $best eq "" } {
+  set wanted [expr {min(5, max(1, int(ceil(($hold_margin - $path_slack) / 1.5))))}]
+  set taken 0
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    if { $taken == $wanted } {
+      break
+    }
+    lassign $candidate slack sta_inst inst slower
+    if { ![dict exists $chosen [$inst getName]] } {
+      dict set chosen [$inst getName] [list $sta_inst $inst $slower "hold at $endpoint"]
+      incr taken
+    }
+  }
+  if { $taken == 0 } {
     puts "MHE-ECO no cell to slow on the hold path to $endpoint"
-  } elseif { ![dict exists $chosen [[lindex $best 1] getName]] } {
-    dict set chosen [[lindex $best 1] getName] [concat $best [list "hold at $endpoint"]]
+  }
+}
+
+# Setup: on each path under the margin, every cell from the endpoint back
+# to the launching register one flavour faster, where the hold paths
+# through its output keep their own margin. Clock-tree cells stay as
+# they are.
+set setup_paths {}
+foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin \
+                    -group_path_count 200 -endpoint_path_count 1] {
+  set path [$path_end path]
+  lappend setup_paths [list [get_full_name [$path pin]] [$path pins]]
+}
+foreach setup_path $setup_paths {
+  lassign $setup_path endpoint pins
+  set taken 0
+  foreach pin $pins {
+    if { ![$pin is_driver] || [$pin is_top_level_port] } {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if { $inst eq "NULL" || $inst eq "" || [string match "*clkbuf*" [$inst getName]] } {
+      break
+    }
+    set faster [mhe_flavour [$inst getMaster] faster]
+    if { $faster ne "" && [get_property $pin slack_min] > $hold_keep
+         && ![dict exists $chosen [$inst getName]] } {
+      dict set chosen [$inst getName] [list [$pin instance] $inst $faster "setup at $endpoint"]
+      incr taken
+    }
+    if { [[$inst getMaster] isSequential] } {
+      break
+    }
+  }
+  if { $taken == 0 } {
+    puts "MHE-ECO no cell to speed on the setup path to $endpoint"
   }
 }
 
@@ -178,6 +240,7 @@ set slew_after [mhe_slew_violators]
 puts [format "MHE-ECO after: %d swaps; setup %.1f ps, hold %.1f ps, %d slew violations" \
   $swaps [mhe_worst max] [mhe_worst min] [llength $slew_after]]
 report_checks -path_delay min -group_path_count 10 -format end
+report_checks -path_delay max -group_path_count 5 -format end
 report_check_types -max_slew -max_capacitance -violators
 
 # The extraction rewrites the session's wires (run r11 lost the router's
