@@ -575,7 +575,10 @@ Every register clock pin hangs on a leaf net, one that drives only register
 and macro clock pins. The tree builder leaves a free-running flop among
 gated banks (a lane's stall copy) as a cluster of one on an upper net, so
 the clock-tree stage gives each such flop a leaf buffer of its own and
-fails if one is left. Skew on a path relieves or adds to
+fails if one is left. The tree's nets are routed at the kit's own width
+and spacing. The builder's wider-spacing rule on root nets would reach the
+output of every clock gate, 661 nets in run r19, and those nets held most
+of the detailed route's late clock faults. Skew on a path relieves or adds to
 the stage budget above exactly as the cited section II states, which is
 why the stall and broadcast paths, which cross the whole lane array, are
 reported separately by the timing triage.

@@ -173,6 +173,13 @@ buffers and hold buffers on the paths (43 and 56 ps) do not cover the
 skew, the 8 ps uncertainty and the library hold time. The item stands in
 ``signoff/pending`` with the package that depends on it.
 
+That reading was wrong in its cause. The scratch session read the
+constraints before the parasitics, as ``flow/views.tcl`` then did, so the
+port budgets counted from a register picked as nearest the mean on
+unannotated wires. Read the other way round on the same database, hold
+from ``hom_ready`` is +9.1 ps and from ``pt_data[53]`` +14.5 ps without
+input drivers (run r20's record, section 1).
+
 5 Figures of 1.0 and 1.1
 ========================
 
