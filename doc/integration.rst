@@ -233,12 +233,13 @@ full die has not been checked against it.
 8 Release 1.1
 =============
 
-The package above is that of release 1.0, the released design. Release 1.1
-(run r19, ``runs/r19_release11.rst``) has the same ports, pins, layers,
-clocks and register map, on a smaller abstract.
+Release 1.1 (run r21, ``runs/r21_release11.rst``) has the same ports,
+pins, layers, clocks, register map and package files as 1.0, on a smaller
+abstract. ``make handoff RUN=r21`` wrote its package. The table compares
+the two releases.
 
 ==========================  ========================  ========================
-Figure                      1.0 (run r18)             1.1 (run r19)
+Figure                      1.0 (run r18)             1.1 (run r21)
 ==========================  ========================  ========================
 Die                         238.464 x 162.000 um      228.528 x 153.360 um
 Die area                    38,631 um2                35,047 um2
@@ -251,7 +252,51 @@ Static IR drop VDD, VSS     1.12%, 1.16%              1.00%, 1.16%
 The pins keep their edges and layers (M4 on the west and east edges, M5
 on the south edge) and are spread over the shorter edges by the same
 script, so their coordinates differ from 1.0's. A top placed for 1.0 needs
-the 1.1 LEF for the new positions. Release 1.1 has no package yet, because
-its timing models fail the port hold check at FF at the point input and
-the homography ready interfaces (release notes, section 1.2).
+the 1.1 LEF for the new positions.
 
+The models of 1.1 carry these insertion delays, to which the top balances
+its tree:
+
+============  =================  =================
+Clock         SS insertion (ps)  FF insertion (ps)
+============  =================  =================
+``core_clk``  283 to 465         172 to 276
+``cfg_clk``   178 to 222         107 to 134
+============  =================  =================
+
+The SS model's worst port figures, in ps from the clock edge at the
+block's pin, are given in the next table.
+
+=================  ========  ======  =====  ===============
+Interface          Clock     Setup   Hold   Clock to output
+=================  ========  ======  =====  ===============
+point input        core_clk  39.4    300.6  .
+point ready        core_clk  .       .      806.8
+homography output  core_clk  .       .      697.8
+homography ready   core_clk  -198.9  274.5  .
+ring input         cfg_clk   13.2    123.7  .
+ring output        cfg_clk   .       .      407.7
+=================  ========  ======  =====  ===============
+
+Against the budgets of section 2, the ports of 1.1 leave the slack in the
+next table, in ps, without input drivers as in the models. The models'
+sessions now read the parasitics before the constraints, so that each
+budget counts from a register picked on the extracted tree. The figures
+of 1.0 in section 2 were read the other way round, with the reference
+register picked on unannotated wires.
+
+=================  ========  ======  =============  ========  =======  =======
+Interface          Clock     Budget  Block's share  Setup SS  Hold FF  Hold SS
+=================  ========  ======  =============  ========  =======  =======
+point input        core_clk  440     671            155.6     3.2      22.5
+point ready        core_clk  440     671            202.8     73.0     145.6
+homography output  core_clk  555     556            214.1     59.2     106.3
+homography ready   core_clk  555     556            288.3     3.2      44.9
+ring input         cfg_clk   2250    2750           2346.6    21.5     48.1
+ring output        cfg_clk   2250    2750           2402.6    27.8     65.3
+=================  ========  ======  =============  ========  =======  =======
+
+Hold at the point input and the homography ready interface is thin. The
+register that captures ``hom_ready`` is clocked 49 ps at FF after the
+register from which the budget counts, so a top whose flat timing adds a
+few ps there must add hold delay on its side of the port.

@@ -14,8 +14,9 @@ three units, every port behaviour, the register map and the reset values
 unchanged, and every result bit-exact with the model and with version 1.0.
 It is laid out on a smaller outline, 228.528 x 153.360 um, computed at the
 same 54% starting utilization and ratio of 1.5, with the same macro
-arrangement, channels, pin sides, M7 reservation and power grid. It passes
-the sign-off command but is not yet signed off (section 1.2).
+arrangement, channels, pin sides, M7 reservation and power grid. It is
+signed off by run r21 (section 1.2), and the release commit is the one
+tagged ``v1.1``.
 
 1.1 Changes
 -----------
@@ -36,6 +37,13 @@ Solver register file         70d3da5    word sets per read port, temporaries sha
                                         (3.8, DR-13)
 Lone-register leaf buffers   591ff94    every register clock pin on a leaf net of the
                                         clock tree (datasheet section 9)
+View constraints after the   85f1989    the models' port budgets count from a register
+parasitics                              picked on the extracted tree
+Clock nets without the       e864a44    no double-spacing rule on the tree's root nets,
+wider-spacing rule                      one at each clock gate (datasheet section 9)
+Eco setup and port hold      1561c72    faster flavours on setup paths under 3 ps, hold
+                                        swaps by shortfall, budgets read on the
+                                        extracted tree
 ===========================  =========  ==================================================
 
 The block synthesizes to 79,628 cells with 7 macros (95,683 in 1.0). The
@@ -47,44 +55,50 @@ cycles as before. Results, their order and every handshake rule are those of
 1.2 Sign-off state
 ------------------
 
-Version 1.1 is not signed off, and version 1.0 stays the released design.
-Run r19 rebuilt the block from a clean clone of the frozen RTL
-(``runs/r19_release11.rst``), and ``make signoff`` on its database gave
-the results in the table.
+Version 1.1 is signed off. Run r21 rebuilt it from a fresh clone of commit
+1561c72 with an empty build folder (``runs/r21_release11.rst``), and
+``make signoff`` gave the results in the table. The release commit differs
+from 1561c72 only in documents, run records and the version line of the
+package's manifest.
 
 ==================================  ===================================================
 Step                                Result
 ==================================  ===================================================
 ``signoff run signoff/mhe.toml``    SIGNOFF PASS, 28 passed, 3 of 3 goals
-``make views``                      fail, port hold at FF of the models at two
-                                    interfaces
+``make views``                      pass, 8 of 8 views
 ``make triage``                     pass
 ``make check-layout``               pass, 6 of 6 checks
 ``make scan-sim``                   pass, 16 of 16 chains
 ``make four-state-sim``             pass, results equal to the model
 ==================================  ===================================================
 
-Setup at SS is met by 9.6 ps and hold at FF by 6.68 ps in both modes. The
-worst data slew is 0.295 ns, the worst clock slew 37.9 ps at TT, routing
-and DRC (on the sampled windows) are clean, LVS matches, the static IR drop
-is 1.00% and 1.16%, and the die of 35,047 um2 meets the goal of 38,700
-um2. Power on the workload at TT is 48.6 mW (52.8 mW in 1.0): clock network
-4.78 mW, registers 3.75 mW, combinational logic 4.74 mW and the SRAMs
-35.36 mW, against 6.34, 5.39, 5.75 and 35.36 mW in 1.0.
+Setup at SS is met by 9.1 ps and hold at FF by 4.41 ps in both modes, and
+the models leave the ports at least 3.2 ps of hold at FF against their
+budgets. The worst data slew is 0.313 ns, the worst clock slew 35.2 ps at
+TT, routing and DRC (on the sampled windows) are clean, LVS matches, the
+static IR drop is 1.00% and 1.16%, and the die of 35,047 um2 meets the
+goal of 38,700 um2. Power on the workload at TT is 48.6 mW (52.8 mW in
+1.0): clock network 4.79 mW, registers 3.75 mW, combinational logic 4.71
+mW and the SRAMs 35.36 mW, against 6.34, 5.39, 5.75 and 35.36 mW in 1.0.
+``make handoff RUN=r21`` wrote the package of section 1 of the
+integration notes.
 
-The timing models leave out the input drivers, and on them hold at FF from
-``hom_ready`` is -11.0 ps and from ``pt_data[53]`` -5.6 ps against the
-budgets, because the two capturing registers are clocked 41 and 48 ps after
-the mean arrival. ``make handoff`` therefore made no package for 1.1.
+Run r19, the first rebuild of the frozen RTL, failed the views' port
+hold, because ``flow/views.tcl`` read the constraints before the
+parasitics. Run r20 then failed sign-off on one setup path (-10.9 ps) and
+one port hold path (-1.3 ps), which the eco stage of 1561c72 repairs
+(``runs/r20_route_margin.rst``).
 
 1.3 Known limitations
 ---------------------
 
-The limitations below stand in version 1.1 besides the failed step. Each
-is also an open item in the README.
+The limitations below stand in version 1.1. Each is also an open item in
+the README.
 
 * The detailed route reaches 0 faults in its seventh of eight allowed
   passes, as in 1.0, against the aim of two passes to spare.
+* Hold at FF is +4.41 ps, and the models leave +3.2 ps at the point input
+  and homography ready interfaces. A top timed flat may lose some of it.
 * The configuration banks (8,232 cells) and the converter (7,752) miss
   their cell aims of about 7,000 and 5,000 (datasheet section 10). The
   block, at 79,621 synthesized cells, is under its aim of 82,000.

@@ -39,4 +39,6 @@ r16   e911065  synthesis                                                        
 r17   5ced135  stopped
 r18   87820e8  sign-off       +18.2     0         +3.5   0         0 (pass 6)       0    14,732    104,871 (6 lanes)
 r19   70d3da5  sign-off       +9.6      0         +6.7   0         0 (pass 6)       0    12,773    86,982 (6 lanes)
+r20   e864a44  sign-off       -10.9     -10.9     -1.3   0         0 (pass 6)       0    12,741    86,760 (6 lanes)
+r21   1561c72  sign-off       +9.1      0         +4.4   0         0 (pass 6)       0    12,741    86,760 (6 lanes)
 ====  =======  =============  ========  ========  =====  ========  ===============  ===  ========  =================

@@ -8,54 +8,50 @@ ring on cfg_clk and seven SRAM macros. Points arrive on a 64-bit valid/ready
 stream, are accumulated into weighted normal equations by a broadcast MAC
 array, and are solved by one FP32 Cholesky unit with a neighbour prior.
 
-**Release 1.0 (commit 950cf10, tagged `v1.0`) is the released design.
-Release 1.1 is built and passes the sign-off command, but it is not signed
-off:** one of the project's own checks in `make signoff`, the port timing
-of the hand-off models (`make views`), fails on hold at two interfaces.
+**Release 1.1 (the commit tagged `v1.1`) is the released design, signed
+off by run r21.** It recovers area and clock power in three units
+with every port behaviour bit-exact with release 1.0 (datasheet section
+10), and closes on a smaller outline. Run r21 rebuilt it from a fresh clone
+of commit 1561c72 with an empty build folder (`runs/r21_release11.rst`):
+`make signoff` passed all six steps, and the sign-off command
+(`signoff run signoff/mhe.toml --record`) gave **SIGNOFF PASS with 28
+checks passed and 3 of 3 goals met**, at 79,621 synthesized standard cells
+on a 228.528 x 153.360 um die (35,047 um2) and 48.6 mW on the workload.
+`make handoff RUN=r21` wrote the package. The release commit differs from
+1561c72 in documents, run records and the package's version line, none of
+which a stage of the flow reads.
 
-Release 1.1 recovers area and clock power in three units with every port
-behaviour bit-exact (datasheet section 10). Its RTL was frozen at commit
-70d3da5, and run r19 rebuilt it from a fresh clone of that commit with an
-empty build folder (`runs/r19_release11.rst`). On r19's database the
-sign-off command (`signoff run signoff/mhe.toml --record`) gave **SIGNOFF
-PASS with 28 checks passed and 3 of 3 goals met**, at 79,621 synthesized
-standard cells on a 228.528 x 153.360 um die (35,047 um2) and 48.6 mW on
-the workload. The triage, the layout checks, the scan shift and the
-four-state run passed. `make views` failed: without a driving cell on the
-inputs, as the timing models see them, hold at FF is -5.6 ps from
-`pt_data[53]` and -11.0 ps from `hom_ready` against their budgets, so
-`make handoff` made no package. The two items stand in `signoff/pending`,
-with the detailed route's pass margin below among the open items.
+To rebuild release 1.1: clone the repository, `git checkout v1.1`, link
+`build/` to an empty folder under `/var/cache`, then run `make signoff`
+and `make handoff RUN=r21`. Release 1.0 (commit 950cf10, tagged `v1.0`) is
+rebuilt the same way with `make handoff RUN=r18` (run r18,
+`runs/r18_release_rebuild.rst`). The release notes of both are in
+`doc/release_notes.rst`, and the integration figures in
+`doc/integration.rst`.
 
-Release 1.0 is rebuilt from a fresh clone: `git checkout v1.0`, link
-`build/` to an empty folder under `/var/cache`, then `make signoff` and
-`make handoff RUN=r18` (run r18, `runs/r18_release_rebuild.rst`). Its
-release notes are in `doc/release_notes.rst` section 2 and its integration
-figures in `doc/integration.rst` sections 1 to 7.
-
-![Routed layout of run r19: SRAMs in blue, cells in grey; the detailed router left no fault](runs/mhe_detailed_route.png)
+![Routed layout of run r21: SRAMs in blue, cells in grey; the detailed router left no fault](runs/mhe_detailed_route.png)
 
 The table gives each target against the figures of both releases, from
-run r18 (1.0, commit 87820e8) and run r19 (1.1, flow at commit 70d3da5,
-sign-off configuration at commit 10556a3). Figures on paths through the
-SRAMs rest on their typical-only timing views and are estimates.
+run r18 (1.0, flow at commit 87820e8) and run r21 (1.1, flow at commit
+1561c72). Figures on paths through the SRAMs rest on their typical-only
+timing views and are estimates.
 
-| Target | Limit | 1.0, run r18 | 1.1, run r19 | Source |
+| Target | Limit | 1.0, run r18 | 1.1, run r21 | Source |
 |---|---|---|---|---|
-| `make signoff` | every step passes | 6 of 6 | 5 of 6, `make views` fails | `make signoff` |
+| `make signoff` | every step passes | 6 of 6 | 6 of 6 | `make signoff` |
 | Sign-off command | SIGNOFF PASS | PASS, 28 passed, 3 of 3 goals | PASS, 28 passed, 3 of 3 goals | sign-off |
-| core_clk at SS with OCV | 1.111 ns, WNS >= 0 | +18.2 ps | +9.6 ps | sign-off |
-| Hold at FF | WNS >= 0 | +3.45 ps, both modes | +6.68 ps, both modes | sign-off |
-| Port hold of the models, no input driver | >= 0 against the budget | +10.7 ps worst (ring input) | -11.0 ps (`hom_ready`), -5.6 ps (`pt_data`) | `make views` |
+| core_clk at SS with OCV | 1.111 ns, WNS >= 0 | +18.2 ps | +9.1 ps | sign-off |
+| Hold at FF | WNS >= 0 | +3.45 ps, both modes | +4.41 ps, both modes | sign-off |
+| Port hold of the models, no input driver | >= 0 against the budget | +10.7 ps worst (ring input) | +3.2 ps worst (point input, homography ready) | `make views` |
 | Global-route overflow | 0 | 0 | 0 | flow |
 | Detailed routing | 0 violations | 0 after pass 6 (7th of 8) | 0 after pass 6 (7th of 8); the 1.1 aim of two passes to spare is missed | flow, sign-off |
-| DRC (the kit's deck, judged rules) | 0 | 0 in 82 of 408 windows | 0 in 74 of 368 windows (33,784 markers in 17 rules that stock blocks break too are not judged) | sign-off |
+| DRC (the kit's deck, judged rules) | 0 | 0 in 82 of 408 windows | 0 in 74 of 368 windows (32,751 markers in 17 rules that stock blocks break too are not judged) | sign-off |
 | LVS | clean | clean | clean | sign-off |
-| Port-register skew | 5% of the period | 9.8 ps of 55.6 ps | 18.3 ps of 55.6 ps (homography) | `scripts/check_layout.py` |
-| Slew | 0.32 ns data, 60 ps clock | worst data pin 0.306 ns at SS; worst clock pin 59.7 ps at TT | worst data pin 0.295 ns at SS; worst clock pin 37.9 ps at TT | sign-off |
+| Port-register skew | 5% of the period | 9.8 ps of 55.6 ps | 18.2 ps of 55.6 ps (homography) | `scripts/check_layout.py` |
+| Slew | 0.32 ns data, 60 ps clock | worst data pin 0.306 ns at SS; worst clock pin 59.7 ps at TT | worst data pin 0.313 ns at SS; worst clock pin 35.2 ps at TT | sign-off |
 | Static IR drop | <= 3% per rail | 1.12% VDD, 1.16% VSS | 1.00% VDD, 1.16% VSS | sign-off |
 | Power on the workload at TT | 1.1 aim <= 50 mW | 52.8 mW | 48.6 mW | sign-off |
-| Power by group: clock, registers, logic, SRAMs | reported | 6.34, 5.39, 5.75, 35.36 mW | 4.78, 3.75, 4.74, 35.36 mW | sign-off |
+| Power by group: clock, registers, logic, SRAMs | reported | 6.34, 5.39, 5.75, 35.36 mW | 4.79, 3.75, 4.71, 35.36 mW | sign-off |
 | Die area | <= 38,700 um2 (locked); 1.1's own target the smaller outline | 38,631 um2 | 35,047 um2 (228.528 x 153.360 um) | sign-off |
 | Throughput frame (`bench_frame_cycles`) | <= 99,999 (plan 95,000) | 81,979 | 81,978 | sign-off |
 | Worst solve (`bench_solve_cycles_max`) | <= 700, program <= 600 | 550 | 550 | sign-off |
@@ -63,45 +59,40 @@ SRAMs rest on their typical-only timing views and are estimates.
 | Line and branch coverage | 90% | 99.0%, 98.5% | 99.0%, 98.6% | sign-off |
 | Gate-level bench, equivalence, rtl, crossings | pass | pass | pass | sign-off |
 | Synthesized cells | 1.1 aim <= 82,000 | 95,676 | 79,621 | sign-off, `scripts/unit_cells.py` |
-| Placed cells, taps aside | about 50,000 (requirements' estimate) | 104,871 | 86,982 | `scripts/check_layout.py` |
-| Utilization | 54% at the start | 53.7%, 59.9% final | 54.4%, 60.4% final | `scripts/check_layout.py` |
-| SLVT share | <= 25% | 0.41% | 0.35% (306 of 86,982) | `scripts/check_layout.py` |
+| Placed cells, taps aside | about 50,000 (requirements' estimate) | 104,871 | 86,760 | `scripts/check_layout.py` |
+| Utilization | 54% at the start | 53.7%, 59.9% final | 54.4%, 60.3% final | `scripts/check_layout.py` |
+| SLVT share | <= 25% | 0.41% | 0.37% (318 of 86,760) | `scripts/check_layout.py` |
 | M7 reservation, pin sides, macros | as planned | pass | pass; 0 signal shapes in the 40 reserved columns | `scripts/check_layout.py` |
 | Scan shift of all 16 chains | pass | 16 of 16 | 16 of 16 | `scripts/scan_shift_sim.py` |
 | Four-state run under traffic | controls known, results equal the model | pass, 192 of 17,131 flops unknown | pass, 192 of 15,142 flops unknown | `make four-state-sim` |
-| Triage: stall-enable paths | worst slack, fanout | setup +343.5 ps, hold +37.5 ps; fanout 10 | setup +360.2 ps, hold +21.3 ps; fanout 16 | `make triage` |
-| Triage: broadcast paths | worst slack, fanout | setup +381.0 ps, hold +6.4 ps; fanout 24 | setup +487.5 ps, hold +7.2 ps; fanout 24 | `make triage` |
-| Hand-off package | built | 11 files with a manifest | not made, since `make views` failed | `make handoff` |
-| CI from a fresh clone, empty HOME | within 20 minutes (aim) | 18.4 minutes on `v1.0` | 15.3 minutes (916 s), 5 passed, 0 failed, on commit de96425 with nothing beside it (16.7 minutes on 1248b66 beside the flow's global route) | `.ci/run` |
+| Triage: stall-enable paths | worst slack, fanout | setup +343.5 ps, hold +37.5 ps; fanout 10 | setup +360.8 ps, hold +23.9 ps; fanout 16 | `make triage` |
+| Triage: broadcast paths | worst slack, fanout | setup +381.0 ps, hold +6.4 ps; fanout 24 | setup +478.5 ps, hold +10.5 ps; fanout 24 | `make triage` |
+| Hand-off package | built | 11 files with a manifest | 11 files with a manifest | `make handoff` |
+| CI from a fresh clone, empty HOME | within 20 minutes (aim) | 18.4 minutes on `v1.0` | 15.3 minutes (916 s), 5 passed, 0 failed, on commit de96425 | `.ci/run` |
 
 ## Open items
 
-These are the open items of release 1.1 (run r19). Release 1.0's stand in
+These are the open items of release 1.1 (run r21). Release 1.0's stand in
 its release notes.
 
-- **Port hold of the timing models** (`signoff/pending`, `views`). The
-  models leave out the input drivers, since the top adds its own, and
-  `scripts/check_views.py` holds each interface's port slack to its budget
-  on them. At FF, hold from `hom_ready` to `u_output/valid_q` is -11.0 ps
-  and from `pt_data[53]` to `u_ingest/wr_data[53]` -5.6 ps (r18: +31.2 and
-  +17.7 ps). The sign-off command's port check, with the BUFx2 driver of
-  the port budgets, passes, and so does every hold path at +6.68 ps. The
-  flow's hold repair works with that driver, so it leaves the ports less
-  margin than the models need. On the models' view at FF the two capturing
-  registers are clocked 41 and 48 ps after the mean arrival that the
-  budgets count from (230.3 and 237.6 ps against 189.2 ps), so their hold
-  rests on the input buffers alone. Their skew is within the 5% bound, yet
-  large for a hold path with no logic. A repair of port hold as the models
-  see it, or a tree that holds the port registers nearer the mean, before
-  the detailed route, would meet it; either needs the flow again from the
-  clock tree.
-- **Detailed-route margin** (an aim of release 1.1, first attempt). The
-  route reached 0 faults in its seventh of eight allowed passes, as in
-  1.0, against the aim of two passes to spare. The last four faults lay
-  within 3 um in the solver, one of them on the root net of a gated clock
-  branch that carries the tree's wider-spacing rule, as in 1.0
-  (`runs/r19_release11.rst`, section 3). The change that this points to,
-  the rule only on long clock trunks, has not been tried.
+- **Detailed-route margin** (an aim of release 1.1, missed in two runs).
+  The route reaches 0 faults in its seventh of eight allowed passes, as in
+  1.0, against the aim of two passes to spare. Run r19 found the late
+  clock faults on the tree's root nets, which carried a double-spacing
+  rule at every clock gate's output (661 nets). Without the rule (runs r20
+  and r21) the clock faults after the third pass fell from 476 to 83 and
+  to none after the fourth, the route took 21 minutes instead of 119, and
+  the faults after the fifth pass fell from 23 to 2; those two, a
+  scan-enable net against VSS on M3 in the converter, took two more
+  passes (`runs/r20_route_margin.rst`, section 3). No third change has
+  been found with a cause behind it.
+- **Thin hold margins.** Hold at FF is +4.41 ps, on `hom_ready` to
+  `u_output/valid_q`, whose capturing register is clocked 49 ps after the
+  register from which the port budget counts. The models leave the ports
+  +3.2 ps at FF. The flow's hold repair judges port paths against
+  budgets whose reference register it picks on placement parasitics, and
+  only the eco stage reads them on the extracted tree; its swaps cannot
+  add buffers. A top timed flat may lose some of this margin.
 - **Cell aims of two units.** The configuration banks come to 8,232 cells
   (aim about 7,000) and the converter to 7,752 (aim about 5,000); the
   causes are in datasheet section 10. The block total, 79,621, is under
@@ -123,8 +114,8 @@ its release notes.
   zeros into every accumulator, so the end mark's contribution flag and
   the accumulators give the same result, and no port test can tell the
   flag's path apart from its absence.
-- Hold at FF is +6.68 ps in both modes, and a top timed flat may lose some
-  of it.
+- The worst data slew is 0.313 ns at SS against 0.32 ns, on a converter
+  input (`u_convert/_10349_/B2`).
 - The kit's DRC deck judged 74 of the die's 368 windows.
 - The four-state run under traffic ends with 192 of 15,142 flops unknown,
   read registers of point banks that its short frame does not read.
@@ -144,7 +135,7 @@ result unknown on the synthesized netlist (`runs/r16_four_state_traffic.rst`);
 runs r15 and r18 are built from it. The RTL of release 1.1 was frozen at
 commit 70d3da5, after three changes with their own commits: the clock-gated
 configuration banks (c336026), conversion in place (e8d6f1e) and the
-solver's register file (70d3da5); run r19 is built from it. A later RTL
+solver's register file (70d3da5); runs r19 to r21 are built from it. A later RTL
 change needs a reason from a report, a review or a failing test.
 
 ## Layout of the repository
