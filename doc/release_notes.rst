@@ -15,7 +15,7 @@ unchanged, and every result bit-exact with the model and with version 1.0.
 It is laid out on a smaller outline, 228.528 x 153.360 um, computed at the
 same 54% starting utilization and ratio of 1.5, with the same macro
 arrangement, channels, pin sides, M7 reservation and power grid. It is
-signed off by run r21 (section 1.2), and the release commit is the one
+signed off by run r21 (section 1.2), and the release commit is b536a5a,
 tagged ``v1.1``.
 
 1.1 Changes

@@ -179,4 +179,8 @@ cell area, and the clock slew fell with the leaf buffers.
 - The detailed route's aim of two passes to spare was missed (section 3).
 - No second rebuild from scratch was run; the r20 clone's eco and
   sign-off from 1561c72 agree with this run.
-- CI on the release commit is in the README.
+- A fresh clone of the release commit b536a5a gave all twelve stage
+  hashes, from the netlist to the views, equal to this run's, and ``make
+  handoff RUN=r21`` was run again on it, so that the manifest names that
+  commit and version 1.1. CI on a fresh clone of b536a5a with an empty
+  HOME passed 5 of 5 steps in 16.2 minutes (971 s).

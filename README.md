@@ -8,8 +8,8 @@ ring on cfg_clk and seven SRAM macros. Points arrive on a 64-bit valid/ready
 stream, are accumulated into weighted normal equations by a broadcast MAC
 array, and are solved by one FP32 Cholesky unit with a neighbour prior.
 
-**Release 1.1 (the commit tagged `v1.1`) is the released design, signed
-off by run r21.** It recovers area and clock power in three units
+**Release 1.1 (commit b536a5a, tagged `v1.1`) is the released design,
+signed off by run r21.** It recovers area and clock power in three units
 with every port behaviour bit-exact with release 1.0 (datasheet section
 10), and closes on a smaller outline. Run r21 rebuilt it from a fresh clone
 of commit 1561c72 with an empty build folder (`runs/r21_release11.rst`):
@@ -68,7 +68,7 @@ timing views and are estimates.
 | Triage: stall-enable paths | worst slack, fanout | setup +343.5 ps, hold +37.5 ps; fanout 10 | setup +360.8 ps, hold +23.9 ps; fanout 16 | `make triage` |
 | Triage: broadcast paths | worst slack, fanout | setup +381.0 ps, hold +6.4 ps; fanout 24 | setup +478.5 ps, hold +10.5 ps; fanout 24 | `make triage` |
 | Hand-off package | built | 11 files with a manifest | 11 files with a manifest | `make handoff` |
-| CI from a fresh clone, empty HOME | within 20 minutes (aim) | 18.4 minutes on `v1.0` | 15.3 minutes (916 s), 5 passed, 0 failed, on commit de96425 | `.ci/run` |
+| CI from a fresh clone, empty HOME | within 20 minutes (aim) | 18.4 minutes on `v1.0` | 16.2 minutes (971 s), 5 passed, 0 failed, on the release commit b536a5a | `.ci/run` |
 
 ## Open items
 
@@ -164,7 +164,7 @@ signoff/mhe.toml` is signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the four-state run under traffic, and `signoff run --early` on the placed database; 15.3 minutes on 15 cores from a fresh clone of commit de96425 with an empty HOME (18.4 minutes on `v1.0`); the four-state run takes about a minute of it |
+| `bash .ci/run` | the test command: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the four-state run under traffic, and `signoff run --early` on the placed database; 16.2 minutes on 15 cores from a fresh clone of the release commit b536a5a (`v1.1`) with an empty HOME (18.4 minutes on `v1.0`); the four-state run takes about a minute of it |
 | `scripts/run_bench.sh` | the top-level bench runs on the RTL in Verilator |
 | `python3 -m model.check` | the model's own checks |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
