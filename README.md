@@ -75,7 +75,8 @@ timing views and are estimates.
 These are the open items of release 1.1 (run r21). Release 1.0's stand in
 its release notes.
 
-- **Detailed-route margin** (an aim of release 1.1, missed in two runs).
+- **Detailed-route margin** (an aim of release 1.1, missed in runs r19
+  to r21).
   The route reaches 0 faults in its seventh of eight allowed passes, as in
   1.0, against the aim of two passes to spare. Run r19 found the late
   clock faults on the tree's root nets, which carried a double-spacing
@@ -84,8 +85,8 @@ its release notes.
   to none after the fourth, the route took 21 minutes instead of 119, and
   the faults after the fifth pass fell from 23 to 2; those two, a
   scan-enable net against VSS on M3 in the converter, took two more
-  passes (`runs/r20_route_margin.rst`, section 3). No third change has
-  been found with a cause behind it.
+  passes (`runs/r20_route_margin.rst`, section 3). No further change with
+  a cause behind it has been found for them.
 - **Thin hold margins.** Hold at FF is +4.41 ps, on `hom_ready` to
   `u_output/valid_q`, whose capturing register is clocked 49 ps after the
   register from which the port budget counts. The models leave the ports
