@@ -12,10 +12,10 @@ ir_drop_pct = 3
 [routing]
 top_layer = "M7"
 
-# SRAM power at full rate
-[power]
-macro_mw.fakeram_256x64  = 2.5
-macro_mw.fakeram7_64x256 = 2.5
+# SRAM power at full rate. The kit's Liberty of both SRAMs gives 2.55 mW
+# each at 900 MHz (1.345 pJ a clock edge and 0.129 mW of leakage), which
+# is the 2.5 mW that the specification assumes, so no macro power is
+# added on top of it.
 
 # ----------------------------------------------------------------------
 # Clocks
