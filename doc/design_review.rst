@@ -13,7 +13,10 @@ The block plan was reviewed by readers who had no part in it, working
 concrete cases through it. A second reading of the plan and the requirements
 added cases R1 to R6. The area recovery of release 1.1 (spec 10) changes
 the converter, the configuration banks and the solver's register file, and
-its plan was reviewed the same way, which gave DR-12 to DR-14. Each row
+its plan was reviewed the same way, which gave DR-12 to DR-14. The
+spare-cell and ECO plan of release 1.2 (spec 13) was reviewed the same way,
+which gave DR-15 to DR-19, and DR-20 was found in the sign-off figures of
+run r21. Each row
 gives the failing case, its severity, the fix now in the specification, and
 the bench run, model check or flow run that covers it. The state of each
 cover is given in section 2.
@@ -181,6 +184,79 @@ cover is given in section 2.
        value in reset (spec 6).
      - bench ``test=ring`` and ``test=cfg_reset``, cfg unit bench (one byte
        written and every other byte read back, read-back after a cfg reset)
+   * - DR-15
+     - Buffers inserted and rerouted on the routed database, in the base's
+       eco stage or in an ECO, do not converge on this block. In run r11,
+       14 touched nets made the router load all 1,067,264 net pieces and
+       count 1,382,431 violations 30% into its first pass, at 43 GB. In run
+       r13 a clean start stopped on DRT-1231 at an untouched pin and then
+       took about 28 minutes a pass at 40 GB without converging.
+     - high
+     - The +6 ps hold aim is set before the detailed route, by the hold
+       repairs after the tree and at global route (10 ps margin), and the
+       eco stage keeps to flavour swaps (9 ps). An ECO routes only its
+       touched nets with every other net held, adds and lists the nets of
+       DRT-1231 pins, and has targets on nets rerouted and run time
+       (spec 13.5, 13.6).
+     - hold at FF in the base's sign-off; the trial ECO's record (nets
+       rerouted against nets touched, router passes, run time, slack before
+       and after)
+   * - DR-16
+     - With an ECO's fix in ``rtl/``, make, CI and the base's sign-off
+       synthesize the patched RTL and sign off a base that was never built,
+       and ``[frozen]`` compares the ECO with a rebuild that a tool change
+       can make differ from the released base.
+     - high
+     - The released RTL, testbench and scripts stay. An ECO's RTL and test
+       changes are patches applied to a copy, ``make signoff`` builds the
+       ECO after the base, and the ECO flow stops when the base's final DEF
+       differs from the checksum recorded at the release (spec 13.5).
+     - the ECO flow's base check, seen failing once on an altered base
+   * - DR-17
+     - One group in the centre of each 25 x 25 um tile leaves a tile corner
+       25 um from a group. Cells in the SRAM channels (queue 24 x 46.8 um,
+       points 8 x 42 um), about 5,000 hold buffers and read registers, lie
+       42 to 47 um away, and groups with cfg_clk flops leave the 1,187
+       core_clk active configuration flops without a core_clk spare flop.
+     - medium
+     - A staggered grid set onto the core's edges, a group added wherever a
+       point is out of reach, small groups in the channels with a distance
+       of their own, and spare-flop distances counted for each clock, with
+       a core_clk spare flop in every group (spec 13.2, 13.3).
+     - the ECO-readiness check's distances, seen failing once on a base
+       with a group removed
+   * - DR-18
+     - The database refuses a connection change on a dont_touch instance
+       (ODB-0370), so an ECO's mapping stops at its first spare gate.
+     - low
+     - The ECO's script clears dont_touch on each spare that it uses, and
+       only on those. The readiness check expects dont_touch on unused
+       spare gates only (spec 13.4, 13.5).
+     - the trial ECO
+   * - DR-19
+     - The planned HB1 delay cell exists only as HB1xp67, which the flow's
+       ban on xp cells covers, and the eco stage swaps the launching
+       register of a thin hold path, which a spare flop on its shift hop
+       can be (in run r11 it moved an SDFHx1 register to RVT).
+     - low
+     - Every master is named and LVT, HB1xp67 with its reason. The spare
+       gates are dont_touch and the eco stage skips every ``spare_*``
+       instance. The readiness check counts spares by master and flavour
+       (spec 13.1, 13.3, 13.4).
+     - the ECO-readiness check
+   * - DR-20
+     - The locked limits added 2.5 mW to each SRAM on top of the kit's
+       Liberty, which already gives 2.55 mW at 900 MHz. Run r21's SRAM
+       group reads 35.36 mW for seven (5.05 mW each), so each SRAM is
+       counted twice: the block's 48.6 mW includes the 7 x 2.5 = 17.5 mW
+       that the limits added, and the static IR drop is pessimistic.
+     - medium
+     - The locked limits add no macro power, and the SRAMs' share is what
+       their Liberty gives. Power and IR drop of 1.0 and 1.1 are restated
+       on this accounting, and 1.2 is compared with them on it (spec 13.7).
+     - sign-off's power by group in the 1.2 base run (SRAMs about
+       17.9 mW), power and IR drop restated on the 1.0 and 1.1 release
+       databases
 
 2 State of the covers
 =====================
@@ -250,3 +326,25 @@ cover above has run and passed. The exceptions and limits are these.
   unknown, or when the reset of the flop behind ``pt_ready`` is removed.
   The frame is short, so long frames and back-to-back frames are not run
   from unknown.
+* DR-15 to DR-20. The 1.2 base and trial ECO runs have not been made yet,
+  so none of these covers has run.
+* DR-15. The 1.2 base run will show hold at FF in both modes, inside and
+  at the ports, against the +6 ps aim, with the 10 ps and 9 ps margins.
+  The trial ECO run will show the nets rerouted against the nets touched
+  and listed, the router's passes, the run time against 30 minutes, and
+  the slack before and after.
+* DR-16. The 1.2 trial ECO run will show the ECO flow's base check
+  passing on the rebuilt release base, and the check is to be seen
+  stopping once on an altered base's final DEF.
+* DR-17. The ECO-readiness check on the 1.2 base's final database will
+  show the distances of spec 13.2, and is to be seen failing once on a
+  base with a group removed. The trial insertion on run r21's placement
+  is an estimate, not this cover.
+* DR-18. The trial ECO will show its spares reconnected with dont_touch
+  cleared on the used ones only, and the readiness check will show
+  dont_touch kept on every unused spare gate.
+* DR-19. The ECO-readiness check on the 1.2 base will show the spares by
+  master and flavour, all LVT and HB1xp67 among them.
+* DR-20. The 1.2 base run will show sign-off's power by group with the
+  SRAMs at about 17.9 mW. The restated power and IR drop of 1.0 and 1.1
+  come from sign-off's power and IR steps on their release databases.

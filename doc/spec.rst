@@ -583,6 +583,9 @@ the stage budget above exactly as the cited section II states, which is
 why the stall and broadcast paths, which cross the whole lane array, are
 reported separately by the timing triage.
 
+Release 1.2 raises the hold margins and aims at a tighter port-register
+skew, as section 13.6 gives.
+
 10 Size
 =======
 
@@ -678,8 +681,8 @@ standard cells and 7 macros, under the 82,000 aimed at.
 11 Floorplan
 ============
 
-The outline is computed by ``flow/floorplan.py`` from the synthesized
-standard-cell area at 54% starting utilization,
+Up to release 1.1 the outline is computed by ``flow/floorplan.py`` from
+the synthesized standard-cell area at 54% starting utilization,
 
     utilization = (standard-cell area + 7,477 um2 of macros) / core area,
 
@@ -695,6 +698,14 @@ cells in the trial run r02, 238.464 x 162.000 um at freeze) gave a die of
 outline is release 1.1's own target. The north row holds the two point
 pairs' channels and the queue and solution macros with their channels, so
 the script refuses a core narrower than that row needs.
+
+Release 1.2 keeps release 1.1's outline, so that it drops in for 1.1 with
+the same die and pins. ``flow/floorplan.mk`` sets ``MHE_CORE_SIZE`` to a
+core of 225.072 x 149.040 um, and ``flow/floorplan.py`` prints the outline
+that it computes from the synthesis as above, then keeps the set core,
+which must lie on the 0.432 x 2.16 um grid. The die stays
+228.528 x 153.360 um (35,047 um2). The spare cells of section 13 add under
+1% of the standard-cell area.
 
 The macros sit on the north and west edges, flush with the core, and face
 their pins into channels, as the table gives.
@@ -765,3 +776,227 @@ and after: the configuration banks (c336026), conversion in place
 (e8d6f1e) and the solver's register file (70d3da5). The outline of 1.1 is
 computed from that synthesis, as section 11 gives, with the same macro
 arrangement, channels, pin sides, M7 reservation and power grid.
+
+Release 1.2 takes the RTL of 1.1 unchanged (commit 70d3da5). A
+metal-only ECO changes the RTL only in a patch applied to a copy of the
+project (section 13.5), so the released ``rtl/`` stays as frozen.
+
+13 Spare cells and metal-only ECOs
+==================================
+
+Release 1.2 is release 1.1's RTL on release 1.1's outline, with spare
+cells in the base, a higher hold aim and a metal-only ECO flow that a
+trial ECO proves against the 1.2 base. Every port behaviour, the register
+map, the reset values and every result are those of 1.1. The die, the pin
+names, shapes, layers and order, the M7 reservation and the supply pins
+are those of 1.1, so 1.2 is a drop-in replacement for it.
+
+13.1 Spare groups
+-----------------
+
+A whole group holds the 15 cells that the table gives, about 1.9 um2.
+Every master is LVT (``<master>_ASAP7_75t_L``), and the instances are
+named ``spare_gNN_<suffix>``.
+
+==============  ===========  ================================
+Suffix          Master       Inputs
+==============  ===========  ================================
+sdfh0, sdfh1    SDFHx1       D on lo; CLK, SE, SI in 13.3
+nand0, nand1    NAND2x1      lo
+nor0, nor1      NOR2x1       hi
+aoi22           AOI22x1      lo
+oai22           OAI22x1      hi
+xor0            XOR2x1       lo
+inv0, inv1      INVx1        lo
+buf0            BUFx4f       lo
+hold0           HB1xp67      lo
+tiehi           TIEHIx1      drives ``spare_gNN_hi`` (pin H)
+tielo           TIELOx1      drives ``spare_gNN_lo`` (pin L)
+==============  ===========  ================================
+
+The gates' outputs are left open. HB1xp67 is the kit's only small hold
+delay cell. The flow bars xp cells (``DONT_USE``) from synthesis and
+repair only, and a spare is placed by script, so a late hold fix has a
+delay cell at hand. A small group, ``spare_cNN_<suffix>``, serves an SRAM
+channel with nine cells: sdfh0, nand0, nor0, inv0, inv1, buf0, hold0,
+tiehi and tielo, tied the same way.
+
+13.2 Grid and coverage
+----------------------
+
+Whole groups stand on a staggered grid, 44 um apart along a row and rows
+22 um apart (``MHE_SPARE_PITCH_X``, ``MHE_SPARE_PITCH_Y``), every other
+row offset by half a pitch. The spacings are shrunk so that the first and
+last rows and columns lie on the core's edges (core x 1.728 to 226.800 um,
+y 2.160 to 151.200 um). A grid point on a macro or its row halo
+(1.08 x 1.35 um) moves to the nearest open point off the macro, unless a
+group already stands within half a row pitch of it.
+
+Coverage is sampled every 2 um over the core on the legalized places, with
+the Manhattan distances that the table gives. An open or channel point
+out of reach gets a group of its own (a whole group in the open rows, a
+small group on a channel's centre line), and the check repeats after
+legalization. The flow stops when a point is still out of reach. The
+cfg_clk distance is met by the choice of spare flops (13.3), and the
+40 um aim is measured by the readiness check (13.4).
+
+===============================  ========  ===============================
+Points                           Within    Of
+===============================  ========  ===============================
+open rows                        20 um     a whole group's bounding box
+SRAM channels                    30 um     any group
+cfg_clk registers                25 um     a cfg_clk spare flop
+every standard cell (aim)        40 um     a spare flop of each clock
+                                           that its own registers use
+===============================  ========  ===============================
+
+A channel is a gap of up to 30 um between two macros side by side. There
+are four: the north and south point channels (8 x 42 um), the queue
+channel (24 x 46.8 um) and the solution channel (12 x 46.8 um). The
+channels hold the macros' hold buffers and read registers. The distances
+are set by ``MHE_SPARE_REACH``, ``MHE_SPARE_CHANNEL_REACH`` and
+``MHE_SPARE_CFG_REACH`` in ``flow/place.mk``.
+
+A trial insertion on run r21's placement gave 37 groups on the grid,
+7 added for coverage and 2 small groups: 678 cells, 85.2 um2 and 8 cfg_clk
+spare flops. These are estimates; the 1.2 base run gives the final
+figures.
+
+13.3 Spare flops, insertion and fixing
+--------------------------------------
+
+Spare flops run on core_clk, except that for each cfg_clk register out of
+reach of every cfg_clk spare flop, the second flop (sdfh1) of the nearest
+whole group goes to cfg_clk. Every group therefore keeps a core_clk spare
+flop. A spare flop's CLK is on its clock port's net, so the tree builder
+hangs it on a leaf like any register. SE is on the scan-enable net and D
+on the group's lo net, and ``flow/scan_stitch.tcl`` stitches SI and QN
+into a chain of the flop's clock by place, like any scan flop (chains 0
+to 13 core_clk, 14 and 15 cfg_clk). An ECO that uses a spare flop
+therefore needs no edit of the tree or the chains, and its new logic is
+scanned.
+
+The spares are inserted after global placement (``flow/post_gpl.tcl``
+runs ``flow/spares.tcl`` and then ``flow/scan_stitch.tcl``), before
+detailed placement and the clock tree. The groups are created, the whole
+design is legalized, and every spare is then fixed (FIRM, FIXED in the
+DEF). The gates are dont_touch, so timing repair leaves them as placed.
+The flops are not, since the tree builder stops on a dont_touch sink
+(ODB-0370). The eco stage's threshold swaps skip every instance named
+``spare_*``, flops included, so that no spare's flavour changes.
+
+The spares cost about 678 cells and 85 um2 (the trial's estimate, under
+1% of the standard-cell area). Their power, on the accounting of 13.7,
+is aimed to be within 0.5 mW of release 1.1's.
+
+A metal-only ECO cannot change a cell's flavour or size, because the
+threshold implants and the diffusion are base layers. An ECO's timing
+rests on the spares' own LVT cells and on the new wires, and the eco
+stage's swaps serve only a base build.
+
+13.4 ECO readiness and drop-in checks
+-------------------------------------
+
+``make check-spares`` (``scripts/check_spares.py``) reads the final
+database and counts the spares by group, master and flavour. It checks
+that they are fixed, that unused gates keep dont_touch, tied inputs and
+open outputs, that every spare flop is on a chain of its own clock, and
+the distances of 13.2. ``make check-dropin`` (``scripts/check_dropin.py``)
+compares 1.2's abstract LEF with 1.1's: size, pin names, shapes and
+layers.
+
+13.5 Metal-only ECO procedure
+-----------------------------
+
+The released RTL, testbench and scripts stay as they are, so that make
+rebuilds the base. An ECO named NAME is the set of files that the table
+gives, beside ``eco/base.sha256``, the checksum of the base's final DEF
+recorded at the release.
+
+==============================  ================================================
+File in ``eco/NAME/``           Content
+==============================  ================================================
+``rtl.patch``, ``test.patch``   the RTL and test changes, applied with
+                                ``git apply`` to a copy of the project in
+                                ``build/eco/NAME/src``
+``eco.tcl``                     the hand mapping of the changed registers'
+                                fan-in cones onto named spares, with the
+                                procedures of ``flow/eco_metal.tcl`` only
+``mhe_NAME.toml``               the ECO's sign-off configuration
+==============================  ================================================
+
+``make eco ECO=NAME`` runs these steps.
+
+1. It starts from the base's routed final database
+   (``build/flow/results/asap7/mhe/base/6_final.odb`` and ``.def``) and
+   checks the sha256 of ``6_final.def`` against ``eco/base.sha256``. It
+   stops when they differ, so an ECO is never made on another base.
+2. It applies the patches to the copy and synthesizes the patched RTL.
+3. ``eco.tcl`` clears dont_touch on the spares that it uses, and only on
+   those, and reconnects pins. No cell is added, removed, moved, resized
+   or swapped, and fill and tap cells stay.
+4. Only the touched nets are routed. In a scratch session read from the
+   patched DEF every other net is made special, its shapes special
+   wires. The touched nets are globally and detail routed, and their new
+   wiring is spliced back into the patched DEF. The nets of pins that the
+   router reports without access (DRT-1231) are added to the routed set
+   and listed.
+5. The ECO's database and GDS are written from that DEF as a flow variant
+   in ``build/eco/NAME/flow/results/asap7/mhe/eco_NAME/``.
+
+The ECO's sign-off configuration includes the locked limits. Its design
+is the patched copy's ``design.json`` and its ``files.synth`` is the
+patched RTL's synthesis, not the ECO's netlist, which equivalence would
+otherwise compare with itself. Its ``[frozen]`` table starts from the
+base's ``6_final.odb`` and keeps ``base_layers``, ``pins``, ``pin_order``
+and ``outline``.
+
+An ECO's targets are SIGNOFF PASS of its configuration, nets rerouted
+equal to nets touched plus those listed, and a run under 30 minutes from
+the base's final database. Its record gives the spares used, the nets
+touched and rerouted, the layers whose shapes changed (the masks to be
+made again), the router's passes, the run time, and the worst setup at
+SS and hold at FF before and after.
+
+``make signoff`` builds and signs off the trial ECO (``eco/trial``) after
+the base. The trial is not part of the released block. It is to use at
+least one spare flop and four spare gates of at least two groups on a
+core_clk register-to-register path, and a directed test of its own,
+applied as a patch, fails on the base and passes on the ECO.
+
+13.6 Hold aim
+-------------
+
+Sign-off hold at FF is aimed at +6 ps or more in both modes, inside the
+block and at the ports in the models, since flat timing at a top has read
+a block's hold 4 to 6 ps worse than the block alone. The margin is set
+before the detailed route by the margins that the table gives. Buffers
+are not inserted and rerouted on the routed database, since such a route
+did not converge in runs r11 and r13.
+
+================================================  ===============================  =====  =====
+Margin                                            Setting                          1.1    1.2
+================================================  ===============================  =====  =====
+hold repairs after the tree and at global route   ``HOLD_SLACK_MARGIN``, cts.mk    6 ps   10 ps
+eco stage's flavour swaps on the routed database  ``ECO_HOLD_MARGIN``, eco.mk      6 ps   9 ps
+================================================  ===============================  =====  =====
+
+Release 1.1 (run r21) signed off at +4.41 ps of hold at FF, from
+``hom_ready`` to ``u_output/valid_q``, whose capture register is clocked
+49 ps after the register from which the port budget counts. Its internal
+paths held +6.0 ps and the models' port hold +3.2 ps. Its port-register
+skew on the homography interface was 18.2 ps (1.0: 9.8 ps). Release 1.2
+aims at under about 10 ps. The 1.2 base run gives the measured figures.
+
+13.7 Power accounting
+---------------------
+
+Sign-off adds no macro power to the SRAMs' Liberty. The SRAMs' share of
+the block's power is what the kit's Liberty gives them: 2.55 mW each at
+900 MHz, from 1.345 pJ a clock edge and 0.129 mW of leakage, about
+17.9 mW for the seven. Up to run r21 the locked limits added 2.5 mW to
+each SRAM on top of it, so r21's SRAM group read 35.36 mW (5.05 mW each),
+counting each SRAM twice, and the static IR drop was pessimistic with it.
+The power and IR drop of 1.0 and 1.1 are restated on the corrected
+accounting from sign-off's power and IR steps on their release
+databases, and 1.2 is compared with them on it.

@@ -23,6 +23,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(MHE_FLOW)/post_cts.tcl
 # A shift hop behind one hold buffer holds by about 10 ps without it at FF
 # (runs/r06), so a 20 ps margin cost a buffer on nearly every scan input.
-# 6 ps covers what flat timing in a parent adds to a block's hold.
-export HOLD_SLACK_MARGIN      = 6
+# Flat timing at a parent has read hold inside a block 4 to 6 ps worse
+# than the block alone, so sign-off aims at 6 ps at FF. With a margin of
+# 6 ps here and at global route, release 1.1 signed off at +6.0 ps on
+# internal paths and +4.4 ps from hom_ready (run r21), so 10 ps are kept.
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0

@@ -8,8 +8,10 @@
 # extraction, read for each corner on its own. The margin is kept against
 # a difference between this extraction and sign-off's, which run r11
 # measures; in run r15 sign-off read a shift-mode hold path 3.7 ps below
-# this stage's worst figure, so 6 ps are kept.
-ECO_HOLD_MARGIN := 6
+# this stage's worst figure. Sign-off aims at 6 ps, and in run r21 it read
+# the worst internal path 6.0 ps and hom_ready 4.4 ps after this stage
+# had kept 6, so 9 ps are kept.
+ECO_HOLD_MARGIN := 9
 
 # A cell goes slower for hold only where every setup path through it keeps
 # this many ps at SS.

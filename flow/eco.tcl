@@ -96,6 +96,12 @@ proc mhe_flavour {master direction} {
   return $other
 }
 
+# Spare cells keep their master and flavour, so that a metal-only change
+# finds them as the base was signed off
+proc mhe_spare {inst} {
+  return [string match spare_* [$inst getName]]
+}
+
 # Through the timer's own command, so that its graph follows the change
 proc mhe_swap {sta_inst inst master why} {
   puts "MHE-ECO swap [$inst getName] [[$inst getMaster] getName] -> [$master getName] ($why)"
@@ -145,7 +151,7 @@ foreach hold_path $hold_paths {
     }
     set slack [get_property $pin slack_max]
     set slower [mhe_flavour [$inst getMaster] slower]
-    if { $slower ne "" && $slack > $setup_keep && ![dict exists $chosen [$inst getName]] } {
+    if { $slower ne "" && $slack > $setup_keep && ![dict exists $chosen [$inst getName]] && ![mhe_spare $inst] } {
       lappend candidates [list $slack [$pin instance] $inst $slower]
     }
     if { [[$inst getMaster] isSequential] || [string match "*clkbuf*" [$inst getName]] } {
@@ -192,7 +198,7 @@ foreach setup_path $setup_paths {
     }
     set faster [mhe_flavour [$inst getMaster] faster]
     if { $faster ne "" && [get_property $pin slack_min] > $hold_keep
-         && ![dict exists $chosen [$inst getName]] } {
+         && ![dict exists $chosen [$inst getName]] && ![mhe_spare $inst] } {
       dict set chosen [$inst getName] [list [$pin instance] $inst $faster "setup at $endpoint"]
       incr taken
     }
@@ -220,7 +226,7 @@ foreach name $slew_before {
     }
     set inst [$iterm getInst]
     set faster [mhe_flavour [$inst getMaster] faster]
-    if { $faster ne "" && ![dict exists $chosen [$inst getName]] } {
+    if { $faster ne "" && ![dict exists $chosen [$inst getName]] && ![mhe_spare $inst] } {
       dict set chosen [$inst getName] [list [get_cells [$inst getName]] $inst $faster "slew at $name"]
     }
   }

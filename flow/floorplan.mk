@@ -9,6 +9,10 @@
 export MHE_UTILIZATION      = 0.54
 export MHE_ASPECT           = 1.5
 
+# Release 1.1's core, kept so that later releases drop in with the same
+# outline and pins. The spare cells add under 1% of cell area.
+export MHE_CORE_SIZE        = 225.072 149.040
+
 export FOOTPRINT_TCL        = $(MHE_FLOW)/pins.tcl
 export POST_FLOORPLAN_TCL   = $(MHE_FLOW)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL  = $(MHE_FLOW)/macros.tcl

@@ -44,14 +44,16 @@ def micron(block, value):
     return value / block.getDbUnitsPerMicron()
 
 
-def setting(path, name):
-    pattern = re.compile(r"^export\s+" + name + r"\s*=\s*(\S+)")
+def setting(path, name, required=True):
+    pattern = re.compile(r"^export\s+" + name + r"\s*=\s*(\S.*?)\s*$")
     with open(path) as settings:
         for line in settings:
             found = pattern.match(line)
             if found:
                 return found.group(1)
-    sys.exit(f"floorplan.py: {path} does not set {name}")
+    if required:
+        sys.exit(f"floorplan.py: {path} does not set {name}")
+    return None
 
 
 def main():
@@ -90,6 +92,15 @@ def main():
     core_area = (cell_area + macro_area) / utilization
     width = snap(math.sqrt(core_area * aspect), WIDTH_STEP)
     height = snap(width / aspect, HEIGHT_STEP)
+    print(f"floorplan.py: core {width:.3f} x {height:.3f} um at utilization {utilization}")
+
+    # A released outline is kept as it stands
+    kept = setting(settings_path, "MHE_CORE_SIZE", required=False)
+    if kept is not None:
+        width, height = (float(value) for value in kept.split())
+        if abs(snap(width, WIDTH_STEP) - width) > 1e-6 or abs(snap(height, HEIGHT_STEP) - height) > 1e-6:
+            sys.exit(f"floorplan.py: the kept core {kept} is off the {WIDTH_STEP} x {HEIGHT_STEP} um grid")
+        print(f"floorplan.py: core kept at {width:.3f} x {height:.3f} um")
 
     # The north row must hold both point macros, the queue pair and the
     # solution store with their channels and a strip of logic between.
