@@ -93,7 +93,7 @@ $(eval $(call content_stamp,views,final,$(VIEWS_INPUTS)))
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: all synth floorplan gplace place cts grt route eco final views triage handoff ci ci-place check-floorplan check-layout scan-sim four-state-sim signoff image clean FORCE
+.PHONY: all synth floorplan gplace place cts grt route swap final views eco eco-signoff eco-summary eco-test triage handoff ci ci-place check-floorplan check-layout check-spares check-dropin scan-sim four-state-sim signoff image clean FORCE
 
 all: final
 
@@ -104,7 +104,7 @@ place:     $(STAMPS)/place.done
 cts:       $(STAMPS)/cts.done
 grt:       $(STAMPS)/grt.done
 route:     $(STAMPS)/route.done
-eco:       $(STAMPS)/eco.done
+swap:      $(STAMPS)/eco.done
 final:     $(STAMPS)/final.done
 views:     $(STAMPS)/views.done
 
@@ -197,6 +197,35 @@ $(STAMPS)/views.done: $(STAMPS)/views.hash $(STAMPS)/final.done
 	touch $@
 
 # ----------------------------------------------------------------------
+# Metal-only ECO
+# ----------------------------------------------------------------------
+
+# make eco ECO=NAME: the patches and mapping script of eco/NAME applied
+# to a copy and to the base's final database, which must be the released
+# one (eco/base.sha256). The ECO's results are the flow variant eco_NAME
+# under build/eco/NAME/flow.
+ECO         ?=
+ECO_RECORD   = $(ROOT)/build/eco/$(ECO)/eco_record.json
+
+eco: $(STAMPS)/final.done
+	@test -n "$(ECO)" || { echo "eco: FAIL no ECO named, give ECO=NAME"; exit 1; }
+	$(PYTHON) $(ROOT)/scripts/eco_flow.py --eco $(ECO) --cores $(NUM_CORES) \
+	  --dont-use '$(DONT_USE)' --dont-use-synth '$(DONT_USE_SYNTH)'
+
+# The ECO's own sign-off, from the patched copy, whose build/ and runs/
+# lead back to this project's
+eco-signoff:
+	@test -n "$(ECO)" || { echo "eco-signoff: FAIL no ECO named, give ECO=NAME"; exit 1; }
+	@test -f $(ECO_RECORD) || { echo "eco-signoff: FAIL no ECO record, run make eco ECO=$(ECO) first"; exit 1; }
+	cd $(ROOT)/build/eco/$(ECO)/src && signoff run eco/$(ECO)/mhe_$(ECO).toml $(SIGNOFF_ARGS)
+
+# Sign-off figures of the base and the ECO side by side, and the ECO's
+# targets: nets rerouted, run time, verdict
+eco-summary:
+	@test -n "$(ECO)" || { echo "eco-summary: FAIL no ECO named, give ECO=NAME"; exit 1; }
+	$(PYTHON) $(ROOT)/scripts/eco_flow.py --eco $(ECO) --summary
+
+# ----------------------------------------------------------------------
 # Timing triage
 # ----------------------------------------------------------------------
 
@@ -276,6 +305,17 @@ check-layout: $(STAMPS)/final.done
 	$(PYTHON) $(ROOT)/scripts/check_layout.py --odb $(FINAL_ODB) \
 	  --config $(ROOT)/flow --outline $(OUTLINE_MK) --work $(WORK)/check_layout
 
+# Spare groups of the final database ready for a metal-only ECO: members,
+# masters and flavour, fixing, ties, scan chains and coverage
+check-spares: $(STAMPS)/final.done
+	$(PYTHON) $(ROOT)/scripts/check_spares.py --odb $(FINAL_ODB) \
+	  --chains $(RESULTS)/scan_chains.json --config $(ROOT)/flow
+
+# The abstract against release 1.1's: size, pins and their shapes
+check-dropin: $(STAMPS)/views.done
+	$(PYTHON) $(ROOT)/scripts/check_dropin.py --reference $(ROOT)/views/v1.1/mhe.lef \
+	  --lef $(VIEWS)/mhe.lef
+
 # Four-state reset run of the synthesized netlist: the handshake outputs
 # are 0 in reset and known after it
 four-state-sim: $(STAMPS)/netlist.done
@@ -287,16 +327,25 @@ scan-sim: $(STAMPS)/final.done
 	  --chains $(RESULTS)/scan_chains.json --work $(WORK)/scan_sim
 
 # The whole flow to GDS, then sign-off, the hand-off views, the triage
-# report and the project's own checks. Every step runs, and any failure
-# fails the target.
+# report and the project's own checks, then the trial ECO on the base
+# with its own sign-off and test. Every step runs, and any failure fails
+# the target.
+TRIAL_ECO := trial
+
 signoff: $(STAMPS)/final.done
 	@passed=0; failed=0; \
 	for step in "signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)" \
 	            "$(MAKE) --no-print-directory views" \
 	            "$(MAKE) --no-print-directory triage" \
 	            "$(MAKE) --no-print-directory check-layout" \
+	            "$(MAKE) --no-print-directory check-spares" \
+	            "$(MAKE) --no-print-directory check-dropin" \
 	            "$(MAKE) --no-print-directory scan-sim" \
-	            "$(MAKE) --no-print-directory four-state-sim"; do \
+	            "$(MAKE) --no-print-directory four-state-sim" \
+	            "$(MAKE) --no-print-directory eco ECO=$(TRIAL_ECO)" \
+	            "$(MAKE) --no-print-directory eco-signoff ECO=$(TRIAL_ECO) SIGNOFF_ARGS='$(SIGNOFF_ARGS)'" \
+	            "$(MAKE) --no-print-directory eco-summary ECO=$(TRIAL_ECO)" \
+	            "$(MAKE) --no-print-directory eco-test ECO=$(TRIAL_ECO)"; do \
 	  echo "signoff: $$step"; \
 	  if (cd $(ROOT) && eval "$$step"); then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "signoff: failed: $$step"; fi; \
 	done; \

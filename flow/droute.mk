@@ -13,8 +13,9 @@ DR_CORES := 14
 # 14 threads took 67 minutes and left 4,118 faults; r10's four passes took
 # 72 minutes, the fourth from 3,987 faults to 126. Later passes work only where
 # faults are left, and the router stops at the first pass that leaves
-# none, so up to eight passes are allowed.
-DR_END_ITER := 7
+# none, so up to eight passes are allowed. Run r23 (release 1.2's base
+# with spares) reached none only in its eighth pass, so ten are allowed.
+DR_END_ITER := 9
 
 # The router writes its fault list after every pass instead of every
 # fifth, so that a run shows where the faults of its later passes lie.

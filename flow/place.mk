@@ -24,11 +24,12 @@ export MHE_SYNC_FIRST_PATTERN = *_sync/*meta_q*
 # um (Manhattan) within which every point of the open rows has a whole
 # group, every point of an SRAM channel some group, and every cfg_clk
 # register a cfg_clk spare flop. A gap between macros up to
-# MHE_SPARE_CHANNEL_GAP wide is a channel. A pitch of 44 x 22 um, set
-# onto the core's edges, leaves every open point within about 20 um of a
-# group's centre and within 18 um of its cells.
-export MHE_SPARE_PITCH_X       = 44
-export MHE_SPARE_PITCH_Y       = 22
+# MHE_SPARE_CHANNEL_GAP wide is a channel. A pitch of 42 x 21 um, set
+# onto the core's edges, leaves most open points within 19 um of a
+# group's cells, and coverage groups take the rest. At 44 x 22 um one
+# output buffer on the east edge was 20.1 um from its group.
+export MHE_SPARE_PITCH_X       = 42
+export MHE_SPARE_PITCH_Y       = 21
 export MHE_SPARE_REACH         = 20
 export MHE_SPARE_CHANNEL_REACH = 30
 export MHE_SPARE_CFG_REACH     = 25

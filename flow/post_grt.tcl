@@ -37,5 +37,13 @@ proc mhe_post_grt_step {what script} {
 mhe_post_grt_step "slew repair" { repair_design_helper }
 mhe_post_grt_step "timing repair" { repair_timing_helper }
 mhe_post_grt_step "last slew repair" { repair_design_helper }
+
+# The last slew repair can take hold back under the margin: in run r23 it
+# left -1.4 ps on a shift hop launched by a spare flop, which the eco
+# stage may not swap, and sign-off read -4.0 ps there. A hold repair
+# closes the stage.
+mhe_post_grt_step "last hold repair" {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+}
 report_check_types -max_slew -max_capacitance -violators
 puts "MHE-POST-GRT done"

@@ -278,13 +278,25 @@ puts "spares.tcl: $grid_groups groups on the staggered grid"
 # Coverage
 # ----------------------------------------------------------------------
 
-# Points every 2 um over the core. An open point beyond reach of every
-# whole group gets a whole group of its own; a channel point beyond
-# channel_reach of every group gets a small group on the channel's
-# centre line. The check repeats on the legalized places.
+# Points every um over the core, its edges included. An open point
+# beyond reach of every whole group gets a whole group of its own; a
+# channel point beyond channel_reach of every group gets a small group on
+# the channel's centre line. A cell's centre lies within 1 um (Manhattan)
+# of a point, so the points are held 1 um inside each reach. The check
+# repeats on the legalized places.
 set ::mhe_samples {}
-for {set y [expr {$core_y0 + 0.5}]} {$y < $core_y1} {set y [expr {$y + 2.0}]} {
-  for {set x [expr {$core_x0 + 0.5}]} {$x < $core_x1} {set x [expr {$x + 2.0}]} {
+set sample_step 1.0
+set ::mhe_sample_slack 1.0
+proc mhe_steps {low high step} {
+  set values {}
+  for {set value $low} {$value < $high} {set value [expr {$value + $step}]} {
+    lappend values $value
+  }
+  lappend values $high
+  return $values
+}
+foreach y [mhe_steps $core_y0 $core_y1 $sample_step] {
+  foreach x [mhe_steps $core_x0 $core_x1 $sample_step] {
     set region [mhe_region $x $y]
     if {$region ne "blocked"} {
       lappend ::mhe_samples [list $x $y $region]
@@ -292,9 +304,6 @@ for {set y [expr {$core_y0 + 0.5}]} {$y < $core_y1} {set y [expr {$y + 2.0}]} {
   }
 }
 
-# Points are visited from the south-west, so the uncovered area lies
-# north and east of the first uncovered point: the new group goes part
-# of the reach that way where that is open.
 proc mhe_inward {x y} {
   set step [expr {0.4 * $::mhe_reach}]
   foreach {dx dy} [list $step $step $step 0 0 $step] {
@@ -313,13 +322,13 @@ proc mhe_cover {} {
   foreach sample $::mhe_samples {
     lassign $sample x y region
     if {$region eq "open"} {
-      if {[mhe_nearest $x $y $whole] > $::mhe_reach} {
+      if {[mhe_nearest $x $y $whole] > $::mhe_reach - $::mhe_sample_slack} {
         mhe_add_group whole {*}[mhe_inward $x $y]
         set whole [mhe_boxes whole]
         set any   [mhe_boxes any]
         incr added
       }
-    } elseif {[mhe_nearest $x $y $any] > $::mhe_channel_reach} {
+    } elseif {[mhe_nearest $x $y $any] > $::mhe_channel_reach - $::mhe_sample_slack} {
       foreach box $::mhe_channels {
         if {[mhe_inside $x $y $box]} {
           set cx [expr {([lindex $box 0] + [lindex $box 2]) / 2.0}]
@@ -448,9 +457,13 @@ dict for {name item} $::mhe_groups {
 # ----------------------------------------------------------------------
 
 # Every spare is fixed in place. Gates are dont_touch, so that repair
-# leaves them alone; flops are not, since the tree builder stops on a
-# dont_touch sink (ODB-0370), and repair and the eco stage skip them by
-# name.
+# leaves them alone. Flops are not, since the tree builder stops on a
+# dont_touch sink (ODB-0370). They end no functional path, the eco stage
+# skips them by name, and the readiness check counts their masters.
+# The supplies first: global_connect leaves a dont_touch cell's pins
+# alone, and run r23 left 588 spare gates without VDD and VSS.
+global_connect
+
 set cells 0
 set area 0.0
 dict for {name item} $::mhe_groups {

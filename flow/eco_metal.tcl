@@ -1,0 +1,91 @@
+# ----------------------------------------------------------------------
+# eco_metal.tcl    Pin reconnection procedures of a metal-only ECO
+# ----------------------------------------------------------------------
+
+# An ECO's own script (eco/NAME/eco.tcl) maps its change onto spares with
+# these procedures and nothing else, so that no cell is added, removed,
+# moved, resized or swapped. Every net whose pins change is recorded as
+# touched, and only those are routed again.
+set ::mhe_eco_used    [dict create]
+set ::mhe_eco_touched [dict create]
+
+proc mhe_eco_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 961 "eco: no instance $name"
+  }
+  return $inst
+}
+
+proc mhe_eco_iterm {name pin} {
+  set iterm [[mhe_eco_inst $name] findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 962 "eco: $name has no pin $pin"
+  }
+  return $iterm
+}
+
+proc mhe_eco_touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::mhe_eco_touched [$net getName] 1
+  }
+}
+
+# A spare taken into use: dont_touch is cleared on it alone, since the
+# database refuses a connection change on a dont_touch instance (ODB-0370)
+proc mhe_eco_spare {name} {
+  if {![string match spare_* $name]} {
+    utl::error FLW 963 "eco: $name is not a spare"
+  }
+  set inst [mhe_eco_inst $name]
+  $inst setDoNotTouch 0
+  dict set ::mhe_eco_used $name [[$inst getMaster] getName]
+  return $inst
+}
+
+# The net on an existing pin, by instance and pin name, since repair
+# renames nets but keeps register names
+proc mhe_eco_net_of {name pin} {
+  set net [[mhe_eco_iterm $name $pin] getNet]
+  if {$net eq "NULL"} {
+    utl::error FLW 964 "eco: $name/$pin is on no net"
+  }
+  return [$net getName]
+}
+
+proc mhe_eco_new_net {name} {
+  set block [ord::get_db_block]
+  if {[$block findNet $name] ne "NULL"} {
+    utl::error FLW 965 "eco: net $name exists"
+  }
+  odb::dbNet_create $block $name
+  return $name
+}
+
+# Moves a pin onto a net; a pin of a cell that is neither a spare in use
+# nor a released cell whose input moves onto a spare's output is refused
+proc mhe_eco_connect {name pin net_name} {
+  set inst [mhe_eco_inst $name]
+  if {[$inst isDoNotTouch]} {
+    utl::error FLW 966 "eco: $name is dont_touch; take it with mhe_eco_spare first"
+  }
+  set net [[ord::get_db_block] findNet $net_name]
+  if {$net eq "NULL"} {
+    utl::error FLW 967 "eco: no net $net_name"
+  }
+  set iterm [mhe_eco_iterm $name $pin]
+  mhe_eco_touch [$iterm getNet]
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+  mhe_eco_touch $net
+  puts "MHE-ECO connect $name/$pin to $net_name"
+}
+
+proc mhe_eco_disconnect {name pin} {
+  set iterm [mhe_eco_iterm $name $pin]
+  mhe_eco_touch [$iterm getNet]
+  $iterm disconnect
+  puts "MHE-ECO disconnect $name/$pin"
+}

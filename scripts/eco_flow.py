@@ -1,0 +1,411 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# eco_flow.py    Metal-only ECO on the released base
+# ----------------------------------------------------------------------
+import argparse
+import hashlib
+import json
+import os
+import re
+import shlex
+import shutil
+import subprocess
+import sys
+import time
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
+PREFIX = "eco"
+
+
+class Failure(Exception):
+    pass
+
+
+def say(message):
+    print(f"{PREFIX}: {message}", flush=True)
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def run(command, what, env=None, log=None):
+    say(f"{what}: {command if isinstance(command, str) else shlex.join(command)}")
+    start = time.time()
+    result = subprocess.run(command, shell=isinstance(command, str), env=env)
+    if result.returncode != 0:
+        raise Failure(f"{what} failed with exit code {result.returncode}" + (f" (log {log})" if log else ""))
+    say(f"{what} took {time.time() - start:.0f} s")
+
+
+# ----------------------------------------------------------------------
+# Paths
+# ----------------------------------------------------------------------
+
+class Paths:
+    def __init__(self, args):
+        self.eco = args.eco
+        self.eco_dir = os.path.join(ROOT, "eco", args.eco)
+        self.base = os.path.join(ROOT, "build", "flow", "results", "asap7", "mhe", "base")
+        self.work = os.path.join(ROOT, "build", "eco", args.eco)
+        self.src = os.path.join(self.work, "src")
+        self.flow = os.path.join(self.work, "flow")
+        self.variant = f"eco_{args.eco}"
+        self.results = os.path.join(self.flow, "results", "asap7", "mhe", self.variant)
+        self.logs = os.path.join(self.flow, "logs", "asap7", "mhe", self.variant)
+        self.scratch = os.path.join(self.work, "scratch")
+        self.record = os.path.join(self.work, "eco_record.json")
+
+
+def orfs(paths, args, targets, extra=None):
+    design = json.load(open(os.path.join(paths.src, "design.json")))
+    rtl = " ".join(os.path.join(paths.src, name) for name in design["files"])
+    includes = " ".join(os.path.join(paths.src, name) for name in design.get("inc") or [])
+    command = [
+        "make", "--no-print-directory", "-C", args.flow_home,
+        f"DESIGN_CONFIG={paths.src}/flow/config.mk",
+        f"MHE_ROOT={paths.src}",
+        f"MHE_RTL_FILES={rtl}",
+        f"MHE_RTL_INCLUDES={includes}",
+        f"MHE_OUTLINE_MK={os.path.join(ROOT, 'build', 'flow', 'outline.mk')}",
+        f"WORK_HOME={paths.flow}",
+        f"FLOW_VARIANT={paths.variant}",
+        f"NUM_CORES={args.cores}",
+        f"DONT_USE_CELLS={args.dont_use}",
+    ] + (extra or []) + targets
+    return command
+
+
+# ----------------------------------------------------------------------
+# Steps
+# ----------------------------------------------------------------------
+
+def check_base(paths):
+    recorded_path = os.path.join(ROOT, "eco", "base.sha256")
+    if not os.path.exists(recorded_path):
+        raise Failure("eco/base.sha256 is missing: no released base is recorded")
+    recorded = open(recorded_path).read().split()[0]
+    def_path = os.path.join(paths.base, "6_final.def")
+    if not os.path.exists(def_path):
+        raise Failure(f"the base's final DEF {def_path} is missing")
+    found = sha256(def_path)
+    if found != recorded:
+        raise Failure(f"the base's final DEF differs from the released one "
+                      f"(sha256 {found}, recorded {recorded}): no ECO is made against another base")
+    say(f"base: final DEF sha256 {found} equals the released one")
+
+
+def prepare(paths):
+    """A copy of the committed tree with the ECO's patches applied."""
+    if os.path.exists(paths.work):
+        shutil.rmtree(paths.work)
+    os.makedirs(paths.src)
+    files = subprocess.run(["git", "ls-files", "-z"], cwd=ROOT, capture_output=True, check=True).stdout
+    for name in files.decode().split("\0"):
+        if not name or name.startswith("build/"):
+            continue
+        target = os.path.join(paths.src, name)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copy2(os.path.join(ROOT, name), target)
+    for patch in ("rtl.patch", "test.patch"):
+        path = os.path.join(paths.eco_dir, patch)
+        if not os.path.exists(path):
+            raise Failure(f"{path} is missing")
+        result = subprocess.run(["git", "apply", path], cwd=paths.src, capture_output=True, text=True)
+        if result.returncode != 0:
+            raise Failure(f"{patch} does not apply: {result.stderr.strip()}")
+        say(f"applied {patch}")
+
+    # The copy reads the base and the ECO's results through build/, and
+    # records its sign-off figures in the project's own run table.
+    os.makedirs(os.path.join(paths.src, "build"))
+    os.symlink(os.path.join(ROOT, "build", "flow"), os.path.join(paths.src, "build", "flow"))
+    os.symlink(os.path.join(ROOT, "build", "eco"), os.path.join(paths.src, "build", "eco"))
+    shutil.rmtree(os.path.join(paths.src, "runs"))
+    os.symlink(os.path.join(ROOT, "runs"), os.path.join(paths.src, "runs"))
+    os.makedirs(paths.scratch)
+
+
+def synthesize(paths, args):
+    run(orfs(paths, args, ["do-yosys-canonicalize", "do-yosys", "do-1_synth"],
+             [f"DONT_USE_CELLS={args.dont_use_synth}"]), "synthesis of the patched RTL")
+
+
+def session(paths, args, script, stem, env_extra, done):
+    env = dict(os.environ, **env_extra)
+    command = orfs(paths, args, ["run"], [f"RUN_SCRIPT={script}", f"RUN_LOG_NAME_STEM={stem}"])
+    run(command, stem, env=env, log=os.path.join(paths.logs, f"{stem}.log"))
+    log = open(os.path.join(paths.logs, f"{stem}.log"), errors="replace").read()
+    if done not in log:
+        raise Failure(f"{stem} did not finish (no '{done}' in {paths.logs}/{stem}.log)")
+    return log
+
+
+def apply_change(paths, args):
+    os.makedirs(paths.results, exist_ok=True)
+    session(paths, args, os.path.join(ROOT, "flow", "eco_apply.tcl"), "eco_1_apply", {
+        "MHE_ECO_BASE_ODB": os.path.join(paths.base, "6_final.odb"),
+        "MHE_ECO_SCRIPT": os.path.join(paths.eco_dir, "eco.tcl"),
+        "MHE_ECO_NETS": os.path.join(paths.scratch, "touched.txt"),
+        "MHE_ECO_USED": os.path.join(paths.scratch, "used.txt"),
+        "MHE_ECO_DEF": os.path.join(paths.scratch, "patched.def"),
+    }, "MHE-ECO-APPLY done")
+
+
+ACCESS = re.compile(r"DRT-1231.*?(\S+)/(\S+)")
+
+
+def route(paths, args):
+    touched = open(os.path.join(paths.scratch, "touched.txt")).read().split()
+    listed = []
+    for attempt in range(3):
+        nets_path = os.path.join(paths.scratch, f"route_nets_{attempt}.txt")
+        with open(nets_path, "w") as stream:
+            stream.write("\n".join(touched + listed) + "\n")
+        stem = f"eco_2_route_{attempt}"
+        try:
+            log = session(paths, args, os.path.join(ROOT, "flow", "eco_route.tcl"), stem, {
+                "MHE_ECO_DEF": os.path.join(paths.scratch, "patched.def"),
+                "MHE_ECO_NETS": nets_path,
+                "MHE_ECO_LAYERS": args.layers,
+                "MHE_ECO_DR_ITER": str(args.dr_iter),
+                "MHE_ECO_DRC": os.path.join(paths.scratch, f"route_{attempt}_drc.rpt"),
+                "MHE_ECO_ROUTED_DEF": os.path.join(paths.scratch, "routed.def"),
+            }, "MHE-ECO-ROUTE done")
+            return touched, listed, log
+        except Failure:
+            log = open(os.path.join(paths.logs, f"{stem}.log"), errors="replace").read()
+            pins = ACCESS.findall(log)
+            if not pins:
+                raise
+            nets = pins_to_nets(paths, pins)
+            new = [net for net in nets if net not in touched + listed]
+            if not new:
+                raise
+            say(f"pins without access (DRT-1231): {len(pins)}; their nets are routed too: {' '.join(new)}")
+            listed += new
+    raise Failure("the touched nets did not route in three attempts")
+
+
+def pins_to_nets(paths, pins):
+    """Nets of instance pins, from the patched DEF's net section."""
+    wanted = {(inst, pin) for inst, pin in pins}
+    nets = []
+    for name, text in def_nets(os.path.join(paths.scratch, "patched.def")).items():
+        for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", text.split("+")[0]):
+            if (inst, pin) in wanted and name not in nets:
+                nets.append(name)
+    return nets
+
+
+def def_nets(path):
+    """Entries of the NETS section by net name, as written."""
+    entries = {}
+    inside = False
+    current = None
+    lines = []
+    for line in open(path):
+        stripped = line.strip()
+        if not inside:
+            if re.match(r"^NETS\s+\d+\s*;", stripped):
+                inside = True
+            continue
+        if stripped.startswith("END NETS"):
+            break
+        if current is None and stripped.startswith("- "):
+            current = stripped.split()[1]
+            lines = []
+        if current is not None:
+            lines.append(line)
+            if stripped.endswith(";"):
+                entries[current] = "".join(lines)
+                current = None
+    if not inside:
+        raise Failure(f"{path} has no NETS section")
+    return entries
+
+
+def splice(paths, routed_names):
+    """The routed nets' new entries replace theirs in the patched DEF."""
+    routed = def_nets(os.path.join(paths.scratch, "routed.def"))
+    missing = [name for name in routed_names if name not in routed]
+    if missing:
+        raise Failure(f"the router's DEF lacks {len(missing)} routed nets: {' '.join(missing[:10])}")
+    unrouted = [name for name in routed_names if "ROUTED" not in routed[name] and
+                len(re.findall(r"\(\s*\S+\s+\S+\s*\)", routed[name].split("+")[0])) > 1]
+    if unrouted:
+        raise Failure(f"{len(unrouted)} nets have no wiring after the route: {' '.join(unrouted[:10])}")
+    output = []
+    inside = False
+    current = None
+    replaced = 0
+    for line in open(os.path.join(paths.scratch, "patched.def")):
+        stripped = line.strip()
+        if not inside:
+            output.append(line)
+            if re.match(r"^NETS\s+\d+\s*;", stripped):
+                inside = True
+            continue
+        if stripped.startswith("END NETS"):
+            inside = False
+            output.append(line)
+            continue
+        if current is None and stripped.startswith("- "):
+            current = stripped.split()[1]
+            if current in routed_names:
+                output.append(routed[current])
+                replaced += 1
+        if current is not None:
+            if current not in routed_names:
+                output.append(line)
+            if stripped.endswith(";"):
+                current = None
+        else:
+            output.append(line)
+    if replaced != len(routed_names):
+        raise Failure(f"spliced {replaced} of {len(routed_names)} routed nets")
+    path = os.path.join(paths.scratch, "spliced.def")
+    with open(path, "w") as stream:
+        stream.writelines(output)
+    say(f"spliced {replaced} routed nets into {path}")
+    return path
+
+
+def finish(paths, args, spliced):
+    session(paths, args, os.path.join(ROOT, "flow", "eco_final.tcl"), "eco_3_final",
+            {"MHE_ECO_SPLICED_DEF": spliced}, "MHE-ECO-FINAL done")
+    run(orfs(paths, args, ["do-gds"]), "GDS of the ECO")
+
+
+# ----------------------------------------------------------------------
+# Record
+# ----------------------------------------------------------------------
+
+def layers_of(text):
+    layers = set(re.findall(r"\b(M\d)\b", text))
+    layers |= {f"V{match[0]}" for match in re.findall(r"\bVIA(\d)(\d)", text)}
+    return layers
+
+
+def record(paths, touched, listed, route_log, started):
+    base = def_nets(os.path.join(paths.base, "6_final.def"))
+    final = def_nets(os.path.join(paths.results, "6_final.def"))
+    changed = [name for name in final if base.get(name) != final[name]]
+    layers = set()
+    for name in changed:
+        layers |= layers_of(base.get(name, "")) | layers_of(final[name])
+    faults = re.findall(r"Number of violations = (\d+)", route_log)
+    passes = faults
+    used = [line.split() for line in open(os.path.join(paths.scratch, "used.txt")).read().splitlines()]
+    figures = {
+        "eco": paths.eco,
+        "spares_used": [{"instance": name, "master": master} for name, master in used],
+        "groups_used": sorted({name.rsplit("_", 1)[0] for name, _ in used}),
+        "nets_touched": sorted(touched),
+        "nets_listed": sorted(listed),
+        "nets_changed_in_def": sorted(changed),
+        "layers_changed": sorted(layers, key=lambda layer: (layer[0], int(layer[1:]))),
+        "router_passes": len(passes),
+        "router_violations_by_pass": [int(value) for value in faults],
+        "minutes": round((time.time() - started) / 60, 1),
+    }
+    with open(paths.record, "w") as stream:
+        json.dump(figures, stream, indent=2)
+    say(f"{len(used)} spares used in {len(figures['groups_used'])} groups; {len(touched)} nets touched, "
+        f"{len(listed)} listed, {len(changed)} changed in the DEF; layers changed {' '.join(figures['layers_changed'])}; "
+        f"{len(passes)} router passes; {figures['minutes']} minutes")
+    extra = sorted(set(changed) - set(touched) - set(listed))
+    if extra:
+        raise Failure(f"{len(extra)} nets changed that were neither touched nor listed: {' '.join(extra[:10])}")
+
+
+def slack_items(report_path):
+    report = json.load(open(report_path))
+    items = {item["name"]: item["text"] for item in report["checks"]["slack"]["items"]}
+    figures = {}
+    for name in ("setup/func/SS", "hold/func/FF", "setup/shift/SS", "hold/shift/FF"):
+        if name not in items:
+            raise Failure(f"{report_path} has no slack item {name}")
+        figures[name] = float(items[name].split()[0]) * 1000.0
+    return report, figures
+
+
+def summary(paths):
+    """Sign-off figures of the base and of the ECO beside the ECO's own."""
+    figures = json.load(open(paths.record))
+    base_report, before = slack_items(os.path.join(ROOT, "build", "signoff", "mhe", "report.json"))
+    eco_report, after = slack_items(os.path.join(paths.src, "build", "signoff", f"mhe_{paths.eco}", "report.json"))
+    frozen = eco_report["checks"]["frozen"]
+    rerouted = frozen.get("figures", {}).get("nets_rerouted", {})
+    rerouted = rerouted.get("value") if isinstance(rerouted, dict) else rerouted
+    expected = len(figures["nets_touched"]) + len(figures["nets_listed"])
+    figures.update({
+        "slack_before_ps": before,
+        "slack_after_ps": after,
+        "base_verdict": base_report["verdict"],
+        "eco_verdict": eco_report["verdict"],
+        "nets_rerouted": rerouted,
+    })
+    with open(paths.record, "w") as stream:
+        json.dump(figures, stream, indent=2)
+    for name in before:
+        say(f"{name}: {before[name]:+.1f} ps before, {after[name]:+.1f} ps after")
+    say(f"sign-off: base {base_report['verdict']}, ECO {eco_report['verdict']}; "
+        f"nets rerouted {rerouted}, touched and listed {expected}; {figures['minutes']} minutes")
+    problems = []
+    if rerouted is None or int(rerouted) != expected:
+        problems.append(f"nets rerouted {rerouted} is not the {expected} touched and listed")
+    if figures["minutes"] >= 30:
+        problems.append(f"the ECO took {figures['minutes']} minutes, not under 30")
+    if str(eco_report["verdict"]).upper() != "PASS":
+        problems.append(f"the ECO's sign-off verdict is {eco_report['verdict']}")
+    if problems:
+        raise Failure("; ".join(problems))
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Metal-only ECO on the released base's final database")
+    parser.add_argument("--eco", required=True)
+    parser.add_argument("--flow-home", default=os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+    parser.add_argument("--cores", type=int, default=8)
+    parser.add_argument("--dont-use", default="")
+    parser.add_argument("--dont-use-synth", default="")
+    parser.add_argument("--layers", default="M2-M7")
+    parser.add_argument("--dr-iter", type=int, default=8)
+    parser.add_argument("--summary", action="store_true",
+                        help="after both sign-off runs: compare their figures and check the ECO's targets")
+    args = parser.parse_args()
+    paths = Paths(args)
+    started = time.time()
+    if args.summary:
+        try:
+            summary(paths)
+        except (Failure, OSError, KeyError, ValueError) as error:
+            say(f"FAIL {error}")
+            return 1
+        say(f"PASS {paths.eco} targets")
+        return 0
+    try:
+        if not os.path.isdir(paths.eco_dir):
+            raise Failure(f"no ECO folder {paths.eco_dir}")
+        check_base(paths)
+        prepare(paths)
+        synthesize(paths, args)
+        apply_change(paths, args)
+        touched, listed, route_log = route(paths, args)
+        spliced = splice(paths, touched + listed)
+        finish(paths, args, spliced)
+        record(paths, touched, listed, route_log, started)
+    except (Failure, OSError, subprocess.CalledProcessError, KeyError, ValueError) as error:
+        say(f"FAIL {error}")
+        return 1
+    say(f"PASS {paths.eco} in {(time.time() - started) / 60:.1f} minutes")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
