@@ -225,6 +225,24 @@ eco-summary:
 	@test -n "$(ECO)" || { echo "eco-summary: FAIL no ECO named, give ECO=NAME"; exit 1; }
 	$(PYTHON) $(ROOT)/scripts/eco_flow.py --eco $(ECO) --summary
 
+# The ECO's directed test: it fails on the base and passes on the ECO, on
+# the RTL and on the netlists. The two netlist runs go side by side.
+ECO_SRC  = $(ROOT)/build/eco/$(ECO)/src
+ECO_TEST = $(ROOT)/build/eco/$(ECO)/test
+
+eco-test:
+	@test -n "$(ECO)" || { echo "eco-test: FAIL no ECO named, give ECO=NAME"; exit 1; }
+	@mkdir -p $(ECO_TEST)
+	$(PYTHON) $(ROOT)/scripts/eco_test.py --rtl-root $(ROOT) --bench-root $(ECO_SRC) --expect fail --work $(ECO_TEST)/rtl_base
+	$(PYTHON) $(ROOT)/scripts/eco_test.py --rtl-root $(ECO_SRC) --bench-root $(ECO_SRC) --expect pass --work $(ECO_TEST)/rtl_eco
+	$(PYTHON) $(ROOT)/scripts/eco_test.py --netlist $(RESULTS)/6_final.v --bench-root $(ECO_SRC) \
+	  --expect fail --work $(ECO_TEST)/netlist_base > $(ECO_TEST)/netlist_base.log 2>&1 & base=$$!; \
+	$(PYTHON) $(ROOT)/scripts/eco_test.py --netlist $(ROOT)/build/eco/$(ECO)/flow/results/asap7/mhe/eco_$(ECO)/6_final.v \
+	  --bench-root $(ECO_SRC) --expect pass --work $(ECO_TEST)/netlist_eco > $(ECO_TEST)/netlist_eco.log 2>&1 & eco=$$!; \
+	wait $$base; base_code=$$?; wait $$eco; eco_code=$$?; \
+	tail -3 $(ECO_TEST)/netlist_base.log $(ECO_TEST)/netlist_eco.log; \
+	test $$base_code -eq 0 -a $$eco_code -eq 0
+
 # ----------------------------------------------------------------------
 # Timing triage
 # ----------------------------------------------------------------------

@@ -5,7 +5,8 @@
 # Run as: openroad -python layout_image.py DATABASE.odb OUT.png [ROUTER.rpt]
 # Cells are drawn as density (darker is fuller), macros in blue with
 # their pin edge in red, soft blockages in yellow, reserved M7 columns
-# as pale green bands and pins as red ticks. With the detailed router's
+# as pale green bands, spare cell groups as orange squares (channel groups
+# outlined) and pins as red ticks. With the detailed router's
 # report, each fault left is a magenta dot. Filler cells are left out.
 
 import re
@@ -121,6 +122,24 @@ def main():
         edge = shape.xMax() if inst.getOrient() == "MY" else shape.xMin()
         fill(edge - 150, shape.yMin(), edge + 150, shape.yMax(), (220, 30, 30))
 
+    # Spare groups, drawn larger than they are so that they show
+    groups = {}
+    for inst in block.getInsts():
+        name = inst.getName()
+        if name.startswith("spare_g") or name.startswith("spare_c"):
+            shape = inst.getBBox()
+            group = groups.setdefault(name.rsplit("_", 1)[0], [shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()])
+            group[0] = min(group[0], shape.xMin())
+            group[1] = min(group[1], shape.yMin())
+            group[2] = max(group[2], shape.xMax())
+            group[3] = max(group[3], shape.yMax())
+    grow = 1500
+    for name, (x0, y0, x1, y1) in sorted(groups.items()):
+        cx, cy = (x0 + x1) // 2, (y0 + y1) // 2
+        if name.startswith("spare_g"):
+            fill(cx - grow, cy - grow, cx + grow, cy + grow, (240, 140, 0))
+        else:
+            outline(cx - grow, cy - grow, cx + grow, cy + grow, (240, 140, 0))
     # Core and pins
     core = block.getCoreArea()
     outline(core.xMin(), core.yMin(), core.xMax(), core.yMax(), (0, 0, 0))
