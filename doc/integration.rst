@@ -127,20 +127,37 @@ constraints state.
 3 Physical
 ==========
 
-The abstract is the die, 238.464 x 162.000 um, with the pins on the edges
+The abstract is the die, 238.464 x 162.000 um in release 1.0 and
+228.528 x 153.360 um in releases 1.1 and 1.2, with the pins on the edges
 that the interface specification gives (M4 on the west and east edges, M5 on
 the south edge). Every layer from M1 to M9 is obstructed over the whole die,
-except M7. On M7 the obstruction is the die less the 42 reserved columns, each
-1.92 um wide and 5.76 um apart (30 of every 90 tracks, 33.8% of the width),
-which are left open for the ISP's image buses. ``scripts/check_layout.py``
+except M7. On M7 the obstruction is the die less the reserved columns, each
+1.92 um wide and 5.76 um apart (30 of every 90 tracks), which are left open
+for the ISP's image buses. Release 1.0 has 42 columns (33.8% of the width),
+and releases 1.1 and 1.2 have 40 (33.6%). ``scripts/check_layout.py``
 finds no signal wire, pin or macro of the block in those columns, and the
 supply via stacks stand between them.
 
 ``VDD`` and ``VSS`` are pins on the block's M8 and M9 straps, which the top's
-grid joins from above. The static drop of the block alone, with every M9
-strap fed along its length and 2.5 mW per SRAM, is 1.12% on VDD and 1.16% on
-VSS, which leaves about 1.8% of the 3% rail budget to the top's grid and
-bumps. Power on the sustained workload at TT is 52.8 mW.
+grid joins from above. The static drop of the block alone is computed with
+every M9 strap fed along its length, on the power of the sustained workload
+at TT, in which each SRAM draws what the kit's Liberty gives it (2.55 mW at
+900 MHz). The table gives each release's figures.
+
+=======  ===========================  ========  =========  =========
+Release  Run                          Power     Drop VDD   Drop VSS
+=======  ===========================  ========  =========  =========
+1.0      r22, on the database of r18  35.34 mW  1.08%      0.95%
+1.1      r22, on the database of r21  31.11 mW  0.85%      0.95%
+1.2      r24                          31.49 mW  0.89%      0.99%
+=======  ===========================  ========  =========  =========
+
+The worst rail of 1.2 leaves about 2.0% of the 3% rail budget to the top's
+grid and bumps. The figures given at the hand-off of 1.0 and 1.1 (52.8 and
+48.6 mW, drops of 1.12% and 1.16%, and 1.00% and 1.16%) counted each SRAM
+twice, because the limits of the time added 2.5 mW per SRAM on top of its
+Liberty. Run r22 measured the two release databases again with each SRAM
+counted once.
 
 4 Reset
 =======
@@ -206,15 +223,16 @@ Sign-off holds ``scan_en`` constant in each mode and does not time it.
 ===========
 
 The SRAM macros have a typical-only Liberty view, which serves both corners
-with a 10% derate, and a stated power of 2.5 mW each. The following figures
-rest on those views and are estimates:
+with a 10% derate. It gives each SRAM 1.345 pJ a clock edge and 0.129 mW of
+leakage, 2.55 mW at 900 MHz. The following figures rest on those views and
+are estimates:
 
 * setup and hold on every path that starts or ends at an SRAM pin, in the
   block's sign-off and in both models
-* the block's power, 52.8 mW, of which the SRAMs' share is their stated
+* the block's power (section 3), of which the SRAMs' share, 17.86 mW for
+  the seven, is their typical Liberty power
+* the static IR drop (section 3), whose SRAM currents follow from that
   power
-* the static IR drop of 1.12% and 1.16%, whose SRAM currents follow from
-  that power
 
 The worst port paths of section 2 run between ports and registers and
 pass no SRAM pin.
@@ -245,9 +263,12 @@ Die                         238.464 x 162.000 um      228.528 x 153.360 um
 Die area                    38,631 um2                35,047 um2
 Signal pins                 388 on their edges        388 on their edges
 Reserved M7 columns         42, 33.8% of the tracks   40, 33.6% of the tracks
-Power on the workload, TT   52.8 mW                   48.6 mW
-Static IR drop VDD, VSS     1.12%, 1.16%              1.00%, 1.16%
+Power on the workload, TT   35.34 mW (r22)            31.11 mW (r22)
+Static IR drop VDD, VSS     1.08%, 0.95% (r22)        0.85%, 0.95% (r22)
 ==========================  ========================  ========================
+
+Power and drop are run r22's figures on each release's database, with each
+SRAM counted once (section 3).
 
 The pins keep their edges and layers (M4 on the west and east edges, M5
 on the south edge) and are spread over the shorter edges by the same
@@ -300,3 +321,137 @@ Hold at the point input and the homography ready interface is thin. The
 register that captures ``hom_ready`` is clocked 49 ps at FF after the
 register from which the budget counts, so a top whose flat timing adds a
 few ps there must add hold delay on its side of the port.
+
+9 Release 1.2
+=============
+
+Release 1.2 is release 1.1's RTL and layout plan with spare cells in the
+base, a higher hold margin and a flow for metal-only ECOs (datasheet
+section 13). Its figures come from run r24, whose power and drop are
+given in section 3. The trial ECO and its figures are described in the run
+record of run r24.
+
+9.1 Drop-in replacement
+-----------------------
+
+The die, the pin names, shapes, layers and order, the M7 reservation and
+the supply pins are those of 1.1, so a top placed and routed for 1.1 takes
+the 1.2 abstract without change. ``make check-dropin`` compares 1.2's
+abstract LEF with that of 1.1's package, kept as ``views/v1.1/mhe.lef``:
+units, size, macro header, pin names, directions and uses, every pin
+shape, and the supply pins. It does not compare the obstructions, and
+``make check-layout`` holds the open M7 columns instead. ``make signoff``
+runs both checks.
+
+The other views change with the layout, and the top takes the GDS,
+netlist, SPEF, SDC, models and scan chain list of 1.2 together. The 101
+spare flops are on the scan chains of their clocks (93 on chains 0 to 13,
+8 on chains 14 and 15), so the chain lengths differ from section 5 and
+are read from 1.2's ``scan_chains.json``. Hold at FF is +4.6 ps in both
+modes, short of the aim of +6 ps, and sign-off reads a port-register skew
+of 50.0 ps of the 55.6 ps allowed at ``u_output/hom_data[146]`` (1.1:
+26.0 ps). The models' insertion delays and port figures of 1.2 are given
+in its ``views.rst``.
+
+9.2 Spare map
+-------------
+
+The spares are placed after global placement and fixed. Their gates keep
+dont_touch, with inputs tied and outputs open. The spare flops have D tied
+low and are clocked, on the scan-enable net and on the scan chains like
+any register, so an ECO that uses one needs no change to the tree or the
+chains. Two kinds of group are placed, as the table gives.
+
+=============  ===================  =====  ======  ==================================
+Group          Instances            Cells  Placed  Where
+=============  ===================  =====  ======  ==================================
+whole          ``spare_gNN_*``      15     48      41 on the grid, 7 for coverage at
+                                                   the core's edges and macro sides
+channel        ``spare_cNN_*``      9      5       inside the four SRAM channels
+=============  ===================  =====  ======  ==================================
+
+Each group holds the masters in the next table, every one of them LVT
+(``<master>_ASAP7_75t_L``). The tie cells drive the group's ``lo`` and
+``hi`` nets, on which the other inputs are tied.
+
+=========  =====  =======  ==============
+Master     Whole  Channel  Inputs tied to
+=========  =====  =======  ==============
+SDFHx1     2      1        D on lo
+NAND2x1    2      1        lo
+NOR2x1     2      1        hi
+AOI22x1    1      .        lo
+OAI22x1    1      .        hi
+XOR2x1     1      .        lo
+INVx1      2      2        lo
+BUFx4f     1      1        lo
+HB1xp67    1      1        lo
+TIEHIx1    1      1        .
+TIELOx1    1      1        .
+=========  =====  =======  ==============
+
+Whole groups stand on a staggered grid of 42 x 21 um, every other row
+offset by half a pitch, with the spacings shrunk so that the first and
+last rows and columns lie on the core's edges. A grid point on a macro
+moves to the nearest open point. A group is added wherever a point stays
+out of reach, which placed the seven coverage groups at the core's edges
+and the macros' sides. The channel groups stand in the north and south
+point channels, the queue channel and the solution channel. In all there
+are 765 spare cells (95.4 um2) and 101 spare flops, 93 on core_clk and 8
+on cfg_clk. The layout picture of the routed block
+(``runs/mhe_detailed_route.png``) shows the groups in orange.
+
+``make check-spares`` passed on run r24's final database with the
+distances in the table, Manhattan, from the worst point.
+
+==========================================  =========  ========
+Distance                                    Limit      r24
+==========================================  =========  ========
+open-row point to a whole group             20 um      18.22 um
+SRAM channel point to any group             30 um      26.86 um
+cell to a core_clk spare flop               40 um      25.22 um
+cell to a cfg_clk spare flop                40 um      25.00 um
+==========================================  =========  ========
+
+9.3 ECO procedure
+-----------------
+
+A late fix is made on the released base as a metal-only ECO, named NAME,
+in ``eco/NAME/``. The released RTL, testbench and scripts stay as they
+are, so that make still rebuilds the base. The ECO's files are given in
+the table.
+
+==============================  ================================================
+File                            Content
+==============================  ================================================
+``rtl.patch``, ``test.patch``   the RTL change and its directed test
+``eco.tcl``                     the mapping of the changed logic onto named
+                                spares, by reconnecting pins only
+``mhe_NAME.toml``               the ECO's sign-off configuration, with the
+                                locked limits, which keeps the base's layers,
+                                pins, pin order and outline
+==============================  ================================================
+
+``make eco ECO=NAME`` first checks the checksum of the base's final DEF
+against ``eco/base.sha256`` and stops when they differ, so an ECO is never
+made on another base. It applies the patches to a copy of the project,
+synthesizes the copy, and runs ``eco.tcl`` on the base's final database to
+reconnect the spares. It then routes the touched nets alone, with every
+other net's wiring kept, and writes the ECO's database, GDS and netlist as
+the flow variant ``eco_NAME``. Three targets judge the result:
+
+==================================  ==============================================
+Target                              Result
+==================================  ==============================================
+``make eco-signoff ECO=NAME``       the ECO's sign-off, which must pass
+``make eco-summary ECO=NAME``       the base's and the ECO's figures side by side,
+                                    the nets rerouted and the run time
+``make eco-test ECO=NAME``          the directed test, which fails on the base and
+                                    passes on the ECO, on RTL and netlists
+==================================  ==============================================
+
+Only metal and via layers change, so only the masks named in the ECO's
+record are made again. The abstract stays that of the base. No cell's
+flavour or size can change, because the threshold implants and the
+diffusion are base layers, so an ECO's timing rests on the spares' own
+LVT cells and the new wires.

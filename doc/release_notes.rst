@@ -6,7 +6,147 @@
 Mesh Homography Estimator: Release Notes
 ==========================================
 
-1 Version 1.1
+1 Version 1.2
+=============
+
+Version 1.2 is the RTL of version 1.1 (commit 70d3da5) on the outline of
+1.1, with spare cells in the base, a higher hold margin and a flow for
+metal-only ECOs, which a trial ECO exercises on the 1.2 base (datasheet
+section 13). Every port behaviour, the register map, the reset values and
+every result are those of 1.1. The die (228.528 x 153.360 um), the pin
+names, shapes, layers and order, the M7 reservation and the supply pins
+are also those of 1.1, so 1.2 is a drop-in replacement for it. Power is
+given on the corrected accounting, in which each SRAM draws what the
+kit's Liberty gives it, 2.55 mW at 900 MHz. The figures below come from
+run r24.
+
+1.1 Changes
+-----------
+
+The table lists the changes since 1.1 in the order in which they were
+made.
+
+===========================  =========  ==================================================
+Change                       Commit     Effect
+===========================  =========  ==================================================
+Power accounting             6f9fc09    the locked limits add no power to the SRAMs, whose
+                                        Liberty already gives it (datasheet section 13.7)
+Spare groups                 086106c    15-cell groups on a staggered grid after global
+                                        placement, fixed, gates dont_touch, flops on their
+                                        clock and scan chains (13.1 to 13.3)
+Outline kept                 086106c    the floorplan keeps 1.1's core instead of the
+                                        size it computes
+Hold margin                  086106c    10 ps in the repairs after the tree and at global
+                                        route, 9 ps in the eco stage's swaps (13.6)
+Eco stage skips spares       086106c    no threshold swap on an instance named
+                                        ``spare_*``, so no spare's flavour changes
+Spares on the supplies       0b34883    gates joined to VDD and VSS before they are made
+                                        dont_touch (run r23 left 588 of them off both)
+Grid and coverage            0b34883    grid of 42 x 21 um, coverage sampled every um to
+                                        the core's edges
+Closing hold repair          0b34883    a last hold repair at global route, after the
+                                        slew repair that left r23 at -4.0 ps
+Route passes                 0b34883    the detailed route may take up to ten passes
+ECO flow and checks          0b34883    ``make eco``, ``eco-signoff``, ``eco-summary``,
+                                        the readiness check and the drop-in check against
+                                        1.1's abstract (13.4, 13.5)
+Trial ECO                    7694869    ``eco/trial`` with its test (``make eco-test``)
+                                        and the base's checksum
+===========================  =========  ==================================================
+
+1.2 Sign-off state
+------------------
+
+Run r24 built the base from a fresh clone of commit 0b34883 with an empty
+build folder. The sign-off command (version 1.6d) on its final database
+passed 28 checks and failed only the record check, which passes only in a
+recorded run. The readiness check (``make check-spares``) passed. DRC
+gives 0 judged markers (33,042 stock markers lie in rules that sign-off
+does not judge), LVS is clean, and equivalence, RTL and gate-level
+simulation and the clock-domain crossings pass. The mutants (29 of 30,
+control 15 of 20), coverage (99.0% of lines, 98.6% of branches), the
+frame of 81,978 cycles and the worst solve of 550 cycles are those of
+1.1.
+
+``make signoff SIGNOFF_ARGS="--record -j 14"`` was then started at commit
+7694869, whose flow inputs are those of 0b34883. That run, which had not
+finished when these notes were written, gives the recorded verdict, the
+other steps of ``make signoff`` and the trial ECO. The trial ECO and its
+figures are described in the run record of run r24. Version 1.2 is not
+signed off until that run passes.
+
+1.3 Figures against 1.1
+-----------------------
+
+The table compares run r24 with run r21 of release 1.1, from the sign-off
+command. The power and IR drop of 1.1 are those that run r22 measured on
+the database of r21 (section 2.2).
+
+==================================  ======================  ======================
+Figure                              1.1                     1.2, r24
+==================================  ======================  ======================
+Synthesized standard cells          79,621                  79,621
+Placed cells (taps aside)           86,760                  89,201
+Cell area                           12,741 um2              12,987 um2
+Die                                 228.528 x 153.360 um    228.528 x 153.360 um
+Setup at SS                         +9.1 ps                 +4.5 ps
+Hold at FF, func and shift          +4.41 ps                +4.6 ps
+Clock slew at TT (limit 60 ps)      35.2 ps                 55.8 ps
+Port skew at SS (55.6 ps allowed)   26.0 ps                 50.0 ps
+Wire length                         675,262 um              682,263 um
+Vias                                984,025                 998,731
+Power at TT                         31.11 mW                31.49 mW
+ clock network                      4.79 mW                 5.02 mW
+ registers                          3.75 mW                 3.86 mW
+ combinational logic                4.71 mW                 4.75 mW
+ SRAMs                              17.86 mW                17.86 mW
+Static IR drop VDD, VSS             0.85%, 0.95%            0.89%, 0.99%
+Detailed route reaches 0 faults     pass 6, 7th of 8        pass 5, 6th of 10
+==================================  ======================  ======================
+
+The figures moved for the reasons below.
+
+* The 765 spare cells (95.4 um2) account for part of the 2,441 placed
+  cells and 246 um2 added. The other 1,676 cells come from the repairs on
+  the new placement and were not broken down by kind. The spares' clock,
+  scan and tie nets and the added cells lengthen the wire by 7,001 um.
+* Setup fell to +4.5 ps. The base was placed, repaired and routed again
+  around the spares, and the cause of the loss was not traced.
+* Hold rose to +4.6 ps. The ``hom_ready`` path that limited 1.1 is no
+  longer the worst, and the worst paths are now register pairs in the
+  converter, from ``u_convert/mantissa_q`` to
+  ``u_convert/g_slot[*].slot_q``.
+* The worst clock slew, 55.8 ps on ``spare_g04_sdfh1/CLK``, is on a spare
+  flop, because the spare flops stand apart from other registers.
+* The port skew is sign-off's measure, the largest deviation from the
+  mean arrival at the port registers, here at ``u_output/hom_data[146]``.
+  The tree was built again with the 101 spare flops among its sinks, and
+  the cause of the rise at the homography registers was not traced.
+* Power rose by 0.38 mW, within the aim of 0.5 mW, most of it in the
+  clock network, which now drives the 101 spare flops. The drop rose with
+  it.
+* The route reached 0 faults one pass earlier than 1.1's. The flow now
+  allows ten passes, since run r23 needed the last of eight.
+
+1.4 Known limitations
+---------------------
+
+The limitations below stand in version 1.2.
+
+* Hold at FF is +4.6 ps, against the aim of +6 ps, on the converter's
+  register pairs. A top timed flat may lose some of it.
+* The port-register skew on the homography interface misses the aim of
+  about 10 ps. Sign-off reads 50.0 ps of the 55.6 ps allowed.
+* Setup (+4.5 ps) and the worst clock slew (55.8 ps of 60 ps) are not as
+  good as in 1.1.
+* The limitations of 1.1 that rest on its RTL stand, since the RTL is
+  unchanged: the cell aims of the configuration banks and the converter,
+  mutant 4, the end mark's contribution flag and the idle registers of
+  ``mhe_fp_divsqrt`` (section 2.3).
+* Figures on paths through the SRAMs, and the SRAMs' share of power and
+  IR drop, rest on their typical-only views and are estimates.
+
+2 Version 1.1
 =============
 
 Version 1.1 is the same block with its area and clock power recovered in
@@ -15,10 +155,10 @@ unchanged, and every result bit-exact with the model and with version 1.0.
 It is laid out on a smaller outline, 228.528 x 153.360 um, computed at the
 same 54% starting utilization and ratio of 1.5, with the same macro
 arrangement, channels, pin sides, M7 reservation and power grid. It is
-signed off by run r21 (section 1.2), and the release commit is b536a5a,
+signed off by run r21 (section 2.2), and the release commit is b536a5a,
 tagged ``v1.1``.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The changes are listed in the order in which they were made. The RTL was
@@ -52,7 +192,7 @@ converter's last queue write comes one edge earlier; the worst solve is 550
 cycles as before. Results, their order and every handshake rule are those of
 1.0.
 
-1.2 Sign-off state
+2.2 Sign-off state
 ------------------
 
 Version 1.1 is signed off. Run r21 rebuilt it from a fresh clone of commit
@@ -75,13 +215,31 @@ Step                                Result
 Setup at SS is met by 9.1 ps and hold at FF by 4.41 ps in both modes, and
 the models leave the ports at least 3.2 ps of hold at FF against their
 budgets. The worst data slew is 0.313 ns, the worst clock slew 35.2 ps at
-TT, routing and DRC (on the sampled windows) are clean, LVS matches, the
-static IR drop is 1.00% and 1.16%, and the die of 35,047 um2 meets the
-goal of 38,700 um2. Power on the workload at TT is 48.6 mW (52.8 mW in
-1.0): clock network 4.79 mW, registers 3.75 mW, combinational logic 4.71
-mW and the SRAMs 35.36 mW, against 6.34, 5.39, 5.75 and 35.36 mW in 1.0.
-``make handoff RUN=r21`` wrote the package of section 1 of the
-integration notes.
+TT, routing and DRC (on the sampled windows) are clean, LVS matches, and
+the die of 35,047 um2 meets the goal of 38,700 um2. ``make handoff
+RUN=r21`` wrote the package of section 1 of the integration notes.
+
+At the release, power on the workload at TT was given as 48.6 mW (52.8 mW
+in 1.0), with the SRAMs at 35.36 mW, and the static IR drop as 1.00% and
+1.16%. Those figures counted each SRAM twice, because the locked limits
+of the time added 2.5 mW per SRAM on top of the power that its Liberty
+already gives. Run r22 measured both release databases again with each
+SRAM counted once (``runs/r22_power_restated.rst``), and the table gives
+its figures. The layouts did not change, so only power and drop move.
+
+===========================  ============  ============
+Figure, TT                   1.0 (r22)     1.1 (r22)
+===========================  ============  ============
+Power on the workload        35.34 mW      31.11 mW
+ clock network               6.34 mW       4.79 mW
+ registers                   5.39 mW       3.75 mW
+ combinational logic         5.75 mW       4.71 mW
+ SRAMs                       17.86 mW      17.86 mW
+ leakage, included above     1.05 mW       1.03 mW
+Static IR drop VDD, VSS      1.08%, 0.95%  0.85%, 0.95%
+===========================  ============  ============
+
+The 1.1 aim of at most 50 mW is met on either accounting.
 
 Run r19, the first rebuild of the frozen RTL, failed the views' port
 hold, because ``flow/views.tcl`` read the constraints before the
@@ -89,7 +247,7 @@ parasitics. Run r20 then failed sign-off on one setup path (-10.9 ps) and
 one port hold path (-1.3 ps), which the eco stage of 1561c72 repairs
 (``runs/r20_route_margin.rst``).
 
-1.3 Known limitations
+2.3 Known limitations
 ---------------------
 
 The limitations below stand in version 1.1. Each is also an open item in
@@ -114,7 +272,7 @@ the README.
 * Figures on paths through the SRAMs rest on their typical-only views and
   are estimates.
 
-2 Version 1.0
+3 Version 1.0
 =============
 
 Version 1.0 is the first release of ``mhe`` to the ISP top: the flat ASAP7
@@ -137,7 +295,7 @@ of the release candidate (commit 8782c40, whose files differ from the
 tag's only in the README and these notes) gave every stage of the flow,
 from the netlist to the views, the same content hash as r18's build.
 
-2.1 Sign-off state
+3.1 Sign-off state
 ------------------
 
 ``make signoff`` on the rebuilt database gave the results in the table.
@@ -155,10 +313,13 @@ Step                                Result
 
 Setup at SS is met by 18.2 ps and hold at FF by 3.45 ps, in both modes.
 The worst data slew is 0.306 ns against 0.32 ns, routing and DRC (on the
-sampled windows) are clean, LVS matches, the static IR drop is 1.12% and
-1.16%, and the die area of 38,631 um2 meets the goal of 38,700 um2.
+sampled windows) are clean, LVS matches, and the die area of 38,631 um2
+meets the goal of 38,700 um2. The static IR drop was given as 1.12% and
+1.16%, on a power of 52.8 mW with the SRAMs at 35.36 mW. Like 1.1's, these
+figures counted each SRAM twice, and run r22 restates them as 1.08% and
+0.95% on 35.34 mW, with the SRAMs at 17.86 mW (section 2.2).
 
-2.2 Views
+3.2 Views
 ---------
 
 ``make handoff RUN=r18`` collects the views in ``build/handoff`` with a
@@ -187,11 +348,11 @@ File                  Bytes        SHA-256 (start)
 ``scan_chains.json``  917,806      8900f1a9b9141989
 ====================  ===========  ================
 
-2.3 Known limitations
+3.3 Known limitations
 ---------------------
 
 The limitations below stood in version 1.0. Those that version 1.1 does
-not remove are listed in section 1.3.
+not remove are listed in section 2.3.
 
 * Hold at FF is met by 3.45 ps inside the block. A top timed flat may find
   a few picoseconds less, and hold on paths through the SRAMs rests on

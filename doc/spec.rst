@@ -824,16 +824,17 @@ tiehi and tielo, tied the same way.
 13.2 Grid and coverage
 ----------------------
 
-Whole groups stand on a staggered grid, 44 um apart along a row and rows
-22 um apart (``MHE_SPARE_PITCH_X``, ``MHE_SPARE_PITCH_Y``), every other
+Whole groups stand on a staggered grid, 42 um apart along a row and rows
+21 um apart (``MHE_SPARE_PITCH_X``, ``MHE_SPARE_PITCH_Y``), every other
 row offset by half a pitch. The spacings are shrunk so that the first and
 last rows and columns lie on the core's edges (core x 1.728 to 226.800 um,
 y 2.160 to 151.200 um). A grid point on a macro or its row halo
 (1.08 x 1.35 um) moves to the nearest open point off the macro, unless a
 group already stands within half a row pitch of it.
 
-Coverage is sampled every 2 um over the core on the legalized places, with
-the Manhattan distances that the table gives. An open or channel point
+Coverage is sampled every um over the core, its edges included, on the
+legalized places, with the Manhattan distances that the table gives less
+1 um, since a cell's centre lies within 1 um of a sample point. An open or channel point
 out of reach gets a group of its own (a whole group in the open rows, a
 small group on a channel's centre line), and the check repeats after
 legalization. The flow stops when a point is still out of reach. The
@@ -857,10 +858,11 @@ channels hold the macros' hold buffers and read registers. The distances
 are set by ``MHE_SPARE_REACH``, ``MHE_SPARE_CHANNEL_REACH`` and
 ``MHE_SPARE_CFG_REACH`` in ``flow/place.mk``.
 
-A trial insertion on run r21's placement gave 37 groups on the grid,
-7 added for coverage and 2 small groups: 678 cells, 85.2 um2 and 8 cfg_clk
-spare flops. These are estimates; the 1.2 base run gives the final
-figures.
+Release 1.2's base (run r24) has 41 whole groups on the grid, 7 added for
+coverage and 5 small groups: 765 cells, 95.4 um2 and 101 spare flops, 8
+of them on cfg_clk. A first insertion at 44 x 22 um with samples every
+2 um (run r23) left one output buffer on the east edge 20.1 um from its
+group, which the readiness check found.
 
 13.3 Spare flops, insertion and fixing
 --------------------------------------
@@ -879,14 +881,16 @@ scanned.
 The spares are inserted after global placement (``flow/post_gpl.tcl``
 runs ``flow/spares.tcl`` and then ``flow/scan_stitch.tcl``), before
 detailed placement and the clock tree. The groups are created, the whole
-design is legalized, and every spare is then fixed (FIRM, FIXED in the
-DEF). The gates are dont_touch, so timing repair leaves them as placed.
+design is legalized, the spares are joined to the supplies, and every
+spare is then fixed (FIRM, FIXED in the DEF). The supplies come first
+because ``global_connect`` leaves a dont_touch cell's pins alone. The
+gates are dont_touch, so timing repair leaves them as placed.
 The flops are not, since the tree builder stops on a dont_touch sink
 (ODB-0370). The eco stage's threshold swaps skip every instance named
 ``spare_*``, flops included, so that no spare's flavour changes.
 
-The spares cost about 678 cells and 85 um2 (the trial's estimate, under
-1% of the standard-cell area). Their power, on the accounting of 13.7,
+The spares cost 765 cells and 95.4 um2 (under 1% of the standard-cell
+area). Their power, on the accounting of 13.7,
 is aimed to be within 0.5 mW of release 1.1's.
 
 A metal-only ECO cannot change a cell's flavour or size, because the

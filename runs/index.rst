@@ -41,4 +41,7 @@ r18   87820e8  sign-off       +18.2     0         +3.5   0         0 (pass 6)   
 r19   70d3da5  sign-off       +9.6      0         +6.7   0         0 (pass 6)       0    12,773    86,982 (6 lanes)
 r20   e864a44  sign-off       -10.9     -10.9     -1.3   0         0 (pass 6)       0    12,741    86,760 (6 lanes)
 r21   1561c72  sign-off       +9.1      0         +4.4   0         0 (pass 6)       0    12,741    86,760 (6 lanes)
+r22   b536a5a  power, drop
+r23   086106c  sign-off       +11.8     0         -4.0   0         0 (pass 7)       0    12,921    88,394 (6 lanes)
+r24   0b34883  sign-off       +4.5      0         +4.6   0         0 (pass 5)       0    12,987    89,201 (6 lanes)
 ====  =======  =============  ========  ========  =====  ========  ===============  ===  ========  =================

@@ -127,7 +127,7 @@ Design                                          Expected  Seen                  
 released RTL                                    fail      fail, COUNT missed on 1 and 23  11 s     0.2 s
 patched RTL                                     pass      pass                            11 s     0.2 s
 1.2 base, final netlist                         fail      fail, COUNT missed on 1 and 23  600 s    36 s
-1.2 base with ``eco.tcl``, unrouted netlist     pass      pass                            583 s    43 s
+1.2 base with ``eco.tcl``, unrouted netlist     pass      pass                            532 s    37 s
 ECO netlist of ``make eco``                     pass      not run
 ==============================================  ========  ==============================  =======  ======
 
