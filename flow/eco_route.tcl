@@ -74,5 +74,101 @@ set_routing_layers -signal $::env(MHE_ECO_LAYERS) -clock $::env(MHE_ECO_LAYERS)
 global_route -verbose
 detailed_route -output_drc $::env(MHE_ECO_DRC) -droute_end_iter $::env(MHE_ECO_DR_ITER) -verbose 1
 
+# ----------------------------------------------------------------------
+# Diagonal neighbours
+# ----------------------------------------------------------------------
+
+# The router takes the held nets' special wires as fixed shapes and does
+# not judge corner spacing against them: in run r24's trial ECO three new
+# wires broke Corner_Spacing on M2 and M3 with held neighbours, which
+# sign-off found. Every held net with a metal shape diagonally within
+# MHE_ECO_CORNER um of a new wire is therefore routed again with the set,
+# as a regular net, and listed.
+set reach [expr {round($::env(MHE_ECO_CORNER) * [$block getDbUnitsPerMicron])}]
+set bucket 2000
+set new_shapes [dict create]
+foreach net $routed {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  $itr begin $wire
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {[$shape isVia]} {
+        continue
+      }
+      set layer [[$shape getTechLayer] getName]
+      set box [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+      for {set bx [expr {([$shape xMin] - $reach) / $bucket}]} {$bx <= ([$shape xMax] + $reach) / $bucket} {incr bx} {
+        for {set by [expr {([$shape yMin] - $reach) / $bucket}]} {$by <= ([$shape yMax] + $reach) / $bucket} {incr by} {
+          dict lappend new_shapes "$layer,$bx,$by" $box
+        }
+      }
+    }
+  }
+}
+
+set neighbours {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set found 0
+  foreach swire [$net getSWires] {
+    foreach sbox [$swire getWires] {
+      if {[$sbox isVia] || $found} {
+        continue
+      }
+      set layer [[$sbox getTechLayer] getName]
+      set x0 [$sbox xMin]
+      set y0 [$sbox yMin]
+      set x1 [$sbox xMax]
+      set y1 [$sbox yMax]
+      for {set bx [expr {$x0 / $bucket}]} {$bx <= $x1 / $bucket && !$found} {incr bx} {
+        for {set by [expr {$y0 / $bucket}]} {$by <= $y1 / $bucket && !$found} {incr by} {
+          if {![dict exists $new_shapes "$layer,$bx,$by"]} {
+            continue
+          }
+          foreach box [dict get $new_shapes "$layer,$bx,$by"] {
+            lassign $box nx0 ny0 nx1 ny1
+            set dx [expr {max($nx0 - $x1, $x0 - $nx1)}]
+            set dy [expr {max($ny0 - $y1, $y0 - $ny1)}]
+            if {$dx > 0 && $dy > 0 && $dx < $reach && $dy < $reach} {
+              set found 1
+              break
+            }
+          }
+        }
+      }
+    }
+  }
+  if {$found} {
+    lappend neighbours $net
+  }
+}
+puts "MHE-ECO-ROUTE [llength $neighbours] held nets stand diagonally next to new wires"
+
+if {[llength $neighbours] > 0} {
+  set stream [open $::env(MHE_ECO_ADDED) w]
+  foreach net $neighbours {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+    $net clearSpecial
+    puts $stream [$net getName]
+    lappend routed $net
+  }
+  close $stream
+  foreach net $routed {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -verbose
+  detailed_route -output_drc $::env(MHE_ECO_DRC) -droute_end_iter $::env(MHE_ECO_DR_ITER) -verbose 1
+}
+
 write_def $::env(MHE_ECO_ROUTED_DEF)
 puts "MHE-ECO-ROUTE done"

@@ -167,6 +167,7 @@ def route(paths, args):
         with open(nets_path, "w") as stream:
             stream.write("\n".join(touched + listed) + "\n")
         stem = f"eco_2_route_{attempt}"
+        added_path = os.path.join(paths.scratch, f"route_added_{attempt}.txt")
         try:
             log = session(paths, args, os.path.join(ROOT, "flow", "eco_route.tcl"), stem, {
                 "MHE_ECO_DEF": os.path.join(paths.scratch, "patched.def"),
@@ -175,7 +176,13 @@ def route(paths, args):
                 "MHE_ECO_DR_ITER": str(args.dr_iter),
                 "MHE_ECO_DRC": os.path.join(paths.scratch, f"route_{attempt}_drc.rpt"),
                 "MHE_ECO_ROUTED_DEF": os.path.join(paths.scratch, "routed.def"),
+                "MHE_ECO_CORNER": str(args.corner),
+                "MHE_ECO_ADDED": added_path,
             }, "MHE-ECO-ROUTE done")
+            if os.path.exists(added_path):
+                neighbours = [name for name in open(added_path).read().split() if name not in touched + listed]
+                say(f"held nets diagonally next to new wires, routed again: {len(neighbours)} {' '.join(neighbours)}")
+                listed += neighbours
             return touched, listed, log
         except Failure:
             log = open(os.path.join(paths.logs, f"{stem}.log"), errors="replace").read()
@@ -376,6 +383,8 @@ def main():
     parser.add_argument("--dont-use-synth", default="")
     parser.add_argument("--layers", default="M2-M7")
     parser.add_argument("--dr-iter", type=int, default=8)
+    parser.add_argument("--corner", type=float, default=0.04,
+                        help="um: held nets with a shape diagonally this close to a new wire are routed again")
     parser.add_argument("--summary", action="store_true",
                         help="after both sign-off runs: compare their figures and check the ECO's targets")
     args = parser.parse_args()
