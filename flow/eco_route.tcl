@@ -82,8 +82,8 @@ detailed_route -output_drc $::env(MHE_ECO_DRC) -droute_end_iter $::env(MHE_ECO_D
 # not judge corner spacing against them: in run r24's trial ECO three new
 # wires broke Corner_Spacing on M2 and M3 with held neighbours, which
 # sign-off found. Every held net with a metal shape diagonally within
-# MHE_ECO_CORNER um of a new wire is therefore routed again with the set,
-# as a regular net, and listed.
+# MHE_ECO_CORNER um of a new wire (25 nm, over the rule's 20 nm) is
+# listed, and the caller routes the set again with those nets in it.
 set reach [expr {round($::env(MHE_ECO_CORNER) * [$block getDbUnitsPerMicron])}]
 set bucket 2000
 set new_shapes [dict create]
@@ -150,25 +150,12 @@ foreach net [$block getNets] {
 }
 puts "MHE-ECO-ROUTE [llength $neighbours] held nets stand diagonally next to new wires"
 
-if {[llength $neighbours] > 0} {
-  set stream [open $::env(MHE_ECO_ADDED) w]
-  foreach net $neighbours {
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-    $net clearSpecial
-    puts $stream [$net getName]
-    lappend routed $net
-  }
-  close $stream
-  foreach net $routed {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -verbose
-  detailed_route -output_drc $::env(MHE_ECO_DRC) -droute_end_iter $::env(MHE_ECO_DR_ITER) -verbose 1
+# The neighbours are routed in a fresh session of their own, with the set
+set stream [open $::env(MHE_ECO_ADDED) w]
+foreach net $neighbours {
+  puts $stream [$net getName]
 }
+close $stream
 
 write_def $::env(MHE_ECO_ROUTED_DEF)
 puts "MHE-ECO-ROUTE done"

@@ -162,7 +162,7 @@ ACCESS = re.compile(r"DRT-1231.*?(\S+)/(\S+)")
 def route(paths, args):
     touched = open(os.path.join(paths.scratch, "touched.txt")).read().split()
     listed = []
-    for attempt in range(3):
+    for attempt in range(4):
         nets_path = os.path.join(paths.scratch, f"route_nets_{attempt}.txt")
         with open(nets_path, "w") as stream:
             stream.write("\n".join(touched + listed) + "\n")
@@ -179,11 +179,14 @@ def route(paths, args):
                 "MHE_ECO_CORNER": str(args.corner),
                 "MHE_ECO_ADDED": added_path,
             }, "MHE-ECO-ROUTE done")
-            if os.path.exists(added_path):
-                neighbours = [name for name in open(added_path).read().split() if name not in touched + listed]
-                say(f"held nets diagonally next to new wires, routed again: {len(neighbours)} {' '.join(neighbours)}")
-                listed += neighbours
-            return touched, listed, log
+            if not os.path.exists(added_path):
+                raise Failure(f"{stem} wrote no list of diagonal neighbours")
+            neighbours = [name for name in open(added_path).read().split() if name not in touched + listed]
+            if not neighbours:
+                return touched, listed, log
+            say(f"held nets diagonally next to new wires, to be routed with the set: {len(neighbours)} {' '.join(neighbours)}")
+            listed += neighbours
+            continue
         except Failure:
             log = open(os.path.join(paths.logs, f"{stem}.log"), errors="replace").read()
             pins = ACCESS.findall(log)
@@ -195,7 +198,7 @@ def route(paths, args):
                 raise
             say(f"pins without access (DRT-1231): {len(pins)}; their nets are routed too: {' '.join(new)}")
             listed += new
-    raise Failure("the touched nets did not route in three attempts")
+    raise Failure("the touched nets did not route clean of held neighbours in four attempts")
 
 
 def pins_to_nets(paths, pins):
@@ -383,7 +386,7 @@ def main():
     parser.add_argument("--dont-use-synth", default="")
     parser.add_argument("--layers", default="M2-M7")
     parser.add_argument("--dr-iter", type=int, default=8)
-    parser.add_argument("--corner", type=float, default=0.04,
+    parser.add_argument("--corner", type=float, default=0.025,
                         help="um: held nets with a shape diagonally this close to a new wire are routed again")
     parser.add_argument("--summary", action="store_true",
                         help="after both sign-off runs: compare their figures and check the ECO's targets")
