@@ -82,8 +82,9 @@ detailed_route -output_drc $::env(MHE_ECO_DRC) -droute_end_iter $::env(MHE_ECO_D
 # not judge corner spacing against them: in run r24's trial ECO three new
 # wires broke Corner_Spacing on M2 and M3 with held neighbours, which
 # sign-off found. Every held net with a metal shape diagonally within
-# MHE_ECO_CORNER um of a new wire (25 nm, over the rule's 20 nm) is
-# listed, and the caller routes the set again with those nets in it.
+# MHE_ECO_CORNER um of a new wire is listed, and the caller routes the
+# set again with those nets in it. The rule asks 20 nm; at 25 nm the
+# search missed one of the three faults, which 40 nm found.
 set reach [expr {round($::env(MHE_ECO_CORNER) * [$block getDbUnitsPerMicron])}]
 set bucket 2000
 set new_shapes [dict create]

@@ -386,7 +386,7 @@ def main():
     parser.add_argument("--dont-use-synth", default="")
     parser.add_argument("--layers", default="M2-M7")
     parser.add_argument("--dr-iter", type=int, default=8)
-    parser.add_argument("--corner", type=float, default=0.025,
+    parser.add_argument("--corner", type=float, default=0.04,
                         help="um: held nets with a shape diagonally this close to a new wire are routed again")
     parser.add_argument("--summary", action="store_true",
                         help="after both sign-off runs: compare their figures and check the ECO's targets")
