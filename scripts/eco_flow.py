@@ -360,6 +360,7 @@ def summary(paths):
     rerouted = frozen.get("figures", {}).get("nets_rerouted", {})
     rerouted = rerouted.get("value") if isinstance(rerouted, dict) else rerouted
     expected = len(figures["nets_touched"]) + len(figures["nets_listed"])
+    changed = len(figures["nets_changed_in_def"])
     figures.update({
         "slack_before_ps": before,
         "slack_after_ps": after,
@@ -372,10 +373,15 @@ def summary(paths):
     for name in before:
         say(f"{name}: {before[name]:+.1f} ps before, {after[name]:+.1f} ps after")
     say(f"sign-off: base {base_report['verdict']}, ECO {eco_report['verdict']}; "
-        f"nets rerouted {rerouted}, touched and listed {expected}; {figures['minutes']} minutes")
+        f"nets rerouted {rerouted}, touched and listed {expected}, changed in the DEF {changed}; "
+        f"{figures['minutes']} minutes")
     problems = []
-    if rerouted is None or int(rerouted) != expected:
-        problems.append(f"nets rerouted {rerouted} is not the {expected} touched and listed")
+    # A listed net that the router lays as it was counts as not rerouted,
+    # so sign-off's count must equal the nets whose wiring changed, all of
+    # which the record check has found among the touched and listed.
+    if rerouted is None or int(rerouted) != changed or changed > expected:
+        problems.append(f"nets rerouted {rerouted} is not the {changed} changed in the DEF "
+                        f"out of the {expected} touched and listed")
     if figures["minutes"] >= 30:
         problems.append(f"the ECO took {figures['minutes']} minutes, not under 30")
     if str(eco_report["verdict"]).upper() != "PASS":
