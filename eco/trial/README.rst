@@ -49,14 +49,12 @@ every other reset of the RTL.
 3 Spares
 ========
 
-``eco.tcl`` maps the register and its cone onto two whole groups, between
-which the ingest control registers lie. ``spare_g16`` (corner at x 22.1,
-y 65.3 um) joins ``count_valid_q`` and the ingest's reset buffer, and
-``spare_g11`` (corner at x 42.7, y 44.6 um) joins ``ev_sof``, ``ev_count``
-and the inverter that drives ``ev_count`` to the status logic. Every
-existing cell that a group joins lies within 20 um of it (Manhattan, on
-the 1.2 base's placement). The one wire between the groups is about
-40 um long. The spares are used as the table gives, and since the flops
+``eco.tcl`` maps the register and its cone onto two whole groups next to
+the ingest control registers. On the released base (run r24)
+``spare_g16`` has its corner at x 21.8, y 57.5 um, beside
+``count_valid_q`` and the ingest's reset buffer, and ``spare_g11`` at
+x 44.4, y 38.6 um, below ``ev_sof``, ``ev_count`` and the inverter that
+drives ``ev_count`` to the status logic. The spares are used as the table gives, and since the flops
 drive QN only, every net taken from a register carries its inverse.
 
 ===================  =======  =================================  =====================================
@@ -77,11 +75,12 @@ logic keeps its wiring. The spare flop keeps its place on its scan chain,
 and its QN still feeds the next flop's SI beside the new NAND input. The
 script touches 14 nets, five of them new.
 
-With the change applied to the 1.2 base's final database and placement
-parasitics (no routing), the new paths have at least 614 ps of setup
-slack at SS and 41 ps of hold slack at FF. The smallest hold slack is on
-the path from ``ev_sof`` to ``spare_g11_sdfh0``. These are estimates, and
-the ECO's own sign-off gives the routed figures.
+With the change applied to the first 1.2 base (run r23, whose groups of
+the same names stood a few um away) and placement parasitics, the new
+paths had at least 614 ps of setup slack at SS and 41 ps of hold slack at
+FF, the smallest from ``ev_sof`` to ``spare_g11_sdfh0``. These were
+estimates, and the ECO's own sign-off on the released base gives the
+routed figures (run r24's record of the trial ECO).
 
 4 Test
 ======
@@ -117,9 +116,11 @@ a time-out or any other failure fails the test. ::
 =========
 
 The runs below were made on 4 threads, with other flow runs sharing the
-machine. The ECO flow's own netlist had not been built yet. The fourth
-row is the base's final database with ``eco.tcl`` applied, written out
-without routing.
+machine, on the first 1.2 base (run r23), before the ECO flow had built
+its own netlist. The fourth row is that base's final database with
+``eco.tcl`` applied, written out without routing. The runs on the
+released base and on the ECO flow's netlist are in run r24's record of
+the trial ECO.
 
 ==============================================  ========  ==============================  =======  ======
 Design                                          Expected  Seen                            Build    Run
