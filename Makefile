@@ -240,7 +240,7 @@ eco-test:
 	$(PYTHON) $(ROOT)/scripts/eco_test.py --netlist $(ROOT)/build/eco/$(ECO)/flow/results/asap7/mhe/eco_$(ECO)/6_final.v \
 	  --bench-root $(ECO_SRC) --expect pass --work $(ECO_TEST)/netlist_eco > $(ECO_TEST)/netlist_eco.log 2>&1 & eco=$$!; \
 	wait $$base; base_code=$$?; wait $$eco; eco_code=$$?; \
-	tail -3 $(ECO_TEST)/netlist_base.log $(ECO_TEST)/netlist_eco.log; \
+	tail -n 3 $(ECO_TEST)/netlist_base.log $(ECO_TEST)/netlist_eco.log; \
 	test $$base_code -eq 0 -a $$eco_code -eq 0
 
 # ----------------------------------------------------------------------
