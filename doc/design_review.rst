@@ -326,25 +326,27 @@ cover above has run and passed. The exceptions and limits are these.
   unknown, or when the reset of the flop behind ``pt_ready`` is removed.
   The frame is short, so long frames and back-to-back frames are not run
   from unknown.
-* DR-15 to DR-20. The 1.2 base and trial ECO runs have not been made yet,
-  so none of these covers has run.
-* DR-15. The 1.2 base run will show hold at FF in both modes, inside and
-  at the ports, against the +6 ps aim, with the 10 ps and 9 ps margins.
-  The trial ECO run will show the nets rerouted against the nets touched
-  and listed, the router's passes, the run time against 30 minutes, and
-  the slack before and after.
-* DR-16. The 1.2 trial ECO run will show the ECO flow's base check
-  passing on the rebuilt release base, and the check is to be seen
-  stopping once on an altered base's final DEF.
-* DR-17. The ECO-readiness check on the 1.2 base's final database will
-  show the distances of spec 13.2, and is to be seen failing once on a
-  base with a group removed. The trial insertion on run r21's placement
-  is an estimate, not this cover.
-* DR-18. The trial ECO will show its spares reconnected with dont_touch
-  cleared on the used ones only, and the readiness check will show
-  dont_touch kept on every unused spare gate.
-* DR-19. The ECO-readiness check on the 1.2 base will show the spares by
-  master and flavour, all LVT and HB1xp67 among them.
-* DR-20. The 1.2 base run will show sign-off's power by group with the
-  SRAMs at about 17.9 mW. The restated power and IR drop of 1.0 and 1.1
-  come from sign-off's power and IR steps on their release databases.
+* DR-15. Run r24's base signed off hold at FF at +4.6 ps inside (the
+  +6 ps aim missed, on converter paths that the eco stage could not slow)
+  and +6.3 ps at the models' ports, with the 10 ps and 9 ps margins. The
+  trial ECO (run r24's record of it) routed its 14 touched nets alone,
+  with 5 held neighbours listed, in 5 router passes and 6.4 minutes; 15
+  nets were rewired and no other. Its first route passed the router's
+  own count but broke Corner_Spacing three times against held wires,
+  which the router does not judge, so held nets diagonally within 40 nm
+  of a new wire are now routed with the set.
+* DR-16. The trial ECO's base check passed on run r24's rebuilt base and
+  was seen failing on a copy of its final DEF with one comment line added.
+* DR-17. The ECO-readiness check passed on run r24's final database
+  (worst 18.2 um in the open rows, 26.9 um in the channels, 25.2 um to a
+  spare flop) and failed, in its self-test, on a copy with a group
+  removed. It failed on run r23's database, where one edge cell stood
+  20.1 um from its group, which led to the edge-inclusive sampling.
+* DR-18. The trial ECO cleared dont_touch on its six spares only, and the
+  readiness check found dont_touch on every unused spare gate of the base.
+* DR-19. The readiness check found the base's 765 spares on their planned
+  masters, all LVT, HB1xp67 among them, and failed, in its self-test, on
+  a spare swapped to RVT.
+* DR-20. Run r24's sign-off gives the SRAMs 17.86 mW of 31.49 mW. Run r22
+  restated 1.0 and 1.1 with sign-off's power and IR steps on their
+  release databases.

@@ -9,6 +9,10 @@ Mesh Homography Estimator: Release Notes
 1 Version 1.2
 =============
 
+Version 1.2 is not released. Its base is signed off (run r24), but the
+trial ECO's own sign-off fails the rtl check (section 1.2), so version
+1.1 stays the released design.
+
 Version 1.2 is the RTL of version 1.1 (commit 70d3da5) on the outline of
 1.1, with spare cells in the base, a higher hold margin and a flow for
 metal-only ECOs, which a trial ECO exercises on the 1.2 base (datasheet
@@ -58,22 +62,32 @@ Trial ECO                    7694869    ``eco/trial`` with its test (``make eco-
 ------------------
 
 Run r24 built the base from a fresh clone of commit 0b34883 with an empty
-build folder. The sign-off command (version 1.6d) on its final database
-passed 28 checks and failed only the record check, which passes only in a
-recorded run. The readiness check (``make check-spares``) passed. DRC
-gives 0 judged markers (33,042 stock markers lie in rules that sign-off
-does not judge), LVS is clean, and equivalence, RTL and gate-level
-simulation and the clock-domain crossings pass. The mutants (29 of 30,
-control 15 of 20), coverage (99.0% of lines, 98.6% of branches), the
-frame of 81,978 cycles and the worst solve of 550 cycles are those of
-1.1.
+build folder (``runs/r24_release12.rst``). ``make signoff
+SIGNOFF_ARGS="--record -j 14"`` then ran at commit 7694869, whose flow
+inputs are those of 0b34883, and its base steps passed as the table
+gives. Its first trial ECO step also passed, but the trial ECO's own
+sign-off found three corner-spacing faults, and ``make signoff`` was
+stopped there. The ECO route was changed (commits 04297e6 to 035e7df) and
+the trial ECO was built and judged again on the same base, by its own
+make targets (``runs/r24_trial_eco.rst``).
 
-``make signoff SIGNOFF_ARGS="--record -j 14"`` was then started at commit
-7694869, whose flow inputs are those of 0b34883. That run, which had not
-finished when these notes were written, gives the recorded verdict, the
-other steps of ``make signoff`` and the trial ECO. The trial ECO and its
-figures are described in the run record of run r24. Version 1.2 is not
-signed off until that run passes.
+==================================  ===================================================
+Step                                Result
+==================================  ===================================================
+``signoff run signoff/mhe.toml``    SIGNOFF PASS, 28 passed, 3 of 3 goals
+``make views``                      pass, 8 of 8 views
+``make triage``                     pass
+``make check-layout``               pass, 6 of 6 checks
+``make check-spares``               pass
+``make check-dropin``               pass, 390 pins and 436 shapes as in 1.1
+``make scan-sim``                   pass, 16 of 16 chains
+``make four-state-sim``             pass
+``make eco ECO=trial``              pass, 6.4 minutes
+``make eco-signoff ECO=trial``      SIGNOFF FAIL, 27 passed, rtl failed
+``make eco-summary ECO=trial``      fail on the verdict; slack and nets as expected
+``make eco-test ECO=trial``         pass, 4 of 4 designs as expected
+``make handoff RUN=r24``            pass, 11 files
+==================================  ===================================================
 
 1.3 Figures against 1.1
 -----------------------

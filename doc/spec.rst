@@ -942,9 +942,12 @@ File in ``eco/NAME/``           Content
 4. Only the touched nets are routed. In a scratch session read from the
    patched DEF every other net is made special, its shapes special
    wires. The touched nets are globally and detail routed, and their new
-   wiring is spliced back into the patched DEF. The nets of pins that the
-   router reports without access (DRT-1231) are added to the routed set
-   and listed.
+   wiring is spliced back into the patched DEF. The router does not
+   judge corner spacing against the held nets' special wires, so after
+   the first route every held net with a metal shape diagonally within
+   40 nm of a new wire is routed again with the set, in one further
+   session, and listed. The nets of pins that the router reports without
+   access (DRT-1231) are added to the routed set and listed too.
 5. The ECO's database and GDS are written from that DEF as a flow variant
    in ``build/eco/NAME/flow/results/asap7/mhe/eco_NAME/``.
 

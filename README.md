@@ -8,92 +8,134 @@ ring on cfg_clk and seven SRAM macros. Points arrive on a 64-bit valid/ready
 stream, are accumulated into weighted normal equations by a broadcast MAC
 array, and are solved by one FP32 Cholesky unit with a neighbour prior.
 
-**Release 1.1 (commit b536a5a, tagged `v1.1`) is the released design,
-signed off by run r21.** It recovers area and clock power in three units
-with every port behaviour bit-exact with release 1.0 (datasheet section
-10), and closes on a smaller outline. Run r21 rebuilt it from a fresh clone
-of commit 1561c72 with an empty build folder (`runs/r21_release11.rst`):
-`make signoff` passed all six steps, and the sign-off command
-(`signoff run signoff/mhe.toml --record`) gave **SIGNOFF PASS with 28
-checks passed and 3 of 3 goals met**, at 79,621 synthesized standard cells
-on a 228.528 x 153.360 um die (35,047 um2) and 48.6 mW on the workload.
-`make handoff RUN=r21` wrote the package. The release commit differs from
-1561c72 in documents, run records and the package's version line, none of
-which a stage of the flow reads.
+**Release 1.1 (commit b536a5a, tagged `v1.1`, run r21) stays the released
+design. Release 1.2's base is signed off by run r24; its trial ECO is not
+signed off.** Release 1.2 is release 1.1's RTL and function on 1.1's
+outline and pins (a drop-in replacement), with 765 spare cells in 53
+groups designed into the base, a metal-only ECO flow (`make eco
+ECO=NAME`) and a trial ECO to prove it (`eco/trial`, datasheet section
+13). Run r24 built the base from a fresh clone of commit 0b34883 with an
+empty build folder under `/var/cache`, and `make signoff
+SIGNOFF_ARGS="--record -j 14"` at commit 7694869, whose flow inputs are
+the same, passed all of the base's steps with **SIGNOFF PASS, 28 checks
+passed and 3 of 3 goals** (`runs/r24_release12.rst`).
 
-To rebuild release 1.1: clone the repository, `git checkout v1.1`, link
-`build/` to an empty folder under `/var/cache`, then run `make signoff`
-and `make handoff RUN=r21`. Release 1.0 (commit 950cf10, tagged `v1.0`) is
-rebuilt the same way with `make handoff RUN=r18` (run r18,
-`runs/r18_release_rebuild.rst`). The release notes of both are in
-`doc/release_notes.rst`, and the integration figures in
-`doc/integration.rst`.
+The trial ECO was built on that base by `make eco ECO=trial` in 6.4
+minutes, reconnecting one spare flop and five spare gates in the metal
+and via layers only. Its directed test fails on the base and passes on
+the ECO, on the RTL and on the netlists, and its own sign-off passed 27
+checks, among them frozen (no cell added, moved, resized or swapped),
+equivalence, gate-level simulation, routing, DRC, LVS and timing. It
+**fails the rtl check**: 1,146 registers read as different, all through
+35 registers of the netlist and 72 of the RTL that the check could not
+pair (`u_solver.add_dest_kind`, `u_solver.u_mul.s2_special_value`), which
+the base's run paired; the cause was not traced before this landing
+(`runs/r24_trial_eco.rst`). A first route had also broken a
+corner-spacing rule that the router does not judge against held wires,
+which the ECO route now avoids. No single `make signoff` has yet run
+base and ECO through together from a fresh clone.
 
-![Routed layout of run r21: SRAMs in blue, cells in grey; the detailed router left no fault](runs/mhe_detailed_route.png)
+Release 1.2 also corrects the power accounting: the locked limits no
+longer add 2.5 mW to each SRAM, whose Liberty already gives it 2.55 mW.
+Releases 1.0 and 1.1 counted each SRAM twice, and their power and drop
+are restated in the table below (run r22, `runs/r22_power_restated.rst`).
 
-The table gives each target against the figures of both releases, from
-run r18 (1.0, flow at commit 87820e8) and run r21 (1.1, flow at commit
-1561c72). Figures on paths through the SRAMs rest on their typical-only
-timing views and are estimates.
+To rebuild a release: clone the repository, check out its tag (`v1.1`
+or `v1.0`; 1.2's base at its commit), link `build/` to an empty folder under `/var/cache`,
+then run `make signoff` and `make handoff RUN=rNN` with the release's run
+(r21 or r18; r24 for 1.2's base). Release 1.1 is commit b536a5a (run r21,
+`runs/r21_release11.rst`) and release 1.0 commit 950cf10 (run r18,
+`runs/r18_release_rebuild.rst`). The release notes of all three are in
+`doc/release_notes.rst`, and the integration figures, the spare map and
+the ECO procedure in `doc/integration.rst`.
 
-| Target | Limit | 1.0, run r18 | 1.1, run r21 | Source |
-|---|---|---|---|---|
-| `make signoff` | every step passes | 6 of 6 | 6 of 6 | `make signoff` |
-| Sign-off command | SIGNOFF PASS | PASS, 28 passed, 3 of 3 goals | PASS, 28 passed, 3 of 3 goals | sign-off |
-| core_clk at SS with OCV | 1.111 ns, WNS >= 0 | +18.2 ps | +9.1 ps | sign-off |
-| Hold at FF | WNS >= 0 | +3.45 ps, both modes | +4.41 ps, both modes | sign-off |
-| Port hold of the models, no input driver | >= 0 against the budget | +10.7 ps worst (ring input) | +3.2 ps worst (point input, homography ready) | `make views` |
-| Global-route overflow | 0 | 0 | 0 | flow |
-| Detailed routing | 0 violations | 0 after pass 6 (7th of 8) | 0 after pass 6 (7th of 8); the 1.1 aim of two passes to spare is missed | flow, sign-off |
-| DRC (the kit's deck, judged rules) | 0 | 0 in 82 of 408 windows | 0 in 74 of 368 windows (32,751 markers in 17 rules that stock blocks break too are not judged) | sign-off |
-| LVS | clean | clean | clean | sign-off |
-| Port-register skew | 5% of the period | 9.8 ps of 55.6 ps | 18.2 ps of 55.6 ps (homography) | `scripts/check_layout.py` |
-| Slew | 0.32 ns data, 60 ps clock | worst data pin 0.306 ns at SS; worst clock pin 59.7 ps at TT | worst data pin 0.313 ns at SS; worst clock pin 35.2 ps at TT | sign-off |
-| Static IR drop | <= 3% per rail | 1.12% VDD, 1.16% VSS | 1.00% VDD, 1.16% VSS | sign-off |
-| Power on the workload at TT | 1.1 aim <= 50 mW | 52.8 mW | 48.6 mW | sign-off |
-| Power by group: clock, registers, logic, SRAMs | reported | 6.34, 5.39, 5.75, 35.36 mW | 4.79, 3.75, 4.71, 35.36 mW | sign-off |
-| Die area | <= 38,700 um2 (locked); 1.1's own target the smaller outline | 38,631 um2 | 35,047 um2 (228.528 x 153.360 um) | sign-off |
-| Throughput frame (`bench_frame_cycles`) | <= 99,999 (plan 95,000) | 81,979 | 81,978 | sign-off |
-| Worst solve (`bench_solve_cycles_max`) | <= 700, program <= 600 | 550 | 550 | sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 14 of 20 | 29 of 30, 15 of 20 | sign-off |
-| Line and branch coverage | 90% | 99.0%, 98.5% | 99.0%, 98.6% | sign-off |
-| Gate-level bench, equivalence, rtl, crossings | pass | pass | pass | sign-off |
-| Synthesized cells | 1.1 aim <= 82,000 | 95,676 | 79,621 | sign-off, `scripts/unit_cells.py` |
-| Placed cells, taps aside | about 50,000 (requirements' estimate) | 104,871 | 86,760 | `scripts/check_layout.py` |
-| Utilization | 54% at the start | 53.7%, 59.9% final | 54.4%, 60.3% final | `scripts/check_layout.py` |
-| SLVT share | <= 25% | 0.41% | 0.37% (318 of 86,760) | `scripts/check_layout.py` |
-| M7 reservation, pin sides, macros | as planned | pass | pass; 0 signal shapes in the 40 reserved columns | `scripts/check_layout.py` |
-| Scan shift of all 16 chains | pass | 16 of 16 | 16 of 16 | `scripts/scan_shift_sim.py` |
-| Four-state run under traffic | controls known, results equal the model | pass, 192 of 17,131 flops unknown | pass, 192 of 15,142 flops unknown | `make four-state-sim` |
-| Triage: stall-enable paths | worst slack, fanout | setup +343.5 ps, hold +37.5 ps; fanout 10 | setup +360.8 ps, hold +23.9 ps; fanout 16 | `make triage` |
-| Triage: broadcast paths | worst slack, fanout | setup +381.0 ps, hold +6.4 ps; fanout 24 | setup +478.5 ps, hold +10.5 ps; fanout 24 | `make triage` |
-| Hand-off package | built | 11 files with a manifest | 11 files with a manifest | `make handoff` |
-| CI from a fresh clone, empty HOME | within 20 minutes (aim) | 18.4 minutes on `v1.0` | 16.2 minutes (971 s), 5 passed, 0 failed, on the release commit b536a5a | `.ci/run` |
+![Routed layout of run r24: SRAMs in blue, cells in grey, spare groups in orange (channel groups outlined); the detailed router left no fault](runs/mhe_detailed_route.png)
+
+The table gives each target against the figures of the three releases,
+from run r18 (1.0, flow at commit 87820e8), run r21 (1.1, flow at commit
+1561c72) and run r24 (1.2, flow at commit 0b34883). Power and drop of 1.0
+and 1.1 are run r22's, restated with each SRAM counted once. Figures on
+paths through the SRAMs rest on their typical-only timing views and are
+estimates.
+
+| Target | Limit | 1.0, run r18 | 1.1, run r21 | 1.2, run r24 | Source |
+|---|---|---|---|---|---|
+| `make signoff` | every step passes | 6 of 6 | 6 of 6 | the base's 8 of 8 at 7694869; the trial ECO's steps run again by their own targets after a route fix (see the release notes) | `make signoff` |
+| Sign-off command, base | SIGNOFF PASS | PASS, 28 passed, 3 of 3 goals | PASS, 28 passed, 3 of 3 goals | PASS, 28 passed, 3 of 3 goals | sign-off |
+| Sign-off command, trial ECO | SIGNOFF PASS | | | SIGNOFF FAIL, 27 passed, rtl failed (pending) | sign-off (`eco/trial/mhe_trial.toml`) |
+| core_clk at SS with OCV | 1.111 ns, WNS >= 0 (1.2: as good as 1.1) | +18.2 ps | +9.1 ps | +4.5 ps (aim missed) | sign-off |
+| Hold at FF | WNS >= 0 (1.2 aim: +6 ps) | +3.45 ps, both modes | +4.41 ps, both modes | +4.6 ps, both modes (aim missed) | sign-off |
+| Port hold of the models, no input driver | >= 0 against the budget (1.2 aim: +6 ps) | +10.7 ps worst (ring input) | +3.2 ps worst (point input, homography ready) | +6.3 ps worst (homography ready) | `make views` |
+| Global-route overflow | 0 | 0 | 0 | 0 | flow |
+| Detailed routing | 0 violations | 0 after pass 6 (7th of 8) | 0 after pass 6 (7th of 8) | 0 after pass 5 (6th of 10) | flow, sign-off |
+| DRC (the kit's deck, judged rules) | 0 | 0 in 82 of 408 windows | 0 in 74 of 368 windows | 0 (33,042 markers in rules that stock blocks break too are not judged) | sign-off |
+| LVS | clean | clean | clean | clean | sign-off |
+| Port-register skew | 5% of the period (1.2 aim: about 10 ps) | 9.8 ps of 55.6 ps | 18.2 ps of 55.6 ps (homography) | 36.8 ps of 55.6 ps (homography; aim missed) | `scripts/check_layout.py` |
+| Slew | 0.32 ns data, 60 ps clock (1.2: clock as good as 1.1) | worst data pin 0.306 ns at SS; worst clock pin 59.7 ps at TT | worst data pin 0.313 ns at SS; worst clock pin 35.2 ps at TT | worst data pin 0.285 ns at SS; worst clock pin 55.8 ps at TT, a spare flop (aim missed) | sign-off |
+| Static IR drop | <= 3% per rail | 1.08% VDD, 0.95% VSS | 0.85% VDD, 0.95% VSS | 0.89% VDD, 0.99% VSS | sign-off |
+| Power on the workload at TT | 1.1 aim <= 50 mW; 1.2 aim within 0.5 mW of 1.1 | 35.34 mW (stated 52.8) | 31.11 mW (stated 48.6) | 31.49 mW | sign-off |
+| Power by group: clock, registers, logic, SRAMs | reported | 6.34, 5.39, 5.75, 17.86 mW | 4.79, 3.75, 4.71, 17.86 mW | 5.02, 3.86, 4.75, 17.86 mW | sign-off |
+| Die area | <= 38,700 um2 (locked); 1.2 keeps 1.1's outline | 38,631 um2 | 35,047 um2 (228.528 x 153.360 um) | 35,047 um2 (228.528 x 153.360 um) | sign-off |
+| Drop-in for 1.1 | same size, pins, shapes, layers | | | pass, 390 pins, 436 shapes | `make check-dropin` |
+| Spare cells | ECO-readiness check | | | pass; 48 whole and 5 channel groups, 765 cells, 95.4 um2, 101 flops (93 core_clk, 8 cfg_clk); worst 18.2 um (open rows, limit 20), 26.9 um (channels, 30), 25.2 um (spare flop, 40) | `make check-spares` |
+| Throughput frame (`bench_frame_cycles`) | <= 99,999 (plan 95,000) | 81,979 | 81,978 | 81,978 | sign-off |
+| Worst solve (`bench_solve_cycles_max`) | <= 700, program <= 600 | 550 | 550 | 550 | sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 14 of 20 | 29 of 30, 15 of 20 | 29 of 30, 15 of 20 | sign-off |
+| Line and branch coverage | 90% | 99.0%, 98.5% | 99.0%, 98.6% | 99.0%, 98.6% | sign-off |
+| Gate-level bench, equivalence, rtl, crossings | pass | pass | pass | pass | sign-off |
+| Synthesized cells | 1.1 aim <= 82,000 | 95,676 | 79,621 | 79,621 | sign-off, `scripts/unit_cells.py` |
+| Placed cells, taps aside | about 50,000 (requirements' estimate) | 104,871 | 86,760 | 89,201 (765 spares) | `scripts/check_layout.py` |
+| Utilization | 54% at the start | 53.7%, 59.9% final | 54.4%, 60.3% final | 54.4%, 61.0% final | `scripts/check_layout.py` |
+| SLVT share | <= 25% | 0.41% | 0.37% (318 of 86,760) | 0.40% (360 of 89,201) | `scripts/check_layout.py` |
+| M7 reservation, pin sides, macros | as planned | pass | pass; 0 signal shapes in the 40 reserved columns | pass; 0 signal shapes in the 40 reserved columns | `scripts/check_layout.py` |
+| Scan shift of all 16 chains | pass | 16 of 16 | 16 of 16 | 16 of 16 | `scripts/scan_shift_sim.py` |
+| Four-state run under traffic | controls known, results equal the model | pass, 192 of 17,131 flops unknown | pass, 192 of 15,142 flops unknown | pass, 192 of 15,142 flops unknown | `make four-state-sim` |
+| Triage: stall-enable paths | worst slack, fanout | setup +343.5 ps, hold +37.5 ps; fanout 10 | setup +360.8 ps, hold +23.9 ps; fanout 16 | setup +291.3 ps, hold +39.0 ps; fanout 16 | `make triage` |
+| Triage: broadcast paths | worst slack, fanout | setup +381.0 ps, hold +6.4 ps; fanout 24 | setup +478.5 ps, hold +10.5 ps; fanout 24 | setup +469.6 ps, hold +7.3 ps; fanout 24 | `make triage` |
+| Trial ECO: spares and nets | >= 1 flop and 4 gates from >= 2 groups; nets rerouted = touched + listed | | | 1 flop and 5 gates in 2 groups; 14 nets touched, 5 listed, 15 rerouted (4 listed nets laid as they were, no other net changed) | `make eco`, sign-off's frozen check |
+| Trial ECO: layers changed | metal and via only | | | M1 to M6, V1 to V5; base layers, pins and outline unchanged | `make eco`, sign-off's frozen check |
+| Trial ECO: run time | under 30 minutes | | | 6.4 minutes, 5 router passes | `make eco` |
+| Trial ECO: slack | setup at SS and hold at FF >= 0 | | | setup +4.5 ps, hold +4.6 ps (the base's worst paths) | sign-off |
+| Trial ECO: directed test | fails on the base, passes on the ECO, RTL and netlist | | | 4 of 4 as expected | `make eco-test` |
+| Hand-off package | built | 11 files with a manifest | 11 files with a manifest | 11 files with a manifest | `make handoff` |
+| CI from a fresh clone, empty HOME | within 20 minutes (aim) | 18.4 minutes on `v1.0` | 16.2 minutes (971 s) on b536a5a | 17.6 minutes (1,054 s), 5 passed, 0 failed, on commit d83a062, whose code is the release's, with the trial ECO's sign-off sharing the machine | `.ci/run` |
 
 ## Open items
 
-These are the open items of release 1.1 (run r21). Release 1.0's stand in
-its release notes.
+These are the open items of release 1.2's base and trial ECO (run r24). Those of 1.0 and 1.1
+stand in their release notes, and the ones below that 1.2 did not change
+are carried from 1.1.
 
-- **Detailed-route margin** (an aim of release 1.1, missed in runs r19
-  to r21).
-  The route reaches 0 faults in its seventh of eight allowed passes, as in
-  1.0, against the aim of two passes to spare. Run r19 found the late
-  clock faults on the tree's root nets, which carried a double-spacing
-  rule at every clock gate's output (661 nets). Without the rule (runs r20
-  and r21) the clock faults after the third pass fell from 476 to 83 and
-  to none after the fourth, the route took 21 minutes instead of 119, and
-  the faults after the fifth pass fell from 23 to 2; those two, a
-  scan-enable net against VSS on M3 in the converter, took two more
-  passes (`runs/r20_route_margin.rst`, section 3). No further change with
-  a cause behind it has been found for them.
-- **Thin hold margins.** Hold at FF is +4.41 ps, on `hom_ready` to
-  `u_output/valid_q`, whose capturing register is clocked 49 ps after the
-  register from which the port budget counts. The models leave the ports
-  +3.2 ps at FF. The flow's hold repair judges port paths against
-  budgets whose reference register it picks on placement parasitics, and
-  only the eco stage reads them on the extracted tree; its swaps cannot
-  add buffers. A top timed flat may lose some of this margin.
+- **The trial ECO's rtl check** (`mhe_trial:rtl` in `signoff/pending`).
+  The ECO's sign-off passes 27 checks and fails rtl: 1,146 registers of
+  the converter and solver read as different, all through 35 registers
+  of the netlist and 72 of the RTL without partners
+  (`u_solver.add_dest_kind`, `u_solver.u_mul.s2_special_value`), which
+  the base's run paired. The ECO's register itself, a spare flop, is
+  listed as retimed; equivalence with the patched RTL's synthesis, the
+  gate-level runs and the directed test on the netlist pass. The patched
+  synthesis has 79,564 cells against the base's 79,621, so it may merge
+  equal registers differently; this was not traced. Release 1.2 is
+  therefore not released, and 1.1 stays the released design.
+- **Hold margin inside the block** (a 1.2 aim, missed). Hold at FF is
+  +4.6 ps in both modes against the aim of +6 ps, on converter register
+  pairs into `u_convert/g_slot[*].slot_q`. The repairs after the tree and
+  at global route now keep 10 ps, but the eco stage found no cell with
+  30 ps of setup to slow on 21 hold paths, 11 of them into the converter's
+  slots, and the extraction took the rest. The models' ports reach
+  +6.3 ps, which meets the aim there.
+- **Port-register skew and clock slew** (1.2 aims, missed). The
+  homography's port-register skew is 36.8 ps (aim about 10 ps; 1.1:
+  18.2 ps), and no balancing of the port registers on leaves of their own
+  was built. The worst clock slew at TT is 55.8 ps of 60 (1.1: 35.2 ps),
+  at a spare flop's clock pin; the spare flops are tree sinks that stand
+  apart from the other registers of their clock.
+- **Setup at SS** is +4.5 ps, against +9.1 ps at 1.1, on a solver adder
+  path. Its cause was not traced (`runs/r24_release12.rst`).
+- **The ECO's lock check** is not applicable in the trial ECO's run,
+  which runs from the patched copy, where the sign-off command finds no
+  lock to compare. The copy's `signoff/mhe.limits.toml` is the project's,
+  which the base run's lock check compares.
 - **Cell aims of two units.** The configuration banks come to 8,232 cells
   (aim about 7,000) and the converter to 7,752 (aim about 5,000); the
   causes are in datasheet section 10. The block total, 79,621, is under
@@ -103,21 +145,18 @@ its release notes.
 - **A surviving mutant in the solver.** Mutant 4 of the overall draw (bit
   0 of `add_dest[4]` stuck at 0 in the write compare of shared word 21,
   `mhe_solver.sv` line 372) survives. The program never writes word 21
-  from the adder, so no bench can reach the change; the compare is logic
-  that the generic write enable keeps and the static program never uses.
-  The control survivors are the five of 1.0 that remain (`mhe_mac_group.sv`
-  86, `mhe_solver.sv` 112 and 716, `mhe_sequencer.sv` 126,
-  `mhe_mac_lane.sv` 213), argued unreachable from the ports at 1.0.
+  from the adder, so no bench can reach the change. The control survivors
+  are the five of 1.0 that remain (`mhe_mac_group.sv` 86, `mhe_solver.sv`
+  112 and 716, `mhe_sequencer.sv` 126, `mhe_mac_lane.sv` 213), argued
+  unreachable from the ports at 1.0.
 - **The divider's held registers.** `mhe_fp_divsqrt` holds about 200
-  flops by multiplexer while idle, the pattern of the three changes. Its
-  clock gating is not in release 1.1.
+  flops by multiplexer while idle. Its clock gating is not in 1.1 or 1.2.
 - **The DR-12 flag is not observable.** A null contribution still writes
-  zeros into every accumulator, so the end mark's contribution flag and
-  the accumulators give the same result, and no port test can tell the
-  flag's path apart from its absence.
-- The worst data slew is 0.313 ns at SS against 0.32 ns, on a converter
-  input (`u_convert/_10349_/B2`).
-- The kit's DRC deck judged 74 of the die's 368 windows.
+  zeros into every accumulator, so no port test can tell the flag's path
+  apart from its absence.
+- The trial ECO's new logic is reached by one locked run only, where its
+  effect is hidden, so its mutants rest on its own directed test, which
+  is not in the mutant draw.
 - The four-state run under traffic ends with 192 of 15,142 flops unknown,
   read registers of point banks that its short frame does not read.
 - The equivalence and rtl checks compare with `scan_en` at 0 only, and do
@@ -136,8 +175,10 @@ result unknown on the synthesized netlist (`runs/r16_four_state_traffic.rst`);
 runs r15 and r18 are built from it. The RTL of release 1.1 was frozen at
 commit 70d3da5, after three changes with their own commits: the clock-gated
 configuration banks (c336026), conversion in place (e8d6f1e) and the
-solver's register file (70d3da5); runs r19 to r21 are built from it. A later RTL
-change needs a reason from a report, a review or a failing test.
+solver's register file (70d3da5); runs r19 to r21 are built from it. Release
+1.2 keeps that RTL, and runs r23 and r24 are built from it. A later RTL
+change needs a reason from a report, a review or a failing test, and after
+a release it is made as an ECO, with the RTL change as a patch in `eco/`.
 
 ## Layout of the repository
 
@@ -152,6 +193,8 @@ change needs a reason from a report, a review or a failing test.
 | `flow/` | OpenROAD-flow-scripts settings, floorplan, power grid, scan, eco and view scripts |
 | `scripts/` | project checks and reports |
 | `signoff/` | sign-off configuration, locked limits, pending items |
+| `eco/` | metal-only ECOs on the released base (`trial`), and the base's final DEF checksum |
+| `views/` | release 1.1's abstract, against which the drop-in check holds later abstracts |
 | `runs/` | run table, run records and report excerpts |
 
 ## Tools
@@ -165,12 +208,18 @@ signoff/mhe.toml` is signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the four-state run under traffic, and `signoff run --early` on the placed database; 16.2 minutes on 15 cores from a fresh clone of the release commit b536a5a (`v1.1`) with an empty HOME (18.4 minutes on `v1.0`); the four-state run takes about a minute of it |
+| `bash .ci/run` | the test command: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the four-state run under traffic, and `signoff run --early` on the placed database; 17.6 minutes on 15 cores from a fresh clone of commit d83a062 (1.2) with an empty HOME (16.2 minutes on `v1.1`, 18.4 on `v1.0`); the four-state run takes about a minute of it |
 | `scripts/run_bench.sh` | the top-level bench runs on the RTL in Verilator |
 | `python3 -m model.check` | the model's own checks |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
 | `make final` | clock tree, global and detailed routing, fill, the eco stage (threshold-voltage swaps for hold and slew on the routed database's own extraction, `flow/eco.tcl`), the grid's via trim and GDS; each stage is redone only when the content of its inputs changes |
-| `make signoff` | the whole flow, then `signoff run signoff/mhe.toml` (with `SIGNOFF_ARGS`, for example `--record -j 14`), `make views`, `make triage`, `make check-layout`, `make scan-sim` and `make four-state-sim`; any failure fails it |
+| `make signoff` | the whole flow, then `signoff run signoff/mhe.toml` (with `SIGNOFF_ARGS`, for example `--record -j 14`), `make views`, `make triage`, `make check-layout`, `make check-spares`, `make check-dropin`, `make scan-sim` and `make four-state-sim`, then the trial ECO: `make eco`, `make eco-signoff`, `make eco-summary` and `make eco-test` with `ECO=trial`; any failure fails it |
+| `make eco ECO=NAME` | the metal-only ECO in `eco/NAME` on the base's final database: checks the base against `eco/base.sha256`, applies the patches to a copy in `build/eco/NAME/src`, synthesizes it, reconnects spares by `eco/NAME/eco.tcl`, routes the touched nets alone and writes the flow variant `eco_NAME` (`doc/integration.rst`) |
+| `make eco-signoff ECO=NAME` | the ECO's own sign-off, `signoff run eco/NAME/mhe_NAME.toml`, from the patched copy |
+| `make eco-summary ECO=NAME` | the base's and the ECO's slack side by side, and the ECO's targets: nets rerouted, run time, verdict |
+| `make eco-test ECO=NAME` | the ECO's directed test, which must fail on the base and pass on the ECO, on the RTL and on the netlists |
+| `make check-spares` | the ECO-readiness check of the final database (`scripts/check_spares.py`; `--self-test` plants faults in a copy) |
+| `make check-dropin` | the abstract against release 1.1's, `views/v1.1/mhe.lef` (`scripts/check_dropin.py`; `--self-test` alters a copy) |
 | `make handoff RUN=rNN` | the triage again, then the views, `triage.rst` and `scan_chains.json` in `build/handoff` with a `MANIFEST` of each file's size, SHA-256, the commit and the run (`doc/integration.rst`) |
 | `make scan-sim` | shifts a random pattern through all 16 scan chains of the final netlist in four-state Icarus |
 | `make four-state-sim` | resets the synthesized netlist from unknown in four-state Icarus, then writes, reads back and commits a ring register and sends a short frame, and checks that `pt_ready`, `hom_valid` and `cfg_out_valid` are 0 in reset and known after it and that the results equal the model's; about a minute, so it stays in CI |
