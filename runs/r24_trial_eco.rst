@@ -111,8 +111,14 @@ registers of the netlist and 72 of the RTL that the check could not
 pair, although the base's own run paired every register. The netlist's
 register names are those of the base (the two netlists were compared),
 and the patched RTL's synthesis has 79,564 cells against the base's
-79,621, so its register merging may differ; this was not traced, and
-the item stands in ``signoff/pending``. Equivalence of the ECO's netlist
+79,621. The check's list of points (``points.txt``) names
+``u_core_cfg.events_q[3]``, the COUNT event that the ECO feeds, among
+the unmatched registers, beside rowform, converter and solver registers
+that follow a frame's error handling. The likely cause is that the spare
+flop, which the check cannot pair by name, starts its random runs in
+another state than the RTL's register, so COUNT and what follows it
+differ; this was not confirmed before the landing, and the item stands
+in ``signoff/pending``. Equivalence of the ECO's netlist
 with that synthesis passed, as did the gate-level runs of the eight
 locked runs and the directed test on the netlist.
 

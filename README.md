@@ -113,9 +113,11 @@ are carried from 1.1.
   (`u_solver.add_dest_kind`, `u_solver.u_mul.s2_special_value`), which
   the base's run paired. The ECO's register itself, a spare flop, is
   listed as retimed; equivalence with the patched RTL's synthesis, the
-  gate-level runs and the directed test on the netlist pass. The patched
-  synthesis has 79,564 cells against the base's 79,621, so it may merge
-  equal registers differently; this was not traced. Release 1.2 is
+  gate-level runs and the directed test on the netlist pass. The check's
+  points list `u_core_cfg.events_q[3]`, the COUNT event that the ECO
+  feeds, among the unmatched registers, so the likely cause is that the
+  unpaired spare flop starts the check's random runs in another state
+  than the RTL's register; this was not confirmed. Release 1.2 is
   therefore not released, and 1.1 stays the released design.
 - **Hold margin inside the block** (a 1.2 aim, missed). Hold at FF is
   +4.6 ps in both modes against the aim of +6 ps, on converter register
