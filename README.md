@@ -98,7 +98,7 @@ estimates.
 | Trial ECO: slack | setup at SS and hold at FF >= 0 | | | setup +4.5 ps, hold +4.6 ps (the base's worst paths) | sign-off |
 | Trial ECO: directed test | fails on the base, passes on the ECO, RTL and netlist | | | 4 of 4 as expected | `make eco-test` |
 | Hand-off package | built | 11 files with a manifest | 11 files with a manifest | 11 files with a manifest | `make handoff` |
-| CI from a fresh clone, empty HOME | within 20 minutes (aim) | 18.4 minutes on `v1.0` | 16.2 minutes (971 s) on b536a5a | 17.6 minutes (1,054 s), 5 passed, 0 failed, on commit d83a062, whose code is the release's, with the trial ECO's sign-off sharing the machine | `.ci/run` |
+| CI from a fresh clone, empty HOME | within 20 minutes (aim) | 18.4 minutes on `v1.0` | 16.2 minutes (971 s) on b536a5a | 14.2 minutes (852 s), 5 passed, 0 failed, on commit 83e914c (17.6 minutes on d83a062 with the trial ECO's sign-off sharing the machine) | `.ci/run` |
 
 ## Open items
 
@@ -210,7 +210,7 @@ signoff/mhe.toml` is signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the four-state run under traffic, and `signoff run --early` on the placed database; 17.6 minutes on 15 cores from a fresh clone of commit d83a062 (1.2) with an empty HOME (16.2 minutes on `v1.1`, 18.4 on `v1.0`); the four-state run takes about a minute of it |
+| `bash .ci/run` | the test command: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the four-state run under traffic, and `signoff run --early` on the placed database; 14.2 minutes (852 s) on 15 cores from a fresh clone of commit 83e914c (1.2) with an empty HOME (16.2 minutes on `v1.1`, 18.4 on `v1.0`); the four-state run takes about a minute of it |
 | `scripts/run_bench.sh` | the top-level bench runs on the RTL in Verilator |
 | `python3 -m model.check` | the model's own checks |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
