@@ -28,6 +28,12 @@ dict for {name master} $::mhe_eco_used {
 }
 close $stream
 
+set stream [open $::env(MHE_ECO_NAMED) w]
+dict for {old name} $::mhe_eco_named {
+  puts $stream "$old $name"
+}
+close $stream
+
 write_def $::env(MHE_ECO_DEF)
 puts "MHE-ECO-APPLY [dict size $::mhe_eco_used] spares used, [dict size $::mhe_eco_touched] nets touched"
 puts "MHE-ECO-APPLY done"

@@ -8,6 +8,7 @@
 # touched, and only those are routed again.
 set ::mhe_eco_used    [dict create]
 set ::mhe_eco_touched [dict create]
+set ::mhe_eco_named   [dict create]
 
 proc mhe_eco_inst {name} {
   set inst [[ord::get_db_block] findInst $name]
@@ -88,4 +89,29 @@ proc mhe_eco_disconnect {name pin} {
   mhe_eco_touch [$iterm getNet]
   $iterm disconnect
   puts "MHE-ECO disconnect $name/$pin"
+}
+
+# A flop takes the name that the patched RTL's synthesis gives its
+# register, since sign-off's rtl check pairs the final netlist's registers
+# with the RTL's by name: a spare flop that becomes a new register (for
+# example u_ingest/ev_count_sof_q$_SDFF_PP0_), or a released register that
+# synthesis names after another signal once the RTL changes. The cell, its
+# master, its place and its connections stay as they are.
+proc mhe_eco_name_register {old name} {
+  set inst [mhe_eco_inst $old]
+  if {![[$inst getMaster] isSequential]} {
+    utl::error FLW 968 "eco: $old is not a flop"
+  }
+  if {[string match spare_* $old] && ![dict exists $::mhe_eco_used $old]} {
+    utl::error FLW 969 "eco: $old is a spare not in use; take it with mhe_eco_spare first"
+  }
+  if {[[ord::get_db_block] findInst $name] ne "NULL"} {
+    utl::error FLW 979 "eco: instance $name exists"
+  }
+  if {![$inst rename $name]} {
+    utl::error FLW 978 "eco: $old could not be renamed $name"
+  }
+  dict set ::mhe_eco_named $old $name
+  puts "MHE-ECO name $old $name"
+  return $inst
 }

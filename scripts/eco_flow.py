@@ -152,6 +152,7 @@ def apply_change(paths, args):
         "MHE_ECO_SCRIPT": os.path.join(paths.eco_dir, "eco.tcl"),
         "MHE_ECO_NETS": os.path.join(paths.scratch, "touched.txt"),
         "MHE_ECO_USED": os.path.join(paths.scratch, "used.txt"),
+        "MHE_ECO_NAMED": os.path.join(paths.scratch, "named.txt"),
         "MHE_ECO_DEF": os.path.join(paths.scratch, "patched.def"),
     }, "MHE-ECO-APPLY done")
 
@@ -217,6 +218,11 @@ def pins_to_nets(paths, pins):
             if (inst, pin) in wanted and name not in nets:
                 nets.append(name)
     return nets
+
+
+def def_name(name):
+    """An instance name as DEF writes it: bus brackets escaped."""
+    return name.replace("[", "\\[").replace("]", "\\]")
 
 
 def def_nets(path):
@@ -309,19 +315,29 @@ def layers_of(text):
 
 
 def record(paths, touched, listed, route_log, started):
+    used = [line.split() for line in open(os.path.join(paths.scratch, "used.txt")).read().splitlines()]
+    named = [line.split() for line in open(os.path.join(paths.scratch, "named.txt")).read().splitlines()]
+    if any(len(fields) != 2 for fields in used + named):
+        raise Failure(f"unparsed line in {paths.scratch}/used.txt or named.txt")
     base = def_nets(os.path.join(paths.base, "6_final.def"))
     final = def_nets(os.path.join(paths.results, "6_final.def"))
+    # A flop renamed to its register's name changes the connection lists
+    # of its nets, not their wiring: compare under its old name
+    for name, text in final.items():
+        for old_name, new_name in named:
+            text = text.replace(f"( {def_name(new_name)} ", f"( {def_name(old_name)} ")
+        final[name] = text
     changed = [name for name in final if base.get(name) != final[name]]
     layers = set()
     for name in changed:
         layers |= layers_of(base.get(name, "")) | layers_of(final[name])
     faults = re.findall(r"Number of violations = (\d+)", route_log)
     passes = faults
-    used = [line.split() for line in open(os.path.join(paths.scratch, "used.txt")).read().splitlines()]
     figures = {
         "eco": paths.eco,
         "spares_used": [{"instance": name, "master": master} for name, master in used],
         "groups_used": sorted({name.rsplit("_", 1)[0] for name, _ in used}),
+        "registers_named": [{"instance": old_name, "name": new_name} for old_name, new_name in named],
         "nets_touched": sorted(touched),
         "nets_listed": sorted(listed),
         "nets_changed_in_def": sorted(changed),

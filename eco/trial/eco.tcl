@@ -47,3 +47,12 @@ mhe_eco_new_net eco_trial_ev_count_n
 mhe_eco_connect spare_g11_inv0  A eco_trial_ev_count
 mhe_eco_connect spare_g11_inv0  Y eco_trial_ev_count_n
 mhe_eco_connect u_ingest/_3446_ A eco_trial_ev_count_n
+
+# Register names as the patched RTL's synthesis writes them, since
+# sign-off's rtl check pairs registers by name. The spare flop becomes
+# ev_count_sof_q. The released ev_count register was named after the
+# ingest's ev_count output, which it drove alone; that output is now an
+# OR, and synthesis names the register ev_count_q. Left under their old
+# names, the check read 1,146 registers as different.
+mhe_eco_name_register spare_g11_sdfh0 {u_ingest/ev_count_sof_q$_SDFF_PP0_}
+mhe_eco_name_register {u_ingest/ev_count$_SDFF_PP0_} {u_ingest/ev_count_q$_SDFF_PP0_}

@@ -24,13 +24,4 @@ gds   = "$eco/6_final.gds"
 [frozen]
 start  = "build/flow/results/asap7/mhe/base/6_final.odb"
 keep   = ["base_layers", "pins", "pin_order", "outline"]
-reason = "the trial ECO reconnects spare cells of release 1.2's base in the metal and via layers only"
-
-# The ECO's new register is the spare flop spare_g11_sdfh0, whose name the
-# rtl check cannot pair with the RTL's register; without this entry every
-# register downstream of it differed (1,146 of them). What it feeds rests
-# on the check's random runs, and equivalence pairs it with the patched
-# RTL's synthesis by structure.
-[[retimed]]
-registers = ["u_ingest.ev_count_sof_q"]
-reason    = "the trial ECO builds this register from the spare flop spare_g11_sdfh0, which keeps its own name"
+reason = "the trial ECO reconnects spare cells of release 1.2's base in the metal and via layers only, and renames two flops to their registers' names (one cell added and one removed each in the figures)"
