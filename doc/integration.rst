@@ -436,7 +436,9 @@ File                            Content
 against ``eco/base.sha256`` and stops when they differ, so an ECO is never
 made on another base. It applies the patches to a copy of the project,
 synthesizes the copy, and runs ``eco.tcl`` on the base's final database to
-reconnect the spares. It then routes the touched nets alone, with every
+reconnect the spares and to give the flops that hold the patched RTL's
+registers the names that its synthesis gives them, which sign-off's rtl
+check pairs by name. It then routes the touched nets alone, with every
 other net's wiring kept, and writes the ECO's database, GDS and netlist as
 the flow variant ``eco_NAME``. Three targets judge the result:
 

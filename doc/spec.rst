@@ -938,7 +938,13 @@ File in ``eco/NAME/``           Content
 2. It applies the patches to the copy and synthesizes the patched RTL.
 3. ``eco.tcl`` clears dont_touch on the spares that it uses, and only on
    those, and reconnects pins. No cell is added, removed, moved, resized
-   or swapped, and fill and tap cells stay.
+   or swapped, and fill and tap cells stay. A flop whose register the
+   patched RTL's synthesis names otherwise (a spare flop that becomes a
+   new register, or a released register that synthesis had named after a
+   signal that the patch changes) is renamed to that name, since
+   sign-off's rtl check pairs registers by name; the rename changes no
+   cell, place or connection, and the frozen check's figures count it as
+   one cell added and one removed.
 4. Only the touched nets are routed. In a scratch session read from the
    patched DEF every other net is made special, its shapes special
    wires. The touched nets are globally and detail routed, and their new
@@ -946,7 +952,8 @@ File in ``eco/NAME/``           Content
    judge corner spacing against the held nets' special wires, so after
    the first route every held net with a metal shape diagonally within
    40 nm of a new wire is routed again with the set, in one further
-   session, and listed. The nets of pins that the router reports without
+   session, and listed if its wiring changes (one laid exactly as it was
+   is recorded apart, since its masks stay). The nets of pins that the router reports without
    access (DRT-1231) are added to the routed set and listed too.
 5. The ECO's database and GDS are written from that DEF as a flow variant
    in ``build/eco/NAME/flow/results/asap7/mhe/eco_NAME/``.

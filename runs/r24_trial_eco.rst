@@ -157,3 +157,41 @@ trial ECO, final netlist                    pass      pass    594 s
 The failures are COUNT missed after a pt_sof on count beats 1 and 23, the
 change itself. The eight locked runs pass on the patched RTL (sign-off's
 bench check) and on the ECO's netlist (its gatesim check).
+
+5 Cause of the rtl miss
+=======================
+
+The cause was traced after this record's first landing, with
+``signoff run --only rtl`` and an ``--out`` of its own for each run, on
+copies of this ECO's ``6_final.odb`` whose only change was the name of
+one or two flops (``dbInst rename`` in OpenROAD), and on the base alone.
+The patched RTL was the design in each ECO run.
+
+==================================================  =======  ===========================================
+Final database                                      Result   Registers read as different
+==================================================  =======  ===========================================
+base (run r24's), against the released RTL           pass     none; 7 of 7 items, 242 s
+ECO as built                                         fail     1,146, through 35 + 72 unpaired registers
+ECO, ``spare_g11_sdfh0`` renamed                     fail     71, through 14 unpaired adder registers
+ECO, also ``u_ingest/ev_count$_SDFF_PP0_`` renamed   pass     none; 7 of 7 items, 240 s
+==================================================  =======  ===========================================
+
+The check pairs registers by name. The spare flop had none that the RTL
+knows, and the released register ``u_ingest/ev_count$_SDFF_PP0_`` was
+named after the ingest's ``ev_count`` output, which it alone drove in the
+released RTL. The patch makes that output an OR of two registers, so the
+name pointed at a signal that is no longer a register, and the patched
+RTL's synthesis names the flop ``ev_count_q``. With the spare alone
+renamed, the 14 registers left without partners were merged exponent
+bits of the adder's special value (``u_solver.u_add.s1_special_value``
+and ``s2_special_value``, bits 23 to 30), which synthesis keeps as one
+flop each; listing them under ``[[retimed]]`` made the check stop, since
+nothing behind them changes in its random cycles. The start state of the
+spare flop, named above as the likely cause, was not it.
+
+The ECO script now renames both flops to the patched synthesis's names
+(``mhe_eco_name_register`` in ``flow/eco_metal.tcl``), and the
+``[[retimed]]`` entry is gone. ``make eco ECO=trial`` on this base with
+that script (commit 0ceadb4) ran in 5.9 minutes with the same spares,
+nets and layers as above. The ECO's full sign-off and the release build
+are run r25's.

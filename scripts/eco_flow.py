@@ -331,6 +331,11 @@ def record(paths, touched, listed, route_log, started):
     layers = set()
     for name in changed:
         layers |= layers_of(base.get(name, "")) | layers_of(final[name])
+    # A neighbour routed with the set but laid exactly as it was keeps its
+    # masks: it is recorded apart, and only the neighbours whose wiring
+    # changed are listed beside the touched nets
+    as_before = sorted(name for name in listed if name not in changed)
+    listed = [name for name in listed if name in changed]
     faults = re.findall(r"Number of violations = (\d+)", route_log)
     passes = faults
     figures = {
@@ -340,6 +345,7 @@ def record(paths, touched, listed, route_log, started):
         "registers_named": [{"instance": old_name, "name": new_name} for old_name, new_name in named],
         "nets_touched": sorted(touched),
         "nets_listed": sorted(listed),
+        "nets_routed_as_before": as_before,
         "nets_changed_in_def": sorted(changed),
         "layers_changed": sorted(layers, key=lambda layer: (layer[0], int(layer[1:]))),
         "router_passes": len(passes),
@@ -349,7 +355,7 @@ def record(paths, touched, listed, route_log, started):
     with open(paths.record, "w") as stream:
         json.dump(figures, stream, indent=2)
     say(f"{len(used)} spares used in {len(figures['groups_used'])} groups; {len(touched)} nets touched, "
-        f"{len(listed)} listed, {len(changed)} changed in the DEF; layers changed {' '.join(figures['layers_changed'])}; "
+        f"{len(listed)} listed, {len(as_before)} neighbours routed as before, {len(changed)} changed in the DEF; layers changed {' '.join(figures['layers_changed'])}; "
         f"{len(passes)} router passes; {figures['minutes']} minutes")
     extra = sorted(set(changed) - set(touched) - set(listed))
     if extra:
@@ -392,12 +398,12 @@ def summary(paths):
         f"nets rerouted {rerouted}, touched and listed {expected}, changed in the DEF {changed}; "
         f"{figures['minutes']} minutes")
     problems = []
-    # A listed net that the router lays as it was counts as not rerouted,
-    # so sign-off's count must equal the nets whose wiring changed, all of
-    # which the record check has found among the touched and listed.
-    if rerouted is None or int(rerouted) != changed or changed > expected:
+    # Sign-off's count of rerouted nets must equal the touched nets plus
+    # the listed neighbours (those whose wiring changed), and so the nets
+    # that changed in the DEF.
+    if rerouted is None or int(rerouted) != expected or changed != expected:
         problems.append(f"nets rerouted {rerouted} is not the {changed} changed in the DEF "
-                        f"out of the {expected} touched and listed")
+                        f"or the {expected} touched and listed")
     if figures["minutes"] >= 30:
         problems.append(f"the ECO took {figures['minutes']} minutes, not under 30")
     if str(eco_report["verdict"]).upper() != "PASS":

@@ -75,6 +75,21 @@ logic keeps its wiring. The spare flop keeps its place on its scan chain,
 and its QN still feeds the next flop's SI beside the new NAND input. The
 script touches 14 nets, five of them new.
 
+Last, the script renames two flops to the names that the patched RTL's
+synthesis gives their registers, because sign-off's rtl check pairs the
+netlist's registers with the RTL's by name (``mhe_eco_name_register``).
+``spare_g11_sdfh0`` becomes ``u_ingest/ev_count_sof_q$_SDFF_PP0_``. The
+released ``u_ingest/ev_count$_SDFF_PP0_`` was named after the ingest's
+``ev_count`` output, which it drove alone; that output is now an OR, and
+synthesis names the register ``ev_count_q``, so the flop becomes
+``u_ingest/ev_count_q$_SDFF_PP0_``. A rename moves no cell and changes no
+connection: the frozen check passes ``base_layers`` and counts each
+rename as one cell added and one removed. Without the renames the check
+read 1,146 registers as different; with the spare alone renamed, 71, all
+through 14 merged exponent registers of the solver's adder that it left
+without partners; with both renamed it passed 7 of 7 items (run r24's
+record of the trial ECO, section 5).
+
 With the change applied to the first 1.2 base (run r23, whose groups of
 the same names stood a few um away) and placement parasitics, the new
 paths had at least 614 ps of setup slack at SS and 41 ps of hold slack at
