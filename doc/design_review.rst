@@ -330,8 +330,10 @@ cover above has run and passed. The exceptions and limits are these.
   +6 ps aim missed, on converter paths that the eco stage could not slow)
   and +6.3 ps at the models' ports, with the 10 ps and 9 ps margins. The
   trial ECO (run r24's record of it) routed its 14 touched nets alone,
-  with 5 held neighbours listed, in 5 router passes and 6.4 minutes; 15
-  nets were rewired and no other. Its first route passed the router's
+  with 5 held neighbours routed with them, in 5 router passes and 6.4
+  minutes; 15 nets were rewired and no other. In the release build (run
+  r25) it took 7.1 minutes, and its own sign-off passed with 15 nets
+  rerouted, the 14 touched and the one neighbour whose wiring changed. Its first route passed the router's
   own count but broke Corner_Spacing three times against held wires,
   which the router does not judge, so held nets diagonally within 40 nm
   of a new wire are now routed with the set.

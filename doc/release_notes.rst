@@ -9,9 +9,9 @@ Mesh Homography Estimator: Release Notes
 1 Version 1.2
 =============
 
-Version 1.2 is not released. Its base is signed off (run r24), but the
-trial ECO's own sign-off fails the rtl check (section 1.2), so version
-1.1 stays the released design.
+Version 1.2 is released at commit 6b1b46c and signed off by run r25
+(section 1.2), which rebuilt the base and the trial ECO from a fresh
+clone of that commit. It replaces version 1.1.
 
 Version 1.2 is the RTL of version 1.1 (commit 70d3da5) on the outline of
 1.1, with spare cells in the base, a higher hold margin and a flow for
@@ -21,8 +21,9 @@ every result are those of 1.1. The die (228.528 x 153.360 um), the pin
 names, shapes, layers and order, the M7 reservation and the supply pins
 are also those of 1.1, so 1.2 is a drop-in replacement for it. Power is
 given on the corrected accounting, in which each SRAM draws what the
-kit's Liberty gives it, 2.55 mW at 900 MHz. The figures below come from
-run r24.
+kit's Liberty gives it, 2.55 mW at 900 MHz. The base's figures below come
+from run r24, whose base run r25 rebuilt bit for bit (the same final DEF
+checksum), and the trial ECO's from run r25.
 
 1.1 Changes
 -----------
@@ -56,20 +57,24 @@ ECO flow and checks          0b34883    ``make eco``, ``eco-signoff``, ``eco-sum
                                         1.1's abstract (13.4, 13.5)
 Trial ECO                    7694869    ``eco/trial`` with its test (``make eco-test``)
                                         and the base's checksum
+ECO route                    035e7df    held nets diagonally within 40 nm of a new wire
+                                        are routed with the set (13.5)
+Register names               0ceadb4    the ECO renames the flops that hold the patched
+                                        RTL's registers to its synthesis's names, which
+                                        the rtl check pairs by name
+Listed nets                  0347e29    only neighbours whose wiring changed are listed;
+                                        those laid as they were are recorded apart
 ===========================  =========  ==================================================
 
 1.2 Sign-off state
 ------------------
 
-Run r24 built the base from a fresh clone of commit 0b34883 with an empty
-build folder (``runs/r24_release12.rst``). ``make signoff
-SIGNOFF_ARGS="--record -j 14"`` then ran at commit 7694869, whose flow
-inputs are those of 0b34883, and its base steps passed as the table
-gives. Its first trial ECO step also passed, but the trial ECO's own
-sign-off found three corner-spacing faults, and ``make signoff`` was
-stopped there. The ECO route was changed (commits 04297e6 to 035e7df) and
-the trial ECO was built and judged again on the same base, by its own
-make targets (``runs/r24_trial_eco.rst``).
+Run r25 cloned commit 6b1b46c into a fresh folder, linked ``build/`` to
+an empty folder under ``/var/cache`` and ran ``make signoff
+SIGNOFF_ARGS="--record -j 14"``, which built the base and then the trial
+ECO on it (``runs/r25_release12.rst``). Every step passed, as the table
+gives. The base's final DEF has the checksum of run r24's, recorded in
+``eco/base.sha256``.
 
 ==================================  ===================================================
 Step                                Result
@@ -82,18 +87,25 @@ Step                                Result
 ``make check-dropin``               pass, 390 pins and 436 shapes as in 1.1
 ``make scan-sim``                   pass, 16 of 16 chains
 ``make four-state-sim``             pass
-``make eco ECO=trial``              pass, 6.4 minutes
-``make eco-signoff ECO=trial``      SIGNOFF FAIL, 27 passed, rtl failed
-``make eco-summary ECO=trial``      fail on the verdict; slack and nets as expected
+``make eco ECO=trial``              pass, 7.1 minutes
+``make eco-signoff ECO=trial``      SIGNOFF PASS, 28 passed
+``make eco-summary ECO=trial``      pass; nets rerouted 15 = 14 touched + 1 listed
 ``make eco-test ECO=trial``         pass, 4 of 4 designs as expected
-``make handoff RUN=r24``            pass, 11 files
+``make handoff RUN=r25``            pass, 11 files, version 1.2
 ==================================  ===================================================
+
+Run r24 had built the same base from a fresh clone of commit 0b34883 and
+passed its steps, but its trial ECO first broke corner spacing against
+held wires and then failed the rtl check, which pairs registers by name
+and could not pair the spare flop or the released register that the
+patch renames (``runs/r24_trial_eco.rst``, section 5). Commits 035e7df,
+0ceadb4 and 0347e29 fixed the ECO flow; no input of the base changed.
 
 1.3 Figures against 1.1
 -----------------------
 
-The table compares run r24 with run r21 of release 1.1, from the sign-off
-command. The power and IR drop of 1.1 are those that run r22 measured on
+The table compares run r24's base, which run r25 rebuilt bit for bit,
+with run r21 of release 1.1, from the sign-off command. The power and IR drop of 1.1 are those that run r22 measured on
 the database of r21 (section 2.2).
 
 ==================================  ======================  ======================
@@ -142,7 +154,21 @@ The figures moved for the reasons below.
 * The route reached 0 faults one pass earlier than 1.1's. The flow now
   allows ten passes, since run r23 needed the last of eight.
 
-1.4 Known limitations
+1.4 Trial ECO
+-------------
+
+The trial ECO (``eco/trial``) raises COUNT when a pt_sof lands on a count
+beat. It is not part of the released block: it proves the metal-only
+ECO flow on the 1.2 base. In run r25 it reconnected one spare flop and
+five spare gates of two groups, renamed two flops to the patched
+synthesis's register names, and routed 14 touched nets and one
+neighbour, in 7.1 minutes and 5 router passes. Only M1 to M6 and V1 to
+V5 changed. Its sign-off passed (28 checks), with setup and hold those
+of the base (+4.5 ps at SS, +4.6 ps at FF), and its directed test failed
+on the base and passed on the ECO, on the RTL and on the netlists
+(``runs/r25_trial_eco.rst``).
+
+1.5 Known limitations
 ---------------------
 
 The limitations below stand in version 1.2.

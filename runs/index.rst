@@ -45,4 +45,6 @@ r22   b536a5a  power, drop
 r23   086106c  sign-off       +11.8     0         -4.0   0         0 (pass 7)       0    12,921    88,394 (6 lanes)
 r24   0b34883  sign-off       +4.5      0         +4.6   0         0 (pass 5)       0    12,987    89,201 (6 lanes)
 r24e  035e7df  eco sign-off   +4.5      0         +4.6             0 (pass 4)       0    12,987    89,201 (6 lanes)
+r25   6b1b46c  sign-off       +4.5      0         +4.6   0         0 (pass 5)       0    12,987    89,201 (6 lanes)
+r25e  6b1b46c  eco sign-off   +4.5      0         +4.6             0 (pass 4)       0    12,987    89,201 (6 lanes)
 ====  =======  =============  ========  ========  =====  ========  ===============  ===  ========  =================

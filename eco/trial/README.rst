@@ -95,7 +95,7 @@ the same names stood a few um away) and placement parasitics, the new
 paths had at least 614 ps of setup slack at SS and 41 ps of hold slack at
 FF, the smallest from ``ev_sof`` to ``spare_g11_sdfh0``. These were
 estimates, and the ECO's own sign-off on the released base gives the
-routed figures (run r24's record of the trial ECO).
+routed figures (the records of the trial ECO of runs r24 and r25).
 
 4 Test
 ======
@@ -135,7 +135,8 @@ machine, on the first 1.2 base (run r23), before the ECO flow had built
 its own netlist. The fourth row is that base's final database with
 ``eco.tcl`` applied, written out without routing. The runs on the
 released base and on the ECO flow's netlist are in run r24's record of
-the trial ECO.
+the trial ECO, and those of the release build, where all four came out
+as expected, in run r25's.
 
 ==============================================  ========  ==============================  =======  ======
 Design                                          Expected  Seen                            Build    Run
