@@ -176,7 +176,10 @@ The limitations below stand in version 1.2.
 * Hold at FF is +4.6 ps, against the aim of +6 ps, on the converter's
   register pairs. A top timed flat may lose some of it.
 * The port-register skew on the homography interface misses the aim of
-  about 10 ps. Sign-off reads 50.0 ps of the 55.6 ps allowed.
+  about 10 ps: 36.8 ps from the reset synchronizer's flop to the latest
+  data register, whose 40 leaves alone span 18.1 ps (``runs/r25_release12.rst``,
+  section 3). Sign-off reads 50.0 ps of the 55.6 ps allowed, against the
+  mean of all of core_clk's port registers.
 * Setup (+4.5 ps) and the worst clock slew (55.8 ps of 60 ps) are not as
   good as in 1.1.
 * The limitations of 1.1 that rest on its RTL stand, since the RTL is

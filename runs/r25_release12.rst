@@ -90,6 +90,18 @@ passed, and so did its summary and its directed test
   36.8 ps (aim about 10 ps), the worst clock slew 55.8 ps (1.1: 35.2 ps)
   and setup at SS +4.5 ps (1.1: +9.1 ps). Their causes, as far as they
   were traced, are in ``runs/r24_release12.rst``.
+- The homography's port-register skew was traced further on run r25's
+  arrivals table (``build/flow/check_layout/clock_final.arrivals``, the
+  slow corner) and on the final DEFs of runs r21 and r25. Its 36.8 ps is
+  the span from ``u_core_rst_sync/rst`` (503.5 ps), a port register of
+  the interface through ``hom_valid``, to ``u_output/hom_data[87]``
+  (540.3 ps). The 266 data registers sit on 40 leaf nets that hold almost
+  nothing else (run r21: 38) and span 18.1 ps (r21: 8.8 ps); the reset
+  flop's leaf arrives 18.8 ps before the earliest of them (r21: 9.3 ps).
+  The mean insertion of core_clk's flops rose from 469.2 to 496.4 ps; the
+  tree was built again on the new placement, with the spare flops among
+  its sinks, and which of the two moved the leaves apart was not found. The spread lies between leaves, so
+  balancing it needs their drivers balanced, which was not built.
 - The trial ECO's lock check is not applicable, since it runs from the
   patched copy, which has no lock to compare; the base's run compared
   the limits (lock, 3 of 3 items).

@@ -114,8 +114,15 @@ gone.
   +6.3 ps, which meets the aim there.
 - **Port-register skew and clock slew** (1.2 aims, missed). The
   homography's port-register skew is 36.8 ps (aim about 10 ps; 1.1:
-  18.2 ps), and no balancing of the port registers on leaves of their own
-  was built. The worst clock slew at TT is 55.8 ps of 60 (1.1: 35.2 ps),
+  18.2 ps). Read from run r25's arrivals table, it is the span from the
+  reset synchronizer's output flop (`u_core_rst_sync/rst`, a port
+  register of the interface through `hom_valid`, 503.5 ps at SS) to the
+  latest `hom_data` register (540.3 ps). The 266 data registers already
+  sit on 40 leaves that hold almost nothing else (1.1: 38), and span
+  18.1 ps among them (1.1: 8.8 ps); the rest is the gap from the reset
+  flop's leaf, 18.8 ps (1.1: 9.3 ps). The spread is between leaves, so
+  leaves of their own would not close it: it needs those leaves' drivers
+  balanced, which was not built. The worst clock slew at TT is 55.8 ps of 60 (1.1: 35.2 ps),
   at a spare flop's clock pin; the spare flops are tree sinks that stand
   apart from the other registers of their clock.
 - **Setup at SS** is +4.5 ps, against +9.1 ps at 1.1, on a solver adder
