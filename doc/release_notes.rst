@@ -137,7 +137,10 @@ The figures moved for the reasons below.
   the new placement and were not broken down by kind. The spares' clock,
   scan and tie nets and the added cells lengthen the wire by 7,001 um.
 * Setup fell to +4.5 ps. The base was placed, repaired and routed again
-  around the spares, and the cause of the loss was not traced.
+  around the spares. On the worst path the launch clock arrives 44.2 ps
+  later than in 1.1 against 3.3 ps for the capture clock, and the setup
+  time rose by 32.7 ps with the capture pin's slew, while the data path
+  got 36.8 ps faster (``runs/r25_release12.rst``, section 3).
 * Hold rose to +4.6 ps. The ``hom_ready`` path that limited 1.1 is no
   longer the worst, and the worst paths are now register pairs in the
   converter, from ``u_convert/mantissa_q`` to
@@ -146,8 +149,10 @@ The figures moved for the reasons below.
   flop, because the spare flops stand apart from other registers.
 * The port skew is sign-off's measure, the largest deviation from the
   mean arrival at the port registers, here at ``u_output/hom_data[146]``.
-  The tree was built again with the 101 spare flops among its sinks, and
-  the cause of the rise at the homography registers was not traced.
+  The tree was built again with the 101 spare flops among its sinks. The
+  project's measure, 36.8 ps, is the span from the reset synchronizer's
+  flop to the latest data register; the data registers' 40 leaves span
+  18.1 ps among themselves (1.1: 8.8 ps).
 * Power rose by 0.38 mW, within the aim of 0.5 mW, most of it in the
   clock network, which now drives the 101 spare flops. The drop rose with
   it.
@@ -181,7 +186,10 @@ The limitations below stand in version 1.2.
   section 3). Sign-off reads 50.0 ps of the 55.6 ps allowed, against the
   mean of all of core_clk's port registers.
 * Setup (+4.5 ps) and the worst clock slew (55.8 ps of 60 ps) are not as
-  good as in 1.1.
+  good as in 1.1. On the worst setup path the launch clock arrives
+  44.2 ps later than in 1.1, and its last gate drives the capture pin at
+  138 ps of slew, which raises the setup time by 32.7 ps
+  (``runs/r25_release12.rst``, section 3).
 * The limitations of 1.1 that rest on its RTL stand, since the RTL is
   unchanged: the cell aims of the configuration banks and the converter,
   mutant 4, the end mark's contribution flag and the idle registers of

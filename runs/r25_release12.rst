@@ -102,6 +102,18 @@ passed, and so did its summary and its directed test
   tree was built again on the new placement, with the spare flops among
   its sinks, and which of the two moved the leaves apart was not found. The spread lies between leaves, so
   balancing it needs their drivers balanced, which was not built.
+- Setup at SS was traced with OpenSTA on the final databases and SPEF of
+  runs r21 and r25, at the slow corner with the flow's functional SDC
+  (``report_checks -format full_clock_expanded``), which gives run r25's
+  worst path the sign-off command's +4.5 ps. On that path,
+  ``u_solver/u_add/s2_normalized[2]`` to ``u_solver/g_result[7].word[30]``,
+  run r21 had +41.3 ps. The launch clock arrives at 526.8 ps (r21:
+  482.6) and the capture clock, through the clock gate of
+  ``g_result[7]``, at 434.9 ps (r21: 431.6), which costs 40.9 ps. The
+  data path is 924.9 ps (r21: 961.7), 36.8 ps faster, but its last gate,
+  now ``AO21x2_ASAP7_75t_SL``, drives the D pin and nine other loads
+  (21 fF) at 138 ps of slew, where run r21 had two buffers after it, and
+  the setup time rose from 27.0 to 59.7 ps.
 - The trial ECO's lock check is not applicable, since it runs from the
   patched copy, which has no lock to compare; the base's run compared
   the limits (lock, 3 of 3 items).

@@ -96,7 +96,7 @@ estimates.
 | Trial ECO: slack | setup at SS and hold at FF >= 0 | | | setup +4.5 ps, hold +4.6 ps before and after (the base's worst paths) (r25) | sign-off |
 | Trial ECO: directed test | fails on the base, passes on the ECO, RTL and netlist | | | 4 of 4 as expected (r25) | `make eco-test` |
 | Hand-off package | built | 11 files with a manifest | 11 files with a manifest | 11 files with a manifest, version 1.2 (r25) | `make handoff` |
-| CI from a fresh clone, empty HOME | within 20 minutes (aim) | 18.4 minutes on `v1.0` | 16.2 minutes (971 s) on b536a5a | 14.2 minutes (852 s), 5 passed, 0 failed, on commit 83e914c (17.6 minutes on d83a062 with the trial ECO's sign-off sharing the machine) | `.ci/run` |
+| CI from a fresh clone, empty HOME | within 20 minutes (aim) | 18.4 minutes on `v1.0` | 16.2 minutes (971 s) on b536a5a | 15.8 minutes (947 s), 5 passed, 0 failed, on the release commit 6b1b46c, with the release build's directed test and two timing reports sharing the machine for part of it (14.2 minutes, 852 s, on 83e914c alone) | `.ci/run` |
 
 ## Open items
 
@@ -126,7 +126,14 @@ gone.
   at a spare flop's clock pin; the spare flops are tree sinks that stand
   apart from the other registers of their clock.
 - **Setup at SS** is +4.5 ps, against +9.1 ps at 1.1, on a solver adder
-  path. Its cause was not traced (`runs/r24_release12.rst`).
+  path (`u_solver/u_add/s2_normalized[2]` to `u_solver/g_result[7].word[30]`,
+  41.3 ps of slack at 1.1). Traced in OpenSTA on both releases' final
+  databases at SS (`runs/r25_release12.rst`, section 3): the launch
+  register's clock arrives 44.2 ps later than at 1.1 and the capture
+  register's, behind the clock gate of `g_result[7]`, 3.3 ps later, which
+  costs 40.9 ps; the data path is 36.8 ps faster, but its last gate now
+  drives the D pin and nine other loads directly at 138 ps of slew, where
+  1.1 had two buffers, so the setup time rose from 27.0 to 59.7 ps.
 - **The ECO's lock check** is not applicable in the trial ECO's run,
   which runs from the patched copy, where the sign-off command finds no
   lock to compare. The copy's `signoff/mhe.limits.toml` is the project's,
@@ -203,7 +210,7 @@ signoff/mhe.toml` is signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the four-state run under traffic, and `signoff run --early` on the placed database; 14.2 minutes (852 s) on 15 cores from a fresh clone of commit 83e914c (1.2) with an empty HOME (16.2 minutes on `v1.1`, 18.4 on `v1.0`); the four-state run takes about a minute of it |
+| `bash .ci/run` | the test command: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the four-state run under traffic, and `signoff run --early` on the placed database; 15.8 minutes (947 s) on 15 cores from a fresh clone of the release commit 6b1b46c (1.2) with an empty HOME, with other runs sharing the machine for part of it (14.2 minutes on 83e914c alone, 16.2 on `v1.1`, 18.4 on `v1.0`); the four-state run takes about a minute of it |
 | `scripts/run_bench.sh` | the top-level bench runs on the RTL in Verilator |
 | `python3 -m model.check` | the model's own checks |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
