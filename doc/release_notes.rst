@@ -146,7 +146,9 @@ The figures moved for the reasons below.
   converter, from ``u_convert/mantissa_q`` to
   ``u_convert/g_slot[*].slot_q``.
 * The worst clock slew, 55.8 ps on ``spare_g04_sdfh1/CLK``, is on a spare
-  flop, because the spare flops stand apart from other registers.
+  flop of cfg_clk, whose leaf also serves the cfg_clk spare flops of
+  groups g02 and g03 and runs 66 um along the bottom row from its buffer
+  to it.
 * The port skew is sign-off's measure, the largest deviation from the
   mean arrival at the port registers, here at ``u_output/hom_data[146]``.
   The tree was built again with the 101 spare flops among its sinks. The

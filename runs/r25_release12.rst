@@ -114,6 +114,13 @@ passed, and so did its summary and its directed test
   now ``AO21x2_ASAP7_75t_SL``, drives the D pin and nine other loads
   (21 fF) at 138 ps of slew, where run r21 had two buffers after it, and
   the setup time rose from 27.0 to 59.7 ps.
+- The worst clock slew, 55.8 ps at TT on ``spare_g04_sdfh1/CLK``, was
+  read on run r25's final DEF: the pin is on
+  ``clknet_3_1__leaf_cfg_clk_regs``, whose buffer stands at x 138.3 um,
+  y 10.3 um and which also clocks ``spare_g02_sdfh1`` (x 123.9 um),
+  ``spare_g03_sdfh1`` (x 164.1 um) and two ``reset_history_q`` registers;
+  ``spare_g04_sdfh1`` stands 66 um along the bottom row from the buffer
+  (x 204.3 um, y 2.7 um).
 - The trial ECO's lock check is not applicable, since it runs from the
   patched copy, which has no lock to compare; the base's run compared
   the limits (lock, 3 of 3 items).

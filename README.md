@@ -123,8 +123,12 @@ gone.
   flop's leaf, 18.8 ps (1.1: 9.3 ps). The spread is between leaves, so
   leaves of their own would not close it: it needs those leaves' drivers
   balanced, which was not built. The worst clock slew at TT is 55.8 ps of 60 (1.1: 35.2 ps),
-  at a spare flop's clock pin; the spare flops are tree sinks that stand
-  apart from the other registers of their clock.
+  at `spare_g04_sdfh1/CLK`. That cfg_clk spare flop shares a leaf
+  (`clknet_3_1__leaf_cfg_clk_regs`, buffer at x 138.3 um) with the
+  cfg_clk spare flops of groups g02 and g03 along the bottom row and two
+  configuration registers, so the leaf runs 66 um along the row to it
+  (x 204.3 um; read from run r25's final DEF). The cfg_clk spare flops
+  stand far from that clock's own registers.
 - **Setup at SS** is +4.5 ps, against +9.1 ps at 1.1, on a solver adder
   path (`u_solver/u_add/s2_normalized[2]` to `u_solver/g_result[7].word[30]`,
   41.3 ps of slack at 1.1). Traced in OpenSTA on both releases' final
