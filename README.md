@@ -14,7 +14,7 @@ array, and are solved by one FP32 Cholesky unit with a neighbour prior.
 no file from outside the repository, rebuilt the base and the trial ECO
 and passed all of its steps: the base with **SIGNOFF PASS, 28 checks
 passed and 3 of 3 goals**, the project's checks, the drop-in and
-ECO-readiness checks, and the trial ECO with **SIGNOFF PASS, 29 checks
+ECO-readiness checks, and the trial ECO with **SIGNOFF PASS, 28 checks
 passed**, its summary and its directed test (`runs/r25_release12.rst`).
 The rebuilt base's final DEF has the checksum recorded in
 `eco/base.sha256`, so it is run r24's base bit for bit.
@@ -24,12 +24,14 @@ Release 1.2 is release 1.1's RTL and function on 1.1's outline and pins
 the base, a metal-only ECO flow (`make eco ECO=NAME`) and a trial ECO
 that proves it (`eco/trial`, datasheet section 13). The trial ECO
 reconnects one spare flop and five spare gates of two groups in the
-metal and via layers only, in about 6 minutes, and renames two flops to
-the names that the patched RTL's synthesis gives their registers, which
-sign-off's rtl check pairs by name. Three aims of the release are missed
-and stand under open items with their figures and causes: hold inside
-the block (+4.6 ps against +6), the port-register skew, and the clock
-slew and setup kept at 1.1's.
+metal and via layers only, in 7.1 minutes in run r25, and renames two
+flops to the names that the patched RTL's synthesis gives their
+registers, which sign-off's rtl check pairs by name. Four aims of the
+release are missed and stand under open items with their figures and
+causes: hold inside the block (+4.6 ps against +6), the homography's
+port-register skew (36.8 ps against about 10), and the clock slew
+(55.8 ps against 1.1's 35.2) and setup (+4.5 ps against 1.1's +9.1)
+that were to stay as good as 1.1's.
 
 Release 1.2 also corrects the power accounting: the locked limits no
 longer add 2.5 mW to each SRAM, whose Liberty already gives it 2.55 mW.
