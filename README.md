@@ -98,7 +98,7 @@ estimates.
 | Trial ECO: slack | setup at SS and hold at FF >= 0 | | | setup +4.5 ps, hold +4.6 ps before and after (the base's worst paths) (r25) | sign-off |
 | Trial ECO: directed test | fails on the base, passes on the ECO, RTL and netlist | | | 4 of 4 as expected (r25) | `make eco-test` |
 | Hand-off package | built | 11 files with a manifest | 11 files with a manifest | 11 files with a manifest, version 1.2 (r25) | `make handoff` |
-| CI from a fresh clone, empty HOME | within 20 minutes (aim) | 18.4 minutes on `v1.0` | 16.2 minutes (971 s) on b536a5a | 15.8 minutes (947 s), 5 passed, 0 failed, on the release commit 6b1b46c, with the release build's directed test and two timing reports sharing the machine for part of it (14.2 minutes, 852 s, on 83e914c alone) | `.ci/run` |
+| CI from a fresh clone, empty HOME | within 20 minutes (aim) | 18.4 minutes on `v1.0` | 16.2 minutes (971 s) on b536a5a | 15.8 minutes (947 s), 5 passed, 0 failed, on the release commit 6b1b46c, with the release build's directed test and two timing reports sharing the machine for part of it; 14.4 minutes (864 s), 5 passed, on commit 943d894 (documents only after 6b1b46c) with the machine to itself | `.ci/run` |
 
 ## Open items
 
@@ -216,7 +216,7 @@ signoff/mhe.toml` is signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the four-state run under traffic, and `signoff run --early` on the placed database; 15.8 minutes (947 s) on 15 cores from a fresh clone of the release commit 6b1b46c (1.2) with an empty HOME, with other runs sharing the machine for part of it (14.2 minutes on 83e914c alone, 16.2 on `v1.1`, 18.4 on `v1.0`); the four-state run takes about a minute of it |
+| `bash .ci/run` | the test command: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the four-state run under traffic, and `signoff run --early` on the placed database; 15.8 minutes (947 s) on 15 cores from a fresh clone of the release commit 6b1b46c (1.2) with an empty HOME, with other runs sharing the machine for part of it (14.4 minutes on 943d894 alone, 16.2 on `v1.1`, 18.4 on `v1.0`); the four-state run takes about a minute of it |
 | `scripts/run_bench.sh` | the top-level bench runs on the RTL in Verilator |
 | `python3 -m model.check` | the model's own checks |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
