@@ -11,10 +11,12 @@ import sys
 import tempfile
 
 ORIGIN = """\
-The reference views/v1.1/mhe.lef is the abstract of release 1.1, written
-by make views in run r21 at commit b536a5a and copied byte for byte
-(65011 bytes, sha256 f04698a244d311f693aa243dd5383c81dc6ace754da8469a8ceede62dbd4f4d8,
-as in the release's hand-off manifest)."""
+The references are the abstracts of the released bases (views/README.rst):
+views/v1.1/mhe.lef of release 1.1, written by make views in run r21 at
+commit b536a5a, and views/v1.2/mhe.lef of release 1.2, written in run r25
+at commit 6b1b46c, each copied byte for byte (65011 bytes, sha256
+f04698a244d311f693aa243dd5383c81dc6ace754da8469a8ceede62dbd4f4d8 for
+both, as in the releases' hand-off manifests)."""
 
 OBS_NOTE = ("note: OBS is not compared, so a change of the obstructions "
             "(the open M7 columns among them) passes this check")

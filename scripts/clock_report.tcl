@@ -235,4 +235,69 @@ foreach pin $sinks {
 }
 close $table
 puts "MHE-CLOCK sinks $count"
+
+# Optionally, the leaf of each sink: its net, the net's driver, where it
+# stands, the span of the net's pins (half perimeter, um) and the clock's
+# arrival at the driver's input, for scripts/clock_leaves.py
+if {[info exists ::env(MHE_LEAVES)] && $::env(MHE_LEAVES) ne ""} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set leaves [open $::env(MHE_LEAVES) w]
+  set done [dict create]
+  foreach pin $sinks {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    puts $leaves [format "sink %s %s %.2f %.2f" [get_full_name $pin] [$net getName] \
+      [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    if {[dict exists $done [$net getName]]} {
+      continue
+    }
+    dict set done [$net getName] 1
+    set driver ""
+    set xs {}
+    set ys {}
+    foreach other [$net getITerms] {
+      lassign [[$other getInst] getLocation] px py
+      lappend xs $px
+      lappend ys $py
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$driver eq ""} {
+      puts $leaves [format "net %s - - 0 0 %d %.2f none none" [$net getName] [llength [$net getITerms]] $span]
+      continue
+    }
+    set dinst [$driver getInst]
+    lassign [$dinst getLocation] dx dy
+    set input " none none"
+    set sta_driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $sta_driver] == 1} {
+      foreach in [get_pins -quiet -of_objects [get_cells -of_objects $sta_driver] -filter "direction == input"] {
+        if {[get_property $in lib_pin_name] in {A CLK}} {
+          set times [arrivals [lindex [$in vertices] 0]]
+          set input ""
+          foreach corner {slow fast} {
+            if {[dict exists $times $corner]} {
+              append input [format " %.2f" [lindex [dict get $times $corner] 1]]
+            } else {
+              append input " none"
+            }
+          }
+          break
+        }
+      }
+    }
+    puts $leaves [format "net %s %s %s %.2f %.2f %d %.2f%s" [$net getName] [$dinst getName] \
+      [[$dinst getMaster] getName] [expr {$dx / double($dbu)}] [expr {$dy / double($dbu)}] \
+      [llength [$net getITerms]] $span $input]
+  }
+  close $leaves
+  puts "MHE-CLOCK leaves written"
+}
 puts "MHE-CLOCK done"
