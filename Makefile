@@ -59,7 +59,7 @@ OUTLINE_INPUTS   := $(ROOT)/flow/floorplan.py $(ROOT)/flow/floorplan.mk
 FLOORPLAN_INPUTS := $(addprefix $(ROOT)/flow/,pins.tcl scan_replace.tcl macros.tcl blockages.tcl tapcell.tcl pdn.tcl)
 GPLACE_INPUTS    := $(ROOT)/flow/place.mk $(ROOT)/flow/post_gpl.tcl $(ROOT)/flow/spares.tcl $(ROOT)/flow/scan_stitch.tcl
 PLACE_INPUTS     :=
-CTS_INPUTS       := $(ROOT)/flow/cts.mk $(ROOT)/flow/post_cts.tcl
+CTS_INPUTS       := $(ROOT)/flow/cts.mk $(ROOT)/flow/pre_cts.tcl $(ROOT)/flow/post_cts.tcl $(ROOT)/flow/clock_tree.tcl
 ROUTE_INPUTS     := $(ROOT)/flow/route.mk $(ROOT)/flow/pre_grt.tcl $(ROOT)/flow/post_grt.tcl
 DROUTE_INPUTS    := $(ROOT)/flow/droute.mk
 ECO_INPUTS       := $(ROOT)/flow/eco.mk $(ROOT)/flow/eco.tcl
@@ -329,9 +329,12 @@ check-spares: $(STAMPS)/final.done
 	$(PYTHON) $(ROOT)/scripts/check_spares.py --odb $(FINAL_ODB) \
 	  --chains $(RESULTS)/scan_chains.json --config $(ROOT)/flow
 
-# The abstract against release 1.1's: size, pins and their shapes
+# The abstract against the released ones (1.1's and 1.2's): size, pins
+# and their shapes
 check-dropin: $(STAMPS)/views.done
 	$(PYTHON) $(ROOT)/scripts/check_dropin.py --reference $(ROOT)/views/v1.1/mhe.lef \
+	  --lef $(VIEWS)/mhe.lef
+	$(PYTHON) $(ROOT)/scripts/check_dropin.py --reference $(ROOT)/views/v1.2/mhe.lef \
 	  --lef $(VIEWS)/mhe.lef
 
 # Four-state reset run of the synthesized netlist: the handshake outputs

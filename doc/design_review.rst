@@ -16,7 +16,8 @@ the converter, the configuration banks and the solver's register file, and
 its plan was reviewed the same way, which gave DR-12 to DR-14. The
 spare-cell and ECO plan of release 1.2 (spec 13) was reviewed the same way,
 which gave DR-15 to DR-19, and DR-20 was found in the sign-off figures of
-run r21. Each row
+run r21. The clock-tree and margin plan of release 1.3 (spec 14) was
+reviewed the same way, which gave DR-21 to DR-24. Each row
 gives the failing case, its severity, the fix now in the specification, and
 the bench run, model check or flow run that covers it. The state of each
 cover is given in section 2.
@@ -257,6 +258,55 @@ cover is given in section 2.
      - sign-off's power by group in the 1.2 base run (SRAMs about
        17.9 mW), power and IR drop restated on the 1.0 and 1.1 release
        databases
+   * - DR-21
+     - No lever reaches the setup aim. The plan tightened the repair's
+       transition limit to buffer the adder path's last gate, but its
+       138 ps at SS is under the repair's target of about 0.256 ns, and a
+       tighter limit across the block buffered 49 nets, cost 12.2 ps of
+       setup and put 172 endpoints under the hold margin in run r15. No
+       repair aimed above 0 ps of setup (the eco stage stopped at 3 ps),
+       so 1.1's +9.1 ps was what the eco stage's last swaps reached, not
+       a margin.
+     - high
+     - A setup margin of 12 ps in the repairs after the tree, at global
+       route and in the eco stage; the repair's slew margin stays as in
+       1.2 (spec 14.2).
+     - the 1.3 base's sign-off setup at SS, and its run record's worst
+       paths against run r24's
+   * - DR-22
+     - The hold fix kept the settings that gave +4.6 ps. Run r24 traced
+       the converter pairs (``round_q`` and ``mantissa_q`` into
+       ``g_slot[*].slot_q``, +4.6 to +6.4 ps) to the 10 ps repair margin,
+       part of which the extraction took, and to the eco stage slowing
+       only cells that keep 30 ps of setup, which left 21 paths without a
+       cell to slow. The plan kept both, and a global hold margin over
+       about 10 ps puts a buffer on nearly every scan hop.
+     - medium
+     - About 13 ps of hold margin at global route on the converter's
+       slot registers, and the eco stage may slow a cell that keeps 15 ps
+       of setup at SS (spec 14.2).
+     - hold at FF in the 1.3 base's sign-off, both modes, and the eco
+       stage's log of hold paths left without a cell to slow
+   * - DR-23
+     - The power aim was measured from 1.2: 1.2's aim was power within
+       0.5 mW of 1.1 (31.61 mW), and 1.2 used 0.38 mW of it (31.49 mW).
+       Measured from 1.2, the aim would allow 31.99 mW for the same
+       spares, while leaf buffers, balance and repair buffers all add
+       power.
+     - medium
+     - The aim stays at 31.61 mW, and the run record gives what each
+       change cost (spec 14.3).
+     - sign-off's power by group in the 1.3 base's run
+   * - DR-24
+     - An RTL change would break the trial ECO: a new synthesis renames
+       the generated cells that the trial ECO's script connects (such as
+       ``u_ingest/_4552_``), and its patch is written against 1.2's RTL,
+       so the ECO would stop or connect the wrong cells.
+     - medium
+     - The RTL and its synthesis stay those of 1.2; a fix that needs the
+       RTL goes to a later release or an ECO (spec 14).
+     - the 1.3 base's synthesized netlist compared with 1.2's, and the
+       trial ECO built on the 1.3 base
 
 2 State of the covers
 =====================

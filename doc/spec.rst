@@ -969,8 +969,12 @@ An ECO's targets are SIGNOFF PASS of its configuration, nets rerouted
 equal to nets touched plus those listed, and a run under 30 minutes from
 the base's final database. Its record gives the spares used, the nets
 touched and rerouted, the layers whose shapes changed (the masks to be
-made again), the router's passes, the run time, and the worst setup at
-SS and hold at FF before and after.
+made again), the router's passes, the run time, the worst setup at SS
+and hold at FF before and after, and, from release 1.3, the worst setup
+at SS and hold at FF of the ECO's own paths after its route: the paths
+through the pins of the spares it used and of the registers it named,
+each corner timed in a session of its own on the ECO's extraction
+(``flow/eco_slack.tcl``).
 
 ``make signoff`` builds and signs off the trial ECO (``eco/trial``) after
 the base. The trial is not part of the released block. It is to use at
@@ -1014,3 +1018,123 @@ counting each SRAM twice, and the static IR drop was pessimistic with it.
 The power and IR drop of 1.0 and 1.1 are restated on the corrected
 accounting from sign-off's power and IR steps on their release
 databases, and 1.2 is compared with them on it.
+
+14 Release 1.3: clock tree and timing margin
+============================================
+
+Release 1.3 is the spare-cell base of 1.2 with its clock tree and repair
+margins changed. The RTL, its synthesized netlist, the function, the
+locked testbench, the outline, the pins and the spare map (groups,
+masters, coverage distances) are those of 1.2, so that 1.3 replaces 1.2
+and 1.1 without a change at the top and the trial ECO's patch and
+mapping script apply to it unchanged. A fix that would need the RTL goes
+to a later release or to an ECO. The causes that the changes answer were
+read on run r24's placement and final database before the flow was
+changed (run r26).
+
+14.1 Clock plan
+---------------
+
+The tree builder builds one tree for the free-running registers of a
+clock (the net ``core_clk_regs`` or ``cfg_clk_regs``) and hangs it,
+behind a chain of delay buffers, on the tree that reaches the clock
+gates and the SRAMs; each clock gate's output is the root of a tree of
+its own. Release 1.3 adds the following steps to the clock-tree stage
+(``flow/pre_cts.tcl``, ``flow/post_cts.tcl``, ``flow/clock_tree.tcl``)
+and to the global route (``flow/post_grt.tcl``).
+
+1. Spare flops are not sinks of the tree builder. Their clock pins are
+   taken off the clock port nets before the tree is built, and each then
+   joins the free-running leaf of its clock whose span grows least with
+   it, where the span stays within ``MHE_LEAF_SPAN`` (36 um, cts.mk).
+   The spare flops of a group that no leaf takes get a leaf of their own,
+   the smallest tree buffer beside them, hung on the free tree's upper
+   net whose span grows least. No spare flop moves, so 1.2's groups,
+   masters and coverage distances stay.
+2. A leaf net (a net that a tree buffer drives and that clocks only
+   flops) that spans more than ``MHE_LEAF_SPAN`` is split: its flops are
+   grouped by location, and each group but the one nearest the driver
+   gets a buffer of the driver's master at its centre, driven by the
+   driver's input net. No clock leaf net spans more than about 40 um
+   after legalization; the largest is given by the stage's log
+   (``MHE-LEAVES``) and by ``scripts/clock_leaves.py``.
+3. The free-running tree is balanced against the gated trees: the delay
+   buffers next to the free tree's root are taken out, one each, while
+   that brings the mean clock arrival of the free-running registers at SS
+   closer to that of the gated registers, once ``MHE_FREE_TREE_DRIFT``
+   (15 ps, cts.mk) is added for the drift from the tree stage's
+   estimate to the extraction.
+4. The port registers of each interface (``pt_*``, ``hom_*``,
+   ``cfg_in_*``, ``cfg_out_*``), found through the timer from the ports,
+   include the reset synchronizer's output flop that gates ``pt_ready``,
+   ``hom_valid`` and ``cfg_out_valid``. Their target is the median arrival
+   at SS of all port registers of their clock, one target for both
+   core_clk interfaces, since the reset synchronizer's flop belongs to
+   both. A port register more than 8 ps both from the target and from
+   its interface's own median may move to a nearby leaf of its
+   interface, where that leaf's span stays within the limit (at most
+   eight trials an interface); then each leaf that clocks an interface's registers may take
+   another flavour and size of its buffer. A change is kept only where it
+   brings the interface's worst register nearer the target (its distance
+   plus a tenth of the mean distance). At global route, on the global
+   route's parasitics, the same runs again with flavours only, and with
+   moves whose two clock nets are routed again incrementally.
+5. Where a leaf's lateness costs a worst setup or hold path, the tree is
+   balanced there rather than the data path bent around it: step 3 is
+   that balance for the solver's adder path, whose launch register is on
+   the free tree and whose capture register is gated (run r26).
+
+The aims at sign-off: clock slew at TT at most about 40 ps; port-register
+skew (``scripts/check_layout.py``) about 10 ps on each interface;
+sign-off's own port measure (``port_skew`` of the functional mode) at
+most half of its 55.6 ps allowance.
+
+14.2 Timing margins
+-------------------
+
+=============================================  ==========================  ======  ======  =======
+Margin                                         Setting                     1.1     1.2     1.3
+=============================================  ==========================  ======  ======  =======
+setup, repairs after the tree and at           ``SETUP_SLACK_MARGIN``,     0 ps    0 ps    12 ps
+global route                                   cts.mk
+hold, repairs after the tree and at global     ``HOLD_SLACK_MARGIN``,      6 ps    10 ps   10 ps
+route                                          cts.mk
+hold at the converter's slot registers at      ``MHE_SLOT_HOLD_EXTRA``,    --      --      13 ps
+global route                                   route.mk (+3 ps)
+eco stage, setup                               ``ECO_SETUP_MARGIN``        3 ps    3 ps    12 ps
+eco stage, hold                                ``ECO_HOLD_MARGIN``         6 ps    9 ps    9 ps
+eco stage, setup a cell keeps to be slowed     ``ECO_SETUP_KEEP``          30 ps   30 ps   15 ps
+eco stage, hold a cell keeps to be sped up     ``ECO_HOLD_KEEP``           20 ps   20 ps   20 ps
+=============================================  ==========================  ======  ======  =======
+
+The slew margin of repair stays as in 1.2: the adder path's last gate
+drove its D pin at 138 ps of slew at SS, under the repair's target, and
+a tighter limit across the block buffered 49 nets and cost 12.2 ps of
+setup in run r15. A global hold margin over about 10 ps is not used,
+since it puts a buffer on nearly every scan hop; the converter's slot
+registers, which ended under +6 ps in run r24, get about 13 ps at global
+route by a pin-level hold uncertainty in that stage's repairs only,
+removed before its database and SDC are written. The eco stage keeps to
+flavour swaps.
+
+14.3 Aims
+---------
+
+* setup at SS at least +9.1 ps (release 1.1);
+* hold at FF at least +6 ps in both modes, inside the block and at the
+  ports in the models;
+* clock slew at TT at most about 40 ps;
+* port-register skew about 10 ps on each interface, and sign-off's port
+  measure at most half its allowance;
+* the detailed route clean with at least two spare passes;
+* power at most 31.61 mW (1.1 plus 0.5 mW), with what each change cost;
+* SIGNOFF PASS with 3 of 3 goals, the drop-in check against 1.2's and
+  1.1's abstracts, the ECO-readiness check with 1.2's groups, masters and
+  coverage distances, scan shift, four-state, views and triage passing;
+* the trial ECO rebuilt on the 1.3 base with its targets (SIGNOFF PASS,
+  nets rerouted equal to touched plus listed, under 30 minutes, its
+  directed test 4 of 4), its record giving the slack of the ECO's own
+  paths after its route.
+
+A missed aim does not stop the release once its cause is traced; the
+README and the release notes give its figure and cause.

@@ -19,7 +19,13 @@ export CTS_BUF_LIST           = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7
 # 60, which leaves room for the coupling of single spacing.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -apply_ndr none -buf_list {$(CTS_BUF_LIST)}
+# Largest span (half perimeter of the pins) of a clock leaf net, in um,
+# for the spare flops' leaves and the split of long leaves in
+# post_cts.tcl. The specification allows about 40 um; legalization moves
+# a cell by a few um.
+export MHE_LEAF_SPAN          = 36
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(MHE_FLOW)/pre_cts.tcl
 export POST_CTS_TCL           = $(MHE_FLOW)/post_cts.tcl
 # A shift hop behind one hold buffer holds by about 10 ps without it at FF
 # (runs/r06), so a 20 ps margin cost a buffer on nearly every scan input.
@@ -28,4 +34,17 @@ export POST_CTS_TCL           = $(MHE_FLOW)/post_cts.tcl
 # 6 ps here and at global route, release 1.1 signed off at +6.0 ps on
 # internal paths and +4.4 ps from hom_ready (run r21), so 10 ps are kept.
 export HOLD_SLACK_MARGIN      = 10
-export SETUP_SLACK_MARGIN     = 0
+# Release 1.2's repairs aimed at 0 ps of setup, and its sign-off setup
+# at SS, +4.5 ps, was what the eco stage's last swaps reached (run r24).
+# The repairs after the tree and at global route keep 12 ps, so that
+# timing repair buffers a D pin's driver where its slew costs setup. The
+# slew margin of repair stays as it was: a tighter one across the block
+# buffered 49 nets and cost 12.2 ps of setup in run r15.
+export SETUP_SLACK_MARGIN     = 12
+
+# The free-running registers' tree drifts later against the gated trees
+# from the tree stage to the extraction: by 9.3 ps in run r21 and 19.9 ps
+# in run r24 (runs/r26_clock_causes). post_cts.tcl takes delay buffers
+# out of the free tree's root while that brings the two means closer with
+# this drift added.
+export MHE_FREE_TREE_DRIFT    = 15

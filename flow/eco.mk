@@ -14,12 +14,15 @@
 ECO_HOLD_MARGIN := 9
 
 # A cell goes slower for hold only where every setup path through it keeps
-# this many ps at SS.
-ECO_SETUP_KEEP := 30
+# this many ps at SS. With 30 ps, run r24 logged no such cell on 21 hold
+# paths, 11 of them into the converter's slots; 15 ps stays above the
+# setup margin below.
+ECO_SETUP_KEEP := 15
 
-# Setup margin in ps at the slow corner. This stage's extraction read the
-# worst setup path of run r20 within 0.1 ps of sign-off's.
-ECO_SETUP_MARGIN := 3
+# Setup margin in ps at the slow corner, as in the repairs before the
+# route. This stage's extraction read the worst setup path of run r20
+# within 0.1 ps of sign-off's.
+ECO_SETUP_MARGIN := 12
 
 # A cell goes faster for setup only where every hold path through its
 # output keeps this many ps at FF.

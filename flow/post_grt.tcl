@@ -34,6 +34,21 @@ proc mhe_post_grt_step {what script} {
     [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 
+source $::env(MHE_FLOW)/clock_tree.tcl
+
+# The converter's slot registers ended under +6 ps of hold at FF in run
+# r24 (round_q, mantissa_q and exponent_q into g_slot[*].slot_q), where
+# the repairs' 10 ps margin, less what the extraction took, was all they
+# had. Their clock pins get MHE_SLOT_HOLD_EXTRA ps more hold uncertainty
+# than the SDC's 8 ps for the repairs of this stage, so that they are
+# repaired to about 13 ps, and lose it before the database is written.
+set slot_pins [get_pins -hierarchical {u_convert/g_slot*slot_q*/CLK}]
+if {[llength $slot_pins] == 0} {
+  utl::error FLW 983 "post_grt.tcl: no converter slot registers found"
+}
+set_clock_uncertainty -hold [expr {8 + $::env(MHE_SLOT_HOLD_EXTRA)}] $slot_pins
+puts "MHE-POST-GRT [llength $slot_pins] slot register clock pins at [expr {8 + $::env(MHE_SLOT_HOLD_EXTRA)}] ps of hold uncertainty"
+
 mhe_post_grt_step "slew repair" { repair_design_helper }
 mhe_post_grt_step "timing repair" { repair_timing_helper }
 mhe_post_grt_step "last slew repair" { repair_design_helper }
@@ -45,5 +60,23 @@ mhe_post_grt_step "last slew repair" { repair_design_helper }
 mhe_post_grt_step "last hold repair" {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 }
+unset_clock_uncertainty -hold $slot_pins
+estimate_parasitics -global_routing
+
+# The port registers' balance again on the global route's parasitics,
+# which give the tree's upper nets more truly than the placement's
+# estimate (runs/r26_clock_causes), after the repairs: a repair after
+# the resizer's trial swaps at this stage stopped with EST-0104
+# (inconsistent parasitics state) in run r27. Here a register apart from its interface
+# moves to a nearby leaf of it, with its two clock nets routed again,
+# and the leaves take their buffers' flavours again. A flavour keeps the
+# cell's footprint and pins, so it needs no route.
+puts "MHE-POST-GRT port register balance"
+mhe_balance_interfaces grt 1 0
+
+estimate_parasitics -global_routing
+
+puts [format "MHE-POST-GRT with the SDC's uncertainty: setup %.1f ps, hold %.1f ps" \
+  [sta::worst_slack -max] [sta::worst_slack -min]]
 report_check_types -max_slew -max_capacitance -violators
 puts "MHE-POST-GRT done"

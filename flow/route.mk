@@ -10,3 +10,8 @@ export GDS_ALLOW_EMPTY = fakeram.*
 
 export PRE_GLOBAL_ROUTE_TCL = $(MHE_FLOW)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(MHE_FLOW)/post_grt.tcl
+
+# Hold uncertainty in ps added, in the global route's repairs only, at
+# the converter's slot registers, which ended under +6 ps of hold in run
+# r24: the repairs' 10 ps margin becomes about 13 ps there
+export MHE_SLOT_HOLD_EXTRA = 3

@@ -82,10 +82,19 @@ cfg_clk spare flops joined one of them (137.5 um). C holds the join to
 leaves of flops only and to a 36 um span; 48 spare flops in 32 groups
 then got leaves of their own. Hung on the upper nets whose span grew
 least, which were high in the tree, these loaded its upper levels and
-made the free-running registers 13.7 ps later than in B. The flow hangs
-them on the nearest net that drives leaves instead. C's four leaves over
-40 um are gated leaves that carry one of the tree builder's dummy loads,
-which C's split did not count as leaves; the flow counts them now.
+made the free-running registers 13.7 ps later than in B. The flow
+instead joins each spare flop to the leaf whose span grows least, and
+the split of long leaves then gives the far ones a leaf buffer beside
+them on the net that drives that leaf. C's four leaves over 40 um are
+gated leaves that carry one of the tree builder's dummy loads, which C's
+split did not count as leaves; the flow counts them now.
+
+A balance of the port registers' leaves by trying flavours and sizes of
+their buffers was read wrong in its first form: after a swap, the timer
+reads the buffer's net without its wire until the parasitics are
+estimated again, 30 ps early on the reset synchronizer's leaf
+(``u_core_rst_sync/rst``: 475.1 ps read after the swap, 508.1 ps once
+estimated again). The flow estimates again after each trial.
 
 3 Extraction against the tree stage
 ===================================

@@ -135,9 +135,9 @@ def synthesize(paths, args):
              [f"DONT_USE_CELLS={args.dont_use_synth}"]), "synthesis of the patched RTL")
 
 
-def session(paths, args, script, stem, env_extra, done):
+def session(paths, args, script, stem, env_extra, done, make_extra=None):
     env = dict(os.environ, **env_extra)
-    command = orfs(paths, args, ["run"], [f"RUN_SCRIPT={script}", f"RUN_LOG_NAME_STEM={stem}"])
+    command = orfs(paths, args, ["run"], [f"RUN_SCRIPT={script}", f"RUN_LOG_NAME_STEM={stem}"] + (make_extra or []))
     run(command, stem, env=env, log=os.path.join(paths.logs, f"{stem}.log"))
     log = open(os.path.join(paths.logs, f"{stem}.log"), errors="replace").read()
     if done not in log:
@@ -304,6 +304,34 @@ def finish(paths, args, spliced):
     run(orfs(paths, args, ["do-gds"]), "GDS of the ECO")
 
 
+def own_slack(paths, args):
+    """Worst slack of the paths through the ECO's cells after its route:
+    setup at SS and hold at FF, each in a session with one corner."""
+    used = [line.split()[0] for line in open(os.path.join(paths.scratch, "used.txt")).read().splitlines()]
+    named = [line.split()[1] for line in open(os.path.join(paths.scratch, "named.txt")).read().splitlines()]
+    cells = sorted(set(used) | set(named))
+    figures = {}
+    for corner, delay, key in (("slow", "max", "setup_SS"), ("fast", "min", "hold_FF")):
+        stem = f"eco_4_slack_{key}"
+        log = session(paths, args, os.path.join(ROOT, "flow", "eco_slack.tcl"), stem, {
+            "MHE_ECO_CELLS": " ".join(cells),
+            "MHE_ECO_DELAY": delay,
+            "MHE_ECO_SPEF": os.path.join(paths.scratch, f"eco_{corner}.spef"),
+        }, "MHE-ECO-SLACK done", [f"CORNERS={corner}"])
+        worst = re.search(r"^MHE-ECO-SLACK worst \S+ (-?[0-9.]+) (\S+) (\S+)", log, re.M)
+        rows = re.findall(r"^MHE-ECO-SLACK cell (\S+) (-?[0-9.]+|none)(?: (\S+) (\S+))?", log, re.M)
+        if not worst or len(rows) != len(cells):
+            raise Failure(f"{stem}: unparsed slack report ({len(rows)} of {len(cells)} cells)")
+        figures[key] = {
+            "worst_ps": float(worst.group(1)),
+            "startpoint": worst.group(2),
+            "endpoint": worst.group(3),
+            "cells": {name: (None if value == "none" else float(value)) for name, value, _, _ in rows},
+        }
+        say(f"ECO's own paths, {key}: worst {float(worst.group(1)):+.1f} ps from {worst.group(2)} to {worst.group(3)}")
+    return figures
+
+
 # ----------------------------------------------------------------------
 # Record
 # ----------------------------------------------------------------------
@@ -314,7 +342,7 @@ def layers_of(text):
     return layers
 
 
-def record(paths, touched, listed, route_log, started):
+def record(paths, touched, listed, route_log, started, slack):
     used = [line.split() for line in open(os.path.join(paths.scratch, "used.txt")).read().splitlines()]
     named = [line.split() for line in open(os.path.join(paths.scratch, "named.txt")).read().splitlines()]
     if any(len(fields) != 2 for fields in used + named):
@@ -351,6 +379,7 @@ def record(paths, touched, listed, route_log, started):
         "router_passes": len(passes),
         "router_violations_by_pass": [int(value) for value in faults],
         "minutes": round((time.time() - started) / 60, 1),
+        "own_paths_slack_ps": slack,
     }
     with open(paths.record, "w") as stream:
         json.dump(figures, stream, indent=2)
@@ -394,6 +423,11 @@ def summary(paths):
         json.dump(figures, stream, indent=2)
     for name in before:
         say(f"{name}: {before[name]:+.1f} ps before, {after[name]:+.1f} ps after")
+    own = figures.get("own_paths_slack_ps")
+    if not own:
+        raise Failure("the ECO record has no slack of the ECO's own paths")
+    for key, value in own.items():
+        say(f"ECO's own paths, {key}: {value['worst_ps']:+.1f} ps ({value['startpoint']} to {value['endpoint']})")
     say(f"sign-off: base {base_report['verdict']}, ECO {eco_report['verdict']}; "
         f"nets rerouted {rerouted}, touched and listed {expected}, changed in the DEF {changed}; "
         f"{figures['minutes']} minutes")
@@ -446,7 +480,8 @@ def main():
         touched, listed, route_log = route(paths, args)
         spliced = splice(paths, touched + listed)
         finish(paths, args, spliced)
-        record(paths, touched, listed, route_log, started)
+        slack = own_slack(paths, args)
+        record(paths, touched, listed, route_log, started, slack)
     except (Failure, OSError, subprocess.CalledProcessError, KeyError, ValueError) as error:
         say(f"FAIL {error}")
         return 1

@@ -95,7 +95,10 @@ the same names stood a few um away) and placement parasitics, the new
 paths had at least 614 ps of setup slack at SS and 41 ps of hold slack at
 FF, the smallest from ``ev_sof`` to ``spare_g11_sdfh0``. These were
 estimates, and the ECO's own sign-off on the released base gives the
-routed figures (the records of the trial ECO of runs r24 and r25).
+routed figures (the records of the trial ECO of runs r24 and r25). From
+release 1.3 the ECO's record also gives the worst slack of its own paths
+after its route, setup at SS and hold at FF (``own_paths_slack_ps`` in
+``eco_record.json``, from ``flow/eco_slack.tcl``).
 
 4 Test
 ======
