@@ -457,3 +457,33 @@ record are made again. The abstract stays that of the base. No cell's
 flavour or size can change, because the threshold implants and the
 diffusion are base layers, so an ECO's timing rests on the spares' own
 LVT cells and the new wires.
+
+10 Release 1.3
+==============
+
+Release 1.3 is release 1.2's RTL, synthesized netlist, function, outline,
+pins and spare map with the clock tree and the repair margins changed
+(datasheet section 14). Its figures come from its release run, which the
+README and the release notes name.
+
+10.1 Drop-in replacement for 1.2
+--------------------------------
+
+The die (228.528 x 153.360 um), the pin names, shapes, layers and order,
+the M7 reservation and the supply pins are those of 1.2 and 1.1, so a top
+placed and routed for 1.2 or 1.1 takes the 1.3 abstract without change.
+``make check-dropin`` compares 1.3's abstract with both released
+abstracts, ``views/v1.2/mhe.lef`` and ``views/v1.1/mhe.lef`` (the two are
+byte for byte equal), and ``make signoff`` runs it.
+
+The spare map is 1.2's: the same 53 groups, masters and places, and the
+same coverage distances, which ``make check-spares`` holds. The spare
+flops are clocked from leaves near them instead of from leaves that the
+tree builder shared with distant registers, so an ECO that uses them
+keeps 1.2's procedure. The trial ECO's patch and mapping script apply to
+1.3 unchanged, since the synthesized netlist is 1.2's.
+
+The other views change with the layout, and the top takes the GDS,
+netlist, SPEF, SDC, models and scan chain list of 1.3 together. The scan
+chains keep 1.2's order and lengths. The models' insertion delays change
+with the tree: the top balances its tree to 1.3's models, not to 1.2's.

@@ -1076,9 +1076,9 @@ and to the global route (``flow/post_grt.tcl``).
    eight trials an interface); then each leaf that clocks an interface's registers may take
    another flavour and size of its buffer. A change is kept only where it
    brings the interface's worst register nearer the target (its distance
-   plus a tenth of the mean distance). At global route, on the global
-   route's parasitics, the same runs again with flavours only, and with
-   moves whose two clock nets are routed again incrementally.
+   plus a tenth of the mean distance). At the end of the global route's
+   repairs, on the global route's parasitics, the leaves' flavours are
+   tried again (no size, no move, so nothing is routed again).
 5. Where a leaf's lateness costs a worst setup or hold path, the tree is
    balanced there rather than the data path bent around it: step 3 is
    that balance for the solver's adder path, whose launch register is on

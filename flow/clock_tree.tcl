@@ -387,11 +387,13 @@ proc mhe_interface_error {pins names target} {
 
 # Parasitics again after a clock pin moved: on placement at the tree
 # stage, on an incremental global route at the global-route stage
-proc mhe_reestimate {stage} {
-  if {$stage eq "grt"} {
+proc mhe_reestimate {stage {routed 0}} {
+  if {$stage eq "grt" && $routed} {
     global_route -end_incremental
     estimate_parasitics -global_routing
     global_route -start_incremental
+  } elseif {$stage eq "grt"} {
+    estimate_parasitics -global_routing
   } else {
     estimate_parasitics -placement
   }
@@ -417,7 +419,7 @@ proc mhe_balance_interfaces {stage move sizes} {
   set pins [mhe_clock_pins]
   set done_leaves [dict create]
   set moved [dict create]
-  if {$stage eq "grt"} {
+  if {$stage eq "grt" && $move} {
     global_route -start_incremental
   }
   # One target for each clock: the median arrival of the port registers
@@ -487,7 +489,7 @@ proc mhe_balance_interfaces {stage move sizes} {
         incr trials
         $iterm disconnect
         $iterm connect $best
-        mhe_reestimate $stage
+        mhe_reestimate $stage 1
         set trial [mhe_interface_error $pins $names $target]
         if {$trial < $error} {
           puts [format "MHE-BALANCE %s %s: %s from %s (%.1f ps) to %s, interface error %.1f ps about %.1f" \
@@ -498,7 +500,7 @@ proc mhe_balance_interfaces {stage move sizes} {
         } else {
           $iterm disconnect
           $iterm connect $here
-          mhe_reestimate $stage
+          mhe_reestimate $stage 1
         }
       }
     }
@@ -566,7 +568,7 @@ proc mhe_balance_interfaces {stage move sizes} {
       [expr {[tcl::mathfunc::max {*}$after] - [tcl::mathfunc::min {*}$after]}] \
       [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after]]
   }
-  if {$stage eq "grt"} {
+  if {$stage eq "grt" && $move} {
     global_route -end_incremental
     estimate_parasitics -global_routing
   }

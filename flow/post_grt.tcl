@@ -67,12 +67,13 @@ estimate_parasitics -global_routing
 # which give the tree's upper nets more truly than the placement's
 # estimate (runs/r26_clock_causes), after the repairs: a repair after
 # the resizer's trial swaps at this stage stopped with EST-0104
-# (inconsistent parasitics state) in run r27. Here a register apart from its interface
-# moves to a nearby leaf of it, with its two clock nets routed again,
-# and the leaves take their buffers' flavours again. A flavour keeps the
-# cell's footprint and pins, so it needs no route.
+# (inconsistent parasitics state) in run r27. Only the leaves' flavours
+# change here, which keep the cells' footprints and pins and need no
+# route: moves of port registers, each routed again incrementally, took
+# about 40 s a trial and left the homography's figure where it was in
+# run r27.
 puts "MHE-POST-GRT port register balance"
-mhe_balance_interfaces grt 1 0
+mhe_balance_interfaces grt 0 0
 
 estimate_parasitics -global_routing
 
