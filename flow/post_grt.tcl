@@ -49,6 +49,48 @@ if {[llength $slot_pins] == 0} {
 set_clock_uncertainty -hold [expr {8 + $::env(MHE_SLOT_HOLD_EXTRA)}] $slot_pins
 puts "MHE-POST-GRT [llength $slot_pins] slot register clock pins at [expr {8 + $::env(MHE_SLOT_HOLD_EXTRA)}] ps of hold uncertainty"
 
+# The scan hops that a spare flop launches lost 7 to 19 ps of hold from
+# this stage's parasitics to the extraction in run r27 (20.4 ps here,
+# +1.2 ps at FF on the final database, spare_g04_sdfh0 to
+# u_solver/chain_value[14]), and the eco stage may not slow a spare. The
+# registers whose scan input a spare flop drives get MHE_SPARE_HOLD_EXTRA
+# ps more hold uncertainty for this stage's repairs, which buffer only
+# the scan hop, since the functional paths into those registers do not
+# start at a spare.
+set clock_pins [mhe_clock_pins]
+set spare_next_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match spare_* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  # Through the hold buffers that the repairs put on the hop
+  set todo [list [[$inst findITerm QN] getNet]]
+  for {set depth 0} {$depth < 16 && [llength $todo] > 0} {incr depth} {
+    set net [lindex $todo 0]
+    set todo [lrange $todo 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set next [$load getName]
+      if {[[$iterm getMTerm] getName] eq "SI" && [dict exists $clock_pins $next]} {
+        lappend spare_next_pins [dict get $clock_pins $next]
+      } elseif {[mhe_is_buffer $load]} {
+        lappend todo [[$load findITerm Y] getNet]
+      }
+    }
+  }
+}
+if {[llength $spare_next_pins] == 0} {
+  utl::error FLW 984 "post_grt.tcl: no register found behind a spare flop's scan output"
+}
+set_clock_uncertainty -hold [expr {8 + $::env(MHE_SPARE_HOLD_EXTRA)}] $spare_next_pins
+puts "MHE-POST-GRT [llength $spare_next_pins] clock pins behind spare flops at [expr {8 + $::env(MHE_SPARE_HOLD_EXTRA)}] ps of hold uncertainty"
+
 mhe_post_grt_step "slew repair" { repair_design_helper }
 mhe_post_grt_step "timing repair" { repair_timing_helper }
 mhe_post_grt_step "last slew repair" { repair_design_helper }
@@ -61,6 +103,7 @@ mhe_post_grt_step "last hold repair" {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
 }
 unset_clock_uncertainty -hold $slot_pins
+unset_clock_uncertainty -hold $spare_next_pins
 estimate_parasitics -global_routing
 
 # The port registers' balance again on the global route's parasitics,
