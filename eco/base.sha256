@@ -1,1 +1,1 @@
-f303f4586e1c04146252489b9a6eb1e186f74936d20e8eec4f8c75e628dfaccc  6_final.def
+04da5fc8abffc32fa62584b87550852a7ad8bd8278c32cfb3c24b643fa0ae277  6_final.def
