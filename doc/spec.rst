@@ -971,10 +971,11 @@ the base's final database. Its record gives the spares used, the nets
 touched and rerouted, the layers whose shapes changed (the masks to be
 made again), the router's passes, the run time, the worst setup at SS
 and hold at FF before and after, and, from release 1.3, the worst setup
-at SS and hold at FF of the ECO's own paths after its route: the paths
-through the pins of the spares it used and of the registers it named,
-each corner timed in a session of its own on the ECO's extraction
-(``flow/eco_slack.tcl``).
+at SS and hold at FF of the ECO's own paths after its route, which
+``make eco-summary`` reads from the ECO's sign-off tables (each mode and
+corner timed in a session of its own on the ECO's extraction): the
+endpoints at the spares it used and the registers it named, and the
+endpoints whose worst path starts at one of them.
 
 ``make signoff`` builds and signs off the trial ECO (``eco/trial``) after
 the base. The trial is not part of the released block. It is to use at

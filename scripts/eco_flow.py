@@ -304,32 +304,41 @@ def finish(paths, args, spliced):
     run(orfs(paths, args, ["do-gds"]), "GDS of the ECO")
 
 
-def own_slack(paths, args):
-    """Worst slack of the paths through the ECO's cells after its route:
-    setup at SS and hold at FF, each in a session with one corner."""
-    used = [line.split()[0] for line in open(os.path.join(paths.scratch, "used.txt")).read().splitlines()]
-    named = [line.split()[1] for line in open(os.path.join(paths.scratch, "named.txt")).read().splitlines()]
-    cells = sorted(set(used) | set(named))
-    figures = {}
-    for corner, delay, key in (("slow", "max", "setup_SS"), ("fast", "min", "hold_FF")):
-        stem = f"eco_4_slack_{key}"
-        log = session(paths, args, os.path.join(ROOT, "flow", "eco_slack.tcl"), stem, {
-            "MHE_ECO_CELLS": " ".join(cells),
-            "MHE_ECO_DELAY": delay,
-            "MHE_ECO_SPEF": os.path.join(paths.scratch, f"eco_{corner}.spef"),
-        }, "MHE-ECO-SLACK done", [f"CORNERS={corner}"])
-        worst = re.search(r"^MHE-ECO-SLACK worst \S+ (-?[0-9.]+) (\S+) (\S+)", log, re.M)
-        rows = re.findall(r"^MHE-ECO-SLACK cell (\S+) (-?[0-9.]+|none)(?: (\S+) (\S+))?", log, re.M)
-        if not worst or len(rows) != len(cells):
-            raise Failure(f"{stem}: unparsed slack report ({len(rows)} of {len(cells)} cells)")
-        figures[key] = {
-            "worst_ps": float(worst.group(1)),
-            "startpoint": worst.group(2),
-            "endpoint": worst.group(3),
-            "cells": {name: (None if value == "none" else float(value)) for name, value, _, _ in rows},
-        }
-        say(f"ECO's own paths, {key}: worst {float(worst.group(1)):+.1f} ps from {worst.group(2)} to {worst.group(3)}")
-    return figures
+def own_slack(paths, figures):
+    """Worst slack of the ECO's own paths after its route, from the ECO's
+    sign-off, which times each mode and corner in a session of its own on
+    its own extraction: setup at SS and hold at FF in the functional mode,
+    over the endpoints at the ECO's cells (the spares it used and the
+    registers it named) and the endpoints whose worst path starts at one.
+    A missing table, or no such endpoint, is an error."""
+    def plain(name):
+        return name.replace("\\", "")
+    renamed = {plain(item["instance"]) for item in figures["registers_named"]}
+    cells = {plain(item["instance"]) for item in figures["spares_used"]} - renamed
+    cells |= {plain(item["name"]) for item in figures["registers_named"]}
+    timing = os.path.join(paths.src, "build", "signoff", f"mhe_{paths.eco}", "timing", "func")
+    result = {}
+    for corner, kind, key in (("SS", "setup", "setup_SS"), ("FF", "hold", "hold_FF")):
+        table = os.path.join(timing, corner, "sta.tsv")
+        if not os.path.exists(table):
+            raise Failure(f"no sign-off timing table {table}")
+        worst = None
+        count = 0
+        for line in open(table):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) < 7 or fields[0] != "slack" or fields[2] != kind:
+                continue
+            end, start = fields[5], fields[6]
+            if end.rsplit("/", 1)[0] in cells or start.rsplit("/", 1)[0] in cells:
+                count += 1
+                slack = float(fields[4]) * 1000.0
+                if worst is None or slack < worst[0]:
+                    worst = (slack, start, end)
+        if worst is None:
+            raise Failure(f"no {kind} endpoint of the ECO's cells in {table}")
+        result[key] = {"worst_ps": round(worst[0], 2), "startpoint": worst[1], "endpoint": worst[2],
+                       "endpoints": count}
+    return result
 
 
 # ----------------------------------------------------------------------
@@ -342,7 +351,7 @@ def layers_of(text):
     return layers
 
 
-def record(paths, touched, listed, route_log, started, slack):
+def record(paths, touched, listed, route_log, started):
     used = [line.split() for line in open(os.path.join(paths.scratch, "used.txt")).read().splitlines()]
     named = [line.split() for line in open(os.path.join(paths.scratch, "named.txt")).read().splitlines()]
     if any(len(fields) != 2 for fields in used + named):
@@ -379,7 +388,6 @@ def record(paths, touched, listed, route_log, started, slack):
         "router_passes": len(passes),
         "router_violations_by_pass": [int(value) for value in faults],
         "minutes": round((time.time() - started) / 60, 1),
-        "own_paths_slack_ps": slack,
     }
     with open(paths.record, "w") as stream:
         json.dump(figures, stream, indent=2)
@@ -412,7 +420,9 @@ def summary(paths):
     rerouted = rerouted.get("value") if isinstance(rerouted, dict) else rerouted
     expected = len(figures["nets_touched"]) + len(figures["nets_listed"])
     changed = len(figures["nets_changed_in_def"])
+    own = own_slack(paths, figures)
     figures.update({
+        "own_paths_slack_ps": own,
         "slack_before_ps": before,
         "slack_after_ps": after,
         "base_verdict": base_report["verdict"],
@@ -423,11 +433,9 @@ def summary(paths):
         json.dump(figures, stream, indent=2)
     for name in before:
         say(f"{name}: {before[name]:+.1f} ps before, {after[name]:+.1f} ps after")
-    own = figures.get("own_paths_slack_ps")
-    if not own:
-        raise Failure("the ECO record has no slack of the ECO's own paths")
     for key, value in own.items():
-        say(f"ECO's own paths, {key}: {value['worst_ps']:+.1f} ps ({value['startpoint']} to {value['endpoint']})")
+        say(f"ECO's own paths, {key}: {value['worst_ps']:+.1f} ps over {value['endpoints']} endpoints "
+            f"({value['startpoint']} to {value['endpoint']})")
     say(f"sign-off: base {base_report['verdict']}, ECO {eco_report['verdict']}; "
         f"nets rerouted {rerouted}, touched and listed {expected}, changed in the DEF {changed}; "
         f"{figures['minutes']} minutes")
@@ -480,8 +488,7 @@ def main():
         touched, listed, route_log = route(paths, args)
         spliced = splice(paths, touched + listed)
         finish(paths, args, spliced)
-        slack = own_slack(paths, args)
-        record(paths, touched, listed, route_log, started, slack)
+        record(paths, touched, listed, route_log, started)
     except (Failure, OSError, subprocess.CalledProcessError, KeyError, ValueError) as error:
         say(f"FAIL {error}")
         return 1

@@ -98,7 +98,11 @@ estimates, and the ECO's own sign-off on the released base gives the
 routed figures (the records of the trial ECO of runs r24 and r25). From
 release 1.3 the ECO's record also gives the worst slack of its own paths
 after its route, setup at SS and hold at FF (``own_paths_slack_ps`` in
-``eco_record.json``, from ``flow/eco_slack.tcl``).
+``eco_record.json``, which ``make eco-summary`` reads from the ECO's
+sign-off tables). A first form timed them in a session of its own on a
+SPEF written and read back from the ECO's database, whose instance names
+the SPEF reader did not find (over 1,000 nets without parasitics, run
+r28), and was replaced.
 
 4 Test
 ======
