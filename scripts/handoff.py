@@ -14,7 +14,7 @@ import sys
 import time
 
 ROOT    = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
-VERSION = "1.2"
+VERSION = "1.3"
 
 # Package file, source folder key, source name and description
 FILES = [
