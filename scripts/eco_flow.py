@@ -185,11 +185,14 @@ def route(paths, args):
             neighbours = [name for name in open(added_path).read().split() if name not in touched + listed]
             if not neighbours:
                 return touched, listed, log
-            # One round only: each round finds new neighbours of the
-            # rerouted ones (5, 6 and 7 on the trial ECO), and sign-off's
-            # routing check judges the result.
-            if attempt >= 1:
-                say(f"held nets diagonally next to the second route's wires, not routed again: "
+            # Each round finds new neighbours of the rerouted ones (5, 6
+            # and 7 on the trial ECO of runs r24 and r25). In run r28 the
+            # second round's wires broke corner spacing against one of the
+            # neighbours that it found, so rounds go on while neighbours
+            # are found, up to the fourth route; sign-off's routing check
+            # judges the result.
+            if attempt >= 3:
+                say(f"held nets diagonally next to the last route's wires, not routed again: "
                     f"{len(neighbours)} {' '.join(neighbours)}")
                 return touched, listed, log
             say(f"held nets diagonally next to new wires, to be routed with the set: {len(neighbours)} {' '.join(neighbours)}")
