@@ -402,3 +402,20 @@ cover above has run and passed. The exceptions and limits are these.
 * DR-20. Run r24's sign-off gives the SRAMs 17.86 mW of 31.49 mW. Run r22
   restated 1.0 and 1.1 with sign-off's power and IR steps on their
   release databases.
+* DR-21. Run r28's base signed off setup at SS at +12.8 ps (r24:
+  +4.5 ps) with the 12 ps margin in the repairs and the eco stage; its
+  record compares the worst paths with r24's. The adder path that limited
+  r24 is no longer among the worst.
+* DR-22. Run r28's base signed off hold at FF at +4.86 ps in both modes,
+  short of the +6 ps aim, on ``u_solver/mul_wb[30]`` into
+  ``g_tm[*].word[30]``; the converter's slot registers, which limited r24,
+  reached +6.3 ps with the 13 ps margin at global route. The eco stage
+  logged 24 hold paths without a cell to slow that keeps 15 ps of setup.
+  The miss is traced to the free tree's delay buffer taken out against a
+  drift that did not come in r28 (README, open items).
+* DR-23. Run r28's sign-off gives 31.43 mW, within 31.61 mW, with the
+  clock network at 4.95 mW (r24: 5.02 mW); the run record gives what
+  each change cost.
+* DR-24. Run r28's synthesized netlist has the SHA-256 of r24's and r21's,
+  and the trial ECO was built on the 1.3 base with the patch and mapping
+  script of 1.2 (``runs/r28_release13.rst``).

@@ -6,12 +6,185 @@
 Mesh Homography Estimator: Release Notes
 ==========================================
 
-1 Version 1.2
+1 Version 1.3
+=============
+
+Version 1.3 is released at commit a9a60fc and signed off by run r28
+(section 1.2), which built the base and the trial ECO from a fresh clone
+with an empty build folder. It replaces version 1.2.
+
+Version 1.3 is the RTL, synthesized netlist (byte for byte 1.2's, SHA-256
+05fa3a0c...), function, outline, pins and spare map of version 1.2 with
+the clock tree and the repair margins changed (datasheet section 14), so
+it is a drop-in replacement for 1.2 and 1.1 (integration notes section
+10). Every port behaviour, the register map, the reset values and every
+result are those of 1.2; the locked testbench, its models and cases are
+unchanged. The trial ECO is built again on the 1.3 base.
+
+1.1 Changes
+-----------
+
+===========================  =========  ==================================================
+Change                       Commit     Effect
+===========================  =========  ==================================================
+Causes read first            c2755b9    run r26: the spare flops among the tree builder's
+                                        sinks made the free-running tree 14.8 ps later
+                                        than the gated trees and three cfg_clk leaves
+                                        45 to 103 um long; the routed tree drifted the
+                                        free tree 19.9 ps later again
+Clock plan                   2111cbd    spare flops off the tree builder's sinks and
+                                        joined to leaves after it; leaves over 36 um
+                                        split; one delay buffer out of the free tree's
+                                        root against the drift; port registers balanced
+                                        on their leaves (datasheet section 14.1)
+Setup margin                 2111cbd    12 ps in the repairs after the tree, at global
+                                        route and in the eco stage (DR-21)
+Hold at the slot registers   2111cbd    13 ps at global route; the eco stage may slow a
+                                        cell that keeps 15 ps of setup (DR-22)
+Leaf balance at global       e7a8220    flavours only, after the repairs, each trial
+route                                   estimated again (run r27)
+Hold behind spare flops      2cf97c5    15 ps more hold uncertainty at global route on
+                                        the 99 registers whose scan input a spare flop
+                                        drives (run r27)
+===========================  =========  ==================================================
+
+1.2 Sign-off state
+------------------
+
+Run r28 cloned the repository into a fresh folder, linked ``build/`` to
+an empty folder under ``/var/cache`` and ran ``make signoff
+SIGNOFF_ARGS="--record -j 14"`` (``runs/r28_release13.rst``). The clone
+started at commit e7a8220; after its clock-tree stage it was brought to
+2cf97c5 (the hold margin behind the spare flops) and ``make signoff``
+started again, which rebuilt the global route and the stages after it;
+after its final stage it was brought to 613e872, which records the base's
+final DEF checksum in ``eco/base.sha256`` and changes no stage input.
+Every file of the base is built from 2cf97c5's inputs, which no later
+commit changes. A clone of the release commit a9a60fc run from empty was
+not made in this session.
+
+==================================  ===================================================
+Step                                Result
+==================================  ===================================================
+``signoff run signoff/mhe.toml``    SIGNOFF PASS, 28 passed, 3 of 3 goals
+``make views``                      pass, 8 of 8 views
+``make triage``                     pass
+``make check-layout``               pass, 6 of 6 checks
+``make check-spares``               pass, 1.2's groups, masters and distances
+``make check-dropin``               pass against 1.2's and 1.1's abstracts,
+                                    390 pins and 436 shapes
+``make scan-sim``                   pass, 16 of 16 chains
+``make four-state-sim``             pass
+``make eco ECO=trial``              pass, 12.4 minutes
+``make eco-signoff ECO=trial``      SIGNOFF PASS, 28 passed
+``make eco-summary ECO=trial``      pass; nets rerouted 14 = 14 touched + 0 listed
+``make eco-test ECO=trial``         pass, 4 of 4 designs as expected
+``make handoff RUN=r28``            pass, 11 files, version 1.3
+==================================  ===================================================
+
+The trial ECO's steps ran twice. In their first run, its record stopped
+on the renamed spare flop in a slack session of its own, and its sign-off
+failed on one corner spacing (M3.S.6) between a neighbour of its second
+route round and a held net; commits 52b9ee9 and a9a60fc fixed the ECO
+flow (the own paths read from the ECO's sign-off tables, and further
+route rounds while neighbours are found), and the clone was brought to
+a9a60fc before the steps ran again. No input of the base changed.
+
+1.3 Figures against 1.2 and 1.1
+-------------------------------
+
+==================================  ==============  ==============  ==============
+Figure                              1.1 (r21)       1.2 (r24)       1.3 (r28)
+==================================  ==============  ==============  ==============
+Synthesized standard cells          79,621          79,621          79,621
+Placed cells (taps aside)           86,760          89,201          89,135
+Cell area                           12,741 um2      12,987 um2      12,978 um2
+Setup at SS                         +9.1 ps         +4.5 ps         +12.8 ps
+Hold at FF, func and shift          +4.41 ps        +4.6 ps         +4.86 ps
+Clock slew at TT (limit 60 ps)      35.2 ps         55.8 ps         37.2 ps
+Port skew, func, SS (55.6 allowed)  26.0 ps         50.0 ps         23.9 ps
+Port-register skew, homography      18.2 ps         36.8 ps         18.6 ps
+Clock leaves over 40 um (largest)   9 (79.8 um)     12 (103.0 um)   2 (66.3 um)
+Wire length                         675,262 um      682,263 um      681,886 um
+Vias                                984,025         998,731         998,525
+Power at TT                         31.11 mW        31.49 mW        31.43 mW
+ clock network                      4.79 mW         5.02 mW         4.95 mW
+ registers                          3.75 mW         3.86 mW         3.85 mW
+ combinational logic                4.71 mW         4.75 mW         4.76 mW
+ SRAMs                              17.86 mW        17.86 mW        17.86 mW
+Static IR drop VDD, VSS             0.85%, 0.95%    0.89%, 0.99%    0.89%, 0.99%
+Detailed route reaches 0 faults     pass 6 of 0-7   pass 5 of 0-9   pass 5 of 0-9
+==================================  ==============  ==============  ==============
+
+The clock leaves are counted by ``scripts/clock_leaves.py`` on each final
+database (leaf nets with at least one flop). The figures moved for the
+reasons below, from 1.2.
+
+* Setup rose to +12.8 ps (``u_solver/add_a[25]`` to
+  ``u_solver/u_add/s1_minor[0]``). The adder path that limited 1.2
+  (``s2_normalized[2]`` to ``g_result[7].word[30]``) launches on the
+  free-running tree and captures behind a clock gate; the free tree now
+  arrives 22.3 ps before the gated registers (1.2: 34.7 ps after), since
+  the spare flops are no longer its sinks and one delay buffer left its
+  root. The repairs keep 12 ps of setup.
+* Hold stays short of the aim at +4.86 ps, on the solver's
+  ``mul_wb[30]`` to ``g_tm[*].word[30]``: the same 22.3 ps that helps setup
+  widens the skew of free-to-gated paths, and the drift that the delay
+  buffer was taken out for did not come (section 1.5).
+* The clock slew fell to 37.2 ps: no leaf carries spare flops across the
+  core; the worst pin is a register of the point store.
+* Sign-off's port measure fell to 23.9 ps: the port registers are on the
+  free tree, now near the block's mean arrival; the worst is a point
+  register 23.9 ps early.
+* Power fell by 0.06 mW, in the clock network (4.95 mW): the tree no
+  longer reaches the spare flops from distant leaves, while the split
+  leaves and the 4,332 hold buffers of the tree and the global route
+  (1.2: 4,251) add little. Each change's cost is read in run r28's record.
+* The route reached 0 faults in the same pass as 1.2's.
+
+1.4 Trial ECO
+-------------
+
+The trial ECO (``eco/trial``) raises COUNT when a pt_sof lands on a count
+beat. It is not part of the released block: it proves the metal-only ECO
+flow on the 1.3 base, with 1.2's patch and mapping script unchanged. In
+run r28 it reconnected one spare flop and five spare gates of groups g11
+and g16, renamed two flops to the patched synthesis's register names, and
+routed its 14 touched nets in four rounds with 15 held neighbours, which
+the router laid exactly as they were; 14 nets changed, on M1 to M7 and
+V1 to V6, in 12.4 minutes. Its sign-off passed (28 checks), with setup
+and hold those of the base (+12.8 ps at SS, +4.9 ps at FF), and its own
+paths after the route held +302.4 ps of setup at SS and +11.8 ps of hold
+at FF (``make eco-summary``, over the 6 endpoints at its cells or
+launched by them). Its directed test failed on the base and passed on the ECO, on the RTL and on the netlists (4 of 4 as expected)
+(``runs/r28_release13.rst``, section 6).
+
+1.5 Known limitations
+---------------------
+
+The limitations below stand in version 1.3.
+
+* Hold at FF is +4.86 ps, against the aim of +6 ps, on three solver paths
+  from ``mul_wb[30]`` into ``g_tm[*].word[30]``, whose capture registers
+  are clocked 80 ps after the launch. A top timed flat may lose some of
+  it.
+* The port-register skew by the project's measure misses the aim of about
+  10 ps: 18.6 ps on the homography and 13.4 ps on the points at SS; the ring interfaces (7.1 and 5.8 ps) meet it. Sign-off's measure is under half its allowance.
+* Two gated clock leaves span over 40 um (66.3 and 41.5 um), since the
+  split of long leaves took nets with an inverter as dummy load for mixed
+  ones.
+* The limitations of 1.2 that rest on its RTL stand, since the RTL is
+  unchanged (section 2.5).
+* Figures on paths through the SRAMs, and the SRAMs' share of power and
+  IR drop, rest on their typical-only views and are estimates.
+
+2 Version 1.2
 =============
 
 Version 1.2 is released at commit 6b1b46c and signed off by run r25
-(section 1.2), which rebuilt the base and the trial ECO from a fresh
-clone of that commit. It replaces version 1.1.
+(section 2.2), which rebuilt the base and the trial ECO from a fresh
+clone of that commit. It replaced version 1.1, and version 1.3 replaces
+it.
 
 Version 1.2 is the RTL of version 1.1 (commit 70d3da5) on the outline of
 1.1, with spare cells in the base, a higher hold margin and a flow for
@@ -25,7 +198,7 @@ kit's Liberty gives it, 2.55 mW at 900 MHz. The base's figures below come
 from run r24, whose base run r25 rebuilt bit for bit (the same final DEF
 checksum), and the trial ECO's from run r25.
 
-1.1 Changes
+2.1 Changes
 -----------
 
 The table lists the changes since 1.1 in the order in which they were
@@ -66,7 +239,7 @@ Listed nets                  0347e29    only neighbours whose wiring changed are
                                         those laid as they were are recorded apart
 ===========================  =========  ==================================================
 
-1.2 Sign-off state
+2.2 Sign-off state
 ------------------
 
 Run r25 cloned commit 6b1b46c into a fresh folder, linked ``build/`` to
@@ -101,12 +274,12 @@ and could not pair the spare flop or the released register that the
 patch renames (``runs/r24_trial_eco.rst``, section 5). Commits 035e7df,
 0ceadb4 and 0347e29 fixed the ECO flow; no input of the base changed.
 
-1.3 Figures against 1.1
+2.3 Figures against 1.1
 -----------------------
 
 The table compares run r24's base, which run r25 rebuilt bit for bit,
 with run r21 of release 1.1, from the sign-off command. The power and IR drop of 1.1 are those that run r22 measured on
-the database of r21 (section 2.2).
+the database of r21 (section 3.2).
 
 ==================================  ======================  ======================
 Figure                              1.1                     1.2, r24
@@ -161,7 +334,7 @@ The figures moved for the reasons below.
 * The route reached 0 faults one pass earlier than 1.1's. The flow now
   allows ten passes, since run r23 needed the last of eight.
 
-1.4 Trial ECO
+2.4 Trial ECO
 -------------
 
 The trial ECO (``eco/trial``) raises COUNT when a pt_sof lands on a count
@@ -175,7 +348,7 @@ of the base (+4.5 ps at SS, +4.6 ps at FF), and its directed test failed
 on the base and passed on the ECO, on the RTL and on the netlists
 (``runs/r25_trial_eco.rst``).
 
-1.5 Known limitations
+2.5 Known limitations
 ---------------------
 
 The limitations below stand in version 1.2.
@@ -195,11 +368,11 @@ The limitations below stand in version 1.2.
 * The limitations of 1.1 that rest on its RTL stand, since the RTL is
   unchanged: the cell aims of the configuration banks and the converter,
   mutant 4, the end mark's contribution flag and the idle registers of
-  ``mhe_fp_divsqrt`` (section 2.3).
+  ``mhe_fp_divsqrt`` (section 3.3).
 * Figures on paths through the SRAMs, and the SRAMs' share of power and
   IR drop, rest on their typical-only views and are estimates.
 
-2 Version 1.1
+3 Version 1.1
 =============
 
 Version 1.1 is the same block with its area and clock power recovered in
@@ -208,10 +381,10 @@ unchanged, and every result bit-exact with the model and with version 1.0.
 It is laid out on a smaller outline, 228.528 x 153.360 um, computed at the
 same 54% starting utilization and ratio of 1.5, with the same macro
 arrangement, channels, pin sides, M7 reservation and power grid. It is
-signed off by run r21 (section 2.2), and the release commit is b536a5a,
+signed off by run r21 (section 3.2), and the release commit is b536a5a,
 tagged ``v1.1``.
 
-2.1 Changes
+3.1 Changes
 -----------
 
 The changes are listed in the order in which they were made. The RTL was
@@ -245,7 +418,7 @@ converter's last queue write comes one edge earlier; the worst solve is 550
 cycles as before. Results, their order and every handshake rule are those of
 1.0.
 
-2.2 Sign-off state
+3.2 Sign-off state
 ------------------
 
 Version 1.1 is signed off. Run r21 rebuilt it from a fresh clone of commit
@@ -300,7 +473,7 @@ parasitics. Run r20 then failed sign-off on one setup path (-10.9 ps) and
 one port hold path (-1.3 ps), which the eco stage of 1561c72 repairs
 (``runs/r20_route_margin.rst``).
 
-2.3 Known limitations
+3.3 Known limitations
 ---------------------
 
 The limitations below stand in version 1.1. Each is also an open item in
@@ -325,7 +498,7 @@ the README.
 * Figures on paths through the SRAMs rest on their typical-only views and
   are estimates.
 
-3 Version 1.0
+4 Version 1.0
 =============
 
 Version 1.0 is the first release of ``mhe`` to the ISP top: the flat ASAP7
@@ -348,7 +521,7 @@ of the release candidate (commit 8782c40, whose files differ from the
 tag's only in the README and these notes) gave every stage of the flow,
 from the netlist to the views, the same content hash as r18's build.
 
-3.1 Sign-off state
+4.1 Sign-off state
 ------------------
 
 ``make signoff`` on the rebuilt database gave the results in the table.
@@ -370,9 +543,9 @@ sampled windows) are clean, LVS matches, and the die area of 38,631 um2
 meets the goal of 38,700 um2. The static IR drop was given as 1.12% and
 1.16%, on a power of 52.8 mW with the SRAMs at 35.36 mW. Like 1.1's, these
 figures counted each SRAM twice, and run r22 restates them as 1.08% and
-0.95% on 35.34 mW, with the SRAMs at 17.86 mW (section 2.2).
+0.95% on 35.34 mW, with the SRAMs at 17.86 mW (section 3.2).
 
-3.2 Views
+4.2 Views
 ---------
 
 ``make handoff RUN=r18`` collects the views in ``build/handoff`` with a
@@ -401,11 +574,11 @@ File                  Bytes        SHA-256 (start)
 ``scan_chains.json``  917,806      8900f1a9b9141989
 ====================  ===========  ================
 
-3.3 Known limitations
+4.3 Known limitations
 ---------------------
 
 The limitations below stood in version 1.0. Those that version 1.1 does
-not remove are listed in section 2.3.
+not remove are listed in section 3.3.
 
 * Hold at FF is met by 3.45 ps inside the block. A top timed flat may find
   a few picoseconds less, and hold on paths through the SRAMs rests on

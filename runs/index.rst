@@ -47,4 +47,8 @@ r24   0b34883  sign-off       +4.5      0         +4.6   0         0 (pass 5)   
 r24e  035e7df  eco sign-off   +4.5      0         +4.6             0 (pass 4)       0    12,987    89,201 (6 lanes)
 r25   6b1b46c  sign-off       +4.5      0         +4.6   0         0 (pass 5)       0    12,987    89,201 (6 lanes)
 r25e  6b1b46c  eco sign-off   +4.5      0         +4.6             0 (pass 4)       0    12,987    89,201 (6 lanes)
+r26   6b1b46c  clock tree     +3.3      0         +5.9                                             (r24 placement)
+r27   2111cbd  slack, clocks  +16.6     0         +1.2   0         0 (pass 6)                      (r24 placement)
+r28   613e872  sign-off       +12.8     0         +4.9   0         0 (pass 5)       0    12,978    89,135 (6 lanes)
+r28e  a9a60fc  eco sign-off   +12.8     0         +4.9             0 (pass 2)       0    12,978    89,135 (6 lanes)
 ====  =======  =============  ========  ========  =====  ========  ===============  ===  ========  =================

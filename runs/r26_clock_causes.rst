@@ -101,18 +101,18 @@ estimated again). The flow estimates again after each trial.
 
 Insertion at SS, ps, on the final databases with their extraction:
 
-====================================  ==========  ==========
-Figure                                r21         r24
-====================================  ==========  ==========
-core_clk mean (sd)                    440.5 (37)  466.8 (38)
-free-running registers, mean          448.2       496.4
-gated registers, mean                 439.2       461.7
-free minus gated                      +9.0        +34.7
-drift of free minus gated from the    +9.3        +19.9
+====================================  ============  ============
+Figure                                r21           r24
+====================================  ============  ============
+core_clk mean (sd)                    440.5 (37)    466.8 (38)
+free-running registers, mean          448.2         496.4
+gated registers, mean                 439.2         461.7
+free minus gated                      +9.0          +34.7
+drift of free minus gated from the    +9.3          +19.9
 tree stage
-homography port registers             438.6-464.6 472.4-515.2
-``u_core_rst_sync/rst``               438.6       472.4
-====================================  ==========  ==========
+homography port registers             438.6-464.6   472.4-515.2
+``u_core_rst_sync/rst``               438.6         472.4
+====================================  ============  ============
 
 On the path to ``u_output/hom_data[146]`` in r24, every stage agrees
 within 3 ps between the tree stage and the extraction except one: the
@@ -132,15 +132,15 @@ Launch and capture are the clock network delays that sign-off's report
 prints (5% derates); skew is capture minus launch plus the common path's
 pessimism given back.
 
-============================================================  ======  ======  ======  ======
-Setup at SS, twenty worst                                      r21     r24
-============================================================  ======  ======  ======  ======
-worst slack, ps                                                +9.1    +4.5
-mean skew, ps                                                  -81.0   -98.9
-``s2_normalized[2]`` to ``g_result[7].word[30]``: slack        +41.3   +4.5
-same path: launch, capture                                     482.6,  526.8,
-                                                               431.6   434.9
-============================================================  ======  ======  ======  ======
+=================================================  ============  ============
+Setup at SS, twenty worst                          r21           r24
+=================================================  ============  ============
+worst slack, ps                                    +9.1          +4.5
+mean skew, ps                                      -81.0         -98.9
+``s2_normalized[2]`` to ``g_result[7].word[30]``:  +41.3         +4.5
+slack, ps
+same path: launch, capture, ps                     482.6, 431.6  526.8, 434.9
+=================================================  ============  ============
 
 The adder path's launch register is on the free tree and its capture
 register is gated: its launch came 44.2 ps later and its capture 3.3 ps
@@ -149,14 +149,14 @@ flops among its sinks) and its 19.9 ps of drift give 34.7 ps of it. The
 lane accumulator paths (``acc_slot[0]`` to ``g_acc[*].acc_q``, skew
 -113.6 ps) are gated on both ends.
 
-===========================================  ======  ======
-Hold at FF, twenty worst                      r21     r24
-===========================================  ======  ======
-worst slack, ps                               +4.4    +4.6
-mean skew, ps                                 +47.5   +60.6
-converter pairs into ``g_slot[*].slot_q``     +57     +66 to
-(skew, ps)                                            +70
-===========================================  ======  ======
+===========================================  ============  ============
+Hold at FF, twenty worst                     r21           r24
+===========================================  ============  ============
+worst slack, ps                              +4.4          +4.6
+mean skew, ps                                +47.5         +60.6
+converter pairs into ``g_slot[*].slot_q``    +57           +66 to +70
+(skew, ps)
+===========================================  ============  ============
 
 The converter's slot registers are behind their own clock gates, whose
 clock pins the tree builder reaches through three delay buffers more in
