@@ -235,3 +235,13 @@ among them. The directed test failed on the base and passed on the ECO, on the R
 a9a60fc and run r28. The manifest notes uncommitted changes in the
 clone: the only one was ``runs/signoff.csv``, which sign-off's
 ``--record`` writes (its figures are committed with this record).
+
+9 CI
+====
+
+``.ci/run`` from a fresh clone with an empty HOME (``env -i PATH=$PATH
+HOME=<empty> FLOW_HOME=$FLOW_HOME PYTHON_EXE=$PYTHON_EXE bash .ci/run``):
+on the release commit a9a60fc 5 passed, 0 failed in 971 s (16.2
+minutes), the release run's hand-off sharing the machine for its first
+minutes; on commit 613e872 5 passed, 0 failed in 1,041 s (17.4 minutes)
+beside the release run's views and checks.

@@ -123,7 +123,7 @@ rest on their typical-only timing views and are estimates.
 | Trial ECO: its own paths | setup at SS and hold at FF >= 0, reported | | not reported | setup +302.4 ps at SS, hold +11.8 ps at FF, over 6 endpoints each (r28) | `make eco-summary` |
 | Trial ECO: directed test | fails on the base, passes on the ECO, RTL and netlist |  | 4 of 4 as expected (r25) | 4 of 4 as expected (r28) | `make eco-test` |
 | Hand-off package | built | 11 files with a manifest | 11 files with a manifest, version 1.2 (r25) | 11 files with a manifest, version 1.3 (r28) | `make handoff` |
-| CI from a fresh clone, empty HOME | within 20 minutes (aim) | 16.2 minutes (971 s) on b536a5a | 15.8 minutes (947 s), 5 passed, 0 failed, on the release commit 6b1b46c, with the release build's directed test and two timing reports sharing the machine for part of it; 14.4 minutes (864 s), 5 passed, on commit 943d894 (documents only after 6b1b46c) with the machine to itself | 17.4 minutes (1,041 s), 5 passed, 0 failed, on the release commit 613e872, with the release run's views and checks sharing the machine | `.ci/run` |
+| CI from a fresh clone, empty HOME | within 20 minutes (aim) | 16.2 minutes (971 s) on b536a5a | 15.8 minutes (947 s), 5 passed, 0 failed, on the release commit 6b1b46c, with the release build's directed test and two timing reports sharing the machine for part of it; 14.4 minutes (864 s), 5 passed, on commit 943d894 (documents only after 6b1b46c) with the machine to itself | 16.2 minutes (971 s), 5 passed, 0 failed, on the release commit a9a60fc, with the release run's hand-off sharing the machine for its first minutes; 17.4 minutes (1,041 s) on 613e872 beside the release run's views and checks | `.ci/run` |
 
 ## Open items
 
@@ -257,7 +257,7 @@ signoff/mhe.toml` is signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the four-state run under traffic, and `signoff run --early` on the placed database; 17.4 minutes (1,041 s) on 15 cores from a fresh clone of the release commit 613e872 (1.3) with an empty HOME, with the release run's views and checks sharing the machine (15.8 minutes on 6b1b46c, 1.2, shared; 14.4 on 943d894 alone; 16.2 on `v1.1`; 18.4 on `v1.0`); the four-state run takes about a minute of it |
+| `bash .ci/run` | the test command: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the four-state run under traffic, and `signoff run --early` on the placed database; 16.2 minutes (971 s) on 15 cores from a fresh clone of the release commit a9a60fc (1.3) with an empty HOME (17.4 minutes on 613e872 beside the release run's views and checks; 15.8 minutes on 6b1b46c, 1.2, shared; 14.4 on 943d894 alone; 16.2 on `v1.1`; 18.4 on `v1.0`); the four-state run takes about a minute of it |
 | `scripts/run_bench.sh` | the top-level bench runs on the RTL in Verilator |
 | `python3 -m model.check` | the model's own checks |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
