@@ -128,13 +128,13 @@ constraints state.
 ==========
 
 The abstract is the die, 238.464 x 162.000 um in release 1.0 and
-228.528 x 153.360 um in releases 1.1 and 1.2, with the pins on the edges
+228.528 x 153.360 um in releases 1.1 to 1.3, with the pins on the edges
 that the interface specification gives (M4 on the west and east edges, M5 on
 the south edge). Every layer from M1 to M9 is obstructed over the whole die,
 except M7. On M7 the obstruction is the die less the reserved columns, each
 1.92 um wide and 5.76 um apart (30 of every 90 tracks), which are left open
 for the ISP's image buses. Release 1.0 has 42 columns (33.8% of the width),
-and releases 1.1 and 1.2 have 40 (33.6%). ``scripts/check_layout.py``
+and releases 1.1 to 1.3 have 40 (33.6%). ``scripts/check_layout.py``
 finds no signal wire, pin or macro of the block in those columns, and the
 supply via stacks stand between them.
 
@@ -150,9 +150,10 @@ Release  Run                          Power     Drop VDD   Drop VSS
 1.0      r22, on the database of r18  35.34 mW  1.08%      0.95%
 1.1      r22, on the database of r21  31.11 mW  0.85%      0.95%
 1.2      r24                          31.49 mW  0.89%      0.99%
+1.3      r28                          31.43 mW  0.89%      0.99%
 =======  ===========================  ========  =========  =========
 
-The worst rail of 1.2 leaves about 2.0% of the 3% rail budget to the top's
+The worst rail of 1.2 and 1.3 leaves about 2.0% of the 3% rail budget to the top's
 grid and bumps. The figures given at the hand-off of 1.0 and 1.1 (52.8 and
 48.6 mW, drops of 1.12% and 1.16%, and 1.00% and 1.16%) counted each SRAM
 twice, because the limits of the time added 2.5 mW per SRAM on top of its
@@ -240,13 +241,16 @@ pass no SRAM pin.
 7 Known limits
 ==============
 
-Hold at FF is met by 3.45 ps inside the block, in both modes, and a top
+The limits below are those of the released block, release 1.3 (run r28).
+Hold at FF is met by 4.86 ps inside the block, in both modes, and a top
 timed flat may find a few picoseconds less. The worst clock pin's slew at TT
-is 59.7 ps against the limit of 60 ps. The placed cell count, 104,871, is
-about twice the
-requirements' estimate of 50,000 cells (datasheet section 10). The DRC deck
-was run on the windows that the sign-off command samples (82 of 408), so the
-full die has not been checked against it.
+is 37.2 ps against the limit of 60 ps. The placed cell count, 89,135 with
+the taps aside, is about 1.8 times the requirements' estimate of 50,000
+cells (datasheet section 10). The kit's DRC deck finds no marker in the
+rules that sign-off judges on the windows that the sign-off command samples
+(its rule takes a fifth of the die, 74 of the 368 windows of 10 um at this
+outline), so the full die has not been checked against it. The README's
+open items give the other limits of 1.3 with their causes.
 
 8 Release 1.1
 =============

@@ -83,8 +83,9 @@ section 6), and otherwise high.
 ===================
 
 A result is transferred on a core_clk edge with ``hom_valid`` and
-``hom_ready`` both high. While ``hom_valid`` is high and ``hom_ready`` low,
-``hom_data`` stays unchanged. The field layout is in the specification,
+``hom_ready`` both high. ``hom_valid`` stays high until the result is taken,
+unless the core enters reset. While ``hom_valid`` is high and ``hom_ready``
+low, ``hom_data`` stays unchanged. The field layout is in the specification,
 section 3.10. Back-pressure on ``hom_ready`` stalls the solver, then fills
 the queue, then stalls the accumulation. Back-pressure on both ports at once
 is allowed in any pattern, and no beat or result is lost or repeated.
@@ -96,9 +97,9 @@ is allowed in any pattern, and no beat or result is lost or repeated.
 -----------
 
 The ring carries packets of four consecutive beats with ``cfg_in_valid``
-high. A cycle with ``cfg_in_valid`` low ends any partial packet, and the
-next valid beat is byte 0 of a new one. Packets may follow each other without
-a gap.
+high. A cycle with ``cfg_in_valid`` low ends any partial packet, which has
+no effect, and the next valid beat is byte 0 of a new one. Packets may
+follow each other without a gap.
 
 =====  =======================================================
 Byte   Content
@@ -114,7 +115,8 @@ arrives, whatever its node address. For a read addressed to this block,
 byte 3 is replaced on the way out by the register's value before that edge.
 All other bytes leave unchanged, so the host sees its own packets return in
 order, with read data filled in. Traffic for other nodes passes at the same
-fixed latency and never collides with a response.
+fixed latency and never collides with a response. A write, an ERRORS clear
+or a commit acts on the edge after the one that takes byte 3.
 
 4.2 Registers
 -------------
@@ -122,19 +124,19 @@ fixed latency and never collides with a response.
 Byte addresses are listed below. Multi-byte fields are little-endian.
 Unlisted addresses read 0 and ignore writes.
 
-===========  ===============  ====  ============  =====================================================
+===========  ===============  ====  ============  =======================================================
 Address      Name             R/W   Reset         Meaning
-===========  ===============  ====  ============  =====================================================
+===========  ===============  ====  ============  =======================================================
 0x00-0x7F    WEIGHT[0..63]    RW    0xFFFF        weight table, entry i at 2i (low) and 2i+1 (high)
 0x80-0x83    LAMBDA           RW    0x3C800000    FP32 diagonal term (1/64)
 0x84-0x87    PIVOT_FLOOR      RW    0x37800000    FP32 pivot floor (2^-16), clamped by the core
 0x88-0x89    ORIGIN_X         RW    0x0000        mesh origin x, signed Q12.4
 0x8A-0x8B    ORIGIN_Y         RW    0x0000        mesh origin y, signed Q12.4
-0x8C         CELL_SIZE        RW    0x02          bits 1:0, cell size 2^(4+value) pixels
+0x8C         CELL_SIZE        RW    0x02          bits 1:0, cell size 2^(4+value) pixels; bits 7:2 read 0
 0x90         CONTROL          R     0x00          bit 0 commit pending, bit 1 core in reset
 0x94-0x95    FRAME_COUNT      R     0x0000        frames whose last result has left
 0x96         ERRORS           W1C   0x00          sticky error bits, below
-===========  ===============  ====  ============  =====================================================
+===========  ===============  ====  ============  =======================================================
 
 The registers from WEIGHT to CELL_SIZE are the staging set. The core uses
 an active copy, whose reset values are the same, so a frame processed without
@@ -154,8 +156,8 @@ ERRORS bit  Name             Raised when
 ==========  ===============  ======================================================
 
 Bits 0 to 4 are raised in the core and reach ERRORS with the next status
-transfer, a few cfg_clk cycles later. Writing 1 to a bit clears it. A clear
-and a new event in the same cycle leave the bit set.
+transfer, within 12 cfg_clk plus 9 core_clk cycles. Writing 1 to a bit
+clears it. A clear and a new event in the same cycle leave the bit set.
 
 4.3 Commit
 ----------
@@ -165,30 +167,37 @@ request and acknowledge handshake. It sets CONTROL bit 0 until the handshake
 has completed. While it is set, staging writes are refused and raise
 WRITE_REFUSED, and another commit raises COMMIT_REFUSED and is ignored. Reads
 and ERRORS writes are always served. The core takes the set when its front
-end is idle (``doc/spec.rst``, section 6). A commit issued in mid-frame is
-therefore applied to the next frame, and the current frame finishes with the
-old set.
+end is idle (``doc/spec.rst``, section 6). The front end is idle from the
+rise of ``pt_ready`` until two core_clk edges after the edge that takes a
+frame's last beat, so a commit taken during a frame's ingest applies to that
+frame, and one taken later to the next.
 
 4.4 Status
 ----------
 
 The core offers its frame count and new error events to the cfg side by a
 second four-phase handshake, repeated continuously. FRAME_COUNT follows the
-core's count with a delay of a few cfg_clk cycles. Its two bytes are read by
-two packets, so a read pair can straddle an update. The host reads the count
-until two successive readings agree. After a core reset the core waits 16
+core's count within 12 cfg_clk plus 9 core_clk cycles. Its two bytes are
+read by two packets, so a read pair can straddle an update. The host reads
+the count until two successive readings agree. After a core reset the core waits 16
 core_clk cycles before its first status request, and FRAME_COUNT shows the
-old count until that transfer. Events raised in the core and not yet sampled
-by the cfg side when a reset of either domain arrives are lost.
+old count until that transfer. After a cfg reset FRAME_COUNT reads 0 until
+the next status transfer. A core reset loses the events that the cfg side
+has not yet taken. A cfg reset loses only what ERRORS holds: events that the
+core has not yet handed over, and events raised during the reset, reach
+ERRORS after it.
 
 4.5 Refusals and resets
 -----------------------
 
 WRITE_REFUSED covers writes to the staging addresses 0x00 to 0x8C alone.
 Writes to read-only or unlisted addresses are ignored without a flag, and
-staging writes are accepted while the core is in reset. A core reset that
-arrives after the core has answered a commit request raises no flag, and in
-every case the active set returns to its reset values. A cfg reset during a
+staging writes are accepted while the core is in reset. A core reset whose
+pin falls before the core answers a commit request raises COMMIT_REFUSED,
+unless the reset's synchronizer resolves a cycle later than the
+acknowledge's, and one whose pin falls more than two cfg_clk cycles after the
+answer raises none; between the two, either can occur. In every case the
+active set returns to its reset values. A cfg reset during a
 pending commit leaves the core with either its old active set or the
 committed one, depending on whether the core had taken the set before the
 request fell. The host must commit again after a reset of either domain. A
@@ -201,9 +210,9 @@ outside this specification.
 
 The outcome is given below wherever two requests can meet on one resource.
 
-==============================================  =============================================================
+==============================================  ==================================================================
 Case                                            Outcome
-==============================================  =============================================================
+==============================================  ==================================================================
 ring write while a commit is pending            refused, WRITE_REFUSED set, staging unchanged
 commit while a commit is pending                ignored, COMMIT_REFUSED set
 commit while the core is in reset               refused, COMMIT_REFUSED set
@@ -215,5 +224,6 @@ hom_ready low and pt_valid high together        both handled independently, noth
 core reset during a commit                      open request dropped with COMMIT_REFUSED, active set to reset values
 cfg reset during a commit                       request cleared first, staging held 3 cycles, then reset
 core reset during a status transfer             request cleared first, status word held 16 cycles
+cfg reset during a status transfer              the core holds its request, and the word is taken after the reset
 reset of either domain during a beat or result  the port stops offering or accepting from the edge the logic enters reset
-==============================================  =============================================================
+==============================================  ==================================================================

@@ -178,6 +178,21 @@ The limitations below stand in version 1.3.
 * Figures on paths through the SRAMs, and the SRAMs' share of power and
   IR drop, rest on their typical-only views and are estimates.
 
+1.6 Document corrections
+------------------------
+
+After the release commit the documents were corrected where they stated
+less than, or other than, what the 1.3 block does: the interface
+specification in sections 3 (``hom_valid``), 4.1 (a cut packet; the edge
+on which a write, a clear or a commit acts), 4.2 (CELL_SIZE bits 7:2; the
+status lag), 4.3 (the commit window of a frame), 4.4 (status lag,
+FRAME_COUNT and events at a reset of either domain), 4.5 (COMMIT_REFUSED
+at a core reset) and 5 (a cfg reset during a status transfer); the
+datasheet in sections 6 (CELL_SIZE), 7.1 (the range of the core_clk
+period), 7.2 (the error register at a cfg reset) and 8 (what bounds the
+frame); and the integration notes in sections 3 and 7 (the figures of 1.3).
+The RTL, netlist, layout, views and figures of 1.3 are unchanged.
+
 2 Version 1.2
 =============
 

@@ -414,8 +414,9 @@ Both configuration sets are held by clock gates rather than by multiplexers.
 In the staging set on cfg_clk each ring-writable byte has a clock gate of
 its own, opened by that byte's write strobe when no commit is pending and by
 the staging clear of a cfg reset (7.2). Every staging byte loads the one
-ring data byte, forced to the byte's reset value in reset, so a write
-changes exactly one byte and a cfg reset returns every byte to the reset
+ring data byte (CELL_SIZE its bits 1:0 only, and it reads 0 in bits 7:2),
+forced to the byte's reset value in reset, so a write changes exactly one
+byte and a cfg reset returns every byte to the reset
 value of the register map. The active set on core_clk has one clock gate,
 opened by the commit load and by core reset, so between commits its flops
 see no clock edge.
@@ -432,6 +433,9 @@ Clock         func period  shift period  Uncertainty    Domain
 ``core_clk``  1.111 ns     10.0 ns       30 ps / 8 ps   everything but the ring
 ``cfg_clk``   5.0 ns       10.0 ns       150 ps / 8 ps  ring and staging
 ============  ===========  ============  =============  ======================
+
+``core_clk`` may run at any period from 1.111 to 4 ns with ``cfg_clk`` at
+5.0 ns; the holds of 7.2 are sized for that range.
 
 The two clocks are asynchronous. Three kinds of signal cross them: the
 commit request and acknowledge and the status request and acknowledge, each
@@ -479,9 +483,9 @@ has seen the request low.
 beats dropped). The commit request clears on the first edge of reset, and
 the staging registers keep their values for three more cfg_clk cycles
 before they return to their reset values, so that a core that saw the
-request high samples a stable set. The error register clears. The core
-carries on with its active configuration. Status transfers resume after the
-reset.
+request high samples a stable set. The error register clears, and then
+takes the core's pending events. The core carries on with its active
+configuration. Status transfers resume after the reset.
 
 **Core status hold.** When the core enters reset its status request clears
 first, and the status word it offered stays unchanged for 16 core_clk
@@ -535,12 +539,13 @@ Step                                        Cycles at L lanes
 ==========================================  =================================
 Ingest, 24 + 1,024 beats                    1,048
 Global accumulation                         1,024 x T
+Vertex accumulation, 4,096 contributions    4,096 x T, overlapping the solves
 Global solve and 117 vertex solves          118 x solve cycles
 Drain and output                            about 50
 ==========================================  =================================
 
-The solver is the bottleneck. The vertex accumulation (about 43 pairs per
-vertex, 43 x T cycles) runs ahead into the queue.
+At six and seven lanes the vertex pass bounds the frame, and from eight
+lanes on the solver does.
 
 9 Timing budgets
 ================

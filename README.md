@@ -53,6 +53,11 @@ stand under open items with their causes: hold at FF inside the block
 interface (homography 18.6 ps and points 13.4 ps at SS; the ring interfaces, 7.1 and 5.8 ps, meet it); two gated leaves still span over 40 um (66.3 and
 41.5 um).
 
+The interface specification, the datasheet and the integration notes
+were corrected after the release commit where they stated less than, or
+other than, what the 1.3 block does (release notes section 1.6); the
+block is unchanged.
+
 Releases 1.2, 1.1 and 1.0 stay as released. Release 1.2 (commit 6b1b46c,
 run r25) added 765 spare cells in 53 groups, the metal-only ECO flow
 (`make eco ECO=NAME`) and a trial ECO that proves it (`eco/trial`,
@@ -90,7 +95,7 @@ rest on their typical-only timing views and are estimates.
 | Port hold of the models, no input driver | >= 0 against the budget (1.2 and 1.3 aim: +6 ps) | +3.2 ps worst (point input, homography ready) | +6.3 ps worst (homography ready) | +8.6 ps worst (homography ready), +10.5 ps point input | `make views` |
 | Global-route overflow | 0 | 0 | 0 | 0 | flow |
 | Detailed routing | 0 violations | 0 after pass 6 (7th of 8) | 0 after pass 5 (6th of 10) | 0 after pass 5 (6th of 10) | flow, sign-off |
-| DRC (the kit's deck, judged rules) | 0 | 0 in 74 of 368 windows | 0 (33,042 markers in rules that stock blocks break too are not judged) | 0 (33,343 markers in rules that stock blocks break too are not judged) | sign-off |
+| DRC (the kit's deck, judged rules) | 0 | 0 in 74 of 368 windows | 0 on the windows that the command samples (74 of 368 by its rule); 33,042 markers in rules that stock blocks break too are not judged | 0 on the windows that the command samples (its rule takes a fifth of the die, 74 of 368 windows at this outline); 33,343 markers in rules that stock blocks break too are not judged | sign-off |
 | LVS | clean | clean | clean | clean | sign-off |
 | Port-register skew | 5% of the period (1.2 and 1.3 aim: about 10 ps on each interface) | 18.2 ps of 55.6 ps (homography) | 36.8 ps of 55.6 ps (homography; aim missed) | 18.6 ps of 55.6 ps (homography), 13.4 ps (points), 7.1 and 5.8 ps (ring in, out) at SS (aim missed on the homography and the points); sign-off's port measure 23.9 ps of 55.6 ps (1.2: 50.0) | `scripts/check_layout.py` |
 | Sign-off's port measure (`port_skew`, func) | 5% of the period from the mean arrival (1.3 aim: at most half) | 26.0 ps of 55.6 ps at SS | 50.0 ps of 55.6 ps at SS | 23.9 ps of 55.6 ps at SS, 15.3 ps at FF (aim met) | sign-off |
