@@ -153,8 +153,8 @@ Release  Run                          Power     Drop VDD   Drop VSS
 1.3      r28                          31.43 mW  0.89%      0.99%
 =======  ===========================  ========  =========  =========
 
-The worst rail of 1.2 and 1.3 leaves about 2.0% of the 3% rail budget to the top's
-grid and bumps. The figures given at the hand-off of 1.0 and 1.1 (52.8 and
+The worst rail of 1.2 and 1.3 leaves about 2.0% of the 3% rail budget to
+the top's grid and bumps. The figures given at the hand-off of 1.0 and 1.1 (52.8 and
 48.6 mW, drops of 1.12% and 1.16%, and 1.00% and 1.16%) counted each SRAM
 twice, because the limits of the time added 2.5 mW per SRAM on top of its
 Liberty. Run r22 measured the two release databases again with each SRAM
