@@ -135,6 +135,38 @@ def synthesize(paths, args):
              [f"DONT_USE_CELLS={args.dont_use_synth}"]), "synthesis of the patched RTL")
 
 
+def check_names(paths):
+    """Each name that the ECO script gives a flop is a register of the
+    patched RTL's synthesis, the netlist that sign-off's equiv check pairs
+    the ECO's registers with by name. A flat name a/b/leaf is looked for as
+    the instance leaf in the module that synthesis kept for the instance
+    path a/b (named TYPE$mhe.a.b), a name without a path in the top."""
+    netlist_path = os.path.join(paths.results, "1_2_yosys.v")
+    named_path = os.path.join(paths.scratch, "named.txt")
+    modules = {}
+    for match in re.finditer(r"^module\s+\\?(\S+)\s*\((.*?)^endmodule", open(netlist_path).read(), re.S | re.M):
+        modules[match.group(1)] = match.group(2)
+    if not modules:
+        raise Failure(f"{netlist_path} has no module")
+    count = 0
+    for line in open(named_path).read().splitlines():
+        fields = line.split()
+        if len(fields) != 2:
+            raise Failure(f"unparsed line in {named_path}: {line!r}")
+        path, _, leaf = fields[1].rpartition("/")
+        if path:
+            suffix = "$mhe." + path.replace("/", ".")
+            bodies = [body for name, body in modules.items() if name.endswith(suffix)]
+        else:
+            bodies = [modules.get("mhe", "")]
+        instance = re.compile(r"^\s*\S+\s+\\?" + re.escape(leaf) + r"\s+\(", re.M)
+        if not any(instance.search(body) for body in bodies):
+            raise Failure(f"the ECO names {fields[0]} {fields[1]}, but the patched RTL's synthesis "
+                          f"({netlist_path}) has no register of that name")
+        count += 1
+    say(f"{count} names given to flops are registers of the patched RTL's synthesis")
+
+
 def session(paths, args, script, stem, env_extra, done, make_extra=None):
     env = dict(os.environ, **env_extra)
     command = orfs(paths, args, ["run"], [f"RUN_SCRIPT={script}", f"RUN_LOG_NAME_STEM={stem}"] + (make_extra or []))
@@ -391,12 +423,18 @@ def record(paths, touched, listed, route_log, started):
         "router_passes": len(passes),
         "router_violations_by_pass": [int(value) for value in faults],
         "minutes": round((time.time() - started) / 60, 1),
+        # The two netlists that sign-off's equiv check compares, so that
+        # runs on other machines can be matched input for input
+        "synthesis_sha256": sha256(os.path.join(paths.results, "1_2_yosys.v")),
+        "final_netlist_sha256": sha256(os.path.join(paths.results, "6_final.v")),
     }
     with open(paths.record, "w") as stream:
         json.dump(figures, stream, indent=2)
     say(f"{len(used)} spares used in {len(figures['groups_used'])} groups; {len(touched)} nets touched, "
         f"{len(listed)} listed, {len(as_before)} neighbours routed as before, {len(changed)} changed in the DEF; layers changed {' '.join(figures['layers_changed'])}; "
         f"{len(passes)} router passes; {figures['minutes']} minutes")
+    say(f"sha256 of the patched RTL's synthesis {figures['synthesis_sha256']}, "
+        f"of the ECO's final netlist {figures['final_netlist_sha256']}")
     extra = sorted(set(changed) - set(touched) - set(listed))
     if extra:
         raise Failure(f"{len(extra)} nets changed that were neither touched nor listed: {' '.join(extra[:10])}")
@@ -488,6 +526,7 @@ def main():
         prepare(paths)
         synthesize(paths, args)
         apply_change(paths, args)
+        check_names(paths)
         touched, listed, route_log = route(paths, args)
         spliced = splice(paths, touched + listed)
         finish(paths, args, spliced)
