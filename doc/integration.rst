@@ -442,7 +442,8 @@ made on another base. It applies the patches to a copy of the project,
 synthesizes the copy, and runs ``eco.tcl`` on the base's final database to
 reconnect the spares and to give the flops that hold the patched RTL's
 registers the names that its synthesis gives them, which sign-off's rtl
-check pairs by name. It then routes the touched nets alone, with every
+and equiv checks pair by name; it stops when a name so given is not a
+register of that synthesis. It then routes the touched nets alone, with every
 other net's wiring kept, and writes the ECO's database, GDS and netlist as
 the flow variant ``eco_NAME``. Three targets judge the result:
 

@@ -193,6 +193,26 @@ period), 7.2 (the error register at a cfg reset) and 8 (what bounds the
 frame); and the integration notes in sections 3 and 7 (the figures of 1.3).
 The RTL, netlist, layout, views and figures of 1.3 are unchanged.
 
+1.7 Found after the release
+---------------------------
+
+Run r29 rebuilt version 1.3 from empty after a report that ``make
+signoff`` failed on two other machines at the trial ECO's equiv check
+(``mhe_trial:equiv:registers``, ``u_core_cfg.events_q[3]``). The block
+and its figures are unchanged; the README's open items give both findings
+in full.
+
+* The failure was not seen here: on the released base, rebuilt byte for
+  byte, the check passed 14703 of 14703 registers in every run, at eight
+  core counts, three seeds and in the full ECO sign-off. ``make eco`` now
+  records the sha256 of the two netlists that the check compares, and
+  stops when a name that the ECO gives a flop is not a register of the
+  patched RTL's synthesis.
+* The global-route stage does not repeat exactly: of two runs from the
+  same tree database, one gave the released base and one did not, and
+  ``make eco`` refuses any base but the released one, so a build from
+  empty can stop at the trial ECO's steps.
+
 2 Version 1.2
 =============
 

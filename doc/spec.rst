@@ -949,7 +949,9 @@ File in ``eco/NAME/``           Content
    signal that the patch changes) is renamed to that name, since
    sign-off's rtl check pairs registers by name; the rename changes no
    cell, place or connection, and the frozen check's figures count it as
-   one cell added and one removed.
+   one cell added and one removed. ``make eco`` stops when a name so
+   given is not a register of the patched RTL's synthesis, with which
+   sign-off's equiv check pairs the ECO's flops by name.
 4. Only the touched nets are routed. In a scratch session read from the
    patched DEF every other net is made special, its shapes special
    wires. The touched nets are globally and detail routed, and their new
@@ -980,7 +982,10 @@ at SS and hold at FF of the ECO's own paths after its route, which
 ``make eco-summary`` reads from the ECO's sign-off tables (each mode and
 corner timed in a session of its own on the ECO's extraction): the
 endpoints at the spares it used and the registers it named, and the
-endpoints whose worst path starts at one of them.
+endpoints whose worst path starts at one of them. The record also gives
+the sha256 of the patched RTL's synthesis and of the ECO's final
+netlist, the two netlists that sign-off's equiv check compares, so that
+runs on different machines can be compared input for input.
 
 ``make signoff`` builds and signs off the trial ECO (``eco/trial``) after
 the base. The trial is not part of the released block. It is to use at

@@ -87,9 +87,9 @@ rest on their typical-only timing views and are estimates.
 
 | Target | Limit | 1.1, run r21 | 1.2, runs r24 and r25 | 1.3, run r28 | Source |
 |---|---|---|---|---|---|
-| `make signoff` | every step passes | 6 of 6 | 12 of 12, base and trial ECO, from a fresh clone of 6b1b46c in 2 h 07 min at 17.0 GB (r25) | 12 of 12, base and trial ECO (the ECO's steps run again after two fixes of its flow, see open items), then `make handoff` (r28) | `make signoff` |
+| `make signoff` | every step passes | 6 of 6 | 12 of 12, base and trial ECO, from a fresh clone of 6b1b46c in 2 h 07 min at 17.0 GB (r25) | 12 of 12, base and trial ECO (the ECO's steps run again after two fixes of its flow, see open items), then `make handoff` (r28); from empty at fa83c07 the base's global route came out otherwise once in two (r29, open items) | `make signoff` |
 | Sign-off command, base | SIGNOFF PASS | PASS, 28 passed, 3 of 3 goals | PASS, 28 passed, 3 of 3 goals | PASS, 28 passed, 3 of 3 goals | sign-off |
-| Sign-off command, trial ECO | SIGNOFF PASS |  | PASS, 28 passed (r25) | PASS, 28 passed (r28) | sign-off (`eco/trial/mhe_trial.toml`) |
+| Sign-off command, trial ECO | SIGNOFF PASS |  | PASS, 28 passed (r25) | PASS, 28 passed (r28); PASS, 29 passed, equiv 14703 of 14703 registers, on the released base rebuilt from empty at fa83c07 (r29) | sign-off (`eco/trial/mhe_trial.toml`) |
 | core_clk at SS with OCV | 1.111 ns, WNS >= 0 (1.2: as good as 1.1; 1.3 aim: at least +9.1 ps) | +9.1 ps | +4.5 ps (aim missed) | +12.8 ps (aim met) | sign-off |
 | Hold at FF | WNS >= 0 (1.2 and 1.3 aim: +6 ps) | +4.41 ps, both modes | +4.6 ps, both modes (aim missed) | +4.86 ps, both modes, `u_solver/mul_wb[30]` to `g_tm[28].word[30]` (aim missed) | sign-off |
 | Port hold of the models, no input driver | >= 0 against the budget (1.2 and 1.3 aim: +6 ps) | +3.2 ps worst (point input, homography ready) | +6.3 ps worst (homography ready) | +8.6 ps worst (homography ready), +10.5 ps point input | `make views` |
@@ -134,8 +134,44 @@ rest on their typical-only timing views and are estimates.
 
 These are the open items of release 1.3 (run r28). Those of 1.0, 1.1 and
 1.2 stand in their release notes, and the ones below that 1.3 did not
-change are carried from 1.2. No sign-off check is open: there is no
-`signoff/pending`.
+change are carried from 1.2. No sign-off check is open on this project's
+runs: there is no `signoff/pending`. The first two items were found after
+the release (run r29).
+
+- **The trial ECO's equiv check failed on two other machines, and not
+  here.** A `make signoff` of commit fa83c07 on two other machines failed
+  on `mhe_trial:equiv:registers` ("1 of 14702 registers' next states
+  differ from the synthesised netlist: u_core_cfg.events_q[3]", the
+  ERRORS bit COUNT that the trial ECO changes). Run r29 rebuilt the
+  release from empty here, reached the released base byte for byte (its
+  second build, see the next item), made the ECO on it and ran the check
+  13 times: with `--only equiv` at the default cores, at 1, 2, 4, 8, 15,
+  16, 32 and 64 cores and with three other seeds, and in the full
+  `make eco-signoff ECO=trial`; each passed with 14703 of 14703 registers
+  proved, as run r25's did (`runs/r29_trial_equiv.rst`). The netlists
+  that the check compares came out the same in each build here, but the
+  other machines' files were not available, so whether they compared
+  other netlists or the check ran otherwise is not known. `make eco` now
+  prints and records the sha256 of both netlists (`synthesis_sha256`,
+  `final_netlist_sha256` in `eco_record.json`; on the released base
+  65c0b3e8... and db70d127...), and stops when a name that the ECO
+  script gives a flop is not a register of the patched RTL's synthesis,
+  one way that the renamed flop could lose its partner. No pending row
+  is added, since the item passes on this project's runs and the
+  sign-off command asks that a row under which nothing fails be removed.
+- **The global-route stage does not repeat exactly.** In run r29 two runs
+  of the global-route stage from the same clock-tree database, on one
+  machine at the pinned 8 threads, agreed in their logs up to the first
+  row of the timing repair (total negative slack -229.2 and -229.3 ps)
+  and then parted: one base came out as the released one (final DEF
+  sha256 04da5fc8..., `eco/base.sha256`), the other not (d9b0b259...,
+  hold +2.5 ps at the eco stage against +4.9 ps). `make eco` refuses a
+  base other than the released one, so a `make signoff` from empty stops
+  at its trial ECO's four steps when the rebuilt base comes out otherwise;
+  running `make grt` again (after removing `build/flow/stamps/grt.done`)
+  and the stages after it gave the released base here at the first try. The cause inside
+  the stage was not traced; runs r25 and r28 each repeated the previous
+  base bit for bit.
 
 - **Hold margin inside the block** (a 1.2 and 1.3 aim, missed). Hold at
   FF is +4.86 ps in both modes against the aim of +6 ps, from
