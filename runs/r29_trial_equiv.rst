@@ -138,3 +138,17 @@ run tell:
   renamed flop without a partner. The check was seen to fail on a name
   that synthesis does not give, on a path that has no module, and on an
   unparsed line, and to pass on this run's names.
+
+``make eco ECO=trial`` at commit 813e997, which adds both, ran again on
+run r29b's base: the name check found the 2 names
+(``u_ingest/ev_count_sof_q$_SDFF_PP0_`` and
+``u_ingest/ev_count_q$_SDFF_PP0_``), the record gave
+``synthesis_sha256`` 65c0b3e869a1f6ca6a3fb824896507976d6c4b2c42bf6a3a1f88b42d829fd79f
+and ``final_netlist_sha256``
+db70d127dce0bb26af6b254c414cbe18095cf1e074bb02cd059b4731beece104, the
+same netlists as the first ECO on that base, and ``--only equiv`` passed
+14703 of 14703. Its route rounds found other neighbours on the way (6, 6
+and 3 in three rounds, where the first ECO on the same base found none)
+and ended as that one did (14 nets touched, 0 listed, 15 neighbours laid
+as before, 3 router passes, 18.1 minutes beside a CI run), so the ECO's
+route does not repeat exactly either; its connections do.
