@@ -147,8 +147,8 @@ run r29b's base: the name check found the 2 names
 and ``final_netlist_sha256``
 db70d127dce0bb26af6b254c414cbe18095cf1e074bb02cd059b4731beece104, the
 same netlists as the first ECO on that base, and ``--only equiv`` passed
-14703 of 14703. Its route rounds found other neighbours on the way (6, 6
-and 3 in three rounds, where the first ECO on the same base found none)
-and ended as that one did (14 nets touched, 0 listed, 15 neighbours laid
-as before, 3 router passes, 18.1 minutes beside a CI run), so the ECO's
-route does not repeat exactly either; its connections do.
+14703 of 14703. Its route repeated the first ECO's on the same base: 6,
+6 and 3 held neighbours routed with the set in three more rounds, 3 left
+held after the fourth route, and in the record 14 nets touched, 0
+listed, 15 neighbours laid as before and 3 router passes (18.1 minutes
+beside a CI run).
