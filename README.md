@@ -147,8 +147,9 @@ the release (run r29).
   second build, see the next item), made the ECO on it and ran the check
   13 times: with `--only equiv` at the default cores, at 1, 2, 4, 8, 15,
   16, 32 and 64 cores and with three other seeds, and in the full
-  `make eco-signoff ECO=trial`; each passed with 14703 of 14703 registers
-  proved, as run r25's did (`runs/r29_trial_equiv.rst`). The netlists
+  `make eco-signoff ECO=trial` (SIGNOFF PASS), and once more after
+  `make eco` gained the name check below; each passed with 14703 of 14703
+  registers proved, as run r25's did (`runs/r29_trial_equiv.rst`). The netlists
   that the check compares came out the same in each build here, but the
   other machines' files were not available, so whether they compared
   other netlists or the check ran otherwise is not known. `make eco` now
