@@ -128,7 +128,7 @@ rest on their typical-only timing views and are estimates.
 | Trial ECO: its own paths | setup at SS and hold at FF >= 0, reported | | not reported | setup +302.4 ps at SS, hold +11.8 ps at FF, over 6 endpoints each (r28) | `make eco-summary` |
 | Trial ECO: directed test | fails on the base, passes on the ECO, RTL and netlist |  | 4 of 4 as expected (r25) | 4 of 4 as expected (r28) | `make eco-test` |
 | Hand-off package | built | 11 files with a manifest | 11 files with a manifest, version 1.2 (r25) | 11 files with a manifest, version 1.3 (r28) | `make handoff` |
-| CI from a fresh clone, empty HOME | within 20 minutes (aim) | 16.2 minutes (971 s) on b536a5a | 15.8 minutes (947 s), 5 passed, 0 failed, on the release commit 6b1b46c, with the release build's directed test and two timing reports sharing the machine for part of it; 14.4 minutes (864 s), 5 passed, on commit 943d894 (documents only after 6b1b46c) with the machine to itself | 16.2 minutes (971 s), 5 passed, 0 failed, on the release commit a9a60fc, with the release run's hand-off sharing the machine for its first minutes; 17.4 minutes (1,041 s) on 613e872 beside the release run's views and checks | `.ci/run` |
+| CI from a fresh clone, empty HOME | within 20 minutes (aim) | 16.2 minutes (971 s) on b536a5a | 15.8 minutes (947 s), 5 passed, 0 failed, on the release commit 6b1b46c, with the release build's directed test and two timing reports sharing the machine for part of it; 14.4 minutes (864 s), 5 passed, on commit 943d894 (documents only after 6b1b46c) with the machine to itself | 16.2 minutes (971 s), 5 passed, 0 failed, on the release commit a9a60fc, with the release run's hand-off sharing the machine for its first minutes; 17.4 minutes (1,041 s) on 613e872 beside the release run's views and checks; 21.3 minutes (1,280 s), 5 passed, 0 failed, on 6efc49e beside a `make eco` (r29), over the 20-minute aim | `.ci/run` |
 
 ## Open items
 
