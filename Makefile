@@ -93,7 +93,7 @@ $(eval $(call content_stamp,views,final,$(VIEWS_INPUTS)))
 # Stages
 # ----------------------------------------------------------------------
 
-.PHONY: all synth floorplan gplace place cts grt route swap final views eco eco-signoff eco-summary eco-test triage handoff ci ci-place check-floorplan check-layout check-spares check-dropin scan-sim four-state-sim signoff image clean FORCE
+.PHONY: all synth floorplan gplace place cts grt route swap final views eco eco-copy-test eco-signoff eco-summary eco-test triage handoff ci ci-place check-floorplan check-layout check-spares check-dropin scan-sim four-state-sim signoff image clean FORCE
 
 all: final
 
@@ -213,11 +213,21 @@ eco: $(STAMPS)/final.done
 	  --dont-use '$(DONT_USE)' --dont-use-synth '$(DONT_USE_SYNTH)'
 
 # The ECO's own sign-off, from the patched copy, whose build/ and runs/
-# lead back to this project's
+# lead back to this project's. The sign-off command runs git in the copy;
+# git's search for a repository stops at the copy's parent, as in make
+# eco, so that the copy is a plain folder to git wherever build/ lies.
 eco-signoff:
 	@test -n "$(ECO)" || { echo "eco-signoff: FAIL no ECO named, give ECO=NAME"; exit 1; }
 	@test -f $(ECO_RECORD) || { echo "eco-signoff: FAIL no ECO record, run make eco ECO=$(ECO) first"; exit 1; }
-	cd $(ROOT)/build/eco/$(ECO)/src && signoff run eco/$(ECO)/mhe_$(ECO).toml $(SIGNOFF_ARGS)
+	cd $(ROOT)/build/eco/$(ECO)/src && GIT_CEILING_DIRECTORIES=$$(realpath $(ROOT)/build/eco/$(ECO)) \
+	  signoff run eco/$(ECO)/mhe_$(ECO).toml $(SIGNOFF_ARGS)
+
+# The copy step of make eco in a checkout of its own, with build/ an
+# ordinary folder and with build/ a link to a folder outside: each file
+# that the ECO's patches name must differ in the copy from the committed
+# one. It needs no base.
+eco-copy-test:
+	$(PYTHON) $(ROOT)/scripts/eco_copy_test.py --eco $(or $(ECO),$(TRIAL_ECO))
 
 # Sign-off figures of the base and the ECO side by side, and the ECO's
 # targets: nets rerouted, run time, verdict
@@ -292,6 +302,7 @@ SIGNOFF_ARGS   ?=
 ci:
 	@passed=0; failed=0; \
 	for step in "signoff run $(SIGNOFF_CONFIG) --only lock,design,bench" \
+	            "$(MAKE) --no-print-directory eco-copy-test" \
 	            "$(MAKE) --no-print-directory ci-place" \
 	            "$(MAKE) --no-print-directory four-state-sim" \
 	            "signoff run $(SIGNOFF_CONFIG) --early $(patsubst $(ROOT)/%,%,$(RESULTS))/3_3_place_gp.odb"; do \
@@ -363,6 +374,7 @@ signoff: $(STAMPS)/final.done
 	            "$(MAKE) --no-print-directory check-dropin" \
 	            "$(MAKE) --no-print-directory scan-sim" \
 	            "$(MAKE) --no-print-directory four-state-sim" \
+	            "$(MAKE) --no-print-directory eco-copy-test ECO=$(TRIAL_ECO)" \
 	            "$(MAKE) --no-print-directory eco ECO=$(TRIAL_ECO)" \
 	            "$(MAKE) --no-print-directory eco-signoff ECO=$(TRIAL_ECO) SIGNOFF_ARGS='$(SIGNOFF_ARGS)'" \
 	            "$(MAKE) --no-print-directory eco-summary ECO=$(TRIAL_ECO)" \

@@ -99,6 +99,66 @@ def check_base(paths):
     say(f"base: final DEF sha256 {found} equals the released one")
 
 
+def outside_repository(folder):
+    """The environment for git run in the copy. git looks for a repository
+    from its working directory upward; where build/ is a folder of the
+    checkout it finds the project's own, takes the copy for one of its
+    subdirectories, and git apply then skips every file of a patch that
+    lies outside that subdirectory, with exit code 0. The search stops
+    at the copy's parent, so the copy is a plain folder to git wherever
+    build/ lies."""
+    return dict(os.environ, GIT_CEILING_DIRECTORIES=os.path.dirname(os.path.realpath(folder)))
+
+
+def without_prefix(name):
+    """A patch's file name without git's a/ or b/."""
+    if name == "/dev/null" or "/" not in name:
+        return name
+    return name.split("/", 1)[1]
+
+
+def patch_files(path):
+    """The files that a patch names, as (old, new), /dev/null for none."""
+    files = []
+    old = None
+    for line in open(path, errors="replace"):
+        if line.startswith("diff --git "):
+            old = None
+        elif line.startswith("--- "):
+            old = line[4:].rstrip("\n").split("\t")[0]
+        elif line.startswith("+++ "):
+            if old is None:
+                raise Failure(f"{path}: '+++' line without a '---' line before it: {line.rstrip()}")
+            new = line[4:].rstrip("\n").split("\t")[0]
+            files.append((without_prefix(old), without_prefix(new)))
+            old = None
+    if not files:
+        raise Failure(f"{path} names no file")
+    return files
+
+
+def check_applied(paths, patch, path):
+    """Each file that the patch names differs in the copy from the file
+    copied from the checkout: a new one is there, a deleted one is gone,
+    a changed one is not as it was."""
+    for old, new in patch_files(path):
+        if new == "/dev/null":
+            if os.path.exists(os.path.join(paths.src, old)):
+                raise Failure(f"{patch} deletes {old}, but the copy still holds it")
+            continue
+        copied = os.path.join(paths.src, new)
+        committed = os.path.join(ROOT, new if old == "/dev/null" else old)
+        if not os.path.exists(copied):
+            raise Failure(f"{patch} names {new}, but the copy has no such file")
+        if old == "/dev/null":
+            if os.path.exists(committed):
+                raise Failure(f"{patch} adds {new}, but the checkout already has it")
+            continue
+        if open(copied, "rb").read() == open(committed, "rb").read():
+            raise Failure(f"{patch} left {new} unchanged in the copy")
+        say(f"{patch}: {new} changed")
+
+
 def prepare(paths):
     """A copy of the committed tree with the ECO's patches applied."""
     if os.path.exists(paths.work):
@@ -115,9 +175,14 @@ def prepare(paths):
         path = os.path.join(paths.eco_dir, patch)
         if not os.path.exists(path):
             raise Failure(f"{path} is missing")
-        result = subprocess.run(["git", "apply", path], cwd=paths.src, capture_output=True, text=True)
+        result = subprocess.run(["git", "apply", "--verbose", path], cwd=paths.src, capture_output=True,
+                                text=True, env=outside_repository(paths.src))
         if result.returncode != 0:
             raise Failure(f"{patch} does not apply: {result.stderr.strip()}")
+        skipped = [line for line in result.stderr.splitlines() if line.startswith("Skipped patch")]
+        if skipped:
+            raise Failure(f"git skipped files of {patch}: {' '.join(skipped)}")
+        check_applied(paths, patch, path)
         say(f"applied {patch}")
 
     # The copy reads the base and the ECO's results through build/, and
