@@ -438,7 +438,12 @@ File                            Content
 
 ``make eco ECO=NAME`` first checks the checksum of the base's final DEF
 against ``eco/base.sha256`` and stops when they differ, so an ECO is never
-made on another base. It applies the patches to a copy of the project,
+made on another base; a base rebuilt from empty can differ, since the
+global-route stage does not repeat exactly (``signoff/pending``, row
+``grt_repeat``). It applies the patches to a copy of the project,
+whether ``build/`` is a folder of the checkout or a link to one outside
+it, and stops unless each file that the patches name is changed in the
+copy (``make eco-copy-test`` checks this step in both layouts). It
 synthesizes the copy, and runs ``eco.tcl`` on the base's final database to
 reconnect the spares and to give the flops that hold the patched RTL's
 registers the names that its synthesis gives them, which sign-off's rtl

@@ -60,8 +60,9 @@ started again, which rebuilt the global route and the stages after it;
 after its final stage it was brought to 613e872, which records the base's
 final DEF checksum in ``eco/base.sha256`` and changes no stage input.
 Every file of the base is built from 2cf97c5's inputs, which no later
-commit changes. A clone of the release commit a9a60fc run from empty was
-not made in this session.
+commit changes. A clone of the release commit a9a60fc itself was not
+run from empty; run r30 ran one of commit 45b1340, which changes no
+stage input of the base (section 1.7).
 
 ==================================  ===================================================
 Step                                Result
@@ -196,22 +197,31 @@ The RTL, netlist, layout, views and figures of 1.3 are unchanged.
 1.7 Found after the release
 ---------------------------
 
-Run r29 rebuilt version 1.3 from empty after a report that ``make
-signoff`` failed on two other machines at the trial ECO's equiv check
-(``mhe_trial:equiv:registers``, ``u_core_cfg.events_q[3]``). The block
-and its figures are unchanged; the README's open items give both findings
-in full.
+Two faults of the build were found after the release. The block, its
+RTL, netlist, layout, views and figures are unchanged; the README's open
+items give the state of the second.
 
-* The failure was not seen here: on the released base, rebuilt byte for
-  byte, the check passed 14703 of 14703 registers in every run, at eight
-  core counts, three seeds and in the full ECO sign-off. ``make eco`` now
-  records the sha256 of the two netlists that the check compares, and
-  stops when a name that the ECO gives a flop is not a register of the
-  patched RTL's synthesis.
-* The global-route stage does not repeat exactly: of two runs from the
-  same tree database, one gave the released base and one did not, and
-  ``make eco`` refuses any base but the released one, so a build from
-  empty can stop at the trial ECO's steps.
+* ``make eco`` applies the ECO's patches to its copy of the project
+  whether ``build/`` is an ordinary folder of the checkout or a link to a
+  folder outside it, and stops when git skips a file or when a file that
+  a patch names is left as it was (commit 45b1340). Before that commit,
+  in a checkout whose ``build/`` is an ordinary folder, as in a clean
+  clone, it applied neither of the trial ECO's patches and signed off the
+  released RTL against the ECO's netlist, which failed the trial ECO's
+  equiv check on ``u_core_cfg.events_q[3]``. ``make eco-copy-test``
+  checks the copy step in both layouts and is a step of CI, ``make ci``
+  and ``make signoff``. Run r30 ran ``make signoff`` from a fresh clone
+  of 45b1340 with ``build/`` an ordinary folder: 13 of 13 steps passed,
+  the base came out as the released one byte for byte with SIGNOFF PASS,
+  and the trial ECO, rebuilt on it, with SIGNOFF PASS (equiv 14703 of
+  14703 registers) and its directed test 4 of 4.
+* The global-route stage does not repeat exactly: its incremental global
+  route after the first design repair routes some nets otherwise from
+  run to run, and one of the two clean rebuilds of the 1.3 base made
+  since the release gave another base. ``make eco`` refuses any base but
+  the released one, so a ``make signoff`` from empty can stop at the
+  trial ECO's steps; running the stage again gave the released base
+  back in run r29. It stands in ``signoff/pending`` as ``grt_repeat``.
 
 2 Version 1.2
 =============

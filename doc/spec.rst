@@ -939,8 +939,23 @@ File in ``eco/NAME/``           Content
 1. It starts from the base's routed final database
    (``build/flow/results/asap7/mhe/base/6_final.odb`` and ``.def``) and
    checks the sha256 of ``6_final.def`` against ``eco/base.sha256``. It
-   stops when they differ, so an ECO is never made on another base.
-2. It applies the patches to the copy and synthesizes the patched RTL.
+   stops when they differ, so an ECO is never made on another base. A
+   base rebuilt from empty can differ, since the global-route stage does
+   not repeat exactly (``signoff/pending``, row ``grt_repeat``); running
+   that stage again and the stages after it gave the released base in
+   run r29.
+2. It applies the patches to the copy with ``git apply`` and synthesizes
+   the patched RTL. git's search for a repository stops at the copy's
+   parent, so the copy is a plain folder to git whether ``build/`` is a
+   folder of the checkout or a link to a folder outside it; inside the
+   checkout's work tree git would take the copy for a subdirectory and
+   skip the patch's files. ``make eco`` stops when git reports a file
+   skipped, or when a file that a patch names is left as it was copied (a
+   changed file unchanged, a new file absent, a deleted file present).
+   ``make eco-copy-test`` runs this step alone in a checkout of its own,
+   with ``build/`` a folder and with ``build/`` a link, and checks that
+   each file that the patches name differs from the committed one; CI,
+   ``make ci`` and ``make signoff`` run it.
 3. ``eco.tcl`` clears dont_touch on the spares that it uses, and only on
    those, and reconnects pins. No cell is added, removed, moved, resized
    or swapped, and fill and tap cells stay. A flop whose register the

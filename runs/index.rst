@@ -53,4 +53,6 @@ r28   613e872  sign-off       +12.8     0         +4.9   0         0 (pass 5)   
 r28e  a9a60fc  eco sign-off   +12.8     0         +4.9             0 (pass 2)       0    12,978    89,135 (6 lanes)
 r29a  fa83c07  final (flow)   +11.1               +2.5   0         0 (pass 7)                                          (not the released base)
 r29b  fa83c07  final (flow)   +12.8               +4.9   0         0 (pass 5)                                          (the released base)
+r30   45b1340  sign-off       +12.8     0         +4.9   0         0 (pass 5)       0    12,978    89,135 (6 lanes)
+r30e  45b1340  eco sign-off   +12.8     0         +4.9             0 (pass 2)       0    12,978    89,135 (6 lanes)
 ====  =======  =============  ========  ========  =====  ========  ===============  ===  ========  =================

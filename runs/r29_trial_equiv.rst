@@ -117,6 +117,11 @@ the reported failure names.
 3 Result
 ========
 
+Run r30 later found the cause, which this run's layout hid: with
+``build/`` an ordinary folder of the checkout, ``make eco`` applied
+neither patch to its copy (``runs/r30_clean_clone.rst``). What follows is
+this run's own conclusion.
+
 The reported failure did not appear here. The netlists that the check
 compares are built from committed files by steps that repeated exactly
 here (the patched synthesis twice; the ECO's connections are set by

@@ -26,9 +26,25 @@ r27), to 613e872 after its final stage (the base's DEF checksum in
 `eco/base.sha256`), and to a9a60fc before the trial ECO's steps ran
 again. Every file of the base is built
 from 2cf97c5's inputs, which no later commit changes; the release
-commit is a9a60fc, at which the trial ECO's steps and the hand-off ran,
-and the commits after it change documents only. A clone of the release
-commit run from empty was not made in this session.
+commit is a9a60fc, at which the trial ECO's steps and the hand-off ran.
+The commits after it change documents and the ECO flow, not the base.
+
+Run r30 cloned commit 45b1340 into a fresh folder, left `build/` an
+ordinary empty folder of the clone, as a clean clone has it, and ran
+`make signoff SIGNOFF_ARGS="--record -j 14"` (`runs/r30_clean_clone.rst`).
+Its 13 steps passed, 0 failed, in 2 h 35 min at 17.2 GB: the base came
+out as the released one byte for byte (final DEF 04da5fc8...,
+`eco/base.sha256`) with **SIGNOFF PASS, 27 checks passed and 3 of 3
+goals**, the project's checks passed, and the trial ECO, rebuilt on it,
+gave **SIGNOFF PASS, 28 checks passed**, equiv 14703 of 14703 registers,
+its summary's targets and its directed test 4 of 4. The lock check was
+not applicable in the clone, which lay outside the folder that holds
+the lock; in the project's own checkout it passed on the same files.
+Commit 45b1340 mended `make eco`, which had applied neither of the
+ECO's patches to its copy where `build/` is an ordinary folder of the
+checkout (release notes section 1.7). A clean `make signoff` can still
+stop at `make eco` when the base's global route comes out otherwise
+(open items).
 
 Release 1.3 is release 1.2's RTL, synthesized netlist (byte for byte),
 function, outline, pins and spare map with the clock tree and the repair
@@ -66,7 +82,10 @@ datasheet section 13), and corrected the power accounting (run r22).
 To rebuild a release: clone the repository, check out its commit
 (a9a60fc for 1.3, 6b1b46c for 1.2, b536a5a for 1.1, 950cf10 for 1.0;
 tags `v1.3`, `v1.2`, `v1.1` and `v1.0` where the repository carries
-them), link `build/` to an empty folder under `/var/cache`, then run
+them), link `build/` to an empty folder outside the checkout (the
+`make eco` of 1.3's and 1.2's commits applies the trial ECO's patches
+only then, release notes section 1.7; from commit 45b1340 on, `build/`
+may also be an ordinary empty folder of the checkout), then run
 `make signoff` and `make handoff RUN=rNN` with the release's run (r28,
 r25, r21 or r18). The release notes of all four are in
 `doc/release_notes.rst`, and the integration figures, the spare map, the
@@ -87,9 +106,9 @@ rest on their typical-only timing views and are estimates.
 
 | Target | Limit | 1.1, run r21 | 1.2, runs r24 and r25 | 1.3, run r28 | Source |
 |---|---|---|---|---|---|
-| `make signoff` | every step passes | 6 of 6 | 12 of 12, base and trial ECO, from a fresh clone of 6b1b46c in 2 h 07 min at 17.0 GB (r25) | 12 of 12, base and trial ECO (the ECO's steps run again after two fixes of its flow, see open items), then `make handoff` (r28); from empty at fa83c07 the base's global route came out otherwise once in two (r29, open items) | `make signoff` |
-| Sign-off command, base | SIGNOFF PASS | PASS, 28 passed, 3 of 3 goals | PASS, 28 passed, 3 of 3 goals | PASS, 28 passed, 3 of 3 goals | sign-off |
-| Sign-off command, trial ECO | SIGNOFF PASS |  | PASS, 28 passed (r25) | PASS, 28 passed (r28); PASS, 29 passed, equiv 14703 of 14703 registers, on the released base rebuilt from empty at fa83c07 (r29) | sign-off (`eco/trial/mhe_trial.toml`) |
+| `make signoff` | every step passes | 6 of 6 | 12 of 12, base and trial ECO, from a fresh clone of 6b1b46c in 2 h 07 min at 17.0 GB (r25) | 12 of 12, base and trial ECO (the ECO's steps run again after two fixes of its flow, see open items), then `make handoff` (r28); 13 of 13, base and trial ECO, from a fresh clone of 45b1340 with `build/` an ordinary folder, in 2 h 35 min at 17.2 GB (r30); a clean rebuild can stop at `make eco` when global route comes out otherwise, 1 of the 2 made since the release (r29a; open items, `signoff/pending`) | `make signoff` |
+| Sign-off command, base | SIGNOFF PASS | PASS, 28 passed, 3 of 3 goals | PASS, 28 passed, 3 of 3 goals | PASS, 28 passed, 3 of 3 goals (r28); PASS, 27 passed, 3 of 3 goals, lock not applicable in the clone (r30) | sign-off |
+| Sign-off command, trial ECO | SIGNOFF PASS |  | PASS, 28 passed (r25) | PASS, 28 passed (r28); PASS, 28 passed, equiv 14703 of 14703 registers, rebuilt on the released base from a fresh clone with `build/` an ordinary folder, lock not applicable there (r30) | sign-off (`eco/trial/mhe_trial.toml`) |
 | core_clk at SS with OCV | 1.111 ns, WNS >= 0 (1.2: as good as 1.1; 1.3 aim: at least +9.1 ps) | +9.1 ps | +4.5 ps (aim missed) | +12.8 ps (aim met) | sign-off |
 | Hold at FF | WNS >= 0 (1.2 and 1.3 aim: +6 ps) | +4.41 ps, both modes | +4.6 ps, both modes (aim missed) | +4.86 ps, both modes, `u_solver/mul_wb[30]` to `g_tm[28].word[30]` (aim missed) | sign-off |
 | Port hold of the models, no input driver | >= 0 against the budget (1.2 and 1.3 aim: +6 ps) | +3.2 ps worst (point input, homography ready) | +6.3 ps worst (homography ready) | +8.6 ps worst (homography ready), +10.5 ps point input | `make views` |
@@ -121,58 +140,51 @@ rest on their typical-only timing views and are estimates.
 | Four-state run under traffic | controls known, results equal the model | pass, 192 of 15,142 flops unknown | pass, 192 of 15,142 flops unknown | pass, 192 of 15,142 flops unknown | `make four-state-sim` |
 | Triage: stall-enable paths | worst slack, fanout | setup +360.8 ps, hold +23.9 ps; fanout 16 | setup +291.3 ps, hold +39.0 ps; fanout 16 | setup +253.8 ps, hold +21.0 ps; fanout 16 | `make triage` |
 | Triage: broadcast paths | worst slack, fanout | setup +478.5 ps, hold +10.5 ps; fanout 24 | setup +469.6 ps, hold +7.3 ps; fanout 24 | setup +467.0 ps, hold +9.2 ps; fanout 24 | `make triage` |
-| Trial ECO: spares and nets | >= 1 flop and 4 gates from >= 2 groups; nets rerouted = touched + listed |  | 1 flop and 5 gates in 2 groups; 14 nets touched, 1 listed, 15 rerouted (4 more neighbours routed with the set were laid as they were, recorded apart) (r25) | 1 flop and 5 gates in 2 groups; 14 nets touched, 0 listed, 14 rerouted (15 neighbours routed with the set in four rounds were laid as they were, recorded apart) (r28) | `make eco`, sign-off's frozen check |
-| Trial ECO: layers changed | metal and via only |  | M1 to M6, V1 to V5; base layers, pins and outline unchanged; 2 flops renamed, no cell moved or resized (r25) | M1 to M7, V1 to V6; base layers, pins and outline unchanged; 2 flops renamed, no cell moved or resized (r28) | `make eco`, sign-off's frozen check |
-| Trial ECO: run time | under 30 minutes |  | 7.1 minutes, 5 router passes (r25) | 12.4 minutes, four route rounds, the last in 3 router passes (r28) | `make eco` |
-| Trial ECO: slack | setup at SS and hold at FF >= 0 |  | setup +4.5 ps, hold +4.6 ps before and after (the base's worst paths) (r25) | setup +12.8 ps, hold +4.9 ps before and after (the base's worst paths) (r28) | sign-off |
-| Trial ECO: its own paths | setup at SS and hold at FF >= 0, reported | | not reported | setup +302.4 ps at SS, hold +11.8 ps at FF, over 6 endpoints each (r28) | `make eco-summary` |
-| Trial ECO: directed test | fails on the base, passes on the ECO, RTL and netlist |  | 4 of 4 as expected (r25) | 4 of 4 as expected (r28) | `make eco-test` |
+| Trial ECO: spares and nets | >= 1 flop and 4 gates from >= 2 groups; nets rerouted = touched + listed |  | 1 flop and 5 gates in 2 groups; 14 nets touched, 1 listed, 15 rerouted (4 more neighbours routed with the set were laid as they were, recorded apart) (r25) | 1 flop and 5 gates in 2 groups; 14 nets touched, 0 listed, 14 rerouted (15 neighbours routed with the set in four rounds were laid as they were, recorded apart) (r28, r30) | `make eco`, sign-off's frozen check |
+| Trial ECO: layers changed | metal and via only |  | M1 to M6, V1 to V5; base layers, pins and outline unchanged; 2 flops renamed, no cell moved or resized (r25) | M1 to M7, V1 to V6; base layers, pins and outline unchanged; 2 flops renamed, no cell moved or resized (r28, r30) | `make eco`, sign-off's frozen check |
+| Trial ECO: run time | under 30 minutes |  | 7.1 minutes, 5 router passes (r25) | 12.4 minutes, four route rounds, the last in 3 router passes (r28); 13.8 minutes, four rounds, the last in 3 passes (r30) | `make eco` |
+| Trial ECO: slack | setup at SS and hold at FF >= 0 |  | setup +4.5 ps, hold +4.6 ps before and after (the base's worst paths) (r25) | setup +12.8 ps, hold +4.9 ps before and after (the base's worst paths) (r28, r30) | sign-off |
+| Trial ECO: its own paths | setup at SS and hold at FF >= 0, reported | | not reported | setup +302.4 ps at SS, hold +11.8 ps at FF, over 6 endpoints each (r28, r30) | `make eco-summary` |
+| Trial ECO: directed test | fails on the base, passes on the ECO, RTL and netlist |  | 4 of 4 as expected (r25) | 4 of 4 as expected (r28, r30) | `make eco-test` |
 | Hand-off package | built | 11 files with a manifest | 11 files with a manifest, version 1.2 (r25) | 11 files with a manifest, version 1.3 (r28) | `make handoff` |
-| CI from a fresh clone, empty HOME | within 20 minutes (aim) | 16.2 minutes (971 s) on b536a5a | 15.8 minutes (947 s), 5 passed, 0 failed, on the release commit 6b1b46c, with the release build's directed test and two timing reports sharing the machine for part of it; 14.4 minutes (864 s), 5 passed, on commit 943d894 (documents only after 6b1b46c) with the machine to itself | 16.2 minutes (971 s), 5 passed, 0 failed, on the release commit a9a60fc, with the release run's hand-off sharing the machine for its first minutes; 17.4 minutes (1,041 s) on 613e872 beside the release run's views and checks; 21.3 minutes (1,280 s), 5 passed, 0 failed, on 6efc49e beside a `make eco` (r29), over the 20-minute aim | `.ci/run` |
+| CI from a fresh clone, empty HOME | within 20 minutes (aim) | 16.2 minutes (971 s) on b536a5a | 15.8 minutes (947 s), 5 passed, 0 failed, on the release commit 6b1b46c, with the release build's directed test and two timing reports sharing the machine for part of it; 14.4 minutes (864 s), 5 passed, on commit 943d894 (documents only after 6b1b46c) with the machine to itself | 16.2 minutes (971 s), 5 passed, 0 failed, on the release commit a9a60fc, with the release run's hand-off sharing the machine for its first minutes; 17.4 minutes (1,041 s) on 613e872 beside the release run's views and checks; 21.3 minutes (1,280 s), 5 passed, 0 failed, on 6efc49e beside a `make eco` (r29), over the 20-minute aim; 16.2 minutes (969 s), 6 passed, 0 failed, on 45b1340 (with the ECO copy test) beside run r30's sign-off | `.ci/run` |
 
 ## Open items
 
 These are the open items of release 1.3 (run r28). Those of 1.0, 1.1 and
 1.2 stand in their release notes, and the ones below that 1.3 did not
 change are carried from 1.2. No sign-off check is open on this project's
-runs: there is no `signoff/pending`. The first two items were found after
-the release (run r29).
+runs. `signoff/pending` holds one row of the project's own, the first
+item, which was found after the release (runs r29 and r30).
 
-- **The trial ECO's equiv check failed on two other machines, and not
-  here.** A `make signoff` of commit fa83c07 on two other machines failed
-  on `mhe_trial:equiv:registers` ("1 of 14702 registers' next states
-  differ from the synthesised netlist: u_core_cfg.events_q[3]", the
-  ERRORS bit COUNT that the trial ECO changes). Run r29 rebuilt the
-  release from empty here, reached the released base byte for byte (its
-  second build, see the next item), made the ECO on it and ran the check
-  13 times: with `--only equiv` at the default cores, at 1, 2, 4, 8, 15,
-  16, 32 and 64 cores and with three other seeds, and in the full
-  `make eco-signoff ECO=trial` (SIGNOFF PASS), and once more after
-  `make eco` gained the name check below; each passed with 14703 of 14703
-  registers proved, as run r25's did (`runs/r29_trial_equiv.rst`). The netlists
-  that the check compares came out the same in each build here, but the
-  other machines' files were not available, so whether they compared
-  other netlists or the check ran otherwise is not known. `make eco` now
-  prints and records the sha256 of both netlists (`synthesis_sha256`,
-  `final_netlist_sha256` in `eco_record.json`; on the released base
-  65c0b3e8... and db70d127...), and stops when a name that the ECO
-  script gives a flop is not a register of the patched RTL's synthesis,
-  one way that the renamed flop could lose its partner. No pending row
-  is added, since the item passes on this project's runs and the
-  sign-off command asks that a row under which nothing fails be removed.
-- **The global-route stage does not repeat exactly.** In run r29 two runs
-  of the global-route stage from the same clock-tree database, on one
-  machine at the pinned 8 threads, agreed in their logs up to the first
-  row of the timing repair (total negative slack -229.2 and -229.3 ps)
-  and then parted: one base came out as the released one (final DEF
-  sha256 04da5fc8..., `eco/base.sha256`), the other not (d9b0b259...,
-  hold +2.5 ps at the eco stage against +4.9 ps). `make eco` refuses a
-  base other than the released one, so a `make signoff` from empty stops
-  at its trial ECO's four steps when the rebuilt base comes out otherwise;
-  running `make grt` again (after removing `build/flow/stamps/grt.done`)
-  and the stages after it gave the released base here at the first try. The cause inside
-  the stage was not traced; runs r25 and r28 each repeated the previous
-  base bit for bit.
+- **The global-route stage does not repeat exactly, so a `make signoff`
+  from empty can stop at `make eco`** (`signoff/pending`, row
+  `grt_repeat`). Of the two clean rebuilds of release 1.3's base made
+  since the release, one (r29a) gave another base (final DEF sha256
+  d9b0b259..., hold +2.5 ps at the eco stage against +4.9 ps) and one
+  (r30) the released one (04da5fc8..., `eco/base.sha256`); `make eco`
+  refuses any base but the released one, so `make signoff` then fails at
+  the trial ECO's four steps. The cause is the stage's incremental global
+  route, `global_route -end_incremental` after its first design repair
+  and detailed placement (the flow's `scripts/global_route.tcl`). Five
+  runs of the stage's first steps from the released clock-tree database
+  at the pinned 8 threads (`runs/r30_grt_probe.tcl`) gave byte-equal
+  guides after the first route, netlists after the design repair and
+  placements; the incremental route's guides then differed on 619 of
+  87,329 nets between runs. Of the three runs with the usual randomized
+  address-space layout, one took the released base's way and two the
+  other; the two runs with the layout fixed (`setarch -R`) both took the
+  other. The timing repair that follows starts from the parasitics of
+  those guides (its first row reads -229.3 ps on the released way,
+  -229.2 ps on the other), and the bases part from there. The router is
+  a binary of the installed flow, and the cause inside it was not
+  traced. No mend was found that keeps the frozen base's scripts and
+  database: a fixed layout gave the other way, and the thread count is
+  part of every stage's input hash, so another count rebuilds the base
+  from synthesis. When `make eco` refuses a rebuilt base, running the
+  stage again (remove `build/flow/stamps/grt.done`, then `make signoff`)
+  redoes global route and the stages after it; in run r29 that gave the
+  released base at the first try.
 
 - **Hold margin inside the block** (a 1.2 and 1.3 aim, missed). Hold at
   FF is +4.86 ps in both modes against the aim of +6 ps, from
@@ -283,7 +295,7 @@ a release it is made as an ECO, with the RTL change as a patch in `eco/`.
 | `constraints/` | functional and shift-mode SDC |
 | `flow/` | OpenROAD-flow-scripts settings, floorplan, power grid, scan, eco and view scripts |
 | `scripts/` | project checks and reports |
-| `signoff/` | sign-off configuration and locked limits (a `pending` list when a check is open) |
+| `signoff/` | sign-off configuration, locked limits, and `pending`, the list of open items |
 | `eco/` | metal-only ECOs on the released base (`trial`), and the base's final DEF checksum |
 | `views/` | the abstracts of releases 1.1 and 1.2, against which the drop-in check holds later abstracts |
 | `runs/` | run table, run records and report excerpts |
@@ -299,13 +311,14 @@ signoff/mhe.toml` is signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the four-state run under traffic, and `signoff run --early` on the placed database; 16.2 minutes (971 s) on 15 cores from a fresh clone of the release commit a9a60fc (1.3) with an empty HOME (17.4 minutes on 613e872 beside the release run's views and checks; 15.8 minutes on 6b1b46c, 1.2, shared; 14.4 on 943d894 alone; 16.2 on `v1.1`; 18.4 on `v1.0`); the four-state run takes about a minute of it |
+| `bash .ci/run` | the test command: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the ECO copy step in both layouts of `build/` (`make eco-copy-test`), the flow through global placement with its checks, the four-state run under traffic, and `signoff run --early` on the placed database; 16.2 minutes (969 s), 6 passed, on 15 cores from a fresh clone of 45b1340 with an empty HOME, beside run r30's sign-off (16.2 minutes, 5 steps, on the release commit a9a60fc; 15.8 minutes on 6b1b46c, 1.2, shared; 14.4 on 943d894 alone; 16.2 on `v1.1`; 18.4 on `v1.0`); the four-state run takes about a minute of it |
 | `scripts/run_bench.sh` | the top-level bench runs on the RTL in Verilator |
 | `python3 -m model.check` | the model's own checks |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
 | `make final` | clock tree, global and detailed routing, fill, the eco stage (threshold-voltage swaps for hold and slew on the routed database's own extraction, `flow/eco.tcl`), the grid's via trim and GDS; each stage is redone only when the content of its inputs changes |
-| `make signoff` | the whole flow, then `signoff run signoff/mhe.toml` (with `SIGNOFF_ARGS`, for example `--record -j 14`), `make views`, `make triage`, `make check-layout`, `make check-spares`, `make check-dropin`, `make scan-sim` and `make four-state-sim`, then the trial ECO: `make eco`, `make eco-signoff`, `make eco-summary` and `make eco-test` with `ECO=trial`; any failure fails it |
-| `make eco ECO=NAME` | the metal-only ECO in `eco/NAME` on the base's final database: checks the base against `eco/base.sha256`, applies the patches to a copy in `build/eco/NAME/src`, synthesizes it, reconnects spares by `eco/NAME/eco.tcl`, routes the touched nets alone and writes the flow variant `eco_NAME` (`doc/integration.rst`) |
+| `make signoff` | the whole flow, then `signoff run signoff/mhe.toml` (with `SIGNOFF_ARGS`, for example `--record -j 14`), `make views`, `make triage`, `make check-layout`, `make check-spares`, `make check-dropin`, `make scan-sim` and `make four-state-sim`, then the trial ECO: `make eco-copy-test`, `make eco`, `make eco-signoff`, `make eco-summary` and `make eco-test` with `ECO=trial`; any failure fails it. `build/` may be an ordinary folder of the checkout or a link to a folder outside it |
+| `make eco ECO=NAME` | the metal-only ECO in `eco/NAME` on the base's final database: checks the base against `eco/base.sha256`, applies the patches to a copy in `build/eco/NAME/src` (stopping if a file that a patch names is left unchanged), synthesizes it, reconnects spares by `eco/NAME/eco.tcl`, routes the touched nets alone and writes the flow variant `eco_NAME` (`doc/integration.rst`) |
+| `make eco-copy-test` | the copy step of `make eco` alone, for `ECO` or the trial ECO, in a checkout of its own with `build/` an ordinary folder and with `build/` a link to a folder outside it: each file that the patches name must differ in the copy from the committed one (`scripts/eco_copy_test.py`); about a second, in CI |
 | `make eco-signoff ECO=NAME` | the ECO's own sign-off, `signoff run eco/NAME/mhe_NAME.toml`, from the patched copy |
 | `make eco-summary ECO=NAME` | the base's and the ECO's slack side by side, and the ECO's targets: nets rerouted, run time, verdict |
 | `make eco-test ECO=NAME` | the ECO's directed test, which must fail on the base and pass on the ECO, on the RTL and on the netlists |
@@ -321,4 +334,13 @@ signoff/mhe.toml` is signed off.
 | `python3 scripts/path_skew.py --odb DB --spef F --corner slow\|fast --delay max\|min --work DIR` | launch and capture clock delay on the twenty worst paths, one corner loaded |
 | `python3 scripts/unit_cells.py FILE` | synthesized cells, flops and area by unit from the flow's `synth_stat.txt` |
 
-`build/` is a link to a folder under `/var/cache` and is never committed.
+`build/` is never committed (`.gitignore`). It may be an ordinary folder
+of the checkout, as in a clean clone and in CI, or a link to a folder
+elsewhere, such as under `/var/cache`, which keeps a build apart from the
+checkout.
+
+Two files in `runs/` are kept from earlier runs and are outside the build
+and CI: `runs/r13_hold_buffers.patch`, the hold-buffer change on the
+routed database that run r13 stopped, which applies at commit 141ecf7,
+and the global-route probe of run r30 (`runs/r30_grt_probe.tcl` with
+`runs/r30_cmp_guides.py`), which ran at commit 45b1340.
