@@ -27,7 +27,8 @@ r27), to 613e872 after its final stage (the base's DEF checksum in
 again. Every file of the base is built
 from 2cf97c5's inputs, which no later commit changes; the release
 commit is a9a60fc, at which the trial ECO's steps and the hand-off ran.
-The commits after it change documents and the ECO flow, not the base.
+The commits after it change documents, the ECO flow and its checks,
+and the list of open items, not the base.
 
 Run r30 cloned commit 45b1340 into a fresh folder, left `build/` an
 ordinary empty folder of the clone, as a clean clone has it, and ran
@@ -38,8 +39,9 @@ out as the released one byte for byte (final DEF 04da5fc8...,
 goals**, the project's checks passed, and the trial ECO, rebuilt on it,
 gave **SIGNOFF PASS, 28 checks passed**, equiv 14703 of 14703 registers,
 its summary's targets and its directed test 4 of 4. The lock check was
-not applicable in the clone, which lay outside the folder that holds
-the lock; in the project's own checkout it passed on the same files.
+not applicable in the clone, which lay outside the folder beside which
+the locked limits are kept; in the project's own checkout it passed on
+the same files.
 Commit 45b1340 mended `make eco`, which had applied neither of the
 ECO's patches to its copy where `build/` is an ordinary folder of the
 checkout (release notes section 1.7). A clean `make signoff` can still
@@ -147,7 +149,7 @@ rest on their typical-only timing views and are estimates.
 | Trial ECO: its own paths | setup at SS and hold at FF >= 0, reported | | not reported | setup +302.4 ps at SS, hold +11.8 ps at FF, over 6 endpoints each (r28, r30) | `make eco-summary` |
 | Trial ECO: directed test | fails on the base, passes on the ECO, RTL and netlist |  | 4 of 4 as expected (r25) | 4 of 4 as expected (r28, r30) | `make eco-test` |
 | Hand-off package | built | 11 files with a manifest | 11 files with a manifest, version 1.2 (r25) | 11 files with a manifest, version 1.3 (r28) | `make handoff` |
-| CI from a fresh clone, empty HOME | within 20 minutes (aim) | 16.2 minutes (971 s) on b536a5a | 15.8 minutes (947 s), 5 passed, 0 failed, on the release commit 6b1b46c, with the release build's directed test and two timing reports sharing the machine for part of it; 14.4 minutes (864 s), 5 passed, on commit 943d894 (documents only after 6b1b46c) with the machine to itself | 16.2 minutes (971 s), 5 passed, 0 failed, on the release commit a9a60fc, with the release run's hand-off sharing the machine for its first minutes; 17.4 minutes (1,041 s) on 613e872 beside the release run's views and checks; 21.3 minutes (1,280 s), 5 passed, 0 failed, on 6efc49e beside a `make eco` (r29), over the 20-minute aim; 16.2 minutes (969 s), 6 passed, 0 failed, on 45b1340 (with the ECO copy test) beside run r30's sign-off | `.ci/run` |
+| CI from a fresh clone, empty HOME | within 20 minutes (aim) | 16.2 minutes (971 s) on b536a5a | 15.8 minutes (947 s), 5 passed, 0 failed, on the release commit 6b1b46c, with the release build's directed test and two timing reports sharing the machine for part of it; 14.4 minutes (864 s), 5 passed, on commit 943d894 (documents only after 6b1b46c) with the machine to itself | 16.2 minutes (971 s), 5 passed, 0 failed, on the release commit a9a60fc, with the release run's hand-off sharing the machine for its first minutes; 17.4 minutes (1,041 s) on 613e872 beside the release run's views and checks; 21.3 minutes (1,280 s), 5 passed, 0 failed, on 6efc49e beside a `make eco` (r29), over the 20-minute aim; 16.2 minutes (969 s), 6 passed, 0 failed, on 45b1340 (with the ECO copy test) beside run r30's sign-off; 13.8 minutes (829 s), 6 passed, 0 failed, on 6198f79 with the machine to itself | `.ci/run` |
 
 ## Open items
 
@@ -311,7 +313,7 @@ signoff/mhe.toml` is signed off.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the ECO copy step in both layouts of `build/` (`make eco-copy-test`), the flow through global placement with its checks, the four-state run under traffic, and `signoff run --early` on the placed database; 16.2 minutes (969 s), 6 passed, on 15 cores from a fresh clone of 45b1340 with an empty HOME, beside run r30's sign-off (16.2 minutes, 5 steps, on the release commit a9a60fc; 15.8 minutes on 6b1b46c, 1.2, shared; 14.4 on 943d894 alone; 16.2 on `v1.1`; 18.4 on `v1.0`); the four-state run takes about a minute of it |
+| `bash .ci/run` | the test command: model checks, `signoff run --only lock,design,bench,coverage,mutants`, the ECO copy step in both layouts of `build/` (`make eco-copy-test`), the flow through global placement with its checks, the four-state run under traffic, and `signoff run --early` on the placed database; 13.8 minutes (829 s), 6 passed, on 15 cores from a fresh clone of 6198f79 with an empty HOME and the machine to itself (16.2 minutes on 45b1340 beside run r30's sign-off; 16.2 minutes, 5 steps, on the release commit a9a60fc; 15.8 minutes on 6b1b46c, 1.2, shared; 14.4 on 943d894 alone; 16.2 on `v1.1`; 18.4 on `v1.0`); the four-state run takes about a minute of it |
 | `scripts/run_bench.sh` | the top-level bench runs on the RTL in Verilator |
 | `python3 -m model.check` | the model's own checks |
 | `make place` | synthesis, floorplan and placement in `build/flow` |
